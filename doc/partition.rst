@@ -1,0 +1,117 @@
+Partition interface
+===================
+
+``gharial_part`` is the hardened partition, one for each readout chip. Its ports are the
+project's own and connect only to the top, ``gharial_mas``. Everything here is on ``clk``.
+
+Parameters
+----------
+
+==========  =======  ==========================================================
+name        default  meaning
+==========  =======  ==========================================================
+LANES       15       multiply-accumulate lanes, 6 to 22
+P           derived  ceil(45 / LANES), cycles a slot
+PIX_W       derived  ceil(80 / P), bits of the pixel bus
+==========  =======  ==========================================================
+
+The top instantiates the partition without overriding LANES, so the value is set once,
+in ``gharial_part``.
+
+Ports
+-----
+
+================================  ===  ======  ========================================================
+port                              dir  width   function
+================================  ===  ======  ========================================================
+clk                               in   1       core clock
+rst_n                             in   1       synchronous reset, active low, from the top's reset pipeline
+scan_en, test_mode                in   1       scan shift enable, test mode (clock gates open)
+scan_in / scan_out                in   16      scan chains, stitched in layout
+                                  out
+link_tdata/tvalid/tlast/tuser     in           link, as at the top (from the top's link pipeline)
+link_tready                       out  1
+seam_first_i / seam_first_o       in   64      seam words, first side (local column 0)
+                                  out
+seam_last_i / seam_last_o         in   64      seam words, last side (local column 127)
+                                  out
+seam_vert_i / seam_vert_o         in   64      seam words across the horizontal gap
+                                  out
+pix_data_o                        out  PIX_W   corrected pixel, PIX_W bits a cycle
+pix_valid_o                       out  1       first cycle of a pixel
+lock_stall_o                      out  1       stall request, registered
+lock_freeze_i                     in   1       freeze, from the top's freeze register
+lock_row0_ready_o                 out  1       next frame's row 0 can be taken, registered
+lock_fill_i                       in   1       the AND of all eight row0_ready, from the top
+lock_run_i                        in   1       set after the first frame_sync pulse
+cfg_sel_i                         in   1       this partition is addressed
+cfg_we_i                          in   2       write strobe for bits 15:0 and 31:16
+cfg_re_i                          in   1       read strobe
+cfg_addr_i                        in   7       word address
+cfg_wdata_i                       in   32
+cfg_rdata_o                       out  32      read data, valid two cycles after cfg_re_i
+strap_first_seam_i                in   1       first side is a seam (1) or a module edge (0)
+strap_last_seam_i                 in   1       last side is a seam (1) or a module edge (0)
+================================  ===  ======  ========================================================
+
+Seam words
+----------
+
+A seam word is a pixel word in bits 59:0 with even parity in bits 63:60: bit 60 covers
+bits 14:0, bit 61 bits 29:15, bit 62 bits 44:30 and bit 63 bits 59:45. The receiver
+checks the parity of every word that it uses and counts a mismatch in ERR_SEAM; the word
+is used as received.
+
+The top connects ``seam_last_o`` of one chip to ``seam_last_i`` of the chip that faces its
+last side, and likewise for the first side and the vertical seam, through exactly one
+register for each direction. That register is frozen with the partitions. A word that the
+sender drives on its output port in cycle t is on the receiver's input port in cycle t+1.
+Every partition drives and samples its seam ports at the same points of its schedule, so
+facing seams and seams that cross the floorplan behave alike. An input of a module-edge
+side is tied to zero by the top and is not used.
+
+Seam traffic in a pass of center row y:
+
+* first side: the sender's column 0 in rows y-1, y and y+1, three words;
+* last side: the sender's column 127 in rows y-1, y and y+1, three words;
+* vertical, in the gap pass only: the sender's row 63, one word for each column, for the
+  receiver's row 64.
+
+In the gap pass the row y+1 word of the first and last sides is the word that the sender
+received on its vertical seam (its vertical neighbor's row 63), so a corner pixel reaches
+the diagonal chip in two hops. The gap pass starts with a lead-in long enough for that.
+
+Pixel bus
+---------
+
+The partition emits one corrected pixel for each of the 128 columns of each pass except the
+fill pass, in column order, passes in row order. A pixel takes P consecutive cycles:
+``pix_valid_o`` is high in the first, and cycle m carries pixel bits
+``PIX_W m + PIX_W - 1 : PIX_W m``, LSB first (bits past 79 are 0). All eight partitions
+emit in the same cycles, so the top takes the slot's pixels of all chips together. The top
+registers the bus once, frozen with the partitions, before the gap splitter. A frame is
+always 64 passes with output (rows 0 to 63), missing rows included, so the top counts
+columns and rows from reset.
+
+Lockstep
+--------
+
+``lock_stall_o`` is registered. The top ORs the eight requests and the two stream buffers'
+requests into one register, and a second register drives ``lock_freeze_i`` of every
+partition with equal latency. ``lock_freeze_i`` goes straight to the enables of the
+partition's clock gates and SRAM enables. A partition asserts its request early enough that
+one more advance after it is safe.
+
+At the start of the gap pass every partition samples ``lock_fill_i`` at the same point of its
+schedule. When it is high, every partition fills the next frame's row 0 into its line buffers
+during the gap pass, and the next frame starts with pass 1. When it is low, every partition
+runs a separate fill pass. ``lock_row0_ready_o`` does not fall once it has risen until the
+row is taken.
+
+Configuration bus
+-----------------
+
+A strobe lasts one cycle. A write takes effect at that edge. Read data appears on
+``cfg_rdata_o`` two cycles after ``cfg_re_i`` and holds until the next read. The bus is
+never frozen. The addresses and fields are the partition registers of the interface
+specification.
