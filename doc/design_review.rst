@@ -1,0 +1,67 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the
+plan, and later by a second reading of the plan. Each row is a failing case that was shown
+against the plan, the fix that the plan and the specification now carry, and the run or
+check that covers it. Bench runs are named as in the test plan (``tb/README.rst``).
+
+First review
+------------
+
+==  ===========================================================  ========  ==================================================================  ======================================================
+#   failing case                                                 severity  fix or reason for none                                               covered by
+==  ===========================================================  ========  ==================================================================  ======================================================
+1   The gap-pass rows, sent as separate packets, must be held    high      The gap rows go out as one packet per stream, interleaved by slot,  workload (``FIGURE frame_cycles``, 977- and 652-beat
+    with no SRAM at the top, and the output stall then freezes             and the next frame's row 0 is filled inside the gap pass. The       packets), gap
+    the partitions before the first row ends: deadlock. The                frame limit is restated as 26,000 cycles against an estimate of
+    frame goal had no room for the gap pass.                               about 25,600.
+2   The freeze stopped at the partition boundary, so seam words  high      The same aligned freeze gates the top's seam registers, the pixel   stalls, part_workload (random freeze), freeze
+    were lost or repeated and a frozen pixel was split again               registers and the gap splitter's input.                             assertion in the partition bench
+    on every frozen cycle.
+3   SRAMs kept running during a freeze and repeated their last   medium    SRAM enables are gated by the freeze.                               stalls, part_workload; no-access-while-frozen assertion
+    access, so a pre-read was lost.
+4   Facing and routed seams arrived in different cycles, so two  high      Every seam is exactly four cycles, with one top register on every   workload, stalls (every seam and corner pixel compared
+    partitions sampled different columns.                                  seam.                                                               with the model)
+5   A master dividing the clock itself starts in the wrong       high      ``div_phase`` output on ``clk``, and the divider's phase enable on  axil (both phases, back-to-back writes and reads)
+    phase on half of power-ups; a core pulse between two                   the core side of every transfer.
+    ``axil_clk`` edges was missed and a strobe acted twice.
+6   A port could complete a handshake on the first edge of its   high      Port readies and valids are gated by the raw reset; the AXI4-Lite   reset_core, reset_axil, reset_min
+    reset, and a write right after reset could reach a                     slave's core-ready comes from the end of the partitions' reset
+    partition still in reset.                                              pipeline.
+7   link_rx received more counters than it could write.          medium    ``tready`` holds the link to three words in four cycles.            workload (continuous tvalid), three-in-four assertion on
+                                                                                                                                               every link
+8   23 or 24 lanes cannot keep the rate, and lanes between the   medium    Useful range 6 to 22; LANES is 15 or 16, chosen by cell count.      trial synthesis record in runs/
+    steps of P add nothing.
+9   The row channel under the top row was overloaded.            medium    Pixel buses narrowed to ceil(80 / P) bits; the A2 to B2 seam and    global-route congestion map of the top
+                                                                           the lower pixel buses routed above row 0 and north.
+10  Four macros with pins facing the logic do not fit on one     low       Register files on the link edge, RAMs on the adjacent edge.         partition floorplan picture, floorplan check
+    edge.
+11  The second freeze cycle is tight.                            low       Timed from the first placement, freeze register at the grid's       placed timing of the freeze path in runs/
+                                                                           center.
+12  The size ceiling was read as looser than sign-off allows.    none      No change: the planned size is twice the estimate and sign-off
+                                                                           allows 1.5 times that.
+==  ===========================================================  ========  ==================================================================  ======================================================
+
+Second reading
+--------------
+
+==  ===========================================================  ========  ==================================================================  ======================================================
+#   failing case                                                 severity  fix or reason for none                                               covered by
+==  ===========================================================  ========  ==================================================================  ======================================================
+13  Each partition chose alone whether to fill row 0 in the gap  high      The fill choice is the AND of the eight partitions' row-0-ready,    gap (links skewed so one row 0 is late)
+    pass, so with unaligned links one partition ran a separate             registered and broadcast with equal latency by the top.
+    fill pass and fell 128 cycles behind the others.
+14  A lost row packet shifted one chip by a row in every later   high      Row buffers carry their frame and row; a missing or rejected row    link_errors, part_errors
+    frame.                                                                 is processed as zeros in its own place and counted, and late or
+                                                                           repeated rows are dropped.
+15  A reset that falls just before an ``axil_clk`` edge reached  high      The synchronous resets come from a synchronizer that asserts and    reset_axil, reset_min (reset swept over each cycle of a
+    the flops' D logic with different delays and could launch              releases on a clock edge; the raw reset only gates port readies     transfer)
+    a mixed coefficient write.                                             and valids.
+16  ``div_phase`` timed against ``axil_clk`` left about 21 ps   medium    The phase output is launched from ``clk`` and constrained on        sign-off timing of ``div_phase`` (output on clk)
+    for a core-clock master to sample it.                                  ``clk`` with a 260 ps budget, and named so that the AXI4-Lite
+                                                                           budget does not match it.
+17  The top's IR-drop analysis had no figure for the            medium    The sign-off command takes each hardened partition's power from     top-level IR-drop run
+    partitions' current.                                                   its own run by default; the top's grid is sized for eight
+                                                                           partitions' workload power including their SRAMs.
+==  ===========================================================  ========  ==================================================================  ======================================================

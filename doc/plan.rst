@@ -1,0 +1,226 @@
+Gharial-MAS design plan
+=======================
+
+Gharial-MAS assembles one detector module of a photon-counting CT gantry. Eight readout
+chips, two rows of four under one CdTe sensor, each send their rows of Gray-coded counters
+over a 32-bit AXI4-Stream link. The block corrects every pixel for charge sharing with a
+3x3 recombination that reaches across the chip seams, splits the 2.5-pitch gap pixels into
+virtual pixels, and packs the module's rows into two 128-bit AXI4-Stream outputs. It is
+built in the ASAP7 kit for 1.35 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+The ports, registers and the arithmetic are given in the *Interface specification*, and
+the partition's own ports in *Partition interface*. This document gives the structure, the
+floorplan, the clocks and the budgets that follow from them.
+
+Hierarchy
+---------
+
+=============  ======  ===================================================================
+level          count   content
+=============  ======  ===================================================================
+gharial_part   8       one readout chip: link receiver, row reorder, line buffers, window,
+                       correction lanes, coefficient and error registers, sequencer
+gharial_mas    1       the partitions, link pipelines, seam registers, lockstep, gap
+                       splitter, two stream packers, AXI4-Lite slave, clocks and resets
+=============  ======  ===================================================================
+
+The partition is hardened once and placed eight times. All eight are identical: a chip's
+place in the module reaches the partition only through two strap inputs (first and last
+side are seams or module edges) and through the top's wiring of its seam ports.
+
+Partition
+---------
+
+================  ===================================================================
+unit              function
+================  ===================================================================
+link_rx           AXI4-Stream slave, CRC-32 and framing checks, Gray decode, two
+                  masked counter writes a cycle, at most three words in four cycles
+reorder           two ``fakeregfile_128x64`` (1R1W, bit write mask), even columns in
+                  one and odd columns in the other, each holding half of both row
+                  buffers, with the buffers' frame and row tags
+line_buf          two ``fakeram7_128x64`` (single port) holding rows y-1 and y
+window            3x3 window of pixel words, halo columns from the seams, operands
+                  (center, edge sum, corner sum) and the position class
+corr_lanes        LANES multiply-accumulate lanes, 45 products a pixel in P cycles,
+                  round, shift and saturate
+coef_regs         180 coefficients, error counters, row timeout, configuration bus
+part_ctrl         slot, phase, column, row and pass counters, fill, normal and gap
+                  passes, row handling, stall request
+seam_io           seam output and input registers, parity
+================  ===================================================================
+
+A pixel takes P = ceil(45 / LANES) cycles. Fifteen lanes give P = 3 with every product
+slot used, and sixteen give P = 3 with three of 48 slots idle, so LANES is set at 15 or 16,
+whichever comes nearest the partition's estimate of 36,000 cells. The choice and the
+counts are kept in the run records.
+
+A row pass has 130 slots: one for each of the 128 columns and a halo slot at each end,
+which brings in the facing chip's edge column. At P = 3 a pass takes 390 cycles. The
+reorder's two writes a cycle fill a row of 640 counters in 320 cycles, and the link, held
+to three words in four cycles, delivers a packet of 242 words in about 323 cycles, so both
+stay ahead of the pass.
+
+A frame is a fill pass (row 0 into the line buffers), 63 normal passes for center rows 0 to
+62, and the gap pass for row 63. In the gap pass each partition sends its row 63 across the
+horizontal gap and takes the facing chip's row 63 as its row 64. When every partition
+already holds the next frame's row 0 at the start of the gap pass, row 0 is written into
+the line buffers during the gap pass and the next frame needs no fill pass. The choice is
+made once at the top (the AND of the eight ``lock_row0_ready_o``) so that all partitions
+take the same branch even when the links are not aligned.
+
+Seam exchange
+~~~~~~~~~~~~~
+
+The chips' readout directions are chosen so that two facing chips reach their common seam
+in the same slot, and a chip and the one across the gap are at the same column in the same
+slot. A halo word therefore travels in step with the local pixels. Every seam path is four
+cycles from the sender's window register to the receiver's: the sender's output register,
+one top register and the receiver's input register. Facing seams get their top register
+too, so identical partitions capture every seam at the same point of their schedule. A
+corner pixel reaches the diagonal chip in two hops (across the gap, then across the
+vertical seam), which the gap pass's lead-in covers.
+
+Lockstep and freeze
+~~~~~~~~~~~~~~~~~~~
+
+One freeze signal stops every pipeline register of every partition through clock gates,
+and with the same timing the top's seam registers, pixel registers, gap splitter and the
+packers' buffer writes. The SRAMs' enables are gated by it as well, so a frozen macro
+repeats no access. The stall requests of the eight partitions and the two packers are ORed
+into one register at the grid's center, and a second register broadcasts the freeze, so a
+request after edge n stops everything from edge n+2. The link receivers and the
+configuration registers are never frozen. A signal from a frozen register that a
+free-running register acts on is qualified by the freeze, so a held pulse acts once.
+
+Top
+---
+
+================  ===================================================================
+unit              function
+================  ===================================================================
+link_pipe         register slices for each link near the south and west edges, with one
+                  more stage for the links of inner partitions
+seam_route        the ten seam connections, one frozen register each way, placed midway
+lockstep          stall OR and freeze broadcast, fill choice, frame sync and run flag
+gap_split         virtual pixels of the gap pixels, in x for every row and in y in the
+                  gap pass, in slot order
+stream_pack       two packers, 8 pixels in 5 beats, packets, output buffer and stall
+axil_slave        AXI4-Lite on ``axil_clk``, register decode, configuration bus in the
+                  core domain with per-partition select, broadcast and a read mux
+clk_rst           divide-by-two clock gate for ``axil_clk``, reset synchronizers, the
+                  partitions' reset pipeline
+================  ===================================================================
+
+Clocks and modes
+----------------
+
+==========  =================================================  ==========  ==========
+clock       source                                             period      modes
+==========  =================================================  ==========  ==========
+clk         port ``clk``                                       740.7 ps    func
+axil_clk    clock gate on ``clk``, enabled every second cycle  1481.4 ps   func
+clk         port ``clk``                                       10 ns       shift
+==========  =================================================  ==========  ==========
+
+``axil_clk`` is generated from ``clk`` through a clock gate rather than a divider flop, so
+it shares the root of the core tree and the transfers between the two domains are
+synchronous and timed. ``div_phase`` leaves the block on ``clk`` and tells a core-clock
+master where the divider stands. In test mode the gate is held open, so scan shift sees one
+clock.
+
+Setup uncertainty is 22 ps and hold uncertainty 5 ps. Every cell and net carries a 5%
+early and late derate, and the SRAMs, whose views are typical only, 10%. SRAM outputs are
+registered before any logic for the same reason.
+
+Resets
+~~~~~~
+
+Each reset input goes to two synchronizers of its own clock. The first asserts and releases
+on a clock edge and drives the synchronous resets of every register, so that every flop can
+be a scan flop and a reset that falls just before an edge cannot split a transfer. The
+second path is the raw input, which forces the port readies and valids of its interface low
+at once. The core reset runs through a pipeline of equal length to all eight partitions,
+and the AXI4-Lite slave takes its core-ready from the end of that pipeline.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is near-square, sized for 62% utilization at the start of placement from the
+synthesized cell area and the four macros (two register files of 8.36 x 33.6 um and two
+RAMs of 16.72 x 21.6 um, 1,284 um2 together). At about 36,000 cells, near 4,300 um2 of
+cells, the core comes to about 9,000 um2, or a side of about 95 um. Each macro's signal pins
+lie on one long side, so the register files stand on the link edge (south in R0) and the
+RAMs on the adjacent edge by the window, with their pin sides toward the logic. Pins: first
+seam west, last seam east, vertical seam north, and link, pixel, lockstep and configuration
+south. The partition routes on M1 to M6 and brings its supply pins out on M6.
+
+Top
+~~~
+
+The top is an L: a square with its northeast ninth cut out for the module serializer and
+its PLL. The eight partitions fill the other cells of a 3 x 3 grid with channels of at most
+12 um, and the top's own logic stands in the channels and the margins. The partitions
+stand as follows (row from south, column from west):
+
+=====  ======  ===========
+chip   cell    orientation
+=====  ======  ===========
+A0     (0,2)   MY
+A1     (0,1)   R0
+A2     (0,0)   MY
+A3     (1,0)   MY
+B0     (1,2)   R180
+B1     (1,1)   MX
+B2     (2,1)   R180
+B3     (2,0)   MX
+=====  ======  ===========
+
+Seven seams face each other across a channel. A2 to A3 and B1 to B2 are adjacent but not
+facing, and A2 to B2 lies three cells apart, so those three run through the channels. M2,
+M4 and M6 run east-west and are blocked inside the partitions, so the top's east-west wires
+use the row channels alone (about 700 tracks in 12 um, less straps), while north-south
+wires can also cross partitions on M7. The A2 to B2 seam and the lower partitions' pixel
+buses run east in the row channel above row 0 and then north on M7 or in the column
+channel east of the middle, which ends at the notch corner where the packers sit. The pixel
+buses are narrowed to ceil(80 / P) = 27 bits for this reason.
+
+Links enter on the south and west edges, the streams leave on the notch's inner edges, the
+clock enters at the notch, and AXI4-Lite, ``div_phase`` and ``frame_sync`` sit on the north
+edge. The freeze register sits near the grid's center.
+
+Power
+~~~~~
+
+The partition's grid runs from the M1 rails to M6 straps, which are also its supply pins.
+The top's M7 straps cross the partitions and connect to those pins. The static IR-drop limit
+of 3% per rail is shared as 1.5% in the partition and 1.5% at the top, since the drops add,
+with 2.5 mW taken for each SRAM.
+
+Budgets
+-------
+
+==================  ==================================================================
+item                budget
+==================  ==================================================================
+cells               about 36,000 a partition and 25,000 at the top
+throughput          63 passes of 390 cycles plus the gap pass, paced by stream 0's 977
+                    beats, and its lead-in: about 25,600 cycles a frame against a limit
+                    of 26,000 (51,900 frames/s)
+stall to freeze     two cycles: the stall OR and the freeze broadcast, one register each;
+                    the broadcast to the farthest clock gate (about 440 um with the
+                    fanout inside the partition) is a known critical path
+seam path           four cycles from window register to window register, each hop under
+                    300 um
+SRAM outputs        registered before any logic (typical-only views, 10% derate)
+B0 headroom         the A0 flow repairs slew toward 110 ps and keeps hold margin and free
+                    area, so the B0 ECO stays well under 4% of instances
+==================  ==================================================================
+
+The frame time follows from the pass structure: 63 x 390 = 24,570 cycles for the normal
+passes, and the gap pass is limited by stream 0, which sends three virtual rows of 521
+pixels, 1,563 x 80 / 128 = 977 beats, plus a lead-in of a few slots for the two-hop corner
+words. The pixels alone would take 64 x 128 x 3 = 24,576 cycles.
