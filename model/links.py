@@ -1,0 +1,202 @@
+import zlib
+from collections import deque
+
+import numpy as np
+
+COLUMNS = 128
+ROWS = 64
+PLANES = 5
+COUNTER_MAX = 4095
+PACKET_WORDS = 242
+PLANE_WORDS = 48
+CRC_INDEX = PACKET_WORDS - 1
+FRAME_MODULUS = 1 << 16
+
+IDLE_FLAG = 1 << 35
+
+
+def gray_encode(values):
+    return values ^ (values >> 1)
+
+
+def gray_decode(codes):
+    values = codes
+    for shift in (1, 2, 4, 8):
+        values = values ^ (values >> shift)
+    return values
+
+
+def crc32_words(words):
+    data = np.asarray(words, dtype="<u4").tobytes()
+    return zlib.crc32(data) & 0xFFFFFFFF
+
+
+def header_word(frame, row):
+    return (frame % FRAME_MODULUS) | (row << 16)
+
+
+def pack_plane(codes):
+    # two 12-bit counters fill three bytes, low counter first
+    codes = np.asarray(codes, dtype=np.uint32)
+    low = codes[0::2]
+    high = codes[1::2]
+    packed = np.empty((COLUMNS // 2, 3), dtype=np.uint8)
+    packed[:, 0] = low & 0xFF
+    packed[:, 1] = ((low >> 8) & 0xF) | ((high & 0xF) << 4)
+    packed[:, 2] = high >> 4
+    return np.frombuffer(packed.tobytes(), dtype="<u4").astype(np.int64)
+
+
+def unpack_plane(words):
+    packed = np.frombuffer(np.asarray(words, dtype="<u4").tobytes(), dtype=np.uint8)
+    packed = packed.reshape(COLUMNS // 2, 3).astype(np.int64)
+    codes = np.empty(COLUMNS, dtype=np.int64)
+    codes[0::2] = packed[:, 0] | ((packed[:, 1] & 0xF) << 8)
+    codes[1::2] = (packed[:, 1] >> 4) | (packed[:, 2] << 4)
+    return codes
+
+
+def packet_words(frame, row, counts):
+    """Words 0 to 241 of the packet for one chip row of binary counts (planes x columns)."""
+    counts = np.asarray(counts, dtype=np.int64)
+    if counts.shape != (PLANES, COLUMNS):
+        raise ValueError("a row has 5 planes of 128 counters")
+    if counts.min() < 0 or counts.max() > COUNTER_MAX:
+        raise ValueError("counters are 12 bits")
+    words = [header_word(frame, row)]
+    codes = gray_encode(counts)
+    for plane in range(PLANES):
+        words.extend(int(word) for word in pack_plane(codes[plane]))
+    words.append(crc32_words(words))
+    return words
+
+
+def word_entry(tdata, tuser=0, tlast=0):
+    return (tuser << 33) | (tlast << 32) | (tdata & 0xFFFFFFFF)
+
+
+def idle_entry(cycles):
+    return IDLE_FLAG | cycles
+
+
+def packet_entries(words, last_index=CRC_INDEX):
+    """Link entries for a word list, tuser on the first word and tlast on word last_index."""
+    return [word_entry(word, tuser=int(index == 0), tlast=int(index == last_index))
+            for index, word in enumerate(words)]
+
+
+class LinkReceiver:
+    """Deframing and packet checks of one link, in arrival order."""
+
+    def __init__(self):
+        self.crc_errors = 0
+        self.framing_errors = 0
+        self.packets = []
+        self.words = None
+
+    def receive(self, entries):
+        for entry in entries:
+            if entry & IDLE_FLAG:
+                continue
+            self.push(entry & 0xFFFFFFFF, (entry >> 33) & 1, (entry >> 32) & 1)
+
+    def reject_framing(self):
+        self.framing_errors += 1
+        self.words = None
+
+    def push(self, tdata, tuser, tlast):
+        if tuser:
+            if self.words is not None:
+                self.reject_framing()
+            self.words = []
+        elif self.words is None:
+            return
+        self.words.append(tdata)
+        index = len(self.words) - 1
+
+        if index == 0 and tdata >> 22:
+            self.reject_framing()
+            return
+        if index < CRC_INDEX:
+            if tlast:
+                self.reject_framing()
+            return
+        if not tlast:
+            self.reject_framing()
+            return
+
+        words = self.words
+        self.words = None
+        if crc32_words(words[:CRC_INDEX]) != words[CRC_INDEX]:
+            self.crc_errors += 1
+            return
+        self.packets.append(Packet.from_words(words))
+
+
+class Packet:
+    def __init__(self, frame, row, counts):
+        self.frame = frame
+        self.row = row
+        self.counts = counts
+
+    @classmethod
+    def from_words(cls, words):
+        codes = np.stack([unpack_plane(words[1 + PLANE_WORDS * plane:1 + PLANE_WORDS * (plane + 1)])
+                          for plane in range(PLANES)])
+        return cls(words[0] & 0xFFFF, (words[0] >> 16) & 0x3F, gray_decode(codes))
+
+
+def frame_newer(candidate, current):
+    return 1 <= (candidate - current) % FRAME_MODULUS <= 32767
+
+
+class RowSource:
+    """Row handling of one chip: which packet, or zeros, feeds each pass."""
+
+    def __init__(self, packets, timeouts=()):
+        self.queue = deque(packets)
+        self.timeouts_forced = set(timeouts)
+        self.frame = None
+        self.frame_index = 0
+        self.missing = 0
+        self.late = 0
+        self.timeouts = 0
+
+    def take(self, row):
+        """Counters for row `row` of the current frame, or None when it is processed as zeros."""
+        if (self.frame_index, row) in self.timeouts_forced:
+            self.timeouts += 1
+            return None
+        while True:
+            if not self.queue:
+                if row == 0:
+                    raise RuntimeError("no packet for row 0: the block would wait forever")
+                self.timeouts += 1
+                return None
+            packet = self.queue[0]
+            if self.frame is None:
+                self.frame = packet.frame
+            if row == 0 and frame_newer(packet.frame, self.frame):
+                self.frame = packet.frame
+            if packet.frame == self.frame and packet.row == row:
+                self.queue.popleft()
+                return packet.counts
+            if frame_newer(packet.frame, self.frame) or (packet.frame == self.frame and packet.row > row):
+                self.missing += 1
+                return None
+            self.late += 1
+            self.queue.popleft()
+
+    def end_frame(self):
+        self.frame = (self.frame + 1) % FRAME_MODULUS
+        self.frame_index += 1
+
+    def frame_counts(self):
+        """Decoded counters of every row of the current frame, planes x rows x columns."""
+        counts = np.zeros((PLANES, ROWS, COLUMNS), dtype=np.int64)
+        for row in range(ROWS):
+            taken = self.take(row)
+            if taken is not None:
+                counts[:, row, :] = taken
+        self.end_frame()
+        return counts

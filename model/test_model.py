@@ -1,0 +1,469 @@
+import os
+import struct
+import subprocess
+import sys
+
+import numpy as np
+import pytest
+
+from correction import class_map, correct, identity_coefficients
+from gharial import Module, Partition, correct_alone, correct_module
+from links import (LinkReceiver, Packet, RowSource, gray_decode, gray_encode,
+                   idle_entry, packet_entries, packet_words, word_entry)
+from registers import (OKAY, SLVERR, ModuleRegisters, PartitionRegisters,
+                       coefficient_index, pack_coefficients, unpack_coefficients)
+from streams import MODULE_ROWS, ROW_PIXELS, frame_beats, gap_rows, module_row, packet_beats
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+def bitwise_crc32(data):
+    crc = 0xFFFFFFFF
+    for byte in data:
+        crc ^= byte
+        for _ in range(8):
+            crc = (crc >> 1) ^ (0xEDB88320 if crc & 1 else 0)
+    return crc ^ 0xFFFFFFFF
+
+
+def random_row(seed):
+    return np.random.RandomState(seed).randint(0, 4096, size=(5, 128))
+
+
+# link packets
+
+def test_crc_word_is_ieee_crc32_of_little_endian_words():
+    assert bitwise_crc32(b"123456789") == 0xCBF43926
+    words = packet_words(0xBEEF, 42, random_row(1))
+    data = struct.pack("<241I", *words[:241])
+    assert words[241] == bitwise_crc32(data)
+
+
+def test_gray_code_round_trip_and_single_bit_steps():
+    values = np.arange(4096)
+    codes = gray_encode(values)
+    assert np.array_equal(gray_decode(codes), values)
+    assert len(set(codes.tolist())) == 4096
+    steps = codes[1:] ^ codes[:-1]
+    assert all(bin(step).count("1") == 1 for step in steps.tolist())
+    assert gray_encode(np.array([4095]))[0] == 0x800
+
+
+def test_counter_bit_positions():
+    counts = np.zeros((5, 128), dtype=np.int64)
+    counts[2, 5] = 0xABC
+    words = packet_words(0x1234, 37, counts)
+    code = 0xABC ^ (0xABC >> 1)
+    assert words[0] == 0x00251234
+    # plane 2 starts at word 1 + 96, counter 5 occupies bits 60 to 71 of the plane
+    expected = [0] * 240
+    expected[97] = (code & 0xF) << 28
+    expected[98] = code >> 4
+    assert words[1:241] == expected
+
+
+def test_packet_round_trip_decodes_counts():
+    counts = random_row(2)
+    packet = Packet.from_words(packet_words(7, 63, counts))
+    assert (packet.frame, packet.row) == (7, 63)
+    assert np.array_equal(packet.counts, counts)
+
+
+def receive(*packets):
+    receiver = LinkReceiver()
+    for entries in packets:
+        receiver.receive(entries)
+    return receiver
+
+
+def good(row):
+    return packet_entries(packet_words(1, row, random_row(row)))
+
+
+def test_receiver_counts_each_rejected_packet_once():
+    bad = packet_words(1, 3, random_row(3))
+    bad[241] ^= 1
+    short = packet_entries(packet_words(1, 4, random_row(4))[:100], last_index=99)
+    cut = packet_entries(packet_words(1, 5, random_row(5))[:150], last_index=-1)
+    long_words = packet_words(1, 6, random_row(6)) + [1, 2, 3]
+    overlong = packet_entries(long_words, last_index=len(long_words) - 1)
+    reserved = packet_words(1, 7, random_row(7))
+    reserved[0] |= 1 << 22
+    stray = [word_entry(0x55, tlast=1), idle_entry(30)]
+
+    receiver = receive(good(0), packet_entries(bad), good(1), short, good(2), cut, good(8),
+                       overlong, good(9), packet_entries(reserved), stray, good(10))
+    assert receiver.crc_errors == 1
+    assert receiver.framing_errors == 4
+    assert [packet.row for packet in receiver.packets] == [0, 1, 2, 8, 9, 10]
+
+
+def test_tlast_missing_on_word_241_is_framing():
+    entries = packet_entries(packet_words(1, 0, random_row(0)), last_index=-1)
+    receiver = receive(entries, good(1))
+    assert (receiver.crc_errors, receiver.framing_errors) == (0, 1)
+    assert [packet.row for packet in receiver.packets] == [1]
+
+
+# row handling
+
+def packet(frame, row):
+    return Packet(frame, row, np.full((5, 128), row + 1))
+
+
+def test_row_in_order_is_used():
+    source = RowSource([packet(5, 0), packet(5, 1)])
+    assert source.take(0)[0, 0] == 1
+    assert source.take(1)[0, 0] == 2
+    assert (source.missing, source.late, source.timeouts) == (0, 0, 0)
+
+
+def test_later_row_or_newer_frame_makes_row_missing_and_is_kept():
+    source = RowSource([packet(5, 0), packet(5, 2), packet(6, 0)])
+    source.take(0)
+    assert source.take(1) is None
+    assert source.take(2)[0, 0] == 3
+    assert source.take(3) is None
+    assert source.missing == 2
+    assert len(source.queue) == 1
+
+
+def test_earlier_row_or_older_frame_is_late_and_dropped():
+    source = RowSource([packet(5, 0), packet(5, 0), packet(4, 30), packet(5, 1)])
+    source.take(0)
+    assert source.take(1)[0, 0] == 2
+    assert (source.missing, source.late) == (0, 2)
+
+
+def test_frame_numbers_wrap_in_serial_arithmetic():
+    source = RowSource([packet(0xFFFF, 0), packet(0x0000, 1), packet(0xFFFF, 2)])
+    source.take(0)
+    assert source.take(1) is None
+    assert source.missing == 1
+    source.frame = 0x0000
+    assert source.take(1)[0, 0] == 2
+    assert source.take(2) is None
+    assert source.late == 1
+
+
+def test_row_zero_takes_the_frame_number_of_a_newer_packet():
+    source = RowSource([packet(9, 0)])
+    source.frame = 3
+    assert source.take(0)[0, 0] == 1
+    assert source.frame == 9 and source.missing == 0
+
+
+def test_forced_timeout_gives_zeros_and_the_row_is_late_later():
+    source = RowSource([packet(5, 0), packet(5, 1), packet(5, 2)], timeouts=[(0, 1)])
+    source.take(0)
+    assert source.take(1) is None
+    assert source.take(2)[0, 0] == 3
+    assert (source.timeouts, source.late, source.missing) == (1, 1, 0)
+
+
+def test_row_zero_with_no_packet_waits():
+    with pytest.raises(RuntimeError):
+        RowSource([]).take(0)
+
+
+# correction
+
+def window_of(center, edges, corners):
+    """A 3x3 window per plane around pixel (1, 1) of a small array, edges and corners spread."""
+    counts = np.zeros((5, 64, 128), dtype=np.int64)
+    counts[:, 11, 11] = center
+    for (dy, dx), value in zip(((-1, 0), (1, 0), (0, -1), (0, 1)), edges):
+        counts[:, 11 + dy, 11 + dx] = value
+    for (dy, dx), value in zip(((-1, -1), (-1, 1), (1, -1), (1, 1)), corners):
+        counts[:, 11 + dy, 11 + dx] = value
+    return counts
+
+
+def test_rounding_and_clipping_by_hand():
+    coefficients = np.zeros((4, 3, 5, 5), dtype=np.int64)
+    # plane 0: 1.0 c - 0.25 e + 0.5 k = 100 - 25 + 5 = 80 exactly, and +0.5 rounds down to 80
+    coefficients[0, 0, 0, 0] = 16384
+    coefficients[0, 1, 0, 0] = -4096
+    coefficients[0, 2, 0, 0] = 8192
+    # plane 1: c1 - c0 = 50 - 100, clips at 0
+    coefficients[0, 0, 1, 0] = -16384
+    coefficients[0, 0, 1, 1] = 16384
+    # plane 2: 0.5 c2 = 1.5, rounds half up to 2
+    coefficients[0, 0, 2, 2] = 8192
+    # plane 3: -0.25 c3 = -0.25, floor(-0.25 + 0.5) = 0, not clipped
+    coefficients[0, 0, 3, 3] = -4096
+    counts = window_of(center=[100, 50, 3, 1, 4095],
+                       edges=[[10] * 5, [20] * 5, [30] * 5, [40] * 5],
+                       corners=[[1] * 5, [2] * 5, [3] * 5, [4] * 5])
+    counts[4] = 4095
+    # plane 4: (c + e + k) of all-4095 windows at about 2.0 each is 73,707, clipped to 65535
+    coefficients[0, :, 4, 4] = 32767
+    out, saturated = correct_alone(counts, coefficients, False, False)
+    assert out[:4, 11, 11].tolist() == [80, 0, 2, 0]
+    assert out[4, 11, 11] == 65535
+    assert saturated[11, 11]
+
+    coefficients[0, :, 4, 4] = 0
+    out, saturated = correct_alone(counts, coefficients, False, False)
+    assert out[1, 11, 11] == 0 and saturated[11, 11]
+    counts[0] = 0
+    out, saturated = correct_alone(counts, coefficients, False, False)
+    assert out[1, 11, 11] == 50 and not saturated[11, 11]
+
+
+def test_minus_three_quarters_rounds_to_minus_one_and_clips():
+    coefficients = np.zeros((4, 3, 5, 5), dtype=np.int64)
+    coefficients[0, 0, 0, 0] = -12288
+    center = np.ones((5, 1, 1), dtype=np.int64)
+    zero = np.zeros((5, 1, 1), dtype=np.int64)
+    out, saturated = correct(center, zero, zero, coefficients, np.zeros((1, 1), dtype=np.int64))
+    assert out[0, 0, 0] == 0 and saturated[0, 0]
+
+
+def test_corner_gap_pixel_window_across_seam_and_gap_by_hand():
+    # pixel A1 (row 63, column 0): its first side faces A2, the gap faces B1, the diagonal is B2
+    counts = np.zeros((8, 5, 64, 128), dtype=np.int64)
+    a0, a1, a2, b0, b1, b2 = 0, 1, 2, 4, 5, 6
+    counts[a1, 0, 63, 0] = 1000
+    counts[a1, 1, 63, 0] = 200
+    counts[a1, 0, 62, 0] = 11
+    counts[a1, 0, 63, 1] = 12
+    counts[a2, 0, 63, 0] = 13
+    counts[b1, 0, 63, 0] = 14
+    counts[a1, 0, 62, 1] = 21
+    counts[a2, 0, 62, 0] = 22
+    counts[b1, 0, 63, 1] = 23
+    counts[b2, 0, 63, 0] = 24
+    # pixels that a mirrored or shifted window would take
+    for chip, row, column in ((a2, 63, 1), (b2, 63, 1), (a0, 63, 0), (a0, 63, 127), (b0, 63, 0),
+                              (a2, 62, 1), (a1, 61, 0), (b1, 62, 0)):
+        counts[chip, 0, row, column] = 999
+
+    coefficients = np.zeros((4, 3, 5, 5), dtype=np.int64)
+    coefficients[:, 0, 0, 0] = 8192
+    coefficients[3, 0, 0, 0] = 16384
+    coefficients[3, 1, 0, 0] = 3277
+    coefficients[3, 2, 0, 0] = -1638
+    coefficients[3, 0, 1, 0] = -4915
+    coefficients[3, 0, 1, 1] = 16384
+    corrected, saturated = correct_module(counts, [coefficients] * 8)
+
+    # e = 11 + 12 + 13 + 14 = 50 and k = 21 + 22 + 23 + 24 = 90
+    # s0 = 16384 * 1000 + 3277 * 50 - 1638 * 90 = 16,400,430, (s0 + 8192) / 16384 = 1001.50
+    # s1 = -4915 * 1000 + 16384 * 200 = -1,638,200, (s1 + 8192) / 16384 = -99.49, clipped
+    assert corrected[a1, 0, 63, 0] == 1001
+    assert corrected[a1, 1, 63, 0] == 0
+    assert saturated[a1, 63, 0]
+
+
+def test_window_is_physical_adjacency_on_the_module():
+    # chips laid out as on the sensor: A below B, row 63 at the gap, odd chips mirrored in x
+    rng = np.random.RandomState(9)
+    chips = rng.randint(0, 4096, size=(8, 5, 64, 128))
+    image = np.zeros((5, 130, 514), dtype=np.int64)
+    for chip in range(8):
+        position = chip % 4
+        block = chips[chip] if chip < 4 else chips[chip][:, ::-1, :]
+        block = block if position % 2 == 0 else block[:, :, ::-1]
+        top = 1 if chip < 4 else 65
+        image[:, top:top + 64, 1 + 128 * position:129 + 128 * position] = block
+    edge = image[:, :-2, 1:-1] + image[:, 2:, 1:-1] + image[:, 1:-1, :-2] + image[:, 1:-1, 2:]
+    corner = image[:, :-2, :-2] + image[:, :-2, 2:] + image[:, 2:, :-2] + image[:, 2:, 2:]
+
+    coefficients = np.zeros((4, 3, 5, 5), dtype=np.int64)
+    coefficients[:, 1, 0, 0] = 16384
+    coefficients[:, 2, 1, 1] = 16384
+    corrected, _ = correct_module(chips, [coefficients] * 8)
+    for chip in range(8):
+        position = chip % 4
+        rows = np.arange(64) if chip < 4 else 127 - np.arange(64)
+        columns = 128 * position + (np.arange(128) if position % 2 == 0 else 127 - np.arange(128))
+        assert np.array_equal(corrected[chip, 0], edge[0][np.ix_(rows, columns)])
+        assert np.array_equal(corrected[chip, 1], corner[1][np.ix_(rows, columns)])
+
+
+def test_class_counts():
+    expected = {(True, True): [7688, 250, 252, 2], (False, True): [7812, 189, 190, 1]}
+    for sides, counts in expected.items():
+        classes = class_map(*sides)
+        assert np.bincount(classes.ravel(), minlength=4).tolist() == counts
+    classes = class_map(False, True)
+    assert classes[63, 127] == 3 and classes[63, 0] == 2 and classes[0, 0] == 0
+    assert classes[62, 0] == 1 and classes[10, 126] == 1 and classes[10, 1] == 0
+    classes = class_map(True, True)
+    assert classes[10, 1] == 1 and classes[10, 2] == 0 and classes[63, 0] == 3
+
+
+def test_partition_alone_equals_module_of_copies():
+    rng = np.random.RandomState(3)
+    chip = rng.randint(0, 4096, size=(5, 64, 128))
+    coefficients = rng.randint(-4000, 20000, size=(4, 3, 5, 5))
+    corrected, saturated = correct_module(np.stack([chip] * 8), [coefficients] * 8)
+    for index, sides in ((0, (False, True)), (1, (True, True))):
+        alone, alone_saturated = correct_alone(chip, coefficients, *sides)
+        assert np.array_equal(alone, corrected[index])
+        assert np.array_equal(alone_saturated, saturated[index])
+
+
+# gap split and streams
+
+def test_module_row_and_frame_row_counts():
+    values = np.random.RandomState(4).randint(0, 65536, size=(4, 5, 128))
+    assert ROW_PIXELS == 521
+    assert module_row(values).shape == (521, 5)
+    assert MODULE_ROWS == 131
+
+
+def test_gap_split_conserves_counts():
+    rng = np.random.RandomState(5)
+    lower_chips = rng.randint(0, 65536, size=(4, 5, 128))
+    upper_chips = rng.randint(0, 65536, size=(4, 5, 128))
+    lower = module_row(lower_chips)
+    upper = module_row(upper_chips)
+    assert np.array_equal(lower.sum(axis=0), lower_chips.sum(axis=(0, 2)))
+    gap0, gap1 = gap_rows(lower, upper)
+    assert gap0.shape == (3 * 521, 5) and gap1.shape == (2 * 521, 5)
+    assert np.array_equal(gap0.sum(axis=0) + gap1.sum(axis=0),
+                          lower_chips.sum(axis=(0, 2)) + upper_chips.sum(axis=(0, 2)))
+    assert gap0.min() >= 0 and gap0.max() <= 65535
+
+
+def test_split_values():
+    values = np.zeros((4, 5, 128), dtype=np.int64)
+    values[:, :, 127] = [[5], [65535], [7], [1]]
+    values[:, :, 0] = [[9], [10], [20], [30]]
+    row = module_row(values)[:, 0].tolist()
+    # q(v) = floor(2v/5): q(10) = 4, r = 2; q(20) = 8, r = 4
+    assert row[:7] == [9, 4, 4, 2 + 4, 8, 8, 30]
+    # q(5) = 2, r(5) = 1; q(65535) = 26214, r = 13107; q(7) = 2, r = 3; q(1) = 0, r = 1
+    assert row[-10:] == [2, 2, 1 + 13107, 26214, 26214, 2, 2, 3 + 1, 0, 0]
+
+
+def test_beat_layout():
+    pixels = np.zeros((3, 5), dtype=np.int64)
+    pixels[1] = [0x1111, 0x2222, 0x3333, 0x4444, 0x5555]
+    beats = packet_beats(pixels, True)
+    assert len(beats) == 2
+    assert [beat[:2] for beat in beats] == [(1, 0), (0, 1)]
+    pixel = 0x55554444333322221111
+    assert beats[0][2] == (pixel << 80) & ((1 << 128) - 1)
+    assert beats[1][2] == pixel >> 48
+
+
+def test_beats_per_frame_and_flags():
+    stream0, stream1 = frame_beats(np.zeros((8, 5, 64, 128), dtype=np.int64))
+    assert len(stream0) == 63 * 326 + 977
+    assert len(stream1) == 63 * 326 + 652
+    for beats, gap in ((stream0, 977), (stream1, 652)):
+        lasts = [index for index, beat in enumerate(beats) if beat[1]]
+        ends = [326 * (row + 1) - 1 for row in range(63)] + [63 * 326 + gap - 1]
+        assert lasts == ends
+        assert [index for index, beat in enumerate(beats) if beat[0]] == [0]
+
+
+# registers
+
+def test_coefficient_index_and_reset_words():
+    assert coefficient_index(0, 0, 0, 0) == 0
+    assert coefficient_index(2, 1, 3, 1) == 112
+    assert coefficient_index(3, 2, 4, 4) == 179
+    words = PartitionRegisters().coef
+    assert len(words) == 90
+    # diagonal entries are t = 0, 2, 5, 9 and 14 of each class's Kc
+    assert words[0] == 0x00004000
+    assert words[1] == 0x00004000
+    assert words[2] == 0x40000000
+    assert words[4] == 0x40000000
+    assert words[7] == 0x00004000
+    assert words[22] == 0x40000000 and words[23] == 0x40000000 and words[25] == 0x00004000
+    assert sum(bin(word).count("1") for word in words) == 20
+
+
+def test_coefficient_words_map_to_entries():
+    registers = ModuleRegisters()
+    assert registers.write(0x0400 * 3 + 4 * 56, 0x1234ABCD, strobes=0x3) == OKAY
+    assert registers.write(0x0400 * 3 + 4 * 89, 0x80010000) == OKAY
+    coefficients = registers.partitions[3].coefficients()
+    assert coefficients[2, 1, 3, 1] == 0xABCD - 0x10000
+    assert coefficients[3, 2, 4, 4] == -0x7FFF
+    assert coefficients[3, 2, 4, 3] == 0
+    assert registers.read(0x0400 * 3 + 4 * 56) == (0x0000ABCD, OKAY)
+    assert registers.read(0x0400 * 2 + 4 * 56) == (0, OKAY)
+    values = np.random.RandomState(6).randint(-32768, 32768, size=(4, 3, 5, 5))
+    lower = values * np.tril(np.ones((5, 5), dtype=np.int64))
+    assert np.array_equal(unpack_coefficients(pack_coefficients(lower)), lower)
+
+
+def test_broadcast_counters_and_errors():
+    registers = ModuleRegisters()
+    assert registers.write(0x2000 + 4 * 100, 1234) == OKAY
+    assert all(partition.row_timeout == 1234 for partition in registers.partitions)
+    registers.partitions[0].count("crc", 70000)
+    registers.partitions[0].count("framing", 3)
+    assert registers.read(0x2000 + 4 * 96) == (3 << 16 | 0xFFFF, OKAY)
+    assert registers.write(0x0000 + 4 * 96, 0, strobes=0xC) == OKAY
+    assert registers.read(4 * 96) == (0xFFFF, OKAY)
+    assert registers.write(4 * 96, 0, strobes=0x1) == OKAY
+    assert registers.read(4 * 96) == (0xFFFF, OKAY)
+    assert registers.read(0x0400 * 5 + 4 * 95) == (0, SLVERR)
+    assert registers.write(0x2400, 1) == SLVERR
+    assert registers.read(0x3000) == (0x47A50001, OKAY)
+    assert registers.read(0x3010) == (0, SLVERR)
+    assert registers.read(0x0003) == registers.read(0x0000)
+
+
+# whole model
+
+def test_identity_partition_passes_counts():
+    rng = np.random.RandomState(7)
+    chip = rng.randint(0, 4096, size=(5, 64, 128))
+    entries = []
+    for row in range(64):
+        entries += packet_entries(packet_words(0x10, row, chip[:, row, :]))
+    model = Partition(True, True)
+    pixels = model.run(entries, 1)
+    assert len(pixels) == 64 * 128
+    for index in (0, 1, 127, 128 * 63 + 5):
+        row, column = divmod(index, 128)
+        expected = sum(int(chip[plane, row, column]) << (16 * plane) for plane in range(5))
+        assert pixels[index] == expected
+
+
+def test_module_identity_row_one_is_counts_in_slot_order():
+    rng = np.random.RandomState(8)
+    chips = rng.randint(0, 4096, size=(8, 5, 64, 128))
+    links = []
+    for chip in range(8):
+        entries = []
+        for row in range(64):
+            entries += packet_entries(packet_words(3, row, chips[chip, :, row, :]))
+        links.append(entries)
+    model = Module()
+    stream0, stream1 = model.run(links, 1)
+    data = 0
+    for index, (_, _, tdata) in enumerate(stream0[326:652]):
+        data |= tdata << (128 * index)
+    pixels = [(data >> (80 * n)) & ((1 << 80) - 1) for n in range(521)]
+    # slot 1 is A0 to A3 at column 1, after the seven pixels of slot 0
+    for chip in range(4):
+        expected = sum(int(chips[chip, plane, 1, 1]) << (16 * plane) for plane in range(5))
+        assert pixels[7 + chip] == expected
+    assert model.read(0x3008) == (1, OKAY)
+
+
+def test_generated_partition_case_files(tmp_path):
+    script = os.path.join(HERE, "make_cases.py")
+    subprocess.run([sys.executable, script, "--out", str(tmp_path), "--only", "part_identity"],
+                   check=True, capture_output=True)
+    folder = tmp_path / "part_identity"
+    widths = {"link.mem": 9, "cfg.mem": 12, "pix.mem": 20, "regs.mem": 12}
+    sizes = [int(line, 16) for line in (folder / "sizes.mem").read_text().split()]
+    for index, (name, width) in enumerate(widths.items()):
+        lines = (folder / name).read_text().splitlines()
+        assert len(lines) == sizes[index]
+        assert all(len(line) == width and int(line, 16) >= 0 for line in lines)
+    assert sizes[4:] == [1, 1]
+    assert "generated" in (tmp_path / "GENERATED").read_text()
+    regs = {int(line[:-8], 16): int(line[-8:], 16) for line in (folder / "regs.mem").read_text().split()}
+    assert regs[0] == 0x4000 and regs[100] == 4095 and regs[96] == 0
+    assert unpack_coefficients([regs[word] for word in range(90)]).tolist() == identity_coefficients().tolist()
