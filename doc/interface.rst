@@ -97,7 +97,8 @@ corrected value of plane i is
    out_i = \min(65535, \max(0, \lfloor (s_i + 8192) / 16384 \rfloor))
 
 The sum is exact (34 bits signed suffice). A corrected pixel is 80 bits, plane i in bits
-``16i+15:16i``. A pixel with any plane clipped at 0 or 65535 is counted as *saturated*.
+``16i+15:16i``. A pixel is counted as *saturated* when the rounded value of any plane lies below 0 or
+above 65535 (a value of exactly 0 or 65535 is not clipped).
 After reset every class has Kc = identity (16384 on the diagonal) and all other entries 0,
 so each plane passes its center counter unchanged.
 
@@ -176,6 +177,10 @@ A packet is rejected, and counted, when:
   word with tuser high always starts a new packet, and the packet that it cuts short is
   rejected. After a framing error, words without tuser are dropped until the next tuser.
 
+A rejected packet is counted once: a framing error is found as its word arrives, and the
+CRC is compared only for a packet whose framing was good. Words without tuser while no
+packet is open are dropped without counting.
+
 Before the first ``frame_sync`` pulse after reset every packet is accepted and dropped,
 without counting, so that all chips start on the same frame.
 
@@ -203,8 +208,10 @@ no good packet, r > 0, for ROW_TIMEOUT cycles     row r is processed as zeros an
 no good packet, r = 0                             the block waits (frames may have gaps)
 ================================================  ===========================================
 
-A damaged or lost row therefore costs only that row, and later rows and frames keep their
-positions.
+For row 0 the frame number is taken first and the row then compared, so a newer frame's
+row 0 is used at once and a newer frame's later row makes row 0 missing. A row that was
+given as zeros after a timeout and arrives later is late. A damaged or lost row therefore
+costs only that row, and later rows and frames keep their positions.
 
 Output streams (``strm0_`` and ``strm1_``)
 ------------------------------------------
