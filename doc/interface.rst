@@ -172,7 +172,8 @@ while both row buffers of the chip are full, and while the chip's logic is in re
 A packet is rejected, and counted, when:
 
 * its CRC word does not match (CRC error);
-* tuser is high on a word other than the first, tlast is high before word 241 or low on it,
+* tuser is high on a word other than the first, tlast is high before word 241 (the header
+  included) or low on it,
   the reserved header bits are not zero, or the row number is over 63 (framing error). A
   word with tuser high always starts a new packet, and the packet that it cuts short is
   rejected. After a framing error, words without tuser are dropped until the next tuser.
@@ -391,6 +392,7 @@ Freeze
 
 If any partition or either stream's output buffer asks to stall, all pixel processing stops
 together: every register of the partitions' pipelines, the top's seam registers, the pixel
-path and the gap splitter. If a stall request is high after clock edge n, none of these
-registers changes at edge n+2 or later until the request falls, and processing restarts two
-edges after it falls. The SRAMs make no access while frozen. The links keep receiving.
+path and the gap splitter. The requests are ORed into one register. If that register is
+high after clock edge n, none of these registers changes at edge n+2 or later until it
+falls, and processing restarts at the second edge after it falls. The SRAMs make no access
+while frozen. The links keep receiving.

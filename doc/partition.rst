@@ -99,8 +99,9 @@ Lockstep
 ``lock_stall_o`` is registered. The top ORs the eight requests and the two stream buffers'
 requests into one register, and a second register drives ``lock_freeze_i`` of every
 partition with equal latency. ``lock_freeze_i`` goes straight to the enables of the
-partition's clock gates and SRAM enables. A partition asserts its request early enough that
-one more advance after it is safe.
+partition's clock gates and SRAM enables. A request that the partition registers at edge n
+reaches the OR register at edge n+1 and stops the pipeline from edge n+3, so the partition
+raises it early enough that two more advances are safe.
 
 At the start of the gap pass every partition samples ``lock_fill_i`` at the same point of its
 schedule. When it is high, every partition fills the next frame's row 0 into its line buffers
@@ -112,6 +113,8 @@ Configuration bus
 -----------------
 
 A strobe lasts one cycle. A write takes effect at that edge. Read data appears on
-``cfg_rdata_o`` two cycles after ``cfg_re_i`` and holds until the next read. The bus is
+``cfg_rdata_o`` two cycles after ``cfg_re_i`` and holds until the next read; a read sees a
+write made in its own strobe cycle. A coefficient is sampled by the lanes within the P
+cycles after its pixel starts. The bus is
 never frozen. The addresses and fields are the partition registers of the interface
 specification.
