@@ -1,0 +1,24 @@
+module sram_regfile_128x64 (
+  input  logic        clk,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_128x64 macro (
+    .wclk      (clk),
+    .rclk      (clk),
+    .waddr_in  (waddr),
+    .raddr_in  (raddr),
+    .wdata_in  (wdata),
+    .wmask_in  (wmask),
+    .wen_in    (wen),
+    .ren_in    (ren),
+    .rdata_out (rdata)
+  );
+
+endmodule
