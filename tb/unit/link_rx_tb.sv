@@ -193,7 +193,8 @@ module link_rx_tb;
       if (kind == CRC_BAD) begin
         expected_crc++;
       end
-      if (kind != GOOD && kind != CRC_BAD) begin
+      // a word without tuser after a finished packet is dropped without a count
+      if (kind != GOOD && kind != CRC_BAD && kind != STRAY) begin
         expected_framing++;
       end
     end
