@@ -184,7 +184,8 @@ module corr_lanes #(
         if (m >= P || Q >= PRODUCTS) begin : idle_g
           assign coef_choice[m][c] = '0;
         end else begin : busy_g
-          assign coef_choice[m][c] = coef[16*(45*c + coef_offset(Q)) +: 16];
+          localparam int OFFSET = 45 * c + coef_offset(Q);
+          assign coef_choice[m][c] = coef[16*OFFSET +: 16];
         end
       end
     end
