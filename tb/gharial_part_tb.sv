@@ -1,0 +1,691 @@
+`timescale 1ns/1ps
+module gharial_part_tb;
+  import gharial_tb_pkg::*;
+
+  localparam int LINK_DEPTH = 1 << 17;
+  localparam int PIXEL_DEPTH = 1 << 17;
+  localparam int TABLE_DEPTH = 1024;
+  localparam int PASS_PIXELS = COLUMNS;
+  localparam int FRAME_PIXELS = COLUMNS * CHIP_ROWS;
+  localparam int COEF_WORDS = 90;
+  localparam int ERR_LINK = 96;
+  localparam int ERR_SEAM = 99;
+  localparam int ROW_TIMEOUT = 100;
+  localparam logic [31:0] ROW_TIMEOUT_RESET = 32'd4095;
+
+  function automatic logic [31:0] coefficient_reset(int unsigned word);
+    logic [31:0] value = 0;
+    for (int unsigned half = 0; half < 2; half++) begin
+      int unsigned number = 2 * word + half;
+      int unsigned entry = number % 15;
+      if ((number % 45) / 15 == 0 && (entry == 0 || entry == 2 || entry == 5 || entry == 9 || entry == 14))
+        value[16 * half +: 16] = 16'd16384;
+    end
+    return value;
+  endfunction
+
+  // clock and reset
+  real period_ns = 0.7407;
+  logic clk = 0;
+  logic rst_n = 0;
+  longint unsigned cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2) clk = 1;
+      #(period_ns - period_ns / 2) clk = 0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // link
+  logic [31:0] link_tdata;
+  logic link_tvalid;
+  logic link_tready;
+  logic link_tlast;
+  logic link_tuser;
+  logic link_done;
+  logic link_load = 0;
+  logic link_restart = 0;
+  logic link_run = 0;
+  int unsigned link_gap_permille = 0;
+  int unsigned link_gap_max = 1;
+  int unsigned link_words;
+  logic [31:0] sizes [8];
+
+  link_source #(
+    .INDEX(-1),
+    .DEPTH(LINK_DEPTH)
+  ) u_source (
+    .clk,
+    .load(link_load),
+    .restart(link_restart),
+    .run(link_run),
+    .noise(1'b0),
+    .size(sizes[0]),
+    .gap_permille(link_gap_permille),
+    .gap_max(link_gap_max),
+    .tdata(link_tdata),
+    .tvalid(link_tvalid),
+    .tready(link_tready),
+    .tlast(link_tlast),
+    .tuser(link_tuser),
+    .done(link_done),
+    .words_sent(link_words)
+  );
+
+  axis_rule_check #(
+    .NAME("link"),
+    .WIDTH(32)
+  ) u_link_rules (
+    .clk,
+    .rst_n,
+    .tdata(link_tdata),
+    .tvalid(link_tvalid),
+    .tready(link_tready),
+    .tlast(link_tlast),
+    .tuser(link_tuser)
+  );
+
+  link_rate_check #(
+    .NAME("link")
+  ) u_link_rate (
+    .clk,
+    .enable(1'b1),
+    .tvalid(link_tvalid),
+    .tready(link_tready)
+  );
+
+  // lockstep as the top builds it, with extra freeze from the bench
+  logic lock_stall_o;
+  logic lock_row0_ready_o;
+  logic stall_seen = 0;
+  logic lock_freeze_i = 0;
+  logic fill_seen = 0;
+  logic lock_fill_i = 0;
+  logic extra_freeze = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stall_seen <= 0;
+      lock_freeze_i <= 0;
+      fill_seen <= 0;
+      lock_fill_i <= 0;
+    end else begin
+      stall_seen <= lock_stall_o | extra_freeze;
+      lock_freeze_i <= stall_seen;
+      fill_seen <= lock_row0_ready_o;
+      lock_fill_i <= fill_seen;
+    end
+  end
+
+  bit freeze_injection = 0;
+  int unsigned freeze_left = 0;
+  longint unsigned frozen_cycles = 0;
+
+  always @(posedge clk)
+    frozen_cycles <= frozen_cycles + lock_freeze_i;
+
+  always @(posedge clk) begin
+    if (!freeze_injection) begin
+      freeze_left = 0;
+    end else if (freeze_left > 0) begin
+      freeze_left--;
+    end else if (chance(8)) begin
+      freeze_left = random_range(1, 30);
+    end else if (random_below(10000) < 3) begin
+      freeze_left = random_range(100, 600);
+    end
+    extra_freeze <= freeze_left > 0;
+  end
+
+  // seam loop: one register each, frozen with the partition, so the chip faces its own copy
+  logic [63:0] seam_first_o;
+  logic [63:0] seam_last_o;
+  logic [63:0] seam_vert_o;
+  logic [63:0] seam_first_q = 0;
+  logic [63:0] seam_last_q = 0;
+  logic [63:0] seam_vert_q = 0;
+  logic [63:0] seam_first_i;
+  logic [63:0] seam_last_i;
+  logic [63:0] seam_vert_i;
+  logic [63:0] first_flip = 0;
+  logic [63:0] last_flip = 0;
+  logic [63:0] vert_flip = 0;
+  int unsigned fault_request = 0;
+  int unsigned fault_left = 0;
+  int unsigned fault_side = 0;
+  bit fault_garbage = 0;
+  int unsigned seam_errors_added = 0;
+  logic strap_first_seam = 0;
+  logic strap_last_seam = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      seam_first_q <= 0;
+      seam_last_q <= 0;
+      seam_vert_q <= 0;
+    end else if (!lock_freeze_i) begin
+      seam_first_q <= seam_first_o;
+      seam_last_q <= seam_last_o;
+      seam_vert_q <= seam_vert_o;
+    end
+  end
+
+  // faults for a given number of edges that are not frozen, the edges at which the receiver samples
+  always @(posedge clk) begin
+    logic [63:0] flip;
+    if (fault_left > 0 && !lock_freeze_i)
+      fault_left--;
+    if (fault_left == 0 && fault_request > 0) begin
+      fault_left = fault_request;
+      fault_request = 0;
+    end
+    flip = fault_garbage ? {random32(), random32()} : 64'h1 << (60 + random_below(4));
+    first_flip <= (fault_left > 0 && fault_side == 0) ? flip : 64'h0;
+    last_flip <= (fault_left > 0 && fault_side == 1) ? flip : 64'h0;
+    vert_flip <= (fault_left > 0 && fault_side == 2) ? flip : 64'h0;
+  end
+
+  assign seam_first_i = (strap_first_seam ? seam_first_q : 64'h0) ^ first_flip;
+  assign seam_last_i = (strap_last_seam ? seam_last_q : 64'h0) ^ last_flip;
+  assign seam_vert_i = seam_vert_q ^ vert_flip;
+
+  // configuration bus
+  logic cfg_sel_i = 0;
+  logic [1:0] cfg_we_i = 0;
+  logic cfg_re_i = 0;
+  logic [6:0] cfg_addr_i = 0;
+  logic [31:0] cfg_wdata_i = 0;
+  logic [31:0] cfg_rdata_o;
+
+  // the pixel bus is PIX_W bits wide; the bench learns P from the spacing of the first pixels
+  logic [79:0] pix_data_o;
+  logic pix_valid_o;
+  logic [15:0] scan_out;
+
+  gharial_part dut (
+    .clk,
+    .rst_n,
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(16'h0),
+    .scan_out,
+    .link_tdata,
+    .link_tvalid,
+    .link_tready,
+    .link_tlast,
+    .link_tuser,
+    .seam_first_i,
+    .seam_first_o,
+    .seam_last_i,
+    .seam_last_o,
+    .seam_vert_i,
+    .seam_vert_o,
+    .pix_data_o,
+    .pix_valid_o,
+    .lock_stall_o,
+    .lock_freeze_i,
+    .lock_row0_ready_o,
+    .lock_fill_i,
+    .lock_run_i(1'b1),
+    .cfg_sel_i,
+    .cfg_we_i,
+    .cfg_re_i,
+    .cfg_addr_i,
+    .cfg_wdata_i,
+    .cfg_rdata_o,
+    .strap_first_seam_i(strap_first_seam),
+    .strap_last_seam_i(strap_last_seam)
+  );
+
+  part_freeze_check u_freeze_check (
+    .clk,
+    .rst_n,
+    .lock_freeze_i,
+    .pix_valid_o,
+    .pix_data_o,
+    .seam_first_o,
+    .seam_last_o,
+    .seam_vert_o
+  );
+
+  // the logic is in reset from the first edge that sees rst_n low
+  logic reset_seen = 0;
+
+  always @(posedge clk) begin
+    if (reset_seen && !rst_n && link_tready)
+      fail("link_tready high while the partition is in reset");
+    reset_seen <= !rst_n;
+  end
+
+  // pixels as the top's pixel register takes them: one sample at every edge that is not frozen
+  logic [79:0] expected_pixels [PIXEL_DEPTH];
+  int unsigned expected_count = 0;
+  int unsigned pixels_seen = 0;
+  int unsigned cycles_per_pixel = 0;
+  int unsigned pixel_width = 80;
+  logic [80:0] early_samples [64];
+  int unsigned early_count = 0;
+  int unsigned valid_pulses = 0;
+  int unsigned chunk = 0;
+  logic [255:0] assembled = 0;
+  bit in_pixel = 0;
+  longint unsigned advancing_cycles = 0;
+
+  function automatic void check_pixel(logic [255:0] bits);
+    int unsigned frame;
+    int unsigned row;
+    int unsigned column;
+    logic [79:0] difference;
+    int unsigned bit_index;
+    frame = pixels_seen / FRAME_PIXELS;
+    row = (pixels_seen % FRAME_PIXELS) / PASS_PIXELS;
+    column = pixels_seen % PASS_PIXELS;
+    if (bits[255:80] != 0)
+      fail($sformatf("pixel %0d: bits above 79 are %h", pixels_seen, bits[255:80]));
+    if (pixels_seen >= expected_count) begin
+      fail($sformatf("pixel %0d beyond the %0d expected: %h", pixels_seen, expected_count, bits[79:0]));
+    end else if (bits[79:0] !== expected_pixels[pixels_seen]) begin
+      difference = bits[79:0] ^ expected_pixels[pixels_seen];
+      bit_index = 0;
+      while (bit_index < 79 && !difference[bit_index])
+        bit_index++;
+      fail($sformatf("pixel %0d (frame %0d row %0d column %0d, first wrong bit in plane %0d): expected %h, got %h",
+                     pixels_seen, frame, row, column, bit_index / 16, expected_pixels[pixels_seen], bits[79:0]));
+    end
+    pixels_seen++;
+  endfunction
+
+  function automatic void decode(logic valid, logic [79:0] data);
+    logic [79:0] part;
+    part = data & ((80'h1 << pixel_width) - 1);
+    if (valid) begin
+      if (in_pixel)
+        fail($sformatf("pixel %0d: pix_valid_o again after %0d of %0d cycles", pixels_seen, chunk, cycles_per_pixel));
+      in_pixel = 1;
+      chunk = 0;
+      assembled = 0;
+    end
+    if (in_pixel) begin
+      assembled[pixel_width * chunk +: 80] = part;
+      chunk++;
+      if (chunk == cycles_per_pixel) begin
+        in_pixel = 0;
+        check_pixel(assembled);
+      end
+    end
+  endfunction
+
+  // P is the smallest spacing of the first four pixels
+  function automatic void learn(logic valid, logic [79:0] data);
+    if (!valid && valid_pulses == 0)
+      return;
+    if (early_count == 64) begin
+      fail("no four pixels within 64 cycles of the first one");
+      return;
+    end
+    early_samples[early_count] = {valid, data};
+    early_count++;
+    if (valid) begin
+      valid_pulses++;
+      if (valid_pulses == 5) begin
+        int unsigned last = 0;
+        int unsigned spacing = 64;
+        for (int unsigned i = 1; i < early_count; i++) begin
+          if (early_samples[i][80]) begin
+            if (i - last < spacing)
+              spacing = i - last;
+            last = i;
+          end
+        end
+        if (spacing < 2 || spacing > 8) begin
+          fail($sformatf("pixels %0d cycles apart, P must lie in 2 to 8", spacing));
+          spacing = 3;
+        end
+        cycles_per_pixel = spacing;
+        pixel_width = (80 + spacing - 1) / spacing;
+        $display("pixel bus: P = %0d, %0d bits a cycle", cycles_per_pixel, pixel_width);
+        for (int unsigned i = 0; i < early_count; i++)
+          decode(early_samples[i][80], early_samples[i][79:0]);
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      in_pixel = 0;
+      chunk = 0;
+      if (cycles_per_pixel == 0) begin
+        early_count = 0;
+        valid_pulses = 0;
+      end
+    end else if (!lock_freeze_i) begin
+      advancing_cycles++;
+      if (cycles_per_pixel == 0)
+        learn(pix_valid_o, pix_data_o);
+      else
+        decode(pix_valid_o, pix_data_o);
+    end
+  end
+
+  task automatic finish_run();
+    $display("%0d of the cycles frozen, %0d pixels", frozen_cycles, pixels_seen);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+      $fatal(1, "BENCH FAIL");
+    end
+  endtask
+
+  // watchdog
+  longint unsigned progress_cycle = 0;
+  longint unsigned idle_limit = 60000;
+  longint unsigned cycle_limit = 1000000;
+  int unsigned last_pixels = 0;
+
+  always @(posedge clk) begin
+    if ((link_tvalid && link_tready) || pixels_seen != last_pixels || cfg_sel_i)
+      progress_cycle <= cycle;
+    last_pixels <= pixels_seen;
+    if (cycle > progress_cycle + idle_limit) begin
+      fail($sformatf("watchdog: no link word, pixel or register access for %0d cycles (%0d pixels)", idle_limit,
+                     pixels_seen));
+      finish_run();
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run passed %0d cycles (%0d pixels)", cycle_limit, pixels_seen));
+      finish_run();
+    end
+    if (too_many_errors()) begin
+      $display("stopping after %0d errors", error_count);
+      finish_run();
+    end
+  end
+
+  // a register in Verilator sees an assignment that a task makes at the same clock edge, so
+  // tasks sample at the edge and drive a fifth of a period after it.
+  task automatic next_cycle();
+    @(posedge clk);
+    #(period_ns / 5);
+  endtask
+
+  // configuration bus: a strobe for one cycle, read data two cycles after the strobe
+  task automatic cfg_write(input logic [6:0] word, input logic [31:0] data, input logic [1:0] halves = 2'b11);
+    next_cycle();
+    cfg_sel_i <= 1;
+    cfg_we_i <= halves;
+    cfg_addr_i <= word;
+    cfg_wdata_i <= data;
+    next_cycle();
+    cfg_sel_i <= 0;
+    cfg_we_i <= 0;
+  endtask
+
+  task automatic cfg_read(input logic [6:0] word, output logic [31:0] data);
+    next_cycle();
+    cfg_sel_i <= 1;
+    cfg_re_i <= 1;
+    cfg_addr_i <= word;
+    next_cycle();
+    cfg_sel_i <= 0;
+    cfg_re_i <= 0;
+    cfg_addr_i <= 7'(random_below(128));
+    @(posedge clk);
+    @(posedge clk);
+    data = cfg_rdata_o;
+    @(posedge clk);
+    if (cfg_rdata_o !== data)
+      fail($sformatf("cfg_rdata_o of word %0d changed from %h to %h before the next read", word, data, cfg_rdata_o));
+  endtask
+
+  task automatic cfg_check(input logic [6:0] word, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    cfg_read(word, data);
+    if (data !== expected)
+      fail($sformatf("register %0d %s: %h, expected %h", word, what, data, expected));
+  endtask
+
+  // case files
+  logic [47:0] cfg_table [TABLE_DEPTH];
+  logic [47:0] regs_table [TABLE_DEPTH];
+
+  task automatic load_case(string name);
+    case_dir = {"tests/cases/", name};
+    for (int i = 0; i < 8; i++)
+      sizes[i] = 0;
+    $readmemh({case_dir, "/sizes.mem"}, sizes, 0, 5);
+    if (sizes[1] > TABLE_DEPTH || sizes[3] > TABLE_DEPTH || sizes[2] > PIXEL_DEPTH || sizes[2] == 0) begin
+      fail($sformatf("%s: sizes.mem out of the bench's range", case_dir));
+      finish_run();
+    end
+    if (sizes[1] > 0)
+      $readmemh({case_dir, "/cfg.mem"}, cfg_table, 0, sizes[1] - 1);
+    if (sizes[3] > 0)
+      $readmemh({case_dir, "/regs.mem"}, regs_table, 0, sizes[3] - 1);
+    $readmemh({case_dir, "/pix.mem"}, expected_pixels, 0, sizes[2] - 1);
+    expected_count = sizes[2];
+    strap_first_seam = sizes[4][0];
+    strap_last_seam = sizes[5][0];
+    next_cycle();
+    link_load <= 1;
+    next_cycle();
+    link_load <= 0;
+    cycle_limit = cycle + 100000 + 80 * sizes[2];
+  endtask
+
+  // synchronous reset; with first_access the first link word waits through it and a register write
+  // comes in the first cycle after it
+  task automatic reset_partition(int unsigned length, bit first_access = 0,
+                                 logic [6:0] word = 0, logic [31:0] data = 0);
+    next_cycle();
+    rst_n <= 0;
+    link_run <= 0;
+    link_restart <= 1;
+    cfg_sel_i <= 0;
+    cfg_we_i <= 0;
+    cfg_re_i <= 0;
+    next_cycle();
+    link_restart <= 0;
+    link_run <= first_access;
+    repeat (length - 1)
+      next_cycle();
+    rst_n <= 1;
+    pixels_seen = 0;
+    if (first_access) begin
+      cfg_sel_i <= 1;
+      cfg_we_i <= 2'b11;
+      cfg_addr_i <= word;
+      cfg_wdata_i <= data;
+      next_cycle();
+      cfg_sel_i <= 0;
+      cfg_we_i <= 0;
+    end
+  endtask
+
+  task automatic configure();
+    for (int unsigned i = 0; i < sizes[1]; i++)
+      cfg_write(cfg_table[i][38:32], cfg_table[i][31:0]);
+  endtask
+
+  task automatic check_registers();
+    for (int unsigned i = 0; i < sizes[3]; i++)
+      cfg_check(regs_table[i][38:32], regs_table[i][31:0] + seam_errors_added * (regs_table[i][38:32] == ERR_SEAM),
+                "from regs.mem");
+  endtask
+
+  task automatic wait_pixels();
+    wait (pixels_seen >= expected_count);
+    repeat (2000)
+      @(posedge clk);
+    if (!link_done)
+      fail($sformatf("the link still holds words after the last pixel (%0d sent)", link_words));
+  endtask
+
+  task automatic run_case(string name);
+    freeze_injection = 1;
+    link_gap_permille = 5;
+    link_gap_max = 16;
+    load_case(name);
+    reset_partition(8);
+    configure();
+    link_run <= 1;
+    wait_pixels();
+    freeze_injection = 0;
+    check_registers();
+  endtask
+
+  // defaults, read and write, halves; the case then starts from the defaults again
+  task automatic register_access();
+    logic [31:0] values [COEF_WORDS];
+    for (int unsigned word = 0; word < COEF_WORDS; word++)
+      cfg_check(word, coefficient_reset(word), "after reset");
+    for (int unsigned word = ERR_LINK; word <= ERR_SEAM; word++)
+      cfg_check(word, 0, "after reset");
+    cfg_check(ROW_TIMEOUT, ROW_TIMEOUT_RESET, "after reset");
+    for (int unsigned word = 0; word < COEF_WORDS; word++) begin
+      values[word] = random32();
+      cfg_write(word, values[word]);
+    end
+    for (int unsigned word = 0; word < COEF_WORDS; word++)
+      cfg_check(word, values[word], "written");
+    for (int unsigned halves = 0; halves < 4; halves++) begin
+      int unsigned word;
+      logic [31:0] expected;
+      word = random_below(COEF_WORDS);
+      expected = values[word];
+      if (halves[0])
+        expected[15:0] = ~values[word][15:0];
+      if (halves[1])
+        expected[31:16] = ~values[word][31:16];
+      cfg_write(word, ~values[word], 2'(halves));
+      cfg_check(word, expected, $sformatf("after a write of halves %b", halves[1:0]));
+      values[word] = expected;
+    end
+    cfg_write(ROW_TIMEOUT, 32'h0000_1234);
+    cfg_check(ROW_TIMEOUT, 32'h0000_1234, "written");
+    for (int unsigned word = 0; word < COEF_WORDS; word++)
+      cfg_write(word, coefficient_reset(word));
+    cfg_write(ROW_TIMEOUT, ROW_TIMEOUT_RESET);
+  endtask
+
+  task automatic test_identity();
+    load_case("part_identity");
+    reset_partition(8);
+    register_access();
+    freeze_injection = 1;
+    link_gap_permille = 5;
+    link_gap_max = 16;
+    configure();
+    link_run <= 1;
+    wait_pixels();
+    freeze_injection = 0;
+    check_registers();
+  endtask
+
+  // each counter half clears on its own
+  task automatic test_errors();
+    run_case("part_errors");
+    for (int unsigned word = ERR_LINK; word <= ERR_SEAM; word++) begin
+      logic [31:0] value;
+      cfg_read(word, value);
+      if (value == 0)
+        continue;
+      cfg_write(word, 32'h0, 2'b01);
+      cfg_check(word, {value[31:16], 16'h0}, "after clearing bits 15:0");
+      cfg_write(word, 32'hFFFF_FFFF, 2'b10);
+      cfg_check(word, 32'h0, "after clearing bits 31:16");
+    end
+  endtask
+
+  // parity faults for exactly one pass of advancing cycles: every row pass uses three words of each
+  // seam side, and neither the vertical seam nor a module-edge input is used in a row pass
+  task automatic corrupt_one_pass(int unsigned side, bit garbage);
+    fault_side = side;
+    fault_garbage = garbage;
+    fault_request = 130 * cycles_per_pixel;
+    wait (fault_request == 0 && fault_left == 0);
+  endtask
+
+  task automatic wait_for_row(int unsigned frame, int unsigned row);
+    int unsigned target;
+    target = frame * FRAME_PIXELS + row * PASS_PIXELS + random_below(PASS_PIXELS);
+    wait (pixels_seen >= target);
+  endtask
+
+  task automatic test_seam_parity();
+    freeze_injection = 1;
+    link_gap_permille = 5;
+    link_gap_max = 16;
+    load_case("part_workload");
+    reset_partition(8);
+    configure();
+    link_run <= 1;
+    if (!strap_last_seam || strap_first_seam)
+      fail("part_workload is expected to have a module edge first and a seam last");
+    wait_for_row(0, 10);
+    corrupt_one_pass(1, 0);
+    seam_errors_added += 3;
+    wait_for_row(0, 20);
+    corrupt_one_pass(2, 0);
+    wait_for_row(0, 30);
+    corrupt_one_pass(0, 1);
+    wait_for_row(1, 40);
+    corrupt_one_pass(1, 0);
+    seam_errors_added += 3;
+    wait_pixels();
+    freeze_injection = 0;
+    check_registers();
+  endtask
+
+  // reset in mid-traffic, sometimes while frozen, then the whole case from its start
+  task automatic test_reset();
+    freeze_injection = 1;
+    link_gap_permille = 5;
+    link_gap_max = 16;
+    load_case("part_identity");
+    reset_partition(8);
+    configure();
+    link_run <= 1;
+    for (int unsigned n = 0; n < 3; n++) begin
+      repeat (random_range(800, 6000))
+        @(posedge clk);
+      reset_partition(random_range(8, 20), 1, ROW_TIMEOUT, 32'h0000_0ABC);
+      cfg_check(ROW_TIMEOUT, 32'h0000_0ABC, "written in the first cycle after reset");
+      cfg_write(ROW_TIMEOUT, ROW_TIMEOUT_RESET);
+    end
+    wait_pixels();
+    freeze_injection = 0;
+    check_registers();
+  endtask
+
+  string test_name;
+  int unsigned seed;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "part_workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($value$plusargs("error_limit=%d", error_limit));
+    seed_random(seed);
+    $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+    case (test_name)
+      "part_workload": run_case("part_workload");
+      "part_seams": run_case("part_seams");
+      "part_errors": test_errors();
+      "part_identity": test_identity();
+      "part_seam_parity": test_seam_parity();
+      "part_reset": test_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
