@@ -1,0 +1,109 @@
+SHELL := /bin/bash
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+include tools/tools.mk
+
+PART_OUT := $(BUILD)/gharial_part
+PART_NETLIST := $(PART_OUT)/synth/gharial_part.v
+PART_SDC := constraints/gharial_part.func.sdc
+TOP_OUT := $(BUILD)/gharial_mas
+TOP_NETLIST := $(TOP_OUT)/synth/gharial_mas.v
+TOP_SDC := constraints/gharial_mas.func.sdc
+
+-include flow/flow.mk
+.DEFAULT_GOAL := all
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PART_RTL := $(call design_files,designs/gharial_part.json)
+TOP_RTL := $(call design_files,designs/gharial_mas.json)
+PART_LIB_SS := $(PART_OUT)/abstract/gharial_part_ss.lib
+
+# the kit's clock gate model, which the RTL instantiates through its wrapper
+SIM_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CLOCK_NS := 0.7407
+SIGNOFF_CORES ?= 4
+
+.PHONY: all cases bench bench-part bench-top synth-part synth-top early early-part early-top \
+  signoff-ci-part signoff-ci-top ci clean
+
+all: synth-part synth-top
+
+cases:
+	python3 model/make_cases.py --out tests/cases
+
+# bench runs
+# Each run of a level's bench, as its design file lists them, through the
+# simulator. A run passes when it ends on BENCH PASS and never printed BENCH FAIL.
+bench: bench-part bench-top
+
+bench-part: LEVEL = gharial_part
+bench-top: LEVEL = gharial_mas
+bench-part bench-top:
+	@mkdir -p $(BUILD)/bench/$(LEVEL)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  designs/$(LEVEL).json > $(BUILD)/bench/$(LEVEL)/runs.txt
+	@failed=0; \
+	while read -r run; do \
+	  log=$(BUILD)/bench/$(LEVEL)/$$(echo "$$run" | sed 's/^+//; s/[^A-Za-z0-9=]\+/_/g').log; \
+	  if $(call simulate,tb/$(LEVEL).f,$(LEVEL)_tb,$$run +period_ns=$(CLOCK_NS),$$log) \
+	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "pass  $(LEVEL) $$run"; \
+	  else \
+	    echo "FAIL  $(LEVEL) $$run, see $$log"; failed=1; \
+	  fi; \
+	done < $(BUILD)/bench/$(LEVEL)/runs.txt; \
+	exit $$failed
+
+# synthesis
+synth-part: $(PART_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(PART_NETLIST): $(PART_RTL) $(PART_SDC) constraints/gharial_part.sdc constraints/common.sdc tools/synth.tcl
+	@mkdir -p $(dir $@)
+	$(call synthesize,gharial_part,$(dir $@),$(PART_SDC),,$(PART_RTL))
+	@cat $(dir $@)summary.txt
+
+# The partition is a black box at the top, timed by its slow view once the
+# flow has written one.
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) constraints/gharial_mas.sdc constraints/common.sdc tools/synth.tcl $(wildcard $(PART_LIB_SS))
+	@mkdir -p $(dir $@)
+	$(call synthesize,gharial_mas,$(dir $@),$(TOP_SDC),-box gharial_part $$([ -f $(PART_LIB_SS) ] && echo -lib $(PART_LIB_SS)),$(TOP_RTL))
+	@cat $(dir $@)summary.txt
+
+# Trial synthesis of the partition at another lane count, with the parameter
+# given on the command line and the RTL left as it is.
+$(PART_OUT)/lanes%/gharial_part.v: $(PART_RTL) $(PART_SDC) tools/synth.tcl
+	@mkdir -p $(dir $@)
+	$(call synthesize,gharial_part,$(dir $@),$(PART_SDC),-param LANES=$*,$(PART_RTL))
+	@cat $(dir $@)summary.txt
+
+# sign-off checks
+# The early run judges the placed layout where the flow has written its DEF,
+# else the synthesized netlist.
+early: early-part early-top
+
+early-part: $(PART_NETLIST)
+	signoff run signoff/gharial_part.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/part_early \
+	  --early $$([ -f $(PART_OUT)/place.def ] && echo $(PART_OUT)/place.def || echo $(PART_NETLIST))
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/gharial_mas.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/top_early \
+	  --early $$([ -f $(TOP_OUT)/place.def ] && echo $(TOP_OUT)/place.def || echo $(TOP_NETLIST))
+
+signoff-ci-part:
+	signoff run signoff/gharial_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/part_ci
+
+signoff-ci-top:
+	signoff run signoff/gharial_mas.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/top_ci
+
+# continuous integration
+# Run with -k, so that one failing step does not hide the state of the others.
+# The partition's views come before the top's synthesis, which times the
+# partition by them.
+ci: signoff-ci-part signoff-ci-top synth-part place-part abstract-part synth-top place-top early check-floorplan
+
+clean:
+	rm -rf $(BUILD)/gharial_part $(BUILD)/gharial_mas $(BUILD)/bench $(BUILD)/signoff

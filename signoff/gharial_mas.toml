@@ -1,0 +1,68 @@
+include = "signoff/gharial_mas.limits.toml"
+design = "designs/gharial_mas.json"
+
+[files]
+synth = "build/gharial_mas/synth/gharial_mas.v"
+def = "build/gharial_mas/final.def"
+gds = "build/gharial_mas/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gharial_mas.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gharial_mas.shift.sdc"]
+
+[[macro]]
+name = "gharial_part"
+lef = "build/gharial_part/abstract/gharial_part.lef"
+gds = "build/gharial_part/final.gds"
+lib = { slow = "build/gharial_part/abstract/gharial_part_ss.lib", typical = "build/gharial_part/abstract/gharial_part_tt.lib", fast = "build/gharial_part/abstract/gharial_part_ff.lib" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow, so the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_axil_n"]
+modes = ["func"]
+reason = "both resets may fall at any time and are released through a two-stage synchronizer of their own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_axil_n"]
+modes = ["shift"]
+reason = "the resets are held inactive while the chains shift, and the synchronizer flops are ordinary chain members then"
+
+[[timing.port]]
+name = ["div_phase"]
+modes = ["func"]
+output_ns = [0.0, 0.260]
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.260]
+output_ns = [0.0, 0.260]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
