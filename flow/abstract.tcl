@@ -1,0 +1,18 @@
+source $::env(FLOW_DIR)/read_design.tcl
+read_db $out/place.odb
+
+# write_timing_model counts an input's driving cell into every arc, so
+# the constraints are read without their port drivers
+set port_drivers 0
+read_sdc $::env(SDC)
+
+source $::env(FLOW_DIR)/estimate.tcl
+estimate_parasitics -placement
+
+set views $out/abstract
+file mkdir $views
+set name [string tolower $corner]
+write_timing_model -library_name ${design}_$name $views/${design}_$name.lib
+if {$name eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}

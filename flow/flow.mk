@@ -1,0 +1,110 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+ifndef PNR
+include $(FLOW_DIR)/../tools/tools.mk
+endif
+
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS ?= 4
+IMAGE_TOOL ?= openroad
+
+PART_OUT ?= $(BUILD)/gharial_part
+PART_NETLIST ?= $(PART_OUT)/synth/gharial_part.v
+PART_SDC ?= constraints/gharial_part.func.sdc
+TOP_OUT ?= $(BUILD)/gharial_mas
+TOP_NETLIST ?= $(TOP_OUT)/synth/gharial_mas.v
+TOP_SDC ?= constraints/gharial_mas.func.sdc
+
+PART_ABSTRACT := $(PART_OUT)/abstract
+PART_LEF := $(PART_ABSTRACT)/gharial_part.lef
+PART_VIEWS := $(PART_LEF) $(foreach corner,ss tt ff,$(PART_ABSTRACT)/gharial_part_$(corner).lib)
+KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeregfile_128x64.lef)
+
+flow_env = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) CORNER=ss
+part_env = $(flow_env) DESIGN=gharial_part OUT_DIR=$(PART_OUT) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) \
+  BLOCK_LEFS= BLOCK_LIBS=
+top_env = $(flow_env) DESIGN=gharial_mas OUT_DIR=$(TOP_OUT) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
+  BLOCK_LEFS=$(PART_LEF) BLOCK_LIBS=$(PART_ABSTRACT)/gharial_part_ss.lib
+
+# one stage in the router: $(call run_stage,ENVIRONMENT,SCRIPT); the log keeps the target's name
+define run_stage
+	@mkdir -p $(dir $@)logs
+	@echo "$(notdir $(2)) -> $@"
+	@$(1) $(PNR) -exit $(2) > $(dir $@)logs/$(notdir $(basename $@)).log 2>&1 || \
+	  { tail -40 $(dir $@)logs/$(notdir $(basename $@)).log; exit 1; }
+endef
+
+# pictures come from the open tool, since the router draws none:
+# $(call draw,DEF,HIDDEN_LAYERS,MICRONS_PER_PIXEL,BLOCK_LEFS)
+define draw
+	@echo "picture -> $@"
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(4)" IMAGE_DEF=$(1) \
+	  IMAGE_HIDDEN="$(2)" IMAGE_RESOLUTION=$(3) IMAGE_FILE=$@ \
+	  $(IMAGE_TOOL) -exit $(FLOW_DIR)/image.tcl > $(dir $@)logs/$(notdir $(basename $@))_image.log 2>&1 || \
+	  { tail -20 $(dir $@)logs/$(notdir $(basename $@))_image.log; exit 1; }
+endef
+
+.PHONY: floorplan-part pdn-part place-part abstract-part floorplan-top pdn-top place-top \
+  check-floorplan check-floorplan-part check-floorplan-top
+
+# partition
+floorplan-part: $(PART_OUT)/floorplan.odb
+pdn-part: $(PART_OUT)/pdn.odb
+place-part: $(PART_OUT)/place.odb $(PART_OUT)/floorplan.png $(PART_OUT)/place.png
+abstract-part: $(PART_VIEWS)
+
+$(PART_OUT)/floorplan.odb: $(PART_NETLIST) $(PART_SDC) $(FLOW_DIR)/read_design.tcl \
+    $(FLOW_DIR)/gharial_part/settings.tcl $(FLOW_DIR)/gharial_part/floorplan.tcl
+	$(call run_stage,$(part_env),$(FLOW_DIR)/gharial_part/floorplan.tcl)
+
+$(PART_OUT)/pdn.odb: $(PART_OUT)/floorplan.odb $(FLOW_DIR)/gharial_part/pdn.tcl
+	$(call run_stage,$(part_env),$(FLOW_DIR)/gharial_part/pdn.tcl)
+
+$(PART_OUT)/place.odb: $(PART_OUT)/pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/estimate.tcl
+	$(call run_stage,$(part_env),$(FLOW_DIR)/place.tcl)
+
+$(PART_OUT)/floorplan.png: $(PART_OUT)/pdn.odb $(FLOW_DIR)/image.tcl
+	$(call draw,$(PART_OUT)/pdn.def,M1 M2,0.1,)
+
+$(PART_OUT)/place.png: $(PART_OUT)/place.odb $(FLOW_DIR)/image.tcl
+	$(call draw,$(PART_OUT)/place.def,M1 M2 M5,0.1,)
+
+# views for the top, one session a corner, since a view written with several
+# corners loaded takes the slow clock-to-output
+$(PART_ABSTRACT)/gharial_part_%.lib: $(PART_OUT)/place.odb $(FLOW_DIR)/abstract.tcl
+	$(call run_stage,$(part_env) CORNER=$*,$(FLOW_DIR)/abstract.tcl)
+
+$(PART_LEF): $(PART_ABSTRACT)/gharial_part_ss.lib
+
+# top
+floorplan-top: $(TOP_OUT)/floorplan.odb
+pdn-top: $(TOP_OUT)/pdn.odb
+place-top: $(TOP_OUT)/place.odb $(TOP_OUT)/floorplan.png $(TOP_OUT)/place.png
+
+$(TOP_OUT)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(PART_VIEWS) $(FLOW_DIR)/read_design.tcl \
+    $(FLOW_DIR)/gharial_mas/settings.tcl $(FLOW_DIR)/gharial_mas/floorplan.tcl
+	$(call run_stage,$(top_env),$(FLOW_DIR)/gharial_mas/floorplan.tcl)
+
+$(TOP_OUT)/pdn.odb: $(TOP_OUT)/floorplan.odb $(FLOW_DIR)/gharial_mas/pdn.tcl
+	$(call run_stage,$(top_env),$(FLOW_DIR)/gharial_mas/pdn.tcl)
+
+$(TOP_OUT)/place.odb: $(TOP_OUT)/pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/estimate.tcl
+	$(call run_stage,$(top_env),$(FLOW_DIR)/place.tcl)
+
+$(TOP_OUT)/floorplan.png: $(TOP_OUT)/pdn.odb $(FLOW_DIR)/image.tcl
+	$(call draw,$(TOP_OUT)/pdn.def,M1 M2 M5 M6,0.2,$(PART_LEF))
+
+$(TOP_OUT)/place.png: $(TOP_OUT)/place.odb $(FLOW_DIR)/image.tcl
+	$(call draw,$(TOP_OUT)/place.def,M1 M2 M5 M6 M7,0.2,$(PART_LEF))
+
+# floorplan and scan targets of the placed levels
+check-floorplan: check-floorplan-part check-floorplan-top
+
+check-floorplan-part: $(PART_OUT)/place.odb
+	python3 $(FLOW_DIR)/check_floorplan.py --level gharial_part --settings $(FLOW_DIR)/gharial_part/settings.tcl \
+	  --floorplan $(PART_OUT)/floorplan.def --placed $(PART_OUT)/place.def $(addprefix --lef ,$(KIT_LEFS))
+
+check-floorplan-top: $(TOP_OUT)/place.odb
+	python3 $(FLOW_DIR)/check_floorplan.py --level gharial_mas --settings $(FLOW_DIR)/gharial_mas/settings.tcl \
+	  --placed $(TOP_OUT)/place.def $(addprefix --lef ,$(KIT_LEFS) $(PART_LEF))

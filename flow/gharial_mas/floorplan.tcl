@@ -1,0 +1,115 @@
+source $::env(FLOW_DIR)/read_design.tcl
+source $::env(FLOW_DIR)/gharial_mas/settings.tcl
+
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC)
+
+# scan flops in before the outline is sized, so the core holds their area
+set scan_async_ports {rst_n rst_axil_n}
+source $::env(FLOW_DIR)/scan_insert.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# the first number in a partition's name is its link index, and so its chip
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "gharial_part"} {
+    continue
+  }
+  if {![regexp {\d+} [$inst getName] index]} {
+    error "partition [$inst getName] has no link index in its name"
+  }
+  lappend partitions [list $index [$inst getName]]
+}
+set partitions [lsort -integer -index 0 $partitions]
+if {[llength $partitions] != 8} {
+  error "expected eight partitions, found [llength $partitions]"
+}
+set part_master [[$block findInst [lindex $partitions 0 1]] getMaster]
+set part_width [expr {double([$part_master getWidth]) / $dbu}]
+set part_height [expr {double([$part_master getHeight]) / $dbu}]
+
+# a 3 x 3 grid of partitions, channels rounded down onto the 48 nm pin tracks
+# (and the site in x), so that every orientation keeps the pins on track
+proc snap_down {value step} {
+  return [format %.3f [expr {floor($value / $step + 1e-9) * $step}]]
+}
+for {set i 0} {$i < 3} {incr i} {
+  set column_x($i) [snap_down [expr {$die_margin + $i * ($part_width + $channel)}] 0.432]
+  set row_y($i) [snap_down [expr {$die_margin + $i * ($part_height + $channel)}] 0.048]
+}
+set die_width [snap_down [expr {$column_x(2) + $part_width + $die_margin}] 0.432]
+set die_height [snap_down [expr {$row_y(2) + $part_height + $die_margin}] 0.27]
+set notch_x $column_x(2)
+set notch_y [snap_down $row_y(2) 0.27]
+puts [format "outline: partition %.3f x %.3f, die %.3f x %.3f, notch from (%.3f, %.3f)" \
+  $part_width $part_height $die_width $die_height $notch_x $notch_y]
+
+set die [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+set inner_x [expr {$die_width - $core_margin}]
+set inner_y [expr {$die_height - $core_margin}]
+set core [list $core_margin $core_margin $inner_x $core_margin \
+  $inner_x [expr {$notch_y - $core_margin}] [expr {$notch_x - $core_margin}] [expr {$notch_y - $core_margin}] \
+  [expr {$notch_x - $core_margin}] $inner_y $core_margin $inner_y]
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+foreach chip $chips entry $partitions {
+  lassign $chip_cell($chip) row column orientation
+  set name [lindex $entry 1]
+  place_macro -macro_name $name -location "$column_x($column) $row_y($row)" -orientation $orientation -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  puts "$chip: $name at ($column_x($column), $row_y($row)) $orientation"
+}
+
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+  -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# links enter beside their chip, from the west for the west column above the first row
+# and from the south for all others
+proc span {low high} {
+  return "[format %.3f $low]-[format %.3f $high]"
+}
+foreach chip $chips entry $partitions {
+  lassign $chip_cell($chip) row column orientation
+  set ports [get_ports "link[lindex $entry 0]_*"]
+  if {$column == 0 && $row > 0} {
+    set region "left:[span $row_y($row) [expr {$row_y($row) + $part_height}]]"
+  } else {
+    set region "bottom:[span $column_x($column) [expr {$column_x($column) + $part_width}]]"
+  }
+  set_io_pin_constraint -pin_names $ports -region $region
+}
+set north [get_ports {axil_* div_phase frame_sync}]
+set_io_pin_constraint -pin_names $north -region "top:[span 0 [expr {$notch_x - 2}]]"
+set west [get_ports {rst_n rst_axil_n scan_* test_mode}]
+set_io_pin_constraint -pin_names $west -region "left:[span 2 $row_y(1)]"
+
+# streams on the inner edges of the notch, lower chips on its floor, and the clock in its corner,
+# each pin just inside the edge on an M4 or M5 track
+proc next_track {value} {
+  return [format %.3f [expr {ceil(($value - 0.012) / 0.048 - 1e-9) * 0.048 + 0.012}]]
+}
+set pitch $stream_pin_pitch
+set length 0.192
+set x [next_track [expr {$notch_x + 4 * $pitch}]]
+foreach port [get_ports strm0_*] {
+  place_pin -pin_name [get_name $port] -layer $pin_layer_vertical -pin_size "0.024 $length" \
+    -location "$x [expr {$notch_y - $length / 2}]"
+  set x [expr {$x + $pitch}]
+}
+set y [next_track [expr {$notch_y + 4 * $pitch}]]
+foreach port [get_ports strm1_*] {
+  place_pin -pin_name [get_name $port] -layer $pin_layer_horizontal -pin_size "$length 0.024" \
+    -location "[expr {$notch_x - $length / 2}] $y"
+  set y [expr {$y + $pitch}]
+}
+place_pin -pin_name clk -layer $pin_layer_horizontal -pin_size "$length 0.024" \
+  -location "[expr {$notch_x - $length / 2}] [next_track [expr {$notch_y + 2 * $pitch}]]"
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+
+report_design_area
+write_db $out/floorplan.odb
+write_def $out/floorplan.def

@@ -1,0 +1,32 @@
+set platform $::env(PLATFORM_DIR)
+set design $::env(DESIGN)
+set out $::env(OUT_DIR)
+set_thread_count $::env(THREADS)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram7_128x64 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+foreach lef $::env(BLOCK_LEFS) {
+  read_lef $lef
+}
+
+# one corner a session, the slow one unless a view of another corner is written
+set corner [string toupper $::env(CORNER)]
+foreach group {AO INVBUF OA SIMPLE} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+  }
+}
+foreach vt {RVT LVT SLVT} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach macro {fakeram7_128x64 fakeregfile_128x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+foreach lib $::env(BLOCK_LIBS) {
+  read_liberty [string map [list _ss.lib _[string tolower $corner].lib] $lib]
+}
