@@ -1,8 +1,8 @@
 set clk_period 740.7
 set test_value 0
 
-# The scan ports carry no data in functional mode, but the chain hop to the
-# first and last partition is still timed, so each side gets 300 ps.
+# scan ports carry no data in functional mode; they keep a budget so that their
+# hold checks stay
 set scan_budget 300
 
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -14,3 +14,12 @@ create_generated_clock -name axil_clk -source [get_ports clk] -master_clock clk 
 set axil_clock axil_clk
 
 source constraints/gharial_mas.sdc
+
+# scan paths
+# scan_en holds every scan flop's SE at 0 here, so no flop's next state depends on
+# its SI, and the lockup latches feed only SI pins and scan_out. Setup on these
+# paths is false in this mode; their hold checks stay. flow/check_scan.py proves
+# the structure on each layout.
+set_false_path -setup -to [get_pins */SI]
+set_false_path -setup -to [get_ports scan_out*]
+set_false_path -setup -to [get_pins u_part_*/scan_in*]

@@ -112,9 +112,10 @@ row is taken.
 Configuration bus
 -----------------
 
-A strobe lasts one cycle. A write takes effect at that edge. Read data appears on
-``cfg_rdata_o`` two cycles after ``cfg_re_i`` and holds until the next read; a read sees a
-write made in its own strobe cycle. A coefficient is sampled by the lanes within the P
+A strobe lasts one cycle. A write is registered at the end of its strobe cycle and takes
+effect at the next edge, because the bus arrives from the far side of the top. Read data
+appears on ``cfg_rdata_o`` two cycles after ``cfg_re_i`` and holds until the next read; a
+read sees every write strobed at least one cycle before it. A coefficient is sampled by the lanes within the P
 cycles after its pixel starts. The bus is
 never frozen. The addresses and fields are the partition registers of the interface
 specification.

@@ -388,8 +388,12 @@ def check_scan(design, require_chains, problems):
         net = port_net.get(start)
         length = 0
         while net is not None and port_net.get(end) != net:
+            # a chain continues through a scan input, a lockup latch or a buffer, never
+            # through the functional loads that share the flop's output
             nexts = [(c, p) for c, p in loads.get(net, []) if c not in chained and
-                     (p in ("SI", "A") or p == "D" and design["components"][c]["master"].startswith(LATCHES))]
+                     (p == "SI" or p == "D" and design["components"][c]["master"].startswith(LATCHES))]
+            nexts += [(c, p) for c, p in loads.get(net, []) if c not in chained and p == "A" and
+                      design["components"][c]["master"].startswith(("BUF", "HB"))]
             if not nexts:
                 net = None
                 break

@@ -102,9 +102,11 @@ $(TOP_OUT)/place.png: $(TOP_OUT)/place.odb $(FLOW_DIR)/image.tcl
 check-floorplan: check-floorplan-part check-floorplan-top
 
 check-floorplan-part: $(PART_OUT)/place.odb
+	python3 $(FLOW_DIR)/check_scan.py $(PART_OUT)/place.v
 	python3 $(FLOW_DIR)/check_floorplan.py --level gharial_part --settings $(FLOW_DIR)/gharial_part/settings.tcl \
 	  --floorplan $(PART_OUT)/floorplan.def --placed $(PART_OUT)/place.def $(addprefix --lef ,$(KIT_LEFS))
 
 check-floorplan-top: $(TOP_OUT)/place.odb
+	python3 $(FLOW_DIR)/check_scan.py --block gharial_part $(TOP_OUT)/place.v
 	python3 $(FLOW_DIR)/check_floorplan.py --level gharial_mas --settings $(FLOW_DIR)/gharial_mas/settings.tcl \
 	  --placed $(TOP_OUT)/place.def $(addprefix --lef ,$(KIT_LEFS) $(PART_LEF))

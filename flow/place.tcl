@@ -17,6 +17,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
 puts "placement with repair: [expr {[clock seconds] - $start}] s"

@@ -35,9 +35,25 @@ module coef_regs (
 
   localparam logic [2879:0] COEF_RESET = coef_reset();
 
-  logic [1:0] write;
+  // writes are registered before the decode, since the bus arrives from the far side of the
+  // top and fans out to every coefficient bit
+  logic [1:0]  write;
+  logic [6:0]  write_addr;
+  logic [31:0] write_data;
 
-  assign write = cfg_sel_i ? cfg_we_i : 2'b00;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write <= 2'b00;
+    else
+      write <= cfg_sel_i ? cfg_we_i : 2'b00;
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_sel_i && cfg_we_i != 2'b00) begin
+      write_addr <= cfg_addr_i;
+      write_data <= cfg_wdata_i;
+    end
+  end
 
   // coefficients, word w holds coefficients 2w and 2w + 1
   always_ff @(posedge clk) begin
@@ -46,16 +62,16 @@ module coef_regs (
     end else begin
       for (int w = 0; w < COEF_WORDS; w++)
         for (int h = 0; h < 2; h++)
-          if (write[h] && cfg_addr_i == 7'(w))
-            coef[32*w + 16*h +: 16] <= cfg_wdata_i[16*h +: 16];
+          if (write[h] && write_addr == 7'(w))
+            coef[32*w + 16*h +: 16] <= write_data[16*h +: 16];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       row_timeout <= 16'd4095;
-    else if (write[0] && cfg_addr_i == 7'(TIMEOUT_WORD))
-      row_timeout <= cfg_wdata_i[15:0];
+    else if (write[0] && write_addr == 7'(TIMEOUT_WORD))
+      row_timeout <= write_data[15:0];
   end
 
   // error counters, in register order: ERR_LINK, ERR_ROW, ERR_PIPE, ERR_SEAM
@@ -68,7 +84,7 @@ module coef_regs (
   for (genvar c = 0; c < COUNTERS; c++) begin : counter_g
     logic clear;
 
-    assign clear = write[c % 2] && cfg_addr_i == 7'(ERR_WORD + c / 2);
+    assign clear = write[c % 2] && write_addr == 7'(ERR_WORD + c / 2);
 
     always_ff @(posedge clk) begin
       if (!rst_n || clear)

@@ -43,6 +43,9 @@ module coef_regs_tb;
   logic [15:0]   model_counter [7];
   logic [31:0]   model_rdata;
   logic          model_known = 1'b0;
+  logic [1:0]    write_prev = 2'b00;
+  logic [6:0]    address_prev;
+  logic [31:0]   data_prev;
   logic          read_pending = 1'b0;
   logic [6:0]    read_address;
 
@@ -110,6 +113,7 @@ module coef_regs_tb;
     end
 
     if (!rst_n) begin
+      write_prev = 2'b00;
       model_coef = identity_set();
       model_timeout = 16'd4095;
       foreach (model_counter[c])
@@ -126,20 +130,22 @@ module coef_regs_tb;
       read_pending = cfg_sel_i && cfg_re_i;
       read_address = cfg_addr_i;
 
-      write = cfg_sel_i ? cfg_we_i : 2'b00;
+      // writes are registered inside, so they act one edge after their strobe cycle
+      write = write_prev;
+      write_prev = cfg_sel_i ? cfg_we_i : 2'b00;
       if (!cfg_sel_i && cfg_we_i != 0)
         unselected_writes++;
       if (cfg_sel_i && cfg_re_i) begin
         reads++;
         if ((cfg_addr_i >= 90 && cfg_addr_i < 96) || cfg_addr_i > 100)
           unmapped_reads++;
-        if (write != 0)
+        if (write_prev != 0)
           read_with_write++;
       end
 
       for (int c = 0; c < 7; c++) begin
         logic clear;
-        clear = write[c % 2] && int'(cfg_addr_i) == 96 + c / 2;
+        clear = write[c % 2] && int'(address_prev) == 96 + c / 2;
         if (clear) begin
           if (count[c])
             clear_with_count++;
@@ -155,14 +161,16 @@ module coef_regs_tb;
 
       for (int h = 0; h < 2; h++) begin
         if (write[h]) begin
-          if (cfg_addr_i < 90)
-            model_coef[32*int'(cfg_addr_i) + 16*h +: 16] = cfg_wdata_i[16*h +: 16];
-          else if (cfg_addr_i == 100 && h == 0)
-            model_timeout = cfg_wdata_i[15:0];
-          else if (cfg_addr_i < 96 || cfg_addr_i > 100)
+          if (address_prev < 90)
+            model_coef[32*int'(address_prev) + 16*h +: 16] = data_prev[16*h +: 16];
+          else if (address_prev == 100 && h == 0)
+            model_timeout = data_prev[15:0];
+          else if (address_prev < 96 || address_prev > 100)
             unmapped_writes++;
         end
       end
+      address_prev = cfg_addr_i;
+      data_prev = cfg_wdata_i;
     end
     cycle <= cycle + 1;
   end
