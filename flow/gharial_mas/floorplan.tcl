@@ -12,15 +12,17 @@ source $::env(FLOW_DIR)/scan_insert.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# the first number in a partition's name is its link index, and so its chip
+# a partition's name ends in its chip, a0 to a3 or b0 to b3, and chip k of
+# A0 A1 A2 A3 B0 B1 B2 B3 takes link k
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "gharial_part"} {
     continue
   }
-  if {![regexp {\d+} [$inst getName] index]} {
-    error "partition [$inst getName] has no link index in its name"
+  if {![regexp {_([ab])([0-3])$} [$inst getName] -> chip_row chip_index]} {
+    error "partition [$inst getName] does not name its chip"
   }
+  set index [expr {($chip_row eq "b" ? 4 : 0) + $chip_index}]
   lappend partitions [list $index [$inst getName]]
 }
 set partitions [lsort -integer -index 0 $partitions]
