@@ -390,9 +390,9 @@ that they reset: rst_n's four-stage pipeline to the partitions keeps its length,
 Freeze
 ------
 
-If any partition or either stream's output buffer asks to stall, all pixel processing stops
+If any partition or the gap splitter's pixel store asks to stall, all pixel processing stops
 together: every register of the partitions' pipelines, the top's seam registers, the pixel
-path and the gap splitter. The requests are ORed into one register. If that register is
+path and the store's writes. The requests are ORed into one register. If that register is
 high after clock edge n, none of these registers changes at edge n+2 or later until it
 falls, and processing restarts at the second edge after it falls. The SRAMs make no access
 while frozen. The links keep receiving.

@@ -96,8 +96,8 @@ columns and rows from reset.
 Lockstep
 --------
 
-``lock_stall_o`` is registered. The top ORs the eight requests and the two stream buffers'
-requests into one register, and a second register drives ``lock_freeze_i`` of every
+``lock_stall_o`` is registered. The top ORs the eight requests and the gap splitter's
+request into one register, and a second register drives ``lock_freeze_i`` of every
 partition with equal latency. ``lock_freeze_i`` goes straight to the enables of the
 partition's clock gates and SRAM enables. A request that the partition registers at edge n
 reaches the OR register at edge n+1 and stops the pipeline from edge n+3, so the partition

@@ -85,11 +85,12 @@ Lockstep and freeze
 ~~~~~~~~~~~~~~~~~~~
 
 One freeze signal stops every pipeline register of every partition through clock gates,
-and with the same timing the top's seam registers, pixel registers, gap splitter and the
-packers' buffer writes. The SRAMs' enables are gated by it as well, so a frozen macro
-repeats no access. The stall requests of the eight partitions and the two packers are ORed
-into one register at the grid's center, and a second register broadcasts the freeze, so a
-request after edge n stops everything from edge n+2. The link receivers and the
+and with the same timing the top's seam registers, the pixel registers and the writes into
+the gap splitter's pixel store. The SRAMs' enables are gated by it as well, so a frozen macro
+repeats no access. The stall requests of the eight partitions and of the gap splitter's store are
+ORed into one register at the grid's center, and a second register broadcasts the freeze, so
+the OR register high after edge n stops everything from edge n+2, and a request that a
+partition registers at edge n stops it from edge n+3. The link receivers and the
 configuration registers are never frozen. A signal from a frozen register that a
 free-running register acts on is qualified by the freeze, so a held pulse acts once.
 
@@ -103,9 +104,11 @@ link_pipe         register slices for each link near the south and west edges, w
                   more stage for the links of inner partitions
 seam_route        the ten seam connections, one frozen register each way, placed midway
 lockstep          stall OR and freeze broadcast, fill choice, frame sync and run flag
-gap_split         virtual pixels of the gap pixels, in x for every row and in y in the
-                  gap pass, in slot order
-stream_pack       two packers, 8 pixels in 5 beats, packets, output buffer and stall
+gap_split         a store of four slots of the chips' pixels, written with the freeze and
+                  read freely, and the virtual pixels of the gap pixels, in x for every
+                  row and in y in the gap pass, in slot order; it asks for a stall when
+                  the store nears full
+stream_pack       two packers, 8 pixels in 5 beats, packets and a skid buffer
 axil_slave        AXI4-Lite on ``axil_clk``, register decode, configuration bus in the
                   core domain with per-partition select, broadcast and a read mux
 clk_rst           divide-by-two clock gate for ``axil_clk``, reset synchronizers, the
