@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size design. Slack figures are at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 22 ps setup uncertainty; before the clock tree
+they use ideal clocks and wire estimates from placement. Hold, overflow and DRC are given
+once the stage that measures them has run. The records beside this file give the cause and
+fix of each run that decided something.
+
+=====  ============  ==========  =========  ==========  ========  ========  ===  ==========  ===============================
+run    level         stage       WNS (ps)   TNS (ps)    hold      overflow  DRC  area (um2)  record
+=====  ============  ==========  =========  ==========  ========  ========  ===  ==========  ===============================
+p1     gharial_part  synthesis   +4 (est.)  n/a         n/a       n/a       n/a  6,954       ``part_lanes.rst``
+p2     gharial_part  placement   -84.0      -1,257.5    n/a       n/a       n/a  7,942       ``part_place.rst``
+p3     gharial_part  placement   -48.7      -6,060.3    n/a       n/a       n/a  7,942       ``part_place.rst``
+p4     gharial_part  placement   -49.7      -184.3      n/a       n/a       n/a  7,888       ``part_place.rst``
+p5     gharial_part  placement   0.0        0.0         n/a       n/a       n/a  7,888       ``part_place.rst``
+t1     gharial_mas   placement   -296.5     -150,589.9  n/a       n/a       n/a  112,064     ``top_place.rst``
+=====  ============  ==========  =========  ==========  ========  ========  ===  ==========  ===============================
+
+Area is the placed cell and macro area from the router's report; at the top it includes the
+eight partitions.
