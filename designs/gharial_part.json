@@ -49,6 +49,7 @@
       "+test=part_seams",
       "+test=part_errors",
       "+test=part_identity",
+      "+test=part_saturate",
       "+test=part_seam_parity",
       "+test=part_reset"
     ]

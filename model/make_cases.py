@@ -16,7 +16,7 @@ import os
 
 import numpy as np
 
-from correction import CLASSES, CORNER_GAP, GAP, ONE, TERMS, class_map
+from correction import CLASSES, CORNER_GAP, GAP, INTERIOR, NEXT_TO_GAP, ONE, TERMS, class_map
 from gharial import CHIPS, FIRST_SEAM, LAST_SEAM, Module, Partition
 from links import (COLUMNS, COUNTER_MAX, CRC_INDEX, PLANES, ROWS, crc32_words,
                    header_word, idle_entry, packet_entries, packet_words)
@@ -130,6 +130,20 @@ def clipping_coefficients():
         coefficients[position_class, 2, 4, 4] = 0x7FFF
         coefficients[position_class, 1, 4, 0] = 0x7FFF - 6000 * position_class
         coefficients[position_class, 2, 4, 1] = -0x8000
+    return coefficients
+
+
+def clipping_every_plane():
+    """Every plane clips: interior pixels add their own and plane 0's whole window twice over
+    and clip high where the flux is high, the other classes take twice the edge sum away and
+    clip low."""
+    coefficients = np.zeros((CLASSES, TERMS, PLANES, PLANES), dtype=np.int64)
+    for plane in range(PLANES):
+        coefficients[INTERIOR, :, plane, plane] = 0x7FFF
+        coefficients[INTERIOR, :, plane, 0] = 0x7FFF
+        for position_class in (NEXT_TO_GAP, GAP, CORNER_GAP):
+            coefficients[position_class, 0, plane, plane] = ONE
+            coefficients[position_class, 1, plane, plane] = -0x8000
     return coefficients
 
 
@@ -419,6 +433,14 @@ def case_part_errors():
     return PartitionCase("part_errors", entries, 2, False, True, partition_writes(rng))
 
 
+def case_part_saturate():
+    rng = np.random.RandomState(1111)
+    counts = module_frames(rng, 1, flux=9000.0)
+    words = pack_coefficients(clipping_every_plane())
+    writes = [(word, value) for word, value in enumerate(words)]
+    return PartitionCase("part_saturate", chip_link(0x0400, counts, 1), 1, True, True, writes)
+
+
 def case_part_identity():
     rng = np.random.RandomState(1010)
     counts = module_frames(rng, 1)
@@ -436,6 +458,7 @@ CASES = {
     "part_seams": case_part_seams,
     "part_errors": case_part_errors,
     "part_identity": case_part_identity,
+    "part_saturate": case_part_saturate,
 }
 
 

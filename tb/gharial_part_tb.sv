@@ -555,10 +555,14 @@ module gharial_part_tb;
     end
     for (int unsigned word = 0; word < COEF_WORDS; word++)
       cfg_check(word, values[word], "written");
-    for (int unsigned halves = 0; halves < 4; halves++) begin
+    // every word takes each pattern of halves, since each half of each word has a write
+    // decode of its own
+    for (int unsigned step = 0; step < 4 * COEF_WORDS; step++) begin
+      int unsigned halves;
       int unsigned word;
       logic [31:0] expected;
-      word = random_below(COEF_WORDS);
+      halves = step % 4;
+      word = step / 4;
       expected = values[word];
       if (halves[0])
         expected[15:0] = ~values[word][15:0];
@@ -679,6 +683,7 @@ module gharial_part_tb;
     case (test_name)
       "part_workload": run_case("part_workload");
       "part_seams": run_case("part_seams");
+      "part_saturate": run_case("part_saturate");
       "part_errors": test_errors();
       "part_identity": test_identity();
       "part_seam_parity": test_seam_parity();
