@@ -528,10 +528,10 @@ module gharial_part_tb;
       fail($sformatf("the link still holds words after the last pixel (%0d sent)", link_words));
   endtask
 
-  task automatic run_case(string name);
+  task automatic run_case(string name, int unsigned gap_permille = 5, int unsigned gap_max = 16);
     freeze_injection = 1;
-    link_gap_permille = 5;
-    link_gap_max = 16;
+    link_gap_permille = gap_permille;
+    link_gap_max = gap_max;
     load_case(name);
     reset_partition(8);
     configure();
@@ -682,7 +682,8 @@ module gharial_part_tb;
     $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
     case (test_name)
       "part_workload": run_case("part_workload");
-      "part_seams": run_case("part_seams");
+      // long link gaps starve the pipeline in mid-frame, so the partition must stall
+      "part_seams": run_case("part_seams", 4, 1500);
       "part_saturate": run_case("part_saturate");
       "part_errors": test_errors();
       "part_identity": test_identity();
