@@ -410,8 +410,9 @@ def case_part_workload():
 def case_part_seams():
     rng = np.random.RandomState(808)
     counts = module_frames(rng, 2, flux=800.0)
-    return PartitionCase("part_seams", chip_link(0xFFFF, counts, 1), 2, True, True,
-                         partition_writes(rng))
+    # the bench starves this link for long stretches, so the row timeout is off
+    writes = partition_writes(rng) + [(ROW_TIMEOUT, 0)]
+    return PartitionCase("part_seams", chip_link(0xFFFF, counts, 1), 2, True, True, writes)
 
 
 def case_part_errors():
