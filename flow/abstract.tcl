@@ -1,13 +1,17 @@
 source $::env(FLOW_DIR)/read_design.tcl
-read_db $out/place.odb
+read_db $out/final.odb
 
 # write_timing_model counts an input's driving cell into every arc, so
 # the constraints are read without their port drivers
 set port_drivers 0
 read_sdc $::env(SDC)
 
+# port budgets against the routed tree's mean arrival
 source $::env(FLOW_DIR)/estimate.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 
 set views $out/abstract
 file mkdir $views

@@ -20,6 +20,8 @@ PART_LEF := $(PART_ABSTRACT)/gharial_part.lef
 PART_VIEWS := $(PART_LEF) $(foreach corner,ss tt ff,$(PART_ABSTRACT)/gharial_part_$(corner).lib)
 KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeregfile_128x64.lef)
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
 
 flow_env = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) CORNER=ss
 part_env = $(flow_env) DESIGN=gharial_part OUT_DIR=$(PART_OUT) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) \
@@ -45,13 +47,17 @@ define draw
 	  { tail -20 $(dir $@)logs/$(notdir $(basename $@))_image.log; exit 1; }
 endef
 
-.PHONY: floorplan-part pdn-part place-part abstract-part floorplan-top pdn-top place-top \
-  check-floorplan check-floorplan-part check-floorplan-top
+.PHONY: floorplan-part pdn-part place-part cts-part route-part final-part abstract-part \
+  floorplan-top pdn-top place-top check-floorplan check-floorplan-part check-floorplan-top
 
 # partition
 floorplan-part: $(PART_OUT)/floorplan.odb
 pdn-part: $(PART_OUT)/pdn.odb
 place-part: $(PART_OUT)/place.odb $(PART_OUT)/floorplan.png $(PART_OUT)/place.png
+cts-part: $(PART_OUT)/cts.odb $(PART_OUT)/reports/cts_ss.rpt $(PART_OUT)/reports/cts_ff.rpt
+route-part: $(PART_OUT)/route.odb
+final-part: $(PART_OUT)/final.odb $(PART_OUT)/final.gds $(PART_OUT)/final.png \
+  $(PART_OUT)/reports/final_ss.rpt $(PART_OUT)/reports/final_ff.rpt
 abstract-part: $(PART_VIEWS)
 
 $(PART_OUT)/floorplan.odb: $(PART_NETLIST) $(PART_SDC) $(FLOW_DIR)/read_design.tcl \
@@ -64,15 +70,42 @@ $(PART_OUT)/pdn.odb: $(PART_OUT)/floorplan.odb $(FLOW_DIR)/gharial_part/pdn.tcl
 $(PART_OUT)/place.odb: $(PART_OUT)/pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/estimate.tcl
 	$(call run_stage,$(part_env),$(FLOW_DIR)/place.tcl)
 
+# the repairs behind the tree see the slow and the fast corner at once
+$(PART_OUT)/cts.odb: $(PART_OUT)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/gharial_part/settings.tcl
+	$(call run_stage,$(part_env) CORNER="ss ff",$(FLOW_DIR)/cts.tcl)
+
+$(PART_OUT)/route.odb: $(PART_OUT)/cts.odb $(FLOW_DIR)/route.tcl
+	$(call run_stage,$(part_env) CORNER="ss ff",$(FLOW_DIR)/route.tcl)
+
+$(PART_OUT)/final.odb: $(PART_OUT)/route.odb $(FLOW_DIR)/finish.tcl
+	$(call run_stage,$(part_env),$(FLOW_DIR)/finish.tcl)
+
+# the fakeram views have no layout, so their cells stay empty
+$(PART_OUT)/final.gds: $(PART_OUT)/final.odb $(FLOW_DIR)/gds.py
+	@echo "gds.py -> $@"
+	@$(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $(PART_OUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fake*' \
+	  --out $@ > $(PART_OUT)/logs/final_gds.log 2>&1 || { tail -20 $(PART_OUT)/logs/final_gds.log; exit 1; }
+
+# timing of a stage, one corner a session
+$(PART_OUT)/reports/cts_%.rpt: $(PART_OUT)/cts.odb $(FLOW_DIR)/report.tcl
+	$(call run_stage,$(part_env) STAGE=cts CORNER=$*,$(FLOW_DIR)/report.tcl)
+
+$(PART_OUT)/reports/final_%.rpt: $(PART_OUT)/final.odb $(FLOW_DIR)/report.tcl
+	$(call run_stage,$(part_env) STAGE=final CORNER=$*,$(FLOW_DIR)/report.tcl)
+
 $(PART_OUT)/floorplan.png: $(PART_OUT)/pdn.odb $(FLOW_DIR)/image.tcl
 	$(call draw,$(PART_OUT)/pdn.def,M1 M2,0.1,)
 
 $(PART_OUT)/place.png: $(PART_OUT)/place.odb $(FLOW_DIR)/image.tcl
 	$(call draw,$(PART_OUT)/place.def,M1 M2 M5,0.1,)
 
+$(PART_OUT)/final.png: $(PART_OUT)/final.odb $(FLOW_DIR)/image.tcl
+	$(call draw,$(PART_OUT)/final.def,M1 M6,0.1,)
+
 # views for the top, one session a corner, since a view written with several
 # corners loaded takes the slow clock-to-output
-$(PART_ABSTRACT)/gharial_part_%.lib: $(PART_OUT)/place.odb $(FLOW_DIR)/abstract.tcl
+$(PART_ABSTRACT)/gharial_part_%.lib: $(PART_OUT)/final.odb $(FLOW_DIR)/abstract.tcl
 	$(call run_stage,$(part_env) CORNER=$*,$(FLOW_DIR)/abstract.tcl)
 
 $(PART_LEF): $(PART_ABSTRACT)/gharial_part_ss.lib

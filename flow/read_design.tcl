@@ -14,19 +14,27 @@ foreach lef $::env(BLOCK_LEFS) {
   read_lef $lef
 }
 
-# one corner a session, the slow one unless a view of another corner is written
-set corner [string toupper $::env(CORNER)]
-foreach group {AO INVBUF OA SIMPLE} {
-  foreach vt {RVT LVT SLVT} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+# one corner a session, the slow one unless a view of another corner is written;
+# the repairs behind the clock tree load the slow and the fast corner together
+set corners [string toupper $::env(CORNER)]
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
+}
+foreach name $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner [string tolower $name]] : {}}]
+  foreach group {AO INVBUF OA SIMPLE} {
+    foreach vt {RVT LVT SLVT} {
+      read_liberty {*}$scene [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${name}_nldm_2*.lib*]] 0]
+    }
   }
-}
-foreach vt {RVT LVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro {fakeram7_128x64 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-foreach lib $::env(BLOCK_LIBS) {
-  read_liberty [string map [list _ss.lib _[string tolower $corner].lib] $lib]
+  foreach vt {RVT LVT SLVT} {
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${name}_nldm_220123.lib
+  }
+  foreach macro {fakeram7_128x64 fakeregfile_128x64} {
+    read_liberty {*}$scene $platform/lib/NLDM/$macro.lib
+  }
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty {*}$scene [string map [list _ss.lib _[string tolower $name].lib] $lib]
+  }
 }

@@ -22,3 +22,49 @@ set strap_pitch_m6 5.4
 set strap_offset_m6 1.35
 set power_activity 0.1
 array set block_power {fakeram7_128x64 0.0025 fakeregfile_128x64 0.0025}
+
+# clock tree
+# LVT buffers keep the insertion near 200 ps, so the 5% derates cost about 20 ps
+# of the 60 ps skew budget. The tree's own bound is what is left, less a reserve
+# for routing.
+set clock_layers M4-M6
+set clock_slew_limit 60
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_max_skew 30
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_early_clocks {fakeram7_128x64/clk fakeregfile_128x64/rclk}
+set late_clock_buffer BUFx2_ASAP7_75t_L
+set late_clock_room 40
+set late_clock_margin 15
+
+# freeze gates
+# 16 registers keep an ICGx5 edge under 50 ps. SLVT gates and enable buffers
+# win back the time that a gate's clock runs ahead of the registers.
+set clock_gate_cell ICGx5_ASAP7_75t_SL
+set sinks_per_gate 16
+set enable_root_inverter INVx8_ASAP7_75t_SL
+set enable_buffer {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set enable_fanout {12 5 5}
+
+# ports and repair behind the tree
+set port_buffer BUFx4f_ASAP7_75t_L
+
+# Slew is repaired toward 110 ps and hold to 10 ps, so that the tighter limits of
+# the next stepping cost little.
+set slew_margin 30
+set hold_margin 10
+set threshold_setup_room 5
+set threshold_margin 3
+
+# routing and fill
+set route_adjustment 0.25
+# each Vt's rows take fill of their own implant
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set physical_cells [concat $fill_cells $tap_cell]

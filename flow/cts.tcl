@@ -1,0 +1,328 @@
+source $::env(FLOW_DIR)/read_design.tcl
+source $::env(FLOW_DIR)/$design/settings.tcl
+read_db $out/place.odb
+read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/estimate.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set start [clock seconds]
+
+proc center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# scan enable tree
+# scan_en is held by case analysis, so the repairs see no slew on its tree and
+# may rebuild it with weak cells. The tree stays as placement built it.
+set scan_nets {}
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend scan_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst getFirstOutput] getNet]
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+}
+set_dont_touch [get_nets $scan_nets]
+puts "scan enable: [llength $scan_nets] nets kept"
+
+# port buffers
+# Every input gets a buffer of its own, which the repairs keep, so that the top
+# sees one known load at each pin. An output gets one where a gate or latch
+# drives it, since a buffer behind a register would only cost its budget.
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -buffer_cell $port_buffer
+foreach bterm [$block getBTerms] {
+  set driver [[$bterm getNet] getFirstOutput]
+  if {[$bterm getIoType] eq "OUTPUT" && $driver ne "NULL" &&
+      ![regexp {^(SDF|BUF)} [[[$driver getInst] getMaster] getName]]} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] \
+      -buffer_name output -net_name output_net
+  }
+}
+detailed_placement
+
+# macro clock pins off the tree
+# The builder would give the macros a branch of their own, clocked well ahead of
+# the registers, so their pins wait until the register tree stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" ||
+        ([$iterm isInputSignal] && [[$iterm getMTerm] getName] in {clk wclk rclk})} {
+      dict lappend macro_clocks [$inst getName] [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
+# clock gates at the leaves
+# The freeze reaches the gates' enables 460 ps after the registers' mean clock,
+# and a gate at the root would see its clock about 200 ps early. Each gate is
+# therefore split into copies that drive one leaf cluster each, so their clock
+# pins sit one gate delay ahead of the registers.
+proc split_sinks {sinks groups} {
+  if {$groups <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set low_groups [expr {$groups / 2}]
+  set cut [expr {round(double([llength $sinks]) * $low_groups / $groups)}]
+  concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $low_groups] \
+    [split_sinks [lrange $sorted $cut end] [expr {$groups - $low_groups}]]
+}
+
+set gate_master [$db findMaster $clock_gate_cell]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list {*}[center $iterm] $iterm]
+    }
+  }
+  set groups [expr {int(ceil(double([llength $sinks]) / $sinks_per_gate))}]
+  set index 0
+  foreach group [split_sinks $sinks $groups] {
+    if {$index == 0} {
+      set copy $gate
+      set net $gated_net
+      $copy swapMaster $gate_master
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_$index"]
+      set net [odb::dbNet_create $block "[$gated_net getName]_$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        [lindex $sink 2] connect $net
+      }
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  puts "clock gate [$gate getName]: [llength $sinks] sinks on $groups copies"
+}
+
+# freeze enable tree
+# The copies' enables are buffered from the bottom up in clusters, each buffer at
+# the middle of its loads. The repair buffers a net this wide in up to seven
+# stages, so the tree is kept from it by dont_touch.
+set loads {}
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    lappend loads [list {*}[center [$gate findITerm ENA]] "[$gate getName]/ENA"]
+  }
+}
+set dbu [$block getDefUnits]
+set enable_buffers {}
+set level 0
+foreach fanout $enable_fanout {
+  set next {}
+  foreach group [split_sinks $loads [expr {int(ceil(double([llength $loads]) / $fanout))}]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / double([llength $group])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group])}]
+    set buffer [insert_buffer -buffer_cell [lindex $enable_buffer $level] -load_pins [get_pins [lmap load $group { lindex $load 2 }]] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name freeze_enable -net_name freeze_enable_net]
+    lappend next [list [expr {round($x)}] [expr {round($y)}] "[get_full_name $buffer]/A"]
+    lappend enable_buffers [get_full_name $buffer]
+  }
+  set loads $next
+  incr level
+}
+# The tree gets an inverter of its own beside the shared one, so that the
+# freeze's other loads by the port keep theirs.
+set top_pins [lmap load $loads { lindex $load 2 }]
+set shared [[[sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $top_pins 0]]]] getFirstOutput] getInst]
+if {![string match INV* [[$shared getMaster] getName]]} {
+  error "freeze enable: [$shared getName] is no inverter"
+}
+set root [odb::dbInst_create $block [$db findMaster $enable_root_inverter] freeze_enable_root]
+set root_net [odb::dbNet_create $block freeze_enable_root_net]
+[$root getFirstInput] connect [[$shared getFirstInput] getNet]
+[$root getFirstOutput] connect $root_net
+foreach pin $top_pins {
+  [sta::sta_to_db_pin [get_pins $pin]] connect $root_net
+}
+$root setLocation {*}[$shared getLocation]
+$root setPlacementStatus PLACED
+set_net_routing -layers $clock_layers [get_nets -of_objects [get_pins [lmap name [lrange [concat $enable_buffers freeze_enable_root] end-5 end] { string cat $name /Y }]]]
+set_dont_touch [get_cells [concat $enable_buffers freeze_enable_root]]
+set_dont_touch [get_nets -of_objects [get_pins [lmap name [concat $enable_buffers freeze_enable_root] { string cat $name /Y }]]]
+puts "freeze enable: [llength $enable_buffers] buffers"
+detailed_placement
+
+# tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -apply_ndr root_only -clk_nets clk
+puts "clock tree: [expr {[clock seconds] - $start}] s"
+
+# macros onto the register tree
+# Each macro clock pin gets a buffer beside it, fed from the net that feeds the
+# nearest leaf buffer, so the macro is clocked with the registers. The freeze
+# reaches the SRAM enables straight from its port, with a window between the
+# slow corner's setup and the fast corner's 50 ps macro hold that is narrower
+# than the corners' delay ratio allows. The pins that check those enables are
+# therefore fed one level higher, which the 300 ps of read data slack pays for.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    dict set leaves [$driver getInst] 1
+  }
+}
+set leaves [dict keys $leaves]
+dict for {name pins} $macro_clocks {
+  set groups [dict create]
+  foreach entry $pins {
+    set pin [lindex $entry 0]
+    set level [expr {"[[[$pin getInst] getMaster] getName]/[[$pin getMTerm] getName]" in $macro_early_clocks}]
+    dict lappend groups $level $pin
+  }
+  dict for {level group} $groups {
+    set box [[lindex $group 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best 0
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    set feed [[$nearest getFirstInput] getNet]
+    for {set up 0} {$up < $level} {incr up} {
+      set feed [[[[$feed getFirstOutput] getInst] getFirstInput] getNet]
+    }
+    set label "${name}_[[[lindex $group 0] getMTerm] getName]"
+    set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] "clkbuf_macro_$label"]
+    set net [odb::dbNet_create $block "clknet_macro_$label"]
+    $net setSigType CLOCK
+    [$buffer getFirstInput] connect $feed
+    [$buffer getFirstOutput] connect $net
+    foreach pin $group {
+      $pin connect $net
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "macro $label: fed from [$feed getName], [expr {$level ? "one level above" : "beside"}] leaf [$nearest getName]"
+  }
+}
+detailed_placement
+
+# timing behind the tree
+# Port budgets count from the registers' mean clock arrival once the tree stands.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# late inputs
+# A register that takes a port's signal too late, or within a margin of it, and
+# has room to spare as the start of its own paths, gets its clock pin behind one
+# more buffer on its leaf.
+proc worst_slack {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}
+}
+set late [dict create]
+foreach path [find_timing_paths -path_delay max -from [all_inputs] -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $late_clock_margin] {
+  set end [get_property $path endpoint]
+  if {[catch {get_property [get_lib_cells -of_objects [get_cells -of_objects $end]] name} master] ||
+      ![string match SDF* $master]} {
+    continue
+  }
+  set cell [get_cells -of_objects $end]
+  if {[worst_slack -path_delay max -from $cell] < $late_clock_room} {
+    continue
+  }
+  set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+  dict lappend late [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+}
+dict for {net pins} $late {
+  set_dont_touch [insert_buffer -buffer_cell $late_clock_buffer -load_pins [get_pins $pins] -buffer_name clkbuf_late -net_name clknet_late]
+  puts "late inputs: [llength $pins] registers of $net clocked one buffer later"
+}
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_wns
+report_tns
+report_worst_slack -min
+report_tns -min
+
+repair_design -slew_margin $slew_margin
+repair_timing -setup -skip_pin_swap -skip_vt_swap
+
+# port paths behind the tree
+# The tree takes about 35 ps from a path that starts at a port, which the
+# freeze's way into the reorder's head registers cannot spare. Cells of port
+# paths that still miss take the SLVT twin of their size, which the repair
+# itself never picks.
+set swapped {}
+foreach path [find_timing_paths -path_delay max -from [all_inputs] -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst getName] in $swapped} {
+      continue
+    }
+    set name [[$inst getMaster] getName]
+    set twin [$db findMaster [regsub {_ASAP7_75t_[RL]$} $name _ASAP7_75t_SL]]
+    if {$twin ne "NULL" && $twin ne [$inst getMaster] && ![regexp {^(SDF|DLL|ICG)} $name]} {
+      $inst swapMaster $twin
+      lappend swapped [$inst getName]
+    }
+  }
+}
+puts "port paths: [llength $swapped] cells to SLVT"
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+puts "clock tree with repair: [expr {[clock seconds] - $start}] s"
+
+file mkdir $out/reports
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_clock_latency
+report_wns
+report_tns
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} \
+  -digits 1 > $out/reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} \
+  -digits 1 > $out/reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/cts_limits.rpt
+
+write_db $out/cts.odb
+write_def $out/cts.def
