@@ -1,4 +1,7 @@
-module axil_slave (
+module axil_slave #(
+  parameter int BUS_STAGES = 0,
+  parameter int RETURN_STAGES = 0
+) (
   input  logic            clk,
   input  logic            axil_clk,
   input  logic            rst_n,
@@ -182,20 +185,31 @@ module axil_slave (
   // core side
   // Requests are taken at the clk edge inside an axil_clk cycle (div_phase low), once
   // each. A done flag is held until the next axil_clk edge so the slave sees it once.
+  // BUS_STAGES registers stand between the strobes and the partitions and RETURN_STAGES
+  // between their read data and this slave. A write is done once it has reached its
+  // partition, and read data is taken when the answer, two cycles after the strobe
+  // reaches the partition, has come back.
 
-  logic       take;
-  logic       write_take;
-  logic       read_take;
-  logic       write_step;
-  logic [2:0] read_step;
-  logic [2:0] read_part;
-  logic       read_from_top;
-  logic [1:0] read_top_word;
-  logic [15:0] frames_out;
+  localparam int WRITE_STEPS = 1 + BUS_STAGES;
+  localparam int READ_STEPS = 3 + BUS_STAGES + RETURN_STAGES;
+
+  logic                   take;
+  logic                   write_take;
+  logic                   read_take;
+  logic [WRITE_STEPS-1:0] write_step;
+  logic [READ_STEPS-1:0]  read_step;
+  logic                   write_end;
+  logic                   read_end;
+  logic [2:0]             read_part;
+  logic                   read_from_top;
+  logic [1:0]             read_top_word;
+  logic [15:0]            frames_out;
 
   assign take = ~div_phase & ~core_busy;
   assign write_take = take & write_go;
   assign read_take = take & read_go;
+  assign write_end = write_step[WRITE_STEPS-1];
+  assign read_end = read_step[READ_STEPS-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,13 +223,13 @@ module axil_slave (
       cfg_re <= 1'b0;
       stall_clear <= 1'b0;
     end else begin
-      write_step <= write_take;
-      read_step <= {read_step[1:0], read_take};
-      write_done <= write_step | (write_done & ~div_phase);
-      read_done <= read_step[2] | (read_done & ~div_phase);
+      write_step <= (write_step << 1) | WRITE_STEPS'(write_take);
+      read_step <= (read_step << 1) | READ_STEPS'(read_take);
+      write_done <= write_end | (write_done & ~div_phase);
+      read_done <= read_end | (read_done & ~div_phase);
       if (write_take | read_take)
         core_busy <= 1'b1;
-      else if (write_step | read_step[2])
+      else if (write_end | read_end)
         core_busy <= 1'b0;
 
       // strobes last one cycle
@@ -250,9 +264,9 @@ module axil_slave (
     end
   end
 
-  // read data, registered after the mux; partitions answer two cycles after the strobe
+  // read data, registered after the mux
   always_ff @(posedge clk) begin
-    if (read_step[2]) begin
+    if (read_end) begin
       if (core_resp == SLVERR)
         core_rdata <= '0;
       else if (read_from_top)
@@ -267,11 +281,18 @@ module axil_slave (
     end
   end
 
+  // The beat is counted a cycle late, from a register, because it comes from the
+  // stream's port at the far corner.
+  logic sof_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      sof_seen <= 1'b0;
       frames_out <= '0;
-    else
-      frames_out <= frames_out + 16'(sof_sent);
+    end else begin
+      sof_seen <= sof_sent;
+      frames_out <= frames_out + 16'(sof_seen);
+    end
   end
 
 endmodule

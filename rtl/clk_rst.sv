@@ -1,14 +1,16 @@
-module clk_rst (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       rst_axil_n,
-  input  logic       test_mode,
-  output logic       axil_clk,
-  output logic       div_phase,
-  output logic [7:0] rst_part_n,
-  output logic       rst_core_n,
-  output logic       core_ready,
-  output logic       rst_axil_sync_n
+module clk_rst #(
+  parameter int CORE_COPIES = 1
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   rst_axil_n,
+  input  logic                   test_mode,
+  output logic                   axil_clk,
+  output logic                   div_phase,
+  output logic [7:0]             rst_part_n,
+  output logic [CORE_COPIES-1:0] rst_core_n,
+  output logic                   core_ready,
+  output logic                   rst_axil_sync_n
 );
 
   // core reset synchronizer
@@ -41,27 +43,38 @@ module clk_rst (
   );
 
   // partition reset pipeline
-  // The last stage is copied once for each partition and once for the top, so every
-  // partition leaves reset at the same edge as the top's own logic. The copies are loaded
-  // through an if for the same reason as the toggle: until rst_n has come through, an
-  // unknown stage reads as reset in four-state simulation.
+  // The last stage is copied once for each partition, and the top's logic gets
+  // CORE_COPIES copies, so every partition leaves reset at the same edge as the top. The
+  // stage before it has a copy for each row of the floorplan (chips 0 to 2, 3 to 5, 6
+  // and 7) and one for the top, so that no register fans out over the whole die. The
+  // copies are loaded through an if for the same reason as the toggle: until rst_n has
+  // come through, an unknown stage reads as reset in four-state simulation. A
+  // partition's copy holds the reset itself, so that the kit's flop, whose only output is
+  // inverted, drives the partition's pin without a gate: the partition leaves that pin
+  // about 80 ps.
 
-  logic [2:0] reset_stage;
-  logic       reset_done;
+  logic [1:0] reset_stage;
+  logic [3:0] reset_tail;
+  logic [3:0] reset_done;
+  logic [7:0] part_reset;
 
   always_comb begin
-    if (reset_stage[2])
-      reset_done = 1'b1;
-    else
-      reset_done = 1'b0;
+    for (int g = 0; g < 4; g++)
+      if (reset_tail[g])
+        reset_done[g] = 1'b1;
+      else
+        reset_done[g] = 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    reset_stage <= {reset_stage[1:0], core_sync_n};
-    rst_part_n <= {8{reset_done}};
-    rst_core_n <= reset_done;
-    core_ready <= reset_done;
+    reset_stage <= {reset_stage[0], core_sync_n};
+    reset_tail <= {4{reset_stage[1]}};
+    part_reset <= ~{{2{reset_done[2]}}, {3{reset_done[1]}}, {3{reset_done[0]}}};
+    rst_core_n <= {CORE_COPIES{reset_done[3]}};
+    core_ready <= reset_done[3];
   end
+
+  assign rst_part_n = ~part_reset;
 
   // axil_clk domain reset
   // rst_n also clears the slave, so both inputs go into its synchronizer.

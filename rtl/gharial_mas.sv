@@ -99,16 +99,26 @@ module gharial_mas (
   assign scan_out = '0;
 
   // clocks and resets
+  // The top's logic takes its reset from copies of one register, a copy for each link
+  // (0 to 7) and for each unit, since they stand all over the die.
 
-  logic       axil_clk;
-  logic [7:0] rst_part_n;
-  logic       rst_core_n;
-  logic       core_ready;
-  logic       rst_axil_sync_n;
-  logic       core_open;
-  logic       axil_open;
+  localparam int RESET_LOCKSTEP = 8;
+  localparam int RESET_SPLIT = 9;
+  localparam int RESET_PACK = 10;
+  localparam int RESET_SLAVE = 12;
+  localparam int RESETS = 13;
 
-  clk_rst u_clk_rst (
+  logic              axil_clk;
+  logic [7:0]        rst_part_n;
+  logic [RESETS-1:0] rst_core_n;
+  logic              core_ready;
+  logic              rst_axil_sync_n;
+  logic              core_open;
+  logic              axil_open;
+
+  clk_rst #(
+    .CORE_COPIES (RESETS)
+  ) u_clk_rst (
     .clk             (clk),
     .rst_n           (rst_n),
     .rst_axil_n      (rst_axil_n),
@@ -134,7 +144,7 @@ module gharial_mas (
   logic [7:0]  part_fill;
   logic [7:0]  part_run;
   logic        top_stall;
-  logic        top_advance;
+  logic [3:0]  top_advance;
   logic        stall_clear;
   logic [15:0] frame_sync_count;
   logic [15:0] stall_count;
@@ -142,7 +152,7 @@ module gharial_mas (
 
   lockstep u_lockstep (
     .clk              (clk),
-    .rst_n            (rst_core_n),
+    .rst_n            (rst_core_n[RESET_LOCKSTEP]),
     .part_stall       (part_stall),
     .top_stall        (top_stall),
     .part_freeze      (part_freeze),
@@ -158,14 +168,15 @@ module gharial_mas (
 
   clock_gate u_gate_frozen (
     .clk       (clk),
-    .enable    (top_advance),
+    .enable    (top_advance[0]),
     .test_mode (test_mode),
     .clk_gated (clk_frozen)
   );
 
   // links
   // Links of the partitions that do not touch the south or west edge (B0, B1, B2) run
-  // through the channels and get a second stage.
+  // through the channels and get a second stage. B0's comes from the south past A0 to
+  // its pins on the far side, about 250 um, and gets a third.
 
   logic [7:0][31:0] port_tdata;
   logic [7:0]       port_tvalid;
@@ -228,10 +239,10 @@ module gharial_mas (
 
   for (genvar k = 0; k < 8; k++) begin : g_link
     link_pipe #(
-      .STAGES (k >= 4 && k <= 6 ? 2 : 1)
+      .STAGES (k == 4 ? 3 : k == 5 || k == 6 ? 2 : 1)
     ) u_link_pipe (
       .clk       (clk),
-      .rst_n     (rst_core_n),
+      .rst_n     (rst_core_n[k]),
       .port_open (core_open),
       .s_tdata   (port_tdata[k]),
       .s_tvalid  (port_tvalid[k]),
@@ -262,6 +273,12 @@ module gharial_mas (
   logic [6:0]            cfg_addr;
   logic [31:0]           cfg_wdata;
   logic [7:0][31:0]      cfg_rdata;
+  logic [7:0]            part_sel;
+  logic [7:0][1:0]       part_we;
+  logic [7:0]            part_re;
+  logic [7:0][6:0]       part_addr;
+  logic [7:0][31:0]      part_wdata;
+  logic [7:0][31:0]      part_rdata;
 
   gharial_part u_part_a0 (
     .clk                (clk),
@@ -288,12 +305,12 @@ module gharial_mas (
     .lock_row0_ready_o  (row0_ready[0]),
     .lock_fill_i        (part_fill[0]),
     .lock_run_i         (part_run[0]),
-    .cfg_sel_i          (cfg_sel[0]),
-    .cfg_we_i           (cfg_we),
-    .cfg_re_i           (cfg_re),
-    .cfg_addr_i         (cfg_addr),
-    .cfg_wdata_i        (cfg_wdata),
-    .cfg_rdata_o        (cfg_rdata[0]),
+    .cfg_sel_i          (part_sel[0]),
+    .cfg_we_i           (part_we[0]),
+    .cfg_re_i           (part_re[0]),
+    .cfg_addr_i         (part_addr[0]),
+    .cfg_wdata_i        (part_wdata[0]),
+    .cfg_rdata_o        (part_rdata[0]),
     .strap_first_seam_i (1'b0),
     .strap_last_seam_i  (1'b1)
   );
@@ -323,12 +340,12 @@ module gharial_mas (
     .lock_row0_ready_o  (row0_ready[1]),
     .lock_fill_i        (part_fill[1]),
     .lock_run_i         (part_run[1]),
-    .cfg_sel_i          (cfg_sel[1]),
-    .cfg_we_i           (cfg_we),
-    .cfg_re_i           (cfg_re),
-    .cfg_addr_i         (cfg_addr),
-    .cfg_wdata_i        (cfg_wdata),
-    .cfg_rdata_o        (cfg_rdata[1]),
+    .cfg_sel_i          (part_sel[1]),
+    .cfg_we_i           (part_we[1]),
+    .cfg_re_i           (part_re[1]),
+    .cfg_addr_i         (part_addr[1]),
+    .cfg_wdata_i        (part_wdata[1]),
+    .cfg_rdata_o        (part_rdata[1]),
     .strap_first_seam_i (1'b1),
     .strap_last_seam_i  (1'b1)
   );
@@ -358,12 +375,12 @@ module gharial_mas (
     .lock_row0_ready_o  (row0_ready[2]),
     .lock_fill_i        (part_fill[2]),
     .lock_run_i         (part_run[2]),
-    .cfg_sel_i          (cfg_sel[2]),
-    .cfg_we_i           (cfg_we),
-    .cfg_re_i           (cfg_re),
-    .cfg_addr_i         (cfg_addr),
-    .cfg_wdata_i        (cfg_wdata),
-    .cfg_rdata_o        (cfg_rdata[2]),
+    .cfg_sel_i          (part_sel[2]),
+    .cfg_we_i           (part_we[2]),
+    .cfg_re_i           (part_re[2]),
+    .cfg_addr_i         (part_addr[2]),
+    .cfg_wdata_i        (part_wdata[2]),
+    .cfg_rdata_o        (part_rdata[2]),
     .strap_first_seam_i (1'b1),
     .strap_last_seam_i  (1'b1)
   );
@@ -393,12 +410,12 @@ module gharial_mas (
     .lock_row0_ready_o  (row0_ready[3]),
     .lock_fill_i        (part_fill[3]),
     .lock_run_i         (part_run[3]),
-    .cfg_sel_i          (cfg_sel[3]),
-    .cfg_we_i           (cfg_we),
-    .cfg_re_i           (cfg_re),
-    .cfg_addr_i         (cfg_addr),
-    .cfg_wdata_i        (cfg_wdata),
-    .cfg_rdata_o        (cfg_rdata[3]),
+    .cfg_sel_i          (part_sel[3]),
+    .cfg_we_i           (part_we[3]),
+    .cfg_re_i           (part_re[3]),
+    .cfg_addr_i         (part_addr[3]),
+    .cfg_wdata_i        (part_wdata[3]),
+    .cfg_rdata_o        (part_rdata[3]),
     .strap_first_seam_i (1'b0),
     .strap_last_seam_i  (1'b1)
   );
@@ -428,12 +445,12 @@ module gharial_mas (
     .lock_row0_ready_o  (row0_ready[4]),
     .lock_fill_i        (part_fill[4]),
     .lock_run_i         (part_run[4]),
-    .cfg_sel_i          (cfg_sel[4]),
-    .cfg_we_i           (cfg_we),
-    .cfg_re_i           (cfg_re),
-    .cfg_addr_i         (cfg_addr),
-    .cfg_wdata_i        (cfg_wdata),
-    .cfg_rdata_o        (cfg_rdata[4]),
+    .cfg_sel_i          (part_sel[4]),
+    .cfg_we_i           (part_we[4]),
+    .cfg_re_i           (part_re[4]),
+    .cfg_addr_i         (part_addr[4]),
+    .cfg_wdata_i        (part_wdata[4]),
+    .cfg_rdata_o        (part_rdata[4]),
     .strap_first_seam_i (1'b0),
     .strap_last_seam_i  (1'b1)
   );
@@ -463,12 +480,12 @@ module gharial_mas (
     .lock_row0_ready_o  (row0_ready[5]),
     .lock_fill_i        (part_fill[5]),
     .lock_run_i         (part_run[5]),
-    .cfg_sel_i          (cfg_sel[5]),
-    .cfg_we_i           (cfg_we),
-    .cfg_re_i           (cfg_re),
-    .cfg_addr_i         (cfg_addr),
-    .cfg_wdata_i        (cfg_wdata),
-    .cfg_rdata_o        (cfg_rdata[5]),
+    .cfg_sel_i          (part_sel[5]),
+    .cfg_we_i           (part_we[5]),
+    .cfg_re_i           (part_re[5]),
+    .cfg_addr_i         (part_addr[5]),
+    .cfg_wdata_i        (part_wdata[5]),
+    .cfg_rdata_o        (part_rdata[5]),
     .strap_first_seam_i (1'b1),
     .strap_last_seam_i  (1'b1)
   );
@@ -498,12 +515,12 @@ module gharial_mas (
     .lock_row0_ready_o  (row0_ready[6]),
     .lock_fill_i        (part_fill[6]),
     .lock_run_i         (part_run[6]),
-    .cfg_sel_i          (cfg_sel[6]),
-    .cfg_we_i           (cfg_we),
-    .cfg_re_i           (cfg_re),
-    .cfg_addr_i         (cfg_addr),
-    .cfg_wdata_i        (cfg_wdata),
-    .cfg_rdata_o        (cfg_rdata[6]),
+    .cfg_sel_i          (part_sel[6]),
+    .cfg_we_i           (part_we[6]),
+    .cfg_re_i           (part_re[6]),
+    .cfg_addr_i         (part_addr[6]),
+    .cfg_wdata_i        (part_wdata[6]),
+    .cfg_rdata_o        (part_rdata[6]),
     .strap_first_seam_i (1'b1),
     .strap_last_seam_i  (1'b1)
   );
@@ -533,12 +550,12 @@ module gharial_mas (
     .lock_row0_ready_o  (row0_ready[7]),
     .lock_fill_i        (part_fill[7]),
     .lock_run_i         (part_run[7]),
-    .cfg_sel_i          (cfg_sel[7]),
-    .cfg_we_i           (cfg_we),
-    .cfg_re_i           (cfg_re),
-    .cfg_addr_i         (cfg_addr),
-    .cfg_wdata_i        (cfg_wdata),
-    .cfg_rdata_o        (cfg_rdata[7]),
+    .cfg_sel_i          (part_sel[7]),
+    .cfg_we_i           (part_we[7]),
+    .cfg_re_i           (part_re[7]),
+    .cfg_addr_i         (part_addr[7]),
+    .cfg_wdata_i        (part_wdata[7]),
+    .cfg_rdata_o        (part_rdata[7]),
     .strap_first_seam_i (1'b0),
     .strap_last_seam_i  (1'b1)
   );
@@ -562,13 +579,13 @@ module gharial_mas (
   logic [79:0] s0_pixel1;
   logic        s0_last;
   logic        s0_sof;
-  logic        s0_ready;
+  logic        s0_credit;
   logic [1:0]  s1_count;
   logic [79:0] s1_pixel0;
   logic [79:0] s1_pixel1;
   logic        s1_last;
   logic        s1_sof;
-  logic        s1_ready;
+  logic        s1_credit;
   logic        sof_sent;
 
   gap_split #(
@@ -577,8 +594,8 @@ module gharial_mas (
   ) u_gap_split (
     .clk        (clk),
     .clk_frozen (clk_frozen),
-    .rst_n      (rst_core_n),
-    .advance    (top_advance),
+    .rst_n      (rst_core_n[RESET_SPLIT]),
+    .advance    (top_advance[3:1]),
     .pix_data   (pix_data),
     .pix_valid  (pix_valid),
     .stall      (top_stall),
@@ -587,25 +604,25 @@ module gharial_mas (
     .s0_pixel1  (s0_pixel1),
     .s0_last    (s0_last),
     .s0_sof     (s0_sof),
-    .s0_ready   (s0_ready),
+    .s0_credit  (s0_credit),
     .s1_count   (s1_count),
     .s1_pixel0  (s1_pixel0),
     .s1_pixel1  (s1_pixel1),
     .s1_last    (s1_last),
     .s1_sof     (s1_sof),
-    .s1_ready   (s1_ready)
+    .s1_credit  (s1_credit)
   );
 
   stream_pack u_stream_pack0 (
     .clk       (clk),
-    .rst_n     (rst_core_n),
+    .rst_n     (rst_core_n[RESET_PACK]),
     .port_open (core_open),
     .in_count  (s0_count),
     .in_pixel0 (s0_pixel0),
     .in_pixel1 (s0_pixel1),
     .in_last   (s0_last),
     .in_sof    (s0_sof),
-    .in_ready  (s0_ready),
+    .in_credit (s0_credit),
     .tdata     (strm0_tdata),
     .tvalid    (strm0_tvalid),
     .tready    (strm0_tready),
@@ -616,14 +633,14 @@ module gharial_mas (
 
   stream_pack u_stream_pack1 (
     .clk       (clk),
-    .rst_n     (rst_core_n),
+    .rst_n     (rst_core_n[RESET_PACK + 1]),
     .port_open (core_open),
     .in_count  (s1_count),
     .in_pixel0 (s1_pixel0),
     .in_pixel1 (s1_pixel1),
     .in_last   (s1_last),
     .in_sof    (s1_sof),
-    .in_ready  (s1_ready),
+    .in_credit (s1_credit),
     .tdata     (strm1_tdata),
     .tvalid    (strm1_tvalid),
     .tready    (strm1_tready),
@@ -632,12 +649,70 @@ module gharial_mas (
     .sof_sent  ()
   );
 
+  // configuration bus
+  // The slave stands by the north edge, up to 550 um from a partition's pins, so the bus
+  // passes two register stages: one for each row of the floorplan (A0 to A2, A3 with B0
+  // and B1, B2 with B3) and one for each partition, which stands by its pins. Read data
+  // comes back through a register for each partition, which holds the word of the
+  // partition that was read last and zero for the others, then through one for each row.
+  // The ORed word is already the one that was read, so the slave gets it in place of
+  // every partition's.
+
+  function automatic int row_of(input int chip);
+    return chip < 3 ? 0 : chip < 6 ? 1 : 2;
+  endfunction
+
+  logic [2:0][7:0]  bus_sel;
+  logic [2:0][1:0]  bus_we;
+  logic [2:0]       bus_re;
+  logic [2:0][6:0]  bus_addr;
+  logic [2:0][31:0] bus_wdata;
+  logic [7:0]       read_owner;
+  logic [7:0][31:0] owned_rdata;
+  logic [2:0][31:0] row_rdata;
+  logic [31:0]      read_word;
+
+  // The stages have no reset: the slave holds its strobes low in reset, and every
+  // partition is in reset from the same edge as the slave, so a strobe still on its way
+  // meets a partition in reset and the stages carry only zeros before any leaves it.
+  always_ff @(posedge clk) begin
+    bus_sel <= {3{cfg_sel}};
+    bus_we <= {3{cfg_we}};
+    bus_re <= {3{cfg_re}};
+    for (int k = 0; k < 8; k++) begin
+      part_sel[k] <= bus_sel[row_of(k)][k];
+      part_we[k] <= bus_we[row_of(k)];
+      part_re[k] <= bus_re[row_of(k)];
+      if (bus_re[row_of(k)])
+        read_owner[k] <= bus_sel[row_of(k)][k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_addr <= {3{cfg_addr}};
+    bus_wdata <= {3{cfg_wdata}};
+    for (int k = 0; k < 8; k++) begin
+      part_addr[k] <= bus_addr[row_of(k)];
+      part_wdata[k] <= bus_wdata[row_of(k)];
+      owned_rdata[k] <= {32{read_owner[k]}} & part_rdata[k];
+    end
+    row_rdata[0] <= owned_rdata[0] | owned_rdata[1] | owned_rdata[2];
+    row_rdata[1] <= owned_rdata[3] | owned_rdata[4] | owned_rdata[5];
+    row_rdata[2] <= owned_rdata[6] | owned_rdata[7];
+  end
+
+  assign read_word = row_rdata[0] | row_rdata[1] | row_rdata[2];
+  assign cfg_rdata = {8{read_word}};
+
   // register access
 
-  axil_slave u_axil_slave (
+  axil_slave #(
+    .BUS_STAGES    (2),
+    .RETURN_STAGES (2)
+  ) u_axil_slave (
     .clk              (clk),
     .axil_clk         (axil_clk),
-    .rst_n            (rst_core_n),
+    .rst_n            (rst_core_n[RESET_SLAVE]),
     .rst_axil_n       (rst_axil_sync_n),
     .port_open        (axil_open),
     .core_ready       (core_ready),

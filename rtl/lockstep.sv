@@ -5,7 +5,7 @@ module lockstep (
   input  logic [7:0]  part_stall,
   input  logic        top_stall,
   output logic [7:0]  part_freeze,
-  output logic        top_advance,
+  output logic [3:0]  top_advance,
 
   input  logic [7:0]  row0_ready,
   output logic [7:0]  part_fill,
@@ -19,8 +19,9 @@ module lockstep (
 );
 
   // stall and freeze
-  // Every partition and the top's clock gate get their own copy of the freeze register,
-  // all loaded from the one stall register, so the latency is equal everywhere.
+  // Every partition gets its own copy of the freeze register, and the top's logic four
+  // copies of its inverse (the clock gate and the splitter's three groups), all loaded
+  // from the one stall register, so the latency is equal everywhere.
 
   logic stall_any;
 
@@ -28,11 +29,11 @@ module lockstep (
     if (!rst_n) begin
       stall_any <= 1'b0;
       part_freeze <= '0;
-      top_advance <= 1'b1;
+      top_advance <= '1;
     end else begin
       stall_any <= |{part_stall, top_stall};
       part_freeze <= {8{stall_any}};
-      top_advance <= ~stall_any;
+      top_advance <= {4{~stall_any}};
     end
   end
 
@@ -74,7 +75,7 @@ module lockstep (
   always_ff @(posedge clk) begin
     if (!rst_n || stall_clear)
       stall_count <= '0;
-    else if (!top_advance && stall_count != 16'hFFFF)
+    else if (!top_advance[0] && stall_count != 16'hFFFF)
       stall_count <= stall_count + 16'd1;
   end
 

@@ -69,20 +69,31 @@ foreach chip $chips entry $partitions {
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 
-# links enter beside their chip, from the west for the west column above the first row
-# and from the south for all others
+# Links enter on the south or the west edge, whichever is nearer to the partition's link
+# pins, and beside them, so that no link runs farther than it must.
 proc span {low high} {
   return "[format %.3f $low]-[format %.3f $high]"
 }
-foreach chip $chips entry $partitions {
-  lassign $chip_cell($chip) row column orientation
-  set ports [get_ports "link[lindex $entry 0]_*"]
-  if {$column == 0 && $row > 0} {
-    set region "left:[span $row_y($row) [expr {$row_y($row) + $part_height}]]"
-  } else {
-    set region "bottom:[span $column_x($column) [expr {$column_x($column) + $part_width}]]"
+set link_reach 50
+foreach entry $partitions {
+  lassign $entry index name
+  set xs {}
+  set ys {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[string match link_* [[$iterm getMTerm] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs [expr {double($x) / $dbu}]
+      lappend ys [expr {double($y) / $dbu}]
+    }
   }
-  set_io_pin_constraint -pin_names $ports -region $region
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  if {$x < $y} {
+    set region "left:[span [expr {max(2, $y - $link_reach)}] [expr {min($die_height - 3, $y + $link_reach)}]]"
+  } else {
+    set region "bottom:[span [expr {max(2, $x - $link_reach)}] [expr {min($die_width - 3, $x + $link_reach)}]]"
+  }
+  set_io_pin_constraint -pin_names [get_ports "link${index}_*"] -region $region
 }
 set north [get_ports {axil_* div_phase frame_sync}]
 set_io_pin_constraint -pin_names $north -region "top:[span 0 [expr {$notch_x - 2}]]"

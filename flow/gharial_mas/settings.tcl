@@ -11,7 +11,7 @@ set pin_layer_vertical M5
 set supply_pin_layer M7
 set stream_pin_pitch 0.192
 
-set place_density 0.60
+set place_density 0.78
 
 # cell of each chip as row from the south, column from the west and orientation,
 # with link k serving the k-th chip

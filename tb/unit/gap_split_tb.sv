@@ -166,7 +166,7 @@ module gap_split_tb;
   pixel_t                pixel1 [2];
   logic                  last [2];
   logic                  sof [2];
-  logic                  ready [2];
+  logic                  credit [2];
   logic [127:0]          tdata [2];
   logic                  tvalid [2];
   logic                  tready [2];
@@ -181,7 +181,7 @@ module gap_split_tb;
     .clk        (clk),
     .clk_frozen (clk_frozen),
     .rst_n      (rst_n),
-    .advance    (advance),
+    .advance    ({3{advance}}),
     .pix_data   (pix_data),
     .pix_valid  (pix_valid),
     .stall      (stall),
@@ -190,13 +190,13 @@ module gap_split_tb;
     .s0_pixel1  (pixel1[0]),
     .s0_last    (last[0]),
     .s0_sof     (sof[0]),
-    .s0_ready   (ready[0]),
+    .s0_credit  (credit[0]),
     .s1_count   (count[1]),
     .s1_pixel0  (pixel0[1]),
     .s1_pixel1  (pixel1[1]),
     .s1_last    (last[1]),
     .s1_sof     (sof[1]),
-    .s1_ready   (ready[1])
+    .s1_credit  (credit[1])
   );
 
   for (genvar s = 0; s < 2; s++) begin : g_pack
@@ -209,7 +209,7 @@ module gap_split_tb;
       .in_pixel1 (pixel1[s]),
       .in_last   (last[s]),
       .in_sof    (sof[s]),
-      .in_ready  (ready[s]),
+      .in_credit (credit[s]),
       .tdata     (tdata[s]),
       .tvalid    (tvalid[s]),
       .tready    (tready[s]),

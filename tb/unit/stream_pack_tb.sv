@@ -30,7 +30,7 @@ module stream_pack_tb;
   pixel_t       in_pixel1 = '0;
   logic         in_last = 1'b0;
   logic         in_sof = 1'b0;
-  logic         in_ready;
+  logic         in_credit;
   logic [127:0] tdata;
   logic         tvalid;
   logic         tready = 1'b0;
@@ -47,7 +47,7 @@ module stream_pack_tb;
     .in_pixel1 (in_pixel1),
     .in_last   (in_last),
     .in_sof    (in_sof),
-    .in_ready  (in_ready),
+    .in_credit (in_credit),
     .tdata     (tdata),
     .tvalid    (tvalid),
     .tready    (tready),
@@ -87,13 +87,21 @@ module stream_pack_tb;
     end
   endfunction
 
-  // sender: up to two pixels a cycle, held until in_ready
-  // It drives a little after the rising edge and reads in_ready at the edge, so both
-  // simulators see the same cycles.
+  // sender: up to two pixels a cycle, one credit for each transfer
+  // It holds the packer's six credits, drives a little after the rising edge and counts
+  // returned credits at the edge, so both simulators see the same cycles. A transfer
+  // lasts exactly one cycle.
+
+  localparam int CREDITS = 6;
 
   bit          sender_done = 0;
   bit          steady = 0;
   int unsigned pixels_sent = 0;
+  int          credits = CREDITS;
+
+  always @(posedge clk)
+    if (rst_n && in_credit)
+      credits++;
 
   task automatic send_packet(input int length, input bit sof);
     pixel_t pixels[$];
@@ -107,14 +115,16 @@ module stream_pack_tb;
       n = steady ? 2 : int'(random64() % 3);
       if (n > length - sent)
         n = length - sent;
+      if (credits == 0)
+        n = 0;
       in_count <= 2'(n);
       in_pixel0 <= n >= 1 ? pixels[sent] : 80'(random64());
       in_pixel1 <= n == 2 ? pixels[sent + 1] : 80'(random64());
       in_sof <= sof && sent == 0;
       in_last <= sent + n == length;
+      if (n != 0)
+        credits--;
       @(posedge clk);
-      while (!in_ready)
-        @(posedge clk);
       #0.1;
       sent += n;
       pixels_sent += n;
