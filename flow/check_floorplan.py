@@ -362,6 +362,10 @@ def check_layers(level, design, problems):
             problems.add("layers", f"wires on {layer}, above {LEVELS[level]['top_layer']}")
 
 
+def blocks_of(design):
+    return {c["master"] for c in design["components"].values() if c["master"] == "gharial_part"}
+
+
 def check_scan(design, require_chains, problems):
     ports_in = [f"scan_in[{i}]" for i in range(SCAN_CHAINS)]
     ports_out = [f"scan_out[{i}]" for i in range(SCAN_CHAINS)]
@@ -379,34 +383,63 @@ def check_scan(design, require_chains, problems):
         for component, pin in terms:
             if component == "PIN":
                 continue
-            if pin in ("Q", "QN", "Y"):
+            if pin in ("Q", "QN", "Y") or pin.startswith("scan_out["):
                 drivers[(component, pin)] = net
             loads.setdefault(net, []).append((component, pin))
     port_net = {pin: net for net, terms in design["nets"].items() for component, pin in terms if component == "PIN"}
+    blocks = blocks_of(design)
+
+    def is_buffer(cell):
+        return design["components"][cell]["master"].startswith(("BUF", "HB"))
+
+    def next_stage(net, end_net):
+        """The chain's next element behind net, through buffers alone. Repair buffers can put
+        functional loads and the scan input behind different buffers, so every buffered
+        branch is searched, nearest first."""
+        queue = [net]
+        seen = set()
+        while queue:
+            current = queue.pop(0)
+            if current in seen:
+                continue
+            seen.add(current)
+            if current == end_net:
+                return ("end", None)
+            for cell, pin in loads.get(current, []):
+                master = design["components"][cell]["master"]
+                if pin == "SI" or pin == "D" and master.startswith(LATCHES):
+                    return (cell, pin)
+                if pin.startswith("scan_in[") and master in blocks:
+                    return (cell, pin)
+            for cell, pin in loads.get(current, []):
+                if pin == "A" and is_buffer(cell) and drivers.get((cell, "Y")):
+                    queue.append(drivers[(cell, "Y")])
+        return (None, None)
+
     chained = set()
     for index, (start, end) in enumerate(zip(ports_in, ports_out)):
         net = port_net.get(start)
+        end_net = port_net.get(end)
         length = 0
-        while net is not None and port_net.get(end) != net:
-            # a chain continues through a scan input, a lockup latch or a buffer, never
-            # through the functional loads that share the flop's output
-            nexts = [(c, p) for c, p in loads.get(net, []) if c not in chained and
-                     (p == "SI" or p == "D" and design["components"][c]["master"].startswith(LATCHES))]
-            nexts += [(c, p) for c, p in loads.get(net, []) if c not in chained and p == "A" and
-                      design["components"][c]["master"].startswith(("BUF", "HB"))]
-            if not nexts:
-                net = None
+        reached = False
+        while net is not None:
+            cell, pin = next_stage(net, end_net)
+            if cell == "end":
+                reached = True
                 break
-            cell, pin = nexts[0]
+            if cell is None or cell in chained:
+                break
+            if pin.startswith("scan_in["):
+                net = drivers.get((cell, pin.replace("scan_in", "scan_out")))
+                length += 1
+                continue
             chained.add(cell)
             if pin == "SI":
                 length += 1
                 net = drivers.get((cell, "QN"), drivers.get((cell, "Q")))
-            elif pin == "D":
-                net = drivers.get((cell, "Q"))
             else:
-                net = drivers.get((cell, "Y"))
-        if net is None or length == 0:
+                net = drivers.get((cell, "Q"))
+        if not reached or length == 0:
             problems.add("scan", f"chain {index} does not run from {start} to {end}")
     missing = scan_cells - chained
     if missing:
@@ -432,7 +465,14 @@ def check_top(design, masters, problems):
     if len(blocks) != 8:
         problems.add("partitions", f"{len(blocks)} partitions placed, target 8")
         return
-    order = sorted(blocks, key=lambda n: [int(d) for d in re.findall(r"\d+", n)] or [0])
+    # an instance name ends in its chip, a0 to a3 or b0 to b3
+    def chip_of(name):
+        found = re.search(r"_([ab])([0-3])$", name)
+        if not found:
+            problems.add("partitions", f"{name} does not name its chip")
+            return 99
+        return (4 if found.group(1) == "b" else 0) + int(found.group(2))
+    order = sorted(blocks, key=chip_of)
     boxes = {n: placed_box(blocks[n], masters["gharial_part"]) for n in blocks}
     cell_width, cell_height = width / 3, height / 3
     for chip, name in zip(CHIPS, order):
