@@ -107,3 +107,4 @@ ci: signoff-ci-part signoff-ci-top synth-part place-part abstract-part synth-top
 
 clean:
 	rm -rf $(BUILD)/gharial_part $(BUILD)/gharial_mas $(BUILD)/bench $(BUILD)/signoff
+include checks/checks.mk
