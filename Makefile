@@ -27,7 +27,7 @@ CLOCK_NS := 0.7407
 SIGNOFF_CORES ?= 4
 
 .PHONY: all cases bench bench-part bench-top synth-part synth-top early early-part early-top \
-  signoff-ci-part signoff-ci-top ci clean
+  signoff-ci-part signoff-ci-top ci clean model-test check-stage-part
 
 all: synth-part synth-top
 
@@ -94,16 +94,25 @@ early-top: $(TOP_NETLIST)
 	  --early $$([ -f $(TOP_OUT)/place.def ] && echo $(TOP_OUT)/place.def || echo $(TOP_NETLIST))
 
 signoff-ci-part:
-	signoff run signoff/gharial_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/part_ci
+	signoff run signoff/gharial_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/part_ci
 
 signoff-ci-top:
-	signoff run signoff/gharial_mas.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/top_ci
+	signoff run signoff/gharial_mas.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/top_ci
 
 # continuous integration
 # Run with -k, so that one failing step does not hide the state of the others.
 # The partition's views come before the top's synthesis, which times the
 # partition by them.
-ci: signoff-ci-part signoff-ci-top synth-part place-part abstract-part synth-top place-top early check-floorplan
+ci: model-test signoff-ci-part signoff-ci-top synth-part final-part check-stage-part abstract-part \
+  synth-top place-top early check-floorplan
+
+# the reference model's own tests
+model-test:
+	python3 -m pytest -q model
+
+# the routed level's own reports against signoff/pending
+check-stage-part: $(PART_OUT)/final.odb $(PART_OUT)/reports/final_ss.rpt $(PART_OUT)/reports/final_ff.rpt
+	python3 flow/check_stage.py --level gharial_part --reports $(PART_OUT)/reports
 
 clean:
 	rm -rf $(BUILD)/gharial_part $(BUILD)/gharial_mas $(BUILD)/bench $(BUILD)/signoff
