@@ -15,7 +15,9 @@ p2     gharial_part  placement   -84.0      -1,257.5    n/a       n/a       n/a 
 p3     gharial_part  placement   -48.7      -6,060.3    n/a       n/a       n/a  7,942       ``part_place.rst``
 p4     gharial_part  placement   -49.7      -184.3      n/a       n/a       n/a  7,888       ``part_place.rst``
 p5     gharial_part  placement   0.0        0.0         n/a       n/a       n/a  7,888       ``part_place.rst``
+p6     gharial_part  sign-off    +4.0       0.0         +3.3      none      0    8,088       ``part_route.rst``
 t1     gharial_mas   placement   -296.5     -150,589.9  n/a       n/a       n/a  112,064     ``top_place.rst``
+t2     gharial_mas   placement   -12.5      -28.2       n/a       n/a       n/a  n/a         ``top_place.rst``
 =====  ============  ==========  =========  ==========  ========  ========  ===  ==========  ===============================
 
 Area is the placed cell and macro area from the router's report; at the top it includes the

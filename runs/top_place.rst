@@ -36,3 +36,34 @@ slave on the north edge to the lower row, about 300 to 400 um, inside the 400 ps
 partition's budget leaves outside it. The fix is in the RTL: registered splitter outputs,
 replicated schedule registers, more stages in the quotient units, and a pipeline stage of
 the configuration bus near each partition row.
+
+t2: the fixes
+-------------
+
+The RTL changes went in over seventeen placements, each judged from its worst paths and the
+endpoint count by unit. The gap splitter's store became a shift queue with no read mux, its
+program table is read a cycle early, and the register that starts each step is copied
+eighteen times, one copy for each group of consumers. The quotient units take six stages with
+prefix and carry-save adders, the middle sums are registered, and each stream gets a send
+register, with credit flow control (six credits) into the packer. The configuration bus gets
+a register stage for each floorplan row and then for each partition, and read data is masked
+per partition and ORed by row. Link ports sit on the south or west edge within 50 um of their
+partition's link pins, and the links of B0, B1 and B2 get more register stages.
+
+Placement regions for the splitter and packers made global placement worse in every form
+tried, and one did not legalize, so they were dropped. The placement density was then set by
+five placements between 0.65 and 0.85; 0.78 gave the best result with the final RTL, and
+results moved by 50 to 100 ps for small netlist changes, so the figure is not robust.
+
+=====  =========  ===========  ================================================
+run    WNS (ps)   TNS (ps)     change
+=====  =========  ===========  ================================================
+t1     -296.5     -150,590     first placement
+t2     -12.5      -28.2        the fixes above, density 0.78
+=====  =========  ===========  ================================================
+
+The three endpoints left are the configuration selects ``u_axil_slave.cfg_sel[1]`` and
+``[2]`` (-12.5 and -11.3 ps, the decode on ``axil_clk`` placed 389 um from its loads) and one
+splitter issue register (-4.3 ps). The top grew from 37,545 to 54,885 cells (14,827
+registers), within the 1.5 times the planned 50,000 that sign-off allows. The workload's
+frame time went from 25,713 to 25,714 cycles, and the ten top bench runs pass.
