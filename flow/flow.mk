@@ -18,6 +18,8 @@ TOP_SDC ?= constraints/gharial_mas.func.sdc
 PART_ABSTRACT := $(PART_OUT)/abstract
 PART_LEF := $(PART_ABSTRACT)/gharial_part.lef
 PART_VIEWS := $(PART_LEF) $(foreach corner,ss tt ff,$(PART_ABSTRACT)/gharial_part_$(corner).lib)
+TOP_ABSTRACT := $(TOP_OUT)/abstract
+TOP_VIEWS := $(TOP_ABSTRACT)/gharial_mas.lef $(foreach corner,ss tt ff,$(TOP_ABSTRACT)/gharial_mas_$(corner).lib)
 KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeregfile_128x64.lef)
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -48,7 +50,8 @@ define draw
 endef
 
 .PHONY: floorplan-part pdn-part place-part cts-part route-part final-part abstract-part \
-  floorplan-top pdn-top place-top check-floorplan check-floorplan-part check-floorplan-top
+  floorplan-top pdn-top place-top cts-top route-top final-top abstract-top \
+  check-floorplan check-floorplan-part check-floorplan-top
 
 # partition
 floorplan-part: $(PART_OUT)/floorplan.odb
@@ -114,6 +117,11 @@ $(PART_LEF): $(PART_ABSTRACT)/gharial_part_ss.lib
 floorplan-top: $(TOP_OUT)/floorplan.odb
 pdn-top: $(TOP_OUT)/pdn.odb
 place-top: $(TOP_OUT)/place.odb $(TOP_OUT)/floorplan.png $(TOP_OUT)/place.png
+cts-top: $(TOP_OUT)/cts.odb $(TOP_OUT)/reports/cts_ss.rpt $(TOP_OUT)/reports/cts_ff.rpt
+route-top: $(TOP_OUT)/route.odb
+final-top: $(TOP_OUT)/final.odb $(TOP_OUT)/final.gds $(TOP_OUT)/final.png \
+  $(TOP_OUT)/reports/final_ss.rpt $(TOP_OUT)/reports/final_ff.rpt
+abstract-top: $(TOP_VIEWS)
 
 $(TOP_OUT)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(PART_VIEWS) $(FLOW_DIR)/read_design.tcl \
     $(FLOW_DIR)/gharial_mas/settings.tcl $(FLOW_DIR)/gharial_mas/floorplan.tcl
@@ -122,14 +130,47 @@ $(TOP_OUT)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(PART_VIEWS) $(FLOW_DIR)/re
 $(TOP_OUT)/pdn.odb: $(TOP_OUT)/floorplan.odb $(FLOW_DIR)/gharial_mas/pdn.tcl
 	$(call run_stage,$(top_env),$(FLOW_DIR)/gharial_mas/pdn.tcl)
 
-$(TOP_OUT)/place.odb: $(TOP_OUT)/pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/estimate.tcl
-	$(call run_stage,$(top_env),$(FLOW_DIR)/place.tcl)
+# the top's placement keeps its channels for wires
+$(TOP_OUT)/place.odb: $(TOP_OUT)/pdn.odb $(FLOW_DIR)/gharial_mas/place.tcl $(FLOW_DIR)/estimate.tcl \
+    $(FLOW_DIR)/scan_stitch.tcl
+	$(call run_stage,$(top_env),$(FLOW_DIR)/gharial_mas/place.tcl)
+
+# the top's own tree, since its sinks are partitions, the divider's gate and the freeze gate
+$(TOP_OUT)/cts.odb: $(TOP_OUT)/place.odb $(FLOW_DIR)/gharial_mas/cts.tcl $(FLOW_DIR)/gharial_mas/settings.tcl
+	$(call run_stage,$(top_env) CORNER="ss ff",$(FLOW_DIR)/gharial_mas/cts.tcl)
+
+$(TOP_OUT)/route.odb: $(TOP_OUT)/cts.odb $(FLOW_DIR)/route.tcl
+	$(call run_stage,$(top_env) CORNER="ss ff",$(FLOW_DIR)/route.tcl)
+
+$(TOP_OUT)/final.odb: $(TOP_OUT)/route.odb $(FLOW_DIR)/finish.tcl
+	$(call run_stage,$(top_env),$(FLOW_DIR)/finish.tcl)
+
+# every partition takes the layout of the routed partition
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(PART_OUT)/final.gds $(FLOW_DIR)/gds.py
+	@echo "gds.py -> $@"
+	@$(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $(TOP_OUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(KIT_LEFS) $(PART_LEF)) $(addprefix --gds ,$(KIT_GDS) $(PART_OUT)/final.gds) \
+	  --out $@ > $(TOP_OUT)/logs/final_gds.log 2>&1 || { tail -20 $(TOP_OUT)/logs/final_gds.log; exit 1; }
+
+$(TOP_OUT)/reports/cts_%.rpt: $(TOP_OUT)/cts.odb $(FLOW_DIR)/report.tcl
+	$(call run_stage,$(top_env) STAGE=cts CORNER=$*,$(FLOW_DIR)/report.tcl)
+
+$(TOP_OUT)/reports/final_%.rpt: $(TOP_OUT)/final.odb $(FLOW_DIR)/report.tcl
+	$(call run_stage,$(top_env) STAGE=final CORNER=$*,$(FLOW_DIR)/report.tcl)
+
+$(TOP_ABSTRACT)/gharial_mas_%.lib: $(TOP_OUT)/final.odb $(FLOW_DIR)/abstract.tcl
+	$(call run_stage,$(top_env) CORNER=$*,$(FLOW_DIR)/abstract.tcl)
+
+$(TOP_ABSTRACT)/gharial_mas.lef: $(TOP_ABSTRACT)/gharial_mas_ss.lib
 
 $(TOP_OUT)/floorplan.png: $(TOP_OUT)/pdn.odb $(FLOW_DIR)/image.tcl
 	$(call draw,$(TOP_OUT)/pdn.def,M1 M2 M5 M6,0.2,$(PART_LEF))
 
 $(TOP_OUT)/place.png: $(TOP_OUT)/place.odb $(FLOW_DIR)/image.tcl
 	$(call draw,$(TOP_OUT)/place.def,M1 M2 M5 M6 M7,0.2,$(PART_LEF))
+
+$(TOP_OUT)/final.png: $(TOP_OUT)/final.odb $(FLOW_DIR)/image.tcl
+	$(call draw,$(TOP_OUT)/final.def,M1 M2 M7,0.2,$(PART_LEF))
 
 # floorplan and scan targets of the placed levels
 check-floorplan: check-floorplan-part check-floorplan-top

@@ -28,11 +28,21 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the layout flow puts where a scan chain passes from one clock branch to another"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "the slave ignores address bits [1:0], as the interface specification states, since every register is a 32-bit word"
+
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_part_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are put in by the layout flow, so the RTL ties scan_out low"
+reason = "scan flops and chains are put in by the layout flow, so the RTL ties scan_out low and the partitions' scan_in pins to 0; these pins reach only the partitions' scan inputs, which are idle while scan_en is low"
 
 [[crossing]]
 scheme = "reset"

@@ -39,13 +39,13 @@ proc snap_down {value step} {
   return [format %.3f [expr {floor($value / $step + 1e-9) * $step}]]
 }
 for {set i 0} {$i < 3} {incr i} {
-  set column_x($i) [snap_down [expr {$die_margin + $i * ($part_width + $channel)}] 0.432]
-  set row_y($i) [snap_down [expr {$die_margin + $i * ($part_height + $channel)}] 0.048]
+  set column_x($i) [snap_down [expr {$margin_west + $i * ($part_width + $channel)}] 0.432]
+  set row_y($i) [snap_down [expr {$margin_south + $i * ($part_height + $channel)}] 0.048]
 }
-set die_width [snap_down [expr {$column_x(2) + $part_width + $die_margin}] 0.432]
-set die_height [snap_down [expr {$row_y(2) + $part_height + $die_margin}] 0.27]
-set notch_x $column_x(2)
-set notch_y [snap_down $row_y(2) 0.27]
+set die_width [snap_down [expr {$column_x(2) + $part_width + $margin_east}] 0.432]
+set die_height [snap_down [expr {$row_y(2) + $part_height + $margin_north}] 0.27]
+set notch_x [snap_down [expr {$column_x(2) + $notch_inset}] 0.432]
+set notch_y [snap_down [expr {$row_y(2) + $notch_inset}] 0.27]
 puts [format "outline: partition %.3f x %.3f, die %.3f x %.3f, notch from (%.3f, %.3f)" \
   $part_width $part_height $die_width $die_height $notch_x $notch_y]
 
@@ -100,27 +100,30 @@ set_io_pin_constraint -pin_names $north -region "top:[span 0 [expr {$notch_x - 2
 set west [get_ports {rst_n rst_axil_n scan_* test_mode}]
 set_io_pin_constraint -pin_names $west -region "left:[span 2 $row_y(1)]"
 
-# streams on the inner edges of the notch, lower chips on its floor, and the clock in its corner,
-# each pin just inside the edge on an M4 or M5 track
+# streams on the inner edges of the notch, lower chips on its floor and upper chips on its
+# west side, and the clock in its corner. Each pin stands on an M4 or M5 track and stops
+# notch_pin_gap short of the notch, since the router counts the notch as a wide obstruction
+# that needs 72 nm of space.
 proc next_track {value} {
   return [format %.3f [expr {ceil(($value - 0.012) / 0.048 - 1e-9) * 0.048 + 0.012}]]
 }
 set pitch $stream_pin_pitch
 set length 0.192
+set inset [expr {$length / 2 + $notch_pin_gap}]
 set x [next_track [expr {$notch_x + 4 * $pitch}]]
 foreach port [get_ports strm0_*] {
   place_pin -pin_name [get_name $port] -layer $pin_layer_vertical -pin_size "0.024 $length" \
-    -location "$x [expr {$notch_y - $length / 2}]"
+    -location "$x [expr {$notch_y - $inset}]"
   set x [expr {$x + $pitch}]
 }
 set y [next_track [expr {$notch_y + 4 * $pitch}]]
 foreach port [get_ports strm1_*] {
   place_pin -pin_name [get_name $port] -layer $pin_layer_horizontal -pin_size "$length 0.024" \
-    -location "[expr {$notch_x - $length / 2}] $y"
+    -location "[expr {$notch_x - $inset}] $y"
   set y [expr {$y + $pitch}]
 }
 place_pin -pin_name clk -layer $pin_layer_horizontal -pin_size "$length 0.024" \
-  -location "[expr {$notch_x - $length / 2}] [next_track [expr {$notch_y + 2 * $pitch}]]"
+  -location "[expr {$notch_x - $inset}] [next_track [expr {$notch_y + 2 * $pitch}]]"
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
 
 report_design_area

@@ -1,5 +1,18 @@
 set channel 11.664
-set die_margin 11.664
+
+# margins and notch
+# The channels cannot hold the top's logic (about 10,000 um2 when placed) and
+# still leave tracks for the buses. The notch therefore stands 40 um back from the
+# partitions' grid, which opens an L of about 11,000 um2 along its inner edges for
+# the gap splitter and the packers, beside their stream pins and the clock. The
+# wider east and north margins keep the notch near a third of the die each way
+# (133 of 434 um).
+set margin_west 11.664
+set margin_south 11.664
+set margin_east 60.0
+set margin_north 60.0
+set notch_inset 40.0
+set notch_pin_gap 0.096
 set core_margin 1.08
 set partition_halo 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -12,6 +25,9 @@ set supply_pin_layer M7
 set stream_pin_pitch 0.192
 
 set place_density 0.78
+# Channels hold at most this share of cells while the logic is spread, which keeps
+# their tracks for the buses and the seam registers that must stand there.
+set channel_density 25
 
 # cell of each chip as row from the south, column from the west and orientation,
 # with link k serving the k-th chip
@@ -45,3 +61,41 @@ array set block_power {gharial_part 0.06}
 # top chains thread the partitions' chains around the L, starting and ending by A2
 set scan_block_order {u_part_a2 u_part_a1 u_part_a0 u_part_b0 u_part_b1 u_part_b2 u_part_b3 u_part_a3}
 set scan_block_chains [list gharial_part build/gharial_part/scan_chains.txt]
+
+# clock tree
+# The partitions' views give their own insertion delay, so the builder feeds their
+# clock pins about 190 ps ahead of the top's registers. The farthest pin lies about
+# 550 um from the clock port, and the registers' latency at SS comes to about 450 ps.
+# SLVT buffers take about 60 ps off it, which the 5% derates would otherwise charge
+# to every path between two branches.
+set clock_layers M4-M7
+set clock_slew_limit 60
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_max_skew 40
+# Clock nets of over 100 um left 80 to 90 ps of slew at buffer inputs once routed,
+# so no tree cell drives farther than this.
+set clock_buffer_distance 70
+
+# ports and repair behind the tree
+set port_buffer BUFx4f_ASAP7_75t_L
+
+# Slew is repaired toward 110 ps and hold to 10 ps, so that the tighter limits of
+# the next stepping cost little. Setup is repaired to 15 ps after routing, because
+# sign-off's extraction read the top's long buffered nets up to 12 ps slower than
+# the router's.
+set slew_margin 30
+set hold_margin 10
+set threshold_setup_room 5
+set threshold_margin 15
+
+# routing and fill
+set route_adjustment 0.25
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set physical_cells [concat $fill_cells $tap_cell]
