@@ -27,7 +27,7 @@ CLOCK_NS := 0.7407
 SIGNOFF_CORES ?= 4
 
 .PHONY: all cases bench bench-part bench-top synth-part synth-top early early-part early-top \
-  signoff-ci-part signoff-ci-top ci clean model-test check-stage-part
+  signoff-ci-part signoff-ci-top ci clean model-test check-stage-part check-stage-top
 
 all: synth-part synth-top
 
@@ -104,7 +104,7 @@ signoff-ci-top:
 # The partition's views come before the top's synthesis, which times the
 # partition by them.
 ci: model-test signoff-ci-part signoff-ci-top synth-part final-part check-stage-part abstract-part \
-  synth-top place-top early check-floorplan
+  synth-top final-top check-stage-top early check-floorplan
 
 # the reference model's own tests
 model-test:
@@ -113,6 +113,9 @@ model-test:
 # the routed level's own reports against signoff/pending
 check-stage-part: $(PART_OUT)/final.odb $(PART_OUT)/reports/final_ss.rpt $(PART_OUT)/reports/final_ff.rpt
 	python3 flow/check_stage.py --level gharial_part --reports $(PART_OUT)/reports
+
+check-stage-top: $(TOP_OUT)/final.odb $(TOP_OUT)/reports/final_ss.rpt $(TOP_OUT)/reports/final_ff.rpt
+	python3 flow/check_stage.py --level gharial_mas --reports $(TOP_OUT)/reports
 
 clean:
 	rm -rf $(BUILD)/gharial_part $(BUILD)/gharial_mas $(BUILD)/bench $(BUILD)/signoff
