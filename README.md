@@ -10,28 +10,28 @@ An AXI4-Lite slave loads the 180 coefficients of each chip and reads its error c
 It is built in the ASAP7 kit for 1.35 GHz at the slow corner as eight identical hardened
 partitions (`gharial_part`, one per chip) under an L-shaped top (`gharial_mas`).
 
-![placed top: eight partitions in the L outline](runs/img/gharial_mas_place.png)
+![routed top: eight partitions in the L outline, M7 straps and wires](runs/img/gharial_mas_final.png)
 
 ## Status
 
-Figures come from commit 9698a60 and the runs recorded in `runs/`, except where a row
-says otherwise. Neither level is signed off: the sign-off command's verdict is SIGNOFF PASS
+Figures come from the runs recorded in `runs/` on commit b9476b6, the layouts that this
+commit's `make` rebuilds. Neither level is signed off: the sign-off command's verdict is SIGNOFF PASS
 only when every check passes, and the open items below stand in `signoff/pending`.
 
 | target | limit | `gharial_part` | `gharial_mas` |
 |---|---|---|---|
-| setup at SS, 1.35 GHz, 22 ps uncertainty | >= 0 | +4.0 ps, routed, sign-off | -12.5 ps, placed, ideal clocks |
-| hold at SS and FF, 5 ps uncertainty | >= 0 | +3.3 ps at FF, sign-off | not yet measured |
+| setup at SS, 1.35 GHz, 22 ps uncertainty | >= 0 | +4.0 ps, routed, sign-off | 0.0 ps, routed, flow extraction |
+| hold at SS and FF, 5 ps uncertainty | >= 0 | +3.3 ps at FF, sign-off | +14.6 ps at FF, flow extraction |
 | transition on data nets | 160 ps | met, sign-off | not yet measured |
-| transition on clock nets, every tree pin, SS | 60 ps | **73.3 ps** at 7 pins, own check | not yet measured |
+| transition on clock nets, every tree pin, SS | 60 ps | **73.3 ps** at 7 pins, own check | 38.5 ps, flow report |
 | skew within a partition | 60 ps | 39.7 ps sign-off, 44.1 ps own check at SS | |
 | skew across the hierarchy | 120 ps | | not yet measured |
 | SLVT share of cells | 25% | 2.6% | 0.5% at synthesis |
 | hold buffers, share of cell area | 7% | 0.94% | not yet measured |
-| static IR drop, each level's share | 1.5% | 0.56%, sign-off | 1.23%, estimate at placement |
+| static IR drop, each level's share | 1.5% | 0.56%, sign-off | **2.29%**, sign-off |
 | frame time, back-to-back frames | 26,000 cycles | | 25,714 (bench workload) |
 | cells, synthesized (planned) | 1.5 x plan | 38,000 (72,000) | 54,885 (50,000) |
-| router DRC, LVS, DRC deck | 0 | 0, pass, pass | not yet routed |
+| router DRC, LVS, DRC deck | 0 | 0, pass, pass | 0 router violations |
 | line and branch coverage | 90% | 99.4%, 97.7% | pass |
 | mutants, all and control | 85%, 70% | 86.7%, 70% | pass |
 | stepping B (hold 10 ps, 110 ps transition, ECO) | | not started | not started |
@@ -45,15 +45,19 @@ Closed:
 - LANES is 15, from the recorded cell counts (`runs/part_lanes.rst`).
 - The partition is routed and passed every check of the sign-off command in full, the
   record aside, which now has its row (`runs/part_route.rst`).
-- Both levels are placed on their designed floorplans in CI, and both meet the floorplan
-  and scan targets of `flow/check_floorplan.py`.
+- Both levels are routed in CI on their designed floorplans, and both meet the floorplan
+  and scan targets of `flow/check_floorplan.py`. The top placed at -12.5 ps before its
+  notch was set back (`runs/top_place.rst`).
 
 Open:
 
 - The partition's clock-net transition at the slow corner, 73.3 ps against 60 ps on one
   tree net (`signoff/pending`).
-- The top is placed at -12.5 ps at the slow corner; its clock tree, routing and sign-off
-  have not landed.
+- The top is routed with no router violation and no negative slack by the flow's
+  extraction, but its first full sign-off left five items open (`runs/top_route.rst`):
+  gate-level simulation from a random start, the reset crossing into the link pipes, static
+  IR drop of 2.29% against 1.5%, the levels check and the record. Global routing still
+  overflows where the middle row and column channels cross.
 - Flat timing across the hierarchy, skew across the hierarchy and the scan shift
   simulation on the routed levels have not run; the equivalence step of CI has not landed.
 - Stepping B has not started.
