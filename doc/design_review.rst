@@ -61,7 +61,7 @@ Second reading
 16  ``div_phase`` timed against ``axil_clk`` left about 21 ps   medium    The phase output is launched from ``clk`` and constrained on        sign-off timing of ``div_phase`` (output on clk)
     for a core-clock master to sample it.                                  ``clk`` with a 260 ps budget, and named so that the AXI4-Lite
                                                                            budget does not match it.
-17  The top's IR-drop analysis had no figure for the            medium    The sign-off command takes each hardened partition's power from     top-level IR-drop run
-    partitions' current.                                                   its own run by default; the top's grid is sized for eight
-                                                                           partitions' workload power including their SRAMs.
+17  The top's IR-drop analysis had no figure for the            medium    The sign-off command takes each hardened partition's power from     top-level IR-drop run (first run: 2.29% against 1.5%,
+    partitions' current.                                                   its own run by default, SRAMs included; the top's grid must carry   still open)
+                                                                           eight partitions' workload power.
 ==  ===========================================================  ========  ==================================================================  ======================================================
