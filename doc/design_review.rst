@@ -58,10 +58,10 @@ Second reading
 15  A reset that falls just before an ``axil_clk`` edge reached  high      The synchronous resets come from a synchronizer that asserts and    reset_axil, reset_min (reset swept over each cycle of a
     the flops' D logic with different delays and could launch              releases on a clock edge; the raw reset only gates port readies     transfer)
     a mixed coefficient write.                                             and valids.
-16  ``div_phase`` timed against ``axil_clk`` left about 21 ps   medium    The phase output is launched from ``clk`` and constrained on        sign-off timing of ``div_phase`` (output on clk)
+16  ``div_phase`` timed against ``axil_clk`` left about 21 ps    medium    The phase output is launched from ``clk`` and constrained on        sign-off timing of ``div_phase`` (output on clk)
     for a core-clock master to sample it.                                  ``clk`` with a 260 ps budget, and named so that the AXI4-Lite
                                                                            budget does not match it.
-17  The top's IR-drop analysis had no figure for the            medium    The sign-off command takes each hardened partition's power from     top-level IR-drop run (first run: 2.29% against 1.5%,
+17  The top's IR-drop analysis had no figure for the             medium    The sign-off command takes each hardened partition's power from     top-level IR-drop run (first run: 2.29% against 1.5%,
     partitions' current.                                                   its own run by default, SRAMs included; the top's grid must carry   still open)
                                                                            eight partitions' workload power.
 ==  ===========================================================  ========  ==================================================================  ======================================================

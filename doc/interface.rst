@@ -29,14 +29,14 @@ east and chips A1, A3, B1 and B3 from east to west, so that:
 For one chip the side at local column 0 is its *first* side and the side at column 127 its
 *last* side. A side is either a *seam*, facing another chip, or a *module edge*:
 
-=====  ===========  ===========
-chip   first side   last side
-=====  ===========  ===========
-A0/B0  module edge  seam (A1/B1)
-A1/B1  seam (A2/B2) seam (A0/B0)
-A2/B2  seam (A1/B1) seam (A3/B3)
-A3/B3  module edge  seam (A2/B2)
-=====  ===========  ===========
+=====  ============  ============
+chip   first side    last side
+=====  ============  ============
+A0/B0  module edge   seam (A1/B1)
+A1/B1  seam (A2/B2)  seam (A0/B0)
+A2/B2  seam (A1/B1)  seam (A3/B3)
+A3/B3  module edge   seam (A2/B2)
+=====  ============  ============
 
 Row 63 of every chip faces row 63 of the chip above or below it across the horizontal gap.
 Row 0 always lies on a module edge.
