@@ -58,5 +58,5 @@ The first full run of the sign-off command on this layout left these items, each
 - record: no row for the top yet.
 
 Not run on this layout: flat timing and skew across the hierarchy, the scan shift
-simulation, and the equivalence step of CI (an eqcheck run on the top's placed netlist ended
+simulation, and the equivalence step of CI (a trial equivalence run on the top's placed netlist ended
 with no answer after its 2,327 s budget).

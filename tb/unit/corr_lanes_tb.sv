@@ -94,7 +94,7 @@ module corr_lanes_tb #(
     end
   endfunction
 
-  // stimulus helpers
+  // stimulus tasks
   function automatic logic [15:0] random_coefficient(input int mode);
     int pick;
     pick = $urandom_range(0, 9);
