@@ -166,7 +166,11 @@ Top
 
 The top is an L: a square with its northeast ninth cut out for the module serializer and
 its PLL. The eight partitions fill the other cells of a 3 x 3 grid with channels of at most
-12 um, and the top's own logic stands in the channels and the margins. The partitions
+12 um, and the top's own logic stands in the channels and the margins. The channels alone cannot hold
+that logic (about 10,000 um2 placed) and still leave tracks for the buses, so the notch
+stands 40 um back from the partitions' grid, with 60 um margins on the east and north: the
+die is 434 x 440 um, the notch 133 x 135 um, and the L along the notch's inner edges holds
+the gap splitter and packers beside their pins and the clock. The partitions
 stand as follows (row from south, column from west):
 
 =====  ======  ===========

@@ -18,7 +18,7 @@ p5     gharial_part  placement   0.0        0.0         n/a       n/a       n/a 
 p6     gharial_part  sign-off    +4.0       0.0         +3.3      none      0    8,088       ``part_route.rst``
 t1     gharial_mas   placement   -296.5     -150,589.9  n/a       n/a       n/a  112,064     ``top_place.rst``
 t2     gharial_mas   placement   -12.5      -28.2       n/a       n/a       n/a  n/a         ``top_place.rst``
-t3     gharial_mas   routed      0.0        0.0         +14.6     6,408     0    115,273     ``top_route.rst``
+t3     gharial_mas   sign-off    +1.4       0.0         +13.9     none      0    115,273     ``top_route.rst``
 =====  ============  ==========  =========  ==========  ========  ========  ===  ==========  ===============================
 
 Area is the placed cell and macro area from the router's report; at the top it includes the

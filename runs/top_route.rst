@@ -12,7 +12,10 @@ placed) had only the 11.7 um channels and the margins, which the buses between p
 also need. The notch now stands 40 um back from the grid and the east and north margins are
 60 um, which opens an L of about 11,000 um2 along the notch's inner edges for the gap splitter
 and the packers, beside their stream pins and the clock pin. The notch still takes 133 of
-434 um each way. The die is 434 x 434 um less the notch. Placement with ideal clocks gave
+434 um each way. The die grows from 385 x 392 um to 434 x 440 um less the notch, and
+channels between facing partitions are held to 25% density in global placement. The
+committed floorplan before this change could not route: 7% of the die was over capacity,
+up to 349%, with 1,336 nets crossing the middle column through four 11.7 um passages. Placement with ideal clocks gave
 -116.4 ps (TNS -188 ps); the repairs after the tree closed it.
 
 Routed figures
@@ -31,18 +34,20 @@ router violations               0
 These come from the flow's own extraction (``reports/final_ss.rpt``, ``final_ff.rpt``).
 Wire length is 699,147 um, 56,904 um of it on M7.
 
-Global routing did not end clean: the routes kept overflowing their gcell edges by about
-6,400 tracks, mostly east-west where the row channel between rows 1 and 2 meets the column
-channel east of the middle (around x = 146 to 160 um, y = 254 to 260 um), with 7 tracks over
-the capacity of each gcell there. Detailed routing still ended with no violation, but the
-channel crossing by B1 and B2 is the place to relieve before the next run, by moving the
-B1 and B2 link pins and the buses that the placement funnels through it.
+Global routing ended with no overflow of the real tracks. About 5,000 gcell edges, and
+warnings of about 6,400 tracks during the incremental reroutes, are over the capacity as
+derated by 25% for the router, mostly east-west where the row channel between rows 1 and 2
+meets the column channel east of the middle (around x = 146 to 160 um, y = 254 to 260 um).
+Detailed routing ended with no violation. That crossing is the place to relieve first.
 
 Sign-off
 --------
 
-The first full run of the sign-off command on this layout left these items, each listed in
-``signoff/pending``:
+Three full runs of the sign-off command were made on this layout, each about 47 minutes.
+The last ended SIGNOFF FAIL with 25 checks passed: setup +1.4 ps at SS, hold +13.9 ps at FF
+in functional mode and +3.6 ps in shift mode, skew 60.5 ps, latency 518 ps, clock slew at
+TT 27.5 ps, routing, DRC and LVS clean, equivalence and the RTL check passed. It left these
+items, each listed in ``signoff/pending``:
 
 - gatesim: every random-start run stops at time 0 on a partition RTL assertion that reads
   random state before the top's reset pipeline has reset the partition; the all-ones runs

@@ -2,11 +2,11 @@ set channel 11.664
 
 # margins and notch
 # The channels cannot hold the top's logic (about 10,000 um2 when placed) and
-# still leave tracks for the buses. The notch therefore stands 40 um back from the
-# partitions' grid, which opens an L of about 11,000 um2 along its inner edges for
-# the gap splitter and the packers, beside their stream pins and the clock. The
-# wider east and north margins keep the notch near a third of the die each way
-# (133 of 434 um).
+# still leave tracks for the buses. The notch therefore stands 40 um back from
+# the partitions' grid, which opens an L of about 12,000 um2 along its inner
+# edges for the gap splitter and the packers, beside their stream pins and the
+# clock. The wider east and north margins keep the notch near a third of the die
+# each way (133 of 434 um).
 set margin_west 11.664
 set margin_south 11.664
 set margin_east 60.0
@@ -65,7 +65,7 @@ set scan_block_chains [list gharial_part build/gharial_part/scan_chains.txt]
 # clock tree
 # The partitions' views give their own insertion delay, so the builder feeds their
 # clock pins about 190 ps ahead of the top's registers. The farthest pin lies about
-# 550 um from the clock port, and the registers' latency at SS comes to about 450 ps.
+# 550 um from the clock port, and the registers' latency at SS comes to about 500 ps.
 # SLVT buffers take about 60 ps off it, which the 5% derates would otherwise charge
 # to every path between two branches.
 set clock_layers M4-M7

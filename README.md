@@ -20,18 +20,18 @@ only when every check passes, and the open items below stand in `signoff/pending
 
 | target | limit | `gharial_part` | `gharial_mas` |
 |---|---|---|---|
-| setup at SS, 1.35 GHz, 22 ps uncertainty | >= 0 | +4.0 ps, routed, sign-off | 0.0 ps, routed, flow extraction |
-| hold at SS and FF, 5 ps uncertainty | >= 0 | +3.3 ps at FF, sign-off | +14.6 ps at FF, flow extraction |
+| setup at SS, 1.35 GHz, 22 ps uncertainty | >= 0 | +4.0 ps, routed, sign-off | +1.4 ps, routed, sign-off |
+| hold at SS and FF, 5 ps uncertainty | >= 0 | +3.3 ps at FF, sign-off | +13.9 ps at FF (shift +3.6), sign-off |
 | transition on data nets | 160 ps | met, sign-off | not yet measured |
 | transition on clock nets, every tree pin, SS | 60 ps | **73.3 ps** at 7 pins, own check | 38.5 ps, flow report |
 | skew within a partition | 60 ps | 39.7 ps sign-off, 44.1 ps own check at SS | |
 | skew across the hierarchy | 120 ps | | not yet measured |
 | SLVT share of cells | 25% | 2.6% | 0.5% at synthesis |
-| hold buffers, share of cell area | 7% | 0.94% | not yet measured |
+| hold buffers, share of cell area | 7% | 0.94% | 2.9% |
 | static IR drop, each level's share | 1.5% | 0.56%, sign-off | **2.29%**, sign-off |
 | frame time, back-to-back frames | 26,000 cycles | | 25,714 (bench workload) |
 | cells, synthesized (planned) | 1.5 x plan | 38,000 (72,000) | 54,885 (50,000) |
-| router DRC, LVS, DRC deck | 0 | 0, pass, pass | 0 router violations |
+| router DRC, LVS, DRC deck | 0 | 0, pass, pass | 0, pass, pass |
 | line and branch coverage | 90% | 99.4%, 97.7% | pass |
 | mutants, all and control | 85%, 70% | 86.7%, 70% | pass |
 | stepping B (hold 10 ps, 110 ps transition, ECO) | | not started | not started |
@@ -56,8 +56,8 @@ Open:
 - The top is routed with no router violation and no negative slack by the flow's
   extraction, but its first full sign-off left five items open (`runs/top_route.rst`):
   gate-level simulation from a random start, the reset crossing into the link pipes, static
-  IR drop of 2.29% against 1.5%, the levels check and the record. Global routing still
-  overflows where the middle row and column channels cross.
+  IR drop of 2.29% against 1.5%, the levels check and the record. Its 25 other checks
+  passed, with setup +1.4 ps and hold +13.9 ps (+3.6 ps in shift mode).
 - Flat timing across the hierarchy, skew across the hierarchy and the scan shift
   simulation on the routed levels have not run; the equivalence step of CI has not landed.
 - Stepping B has not started.
