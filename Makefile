@@ -14,6 +14,7 @@ TOP_NETLIST := $(TOP_OUT)/synth/gharial_mas.v
 TOP_SDC := constraints/gharial_mas.func.sdc
 
 -include flow/flow.mk
+include tools/equiv.mk
 .DEFAULT_GOAL := all
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -104,7 +105,7 @@ signoff-ci-top:
 # The partition's views come before the top's synthesis, which times the
 # partition by them.
 ci: model-test signoff-ci-part signoff-ci-top synth-part final-part check-stage-part abstract-part \
-  synth-top final-top check-stage-top early check-floorplan
+  synth-top final-top check-stage-top early check-floorplan equiv-part equiv-top
 
 # the reference model's own tests
 model-test:
