@@ -59,7 +59,10 @@ Open:
   IR drop of 2.29% against 1.5%, the levels check and the record. Its 25 other checks
   passed, with setup +1.4 ps and hold +13.9 ps (+3.6 ps in shift mode).
 - Flat timing across the hierarchy, skew across the hierarchy and the scan shift
-  simulation on the routed levels have not run; the equivalence step of CI has not landed.
+  simulation on the routed levels have not run.
+- The top's equivalence proof in CI treats RTL x as either value, because the gap splitter
+  reads its schedule table past its end, and leaves crossings to sign-off
+  (`tools/README.rst`).
 - Stepping B has not started.
 
 RTL freeze has not been declared.
