@@ -17,3 +17,6 @@ synthesize = SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 # one bench run: $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG)
 SIM_SEED ?= 1
 simulate = $(SIM) $(SIM_FLAGS) -f $(1) $(SIM_CELLS) --top $(2) --seed $(SIM_SEED) $(3) > $(4) 2>&1
+
+# the scan shift simulation's command, with the script's {files} and {top}
+SCAN_SIM ?= $(SIM) $(SIM_FLAGS) -f {files} --top {top}
