@@ -54,9 +54,12 @@ set_output_delay {*}$outside -min 0 [get_ports pix_*]
 # lockstep
 # The stall OR and freeze registers stand near the grid centre, up to 440 um away.
 # lock_freeze_i then has about 260 ps to reach every clock gate and SRAM enable,
-# whose clock arrives ahead of the registers' mean.
+# whose clock arrives ahead of the registers' mean. At the fast corner those
+# registers' clock-to-output and the 40 um or more to the nearest partition take
+# at least 30 ps, which the SRAM enables' 50 ps hold needs, since with 0 ps their
+# window between the slow corner's setup and the fast corner's hold was 10 ps.
 set_input_delay {*}$outside -max 460 [get_ports {lock_freeze_i lock_fill_i lock_run_i}]
-set_input_delay {*}$outside -min 0 [get_ports {lock_freeze_i lock_fill_i lock_run_i}]
+set_input_delay {*}$outside -min 30 [get_ports {lock_freeze_i lock_fill_i lock_run_i}]
 set_output_delay {*}$outside -max 460 [get_ports {lock_stall_o lock_row0_ready_o}]
 set_output_delay {*}$outside -min 0 [get_ports {lock_stall_o lock_row0_ready_o}]
 

@@ -205,7 +205,10 @@ Power
 The partition's grid runs from the M1 rails to M6 straps, which are also its supply pins.
 The top's M7 straps cross the partitions and connect to those pins. The static IR-drop limit
 of 3% per rail is shared as 1.5% in the partition and 1.5% at the top, since the drops add,
-with 2.5 mW taken for each SRAM.
+with 2.5 mW taken for each SRAM. The top's analysis draws each partition's 61 mW from the
+middle of its M6 pins, so a pin carries about 4.4 mA over half the 10.8 um between two M7
+straps to either side. With 0.288 um pins that cost the top 16 mV (2.3%), and the pins are
+therefore 0.576 um wide.
 
 Budgets
 -------
@@ -222,6 +225,10 @@ stall to freeze     two cycles: the stall OR and the freeze broadcast, one regis
                     fanout inside the partition) is a known critical path
 seam path           four cycles from window register to window register, each hop under
                     300 um
+lockstep hold       ``lock_freeze_i``, ``lock_fill_i`` and ``lock_run_i`` change at least
+                    30 ps after the partition's mean clock at FF (the top registers'
+                    clock-to-output and at least 40 um of route), which the SRAM
+                    enables' 50 ps hold needs
 SRAM outputs        registered before any logic (typical-only views, 10% derate)
 B0 headroom         the A0 flow repairs slew toward 110 ps and keeps hold margin and free
                     area, so the B0 ECO stays well under 4% of instances

@@ -176,12 +176,14 @@ detailed_placement
 
 # tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -apply_ndr root_only -clk_nets clk
+  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only -clk_nets clk
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
 # macros onto the register tree
-# Each macro clock pin gets a buffer beside it, fed from the net that feeds the
-# nearest leaf buffer, so the macro is clocked with the registers. The freeze
+# Each macro clock pin gets a buffer fed from the net that feeds the nearest leaf
+# buffer, so the macro is clocked with the registers. The buffer stands halfway
+# between that leaf and the pin, since some pins lie 50 um from every leaf and
+# a wire that long on either side of the buffer passes the slew limit. The freeze
 # reaches the SRAM enables straight from its port, with a window between the
 # slow corner's setup and the fast corner's 50 ps macro hold that is narrower
 # than the corners' delay ratio allows. The pins that check those enables are
@@ -231,9 +233,41 @@ dict for {name pins} $macro_clocks {
     foreach pin $group {
       $pin connect $net
     }
-    $buffer setLocation $pin_x $pin_y
+    lassign [$nearest getLocation] leaf_x leaf_y
+    $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
     $buffer setPlacementStatus PLACED
     puts "macro $label: fed from [$feed getName], [expr {$level ? "one level above" : "beside"}] leaf [$nearest getName]"
+  }
+}
+detailed_placement
+
+# clock edges
+# The macro buffers join nets above the leaves once the tree stands, and a wide
+# net that takes two of them passed the slew limit at its far pins (73 ps at SS
+# after routing, where placement estimated the same). Drivers of nets over the
+# aim take the next larger size.
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < [llength $clock_sizes]} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set size [lsearch -exact $clock_sizes $master]
+    if {![string match clkbuf* [$inst getName]] || [$inst isDoNotTouch] || $size < 0 || $size == [llength $clock_sizes] - 1} {
+      continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [[[$inst getFirstOutput] getNet] getName]] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $clock_slew_aim} {
+      $inst swapMaster [$db findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+      puts "clock edges: [$inst getName] to [lindex $clock_sizes [expr {$size + 1}]], [format %.1f $worst] ps"
+      incr resized
+    }
+  }
+  if {!$resized} {
+    break
   }
 }
 detailed_placement
@@ -272,6 +306,7 @@ dict for {net pins} $late {
   set_dont_touch [insert_buffer -buffer_cell $late_clock_buffer -load_pins [get_pins $pins] -buffer_name clkbuf_late -net_name clknet_late]
   puts "late inputs: [llength $pins] registers of $net clocked one buffer later"
 }
+
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency

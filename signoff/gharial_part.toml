@@ -58,11 +58,15 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["lock_*"]
-modes = ["func"]
-input_ns = [0.0, 0.460]
-output_ns = [0.0, 0.460]
+name = ["lock_freeze_i", "lock_fill_i", "lock_run_i"]
+modes = ["func", "shift"]
+input_ns = [0.030, 0.460]
 driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["lock_stall_o", "lock_row0_ready_o"]
+modes = ["func"]
+output_ns = [0.0, 0.460]
 load_ff = 4
 
 [[timing.port]]

@@ -17,7 +17,10 @@ set place_density 0.70
 set strap_width_m5 0.12
 set strap_pitch_m5 2.16
 set strap_offset_m5 0.54
-set strap_width_m6 0.288
+# The M6 straps are the pins that the top's M7 straps feed, 10.8 um apart, and the
+# top's drop analysis draws the partition's current from their middles. At 0.288 um
+# that cost the top 16 mV (2.3%), so they are twice as wide.
+set strap_width_m6 0.576
 set strap_pitch_m6 5.4
 set strap_offset_m6 1.35
 set power_activity 0.1
@@ -33,7 +36,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_max_skew 30
+set clock_max_slew 45
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set clock_slew_aim 50
+set clock_sizes {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set macro_early_clocks {fakeram7_128x64/clk fakeregfile_128x64/rclk}
 set late_clock_buffer BUFx2_ASAP7_75t_L
 set late_clock_room 40
