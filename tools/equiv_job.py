@@ -34,13 +34,6 @@ TIED_BOX_PINS = {
                    "the top's chains, which the partition reads only when scan_en is 1, "
                    "as its own proof with scan_in free shows"),
 }
-# Levels whose RTL holds an x that reaches registers, so that the netlist may hold
-# any value there. Elsewhere the netlist must agree whatever the x holds.
-X_AS_DONT_CARE = {
-    "gharial_mas": "gap_split reads its PROGRAMS table past the end (SV-276 in synthesis), "
-                   "where simulation gives x and the netlist any value",
-}
-
 # Levels where the control rule, which looks for pulses and crossings that the RTL
 # lacks, cannot be kept.
 CONTROL_RULE_OFF = {
@@ -251,11 +244,8 @@ def main():
         "# flops and the lockup latches need no rule of their own.",
         "mode: replace",
     ]
-    if args.level in X_AS_DONT_CARE:
-        lines += [f"# x of the RTL as don't care: {X_AS_DONT_CARE[args.level]}", "golden_x: dont_care"]
-    else:
-        lines += ["golden_x: free"]
     lines += [
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(clocks)}",
     ]
