@@ -535,14 +535,19 @@ module gap_split #(
   // The programs become a table at elaboration, so the sequencer only looks a step up.
   // Entry 64 k + t is step t of kind k. A step's tail flag tells that the step after it
   // is one of the program's last L - 1, which may take in the next slot's first steps.
-  typedef logic [383:0][$bits(step_t)-1:0] program_t;
+  // The two unused kinds get idle steps, so that every index of the table is defined.
+  typedef logic [511:0][$bits(step_t)-1:0] program_t;
 
   function automatic program_t build_programs();
     program_t steps;
     step_t    s;
-    for (int n = 0; n < 384; n++) begin
-      s = slot_step(kind_t'(n / 64), n % 64);
-      s.tail = n % 64 + L >= program_length(kind_t'(n / 64));
+    for (int n = 0; n < 512; n++) begin
+      if (n < 384) begin
+        s = slot_step(kind_t'(n / 64), n % 64);
+        s.tail = n % 64 + L >= program_length(kind_t'(n / 64));
+      end else begin
+        s = step_idle();
+      end
       steps[n] = s;
     end
     return steps;

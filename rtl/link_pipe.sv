@@ -24,9 +24,12 @@ module link_pipe #(
   logic [STAGES:0]       node_valid;
   logic [STAGES:0]       node_ready;
 
-  // the reset input closes the port at once, on both sides of the handshake
+  // The reset input closes the port at once, but only at the port. The stage
+  // behind it sees the raw valid, so no register takes the asynchronous reset,
+  // and a word that it takes in the cycles before its synchronized reset
+  // arrives is cleared by that reset, while the sender saw no transfer.
   assign node_data[0] = {s_tuser, s_tlast, s_tdata};
-  assign node_valid[0] = s_tvalid & port_open;
+  assign node_valid[0] = s_tvalid;
   assign s_tready = node_ready[0] & port_open;
 
   assign {m_tuser, m_tlast, m_tdata} = node_data[STAGES];

@@ -232,7 +232,9 @@ module stream_pack #(
   logic         out_free;
 
   assign beat = {sof_pending, emit_last, acc[127:0]};
-  assign out_free = ~out_valid | (tready & port_open);
+  // the reset input closes the port only at its outputs, so that no register
+  // takes the asynchronous reset; the synchronized reset clears what moves meanwhile
+  assign out_free = ~out_valid | tready;
   assign skid_after = !out_free & (skid_valid | emit[0]);
 
   always_ff @(posedge clk) begin
@@ -259,7 +261,7 @@ module stream_pack #(
   assign {tuser, tlast} = out_flags;
   assign tdata = out_data;
   assign tvalid = out_valid & port_open;
-  assign sof_sent = tvalid & tready & tuser;
+  assign sof_sent = out_valid & tready & tuser;
 
   // a transfer never finds the buffer full
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_take && stored == (PTR_W + 1)'(DEPTH)));

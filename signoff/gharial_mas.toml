@@ -45,6 +45,13 @@ stage = "layout"
 reason = "scan flops and chains are put in by the layout flow, so the RTL ties scan_out low and the partitions' scan_in pins to 0; these pins reach only the partitions' scan inputs, which are idle while scan_en is low"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_axil_n"]
+to = ["u_axil_slave.aw_full", "u_axil_slave.w_full", "u_axil_slave.ar_full", "u_axil_slave.bvalid", "u_axil_slave.rvalid"]
+modes = ["func"]
+reason = "the AXI4-Lite readies and valids are gated by the raw resets, and the slave's handshake registers take the gated signals, so that the slave takes nothing that the master has not seen taken; at a falling reset such a register samples the same gated handshake as the master and is cleared by the synchronized reset two edges later, and at the release the synchronized reset still holds ready_seen, bvalid and rvalid low, so no register takes the rising edge (reset_axil and reset_min sweep each reset over every cycle of a transfer)"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_axil_n"]
 modes = ["func"]

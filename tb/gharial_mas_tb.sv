@@ -697,6 +697,12 @@ module gharial_mas_tb;
     #(period_ns * random_range(low_permille, high_permille) / 1000.0);
   endtask
 
+  // The design's assertions read arbitrary state until the first reset has
+  // reached every register, so they are held off until the reset has been held
+  // for its full length.
+  initial
+    $assertoff;
+
   // both resets from a random point in a cycle, released at a random point
   task automatic reset_all(int unsigned length);
     @(posedge clk);
@@ -709,6 +715,7 @@ module gharial_mas_tb;
     frame_sync = 0;
     repeat (length)
       next_cycle();
+    $asserton;
     link_restart <= 0;
     sink_restart <= 0;
     axil_awvalid <= 0;

@@ -83,6 +83,16 @@ report_tns
 report_worst_slack -min
 report_tns -min
 
+# partition resets
+# A partition takes about 450 ps of the cycle to fan its rst_n out inside, so the
+# top's last reset stage in front of each one gets the fastest scan flop.
+set reset_flop [[ord::get_db] findMaster $partition_reset_flop]
+foreach inst [$block getInsts] {
+  if {[string match {u_clk_rst.part_reset*} [$inst getName]]} {
+    $inst swapMaster $reset_flop
+  }
+}
+
 # Setup repair may swap cells to LVT here, because sizing alone left paths
 # between distant branches of the tree about 60 ps short.
 repair_design -slew_margin $slew_margin

@@ -99,3 +99,6 @@ foreach vt {R L SL} {
   }
 }
 set physical_cells [concat $fill_cells $tap_cell]
+
+# the reset pipeline stage in front of each partition
+set partition_reset_flop SDFHx4_ASAP7_75t_SL
