@@ -28,7 +28,7 @@ CLOCK_NS := 0.7407
 SIGNOFF_CORES ?= 4
 
 .PHONY: all cases bench bench-part bench-top synth-part synth-top early early-part early-top \
-  signoff-ci-part signoff-ci-top ci clean model-test check-stage-part check-stage-top
+  signoff signoff-part signoff-top signoff-ci-part signoff-ci-top ci clean model-test check-stage-part check-stage-top
 
 all: synth-part synth-top
 
@@ -99,6 +99,25 @@ signoff-ci-part:
 
 signoff-ci-top:
 	signoff run signoff/gharial_mas.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/top_ci
+
+# full sign-off
+# Every level is built from its sources to GDS and judged by the sign-off
+# command, the partition first, since the top's run reads the partition's
+# verdict; the project's own checks follow. Each step runs even when another
+# fails, and the target fails when any does.
+SIGNOFF_FLAGS ?=
+signoff_steps := signoff-part signoff-top checks
+
+signoff:
+	@failed=""; \
+	for target in $(signoff_steps); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; echo "PASS signoff"
+
+signoff-part: final-part abstract-part
+	signoff run signoff/gharial_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gharial_part
+
+signoff-top: final-top
+	signoff run signoff/gharial_mas.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gharial_mas
 
 # continuous integration
 # Run with -k, so that one failing step does not hide the state of the others.

@@ -79,7 +79,8 @@ endef
 
 reports = $(foreach corner,$(3),$(foreach mode,$(4),$(CHECK_OUT)/$(1)/$(2)_$(corner)_$(mode).tsv))
 
-.PHONY: checks check-clocks-part check-clocks-top check-cells-part check-cells-top check-flat check-xprop
+.PHONY: checks check-clocks-part check-clocks-top check-cells-part check-cells-top check-scan-part check-scan-top \
+  check-flat check-xprop
 
 check-clocks-part:
 	$(call require,$(part_inputs))
@@ -125,8 +126,24 @@ check-xprop:
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then grep -h '^PASS xprop' $$log; \
 	else grep -h '^FAIL xprop' $$log || echo "FAIL xprop gharial_mas: the simulation did not finish, see $$log"; exit 1; fi
 
+# a shift through every scan chain of the routed netlists; the top's chains pass
+# through each partition's
+SCAN_MODELS ?= tb/models/fakeram7_128x64.sv tb/models/fakeregfile_128x64.sv
+scan_shift = python3 flow/scan_shift_sim.py --cells $(PLATFORM_DIR)/verilog/stdcell --models $(SCAN_MODELS) \
+  --sim "$(SCAN_SIM)" --seed $(SIM_SEED)
+
+check-scan-part:
+	$(call require,$(PART_OUT)/final.v $(PART_OUT)/scan_chains.txt)
+	$(scan_shift) --netlist $(PART_OUT)/final.v --chains $(PART_OUT)/scan_chains.txt --out $(CHECK_OUT)/gharial_part/scan
+
+check-scan-top:
+	$(call require,$(TOP_OUT)/final.v $(TOP_OUT)/scan_chains.txt $(PART_OUT)/final.v $(PART_OUT)/scan_chains.txt)
+	$(scan_shift) --netlist $(TOP_OUT)/final.v --chains $(TOP_OUT)/scan_chains.txt \
+	  --block gharial_part $(PART_OUT)/final.v $(PART_OUT)/scan_chains.txt --out $(CHECK_OUT)/gharial_mas/scan
+
 # every check, each run even when another fails
-check_targets := check-clocks-part check-cells-part check-clocks-top check-cells-top check-flat check-xprop
+check_targets := check-clocks-part check-cells-part check-scan-part check-clocks-top check-cells-top check-scan-top \
+  check-flat check-xprop
 checks:
 	@failed=""; \
 	for target in $(check_targets); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || failed="$$failed $$target"; done; \

@@ -129,3 +129,5 @@ partitions' chains at the top, inverted once for each inverting flop. The check 
 that many edges, so the unknown start state plays no part. A chain passes when every checked
 bit is right, and the run passes when every chain does. A failing chain is reported with the
 chain and delay whose pattern its output does follow, which shows where it is broken.
+``make check-scan-part`` and ``make check-scan-top`` run it on the routed netlists, the
+top's with the partition's netlist and chain file for each of its eight copies.
