@@ -20,3 +20,6 @@ simulate = $(SIM) $(SIM_FLAGS) -f $(1) $(SIM_CELLS) --top $(2) --seed $(SIM_SEED
 
 # the scan shift simulation's command, with the script's {files} and {top}
 SCAN_SIM ?= $(SIM) $(SIM_FLAGS) -f {files} --top {top}
+
+# settings of the router's timer for the project's own timing checks
+TIMER_SETTINGS ?= tools/timer.tcl
