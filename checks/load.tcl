@@ -7,6 +7,7 @@ foreach netlist $::env(NETLISTS) {
   read_verilog $netlist
 }
 link_design -hier $design
+source $::env(TIMER_SETTINGS)
 set parasitics $::env(SPEF)
 if {$parasitics ne ""} {
   read_spef $parasitics
