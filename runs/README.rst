@@ -16,6 +16,7 @@ p3     gharial_part  placement   -48.7      -6,060.3    n/a       n/a       n/a 
 p4     gharial_part  placement   -49.7      -184.3      n/a       n/a       n/a  7,888       ``part_place.rst``
 p5     gharial_part  placement   0.0        0.0         n/a       n/a       n/a  7,888       ``part_place.rst``
 p6     gharial_part  sign-off    +4.0       0.0         +3.3      none      0    8,088       ``part_route.rst``
+p7     gharial_part  sign-off    +7.6       0.0         +9.7      none      0    8,047       ``part_signoff.rst``
 t1     gharial_mas   placement   -296.5     -150,589.9  n/a       n/a       n/a  112,064     ``top_place.rst``
 t2     gharial_mas   placement   -12.5      -28.2       n/a       n/a       n/a  n/a         ``top_place.rst``
 t3     gharial_mas   sign-off    +1.4       0.0         +13.9     none      0    115,273     ``top_route.rst``
