@@ -23,3 +23,6 @@ SCAN_SIM ?= $(SIM) $(SIM_FLAGS) -f {files} --top {top}
 
 # settings of the router's timer for the project's own timing checks
 TIMER_SETTINGS ?= tools/timer.tcl
+
+# the router's own commands and options, which the layout scripts reach through procedures
+LAYOUT_HOOKS ?= tools/layout.tcl
