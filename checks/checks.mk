@@ -42,7 +42,7 @@ TOP_CHECK_SPEF ?= $(TOP_OUT)/final.spef
 part_inputs = $(PART_OUT)/final.v $(PART_CHECK_SPEF)
 top_inputs = $(TOP_OUT)/final.v $(TOP_CHECK_SPEF) $(part_inputs)
 check_env = FLOW_DIR=$(or $(FLOW_DIR),flow) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) BLOCK_LEFS= BLOCK_LIBS= \
-  TIMER_SETTINGS=$(TIMER_SETTINGS)
+  TIMER_SETTINGS=$(TIMER_SETTINGS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 part_check_env = $(check_env) DESIGN=gharial_part OUT_DIR=$(PART_OUT) NETLISTS=$(PART_OUT)/final.v \
   SPEF=$(PART_CHECK_SPEF) BLOCK= BLOCK_SPEF=
 top_check_env = $(check_env) DESIGN=gharial_mas OUT_DIR=$(TOP_OUT) NETLISTS="$(PART_OUT)/final.v $(TOP_OUT)/final.v" \

@@ -9,7 +9,7 @@ read_sdc $::env(SDC)
 # port budgets against the routed tree's mean arrival
 source $::env(FLOW_DIR)/estimate.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 

@@ -38,7 +38,7 @@ puts "scan enable: [llength $scan_nets] nets kept"
 # Every input gets a buffer of its own, which the repairs keep, so that the top
 # sees one known load at each pin. An output gets one where a gate or latch
 # drives it, since a buffer behind a register would only cost its budget.
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports -inputs -buffer_cell $port_buffer
 foreach bterm [$block getBTerms] {
   set driver [[$bterm getNet] getFirstOutput]
@@ -168,7 +168,7 @@ foreach pin $top_pins {
 }
 $root setLocation {*}[$shared getLocation]
 $root setPlacementStatus PLACED
-set_net_routing -layers $clock_layers [get_nets -of_objects [get_pins [lmap name [lrange [concat $enable_buffers freeze_enable_root] end-5 end] { string cat $name /Y }]]]
+route_on_layers $clock_layers [get_nets -of_objects [get_pins [lmap name [lrange [concat $enable_buffers freeze_enable_root] end-5 end] { string cat $name /Y }]]]
 set_dont_touch [get_cells [concat $enable_buffers freeze_enable_root]]
 set_dont_touch [get_nets -of_objects [get_pins [lmap name [concat $enable_buffers freeze_enable_root] { string cat $name /Y }]]]
 puts "freeze enable: [llength $enable_buffers] buffers"
@@ -176,7 +176,7 @@ detailed_placement
 
 # tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only -clk_nets clk
+  -sink_clustering_size $clock_cluster_size -apply_ndr root_only -clk_nets clk {*}[tree_bounds $clock_max_skew $clock_max_slew]
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
 # macros onto the register tree

@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 global_connect
 check_placement
 check_antennas -report_file $out/reports/final_antenna.rpt
-set wiring_faults [check_wiring]
+check_routed_wires
 drt::check_drc -output_file $out/reports/final_drc.rpt
 report_design_area
 

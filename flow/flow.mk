@@ -25,7 +25,8 @@ KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= python3
 
-flow_env = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) CORNER=ss
+flow_env = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) CORNER=ss \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 part_env = $(flow_env) DESIGN=gharial_part OUT_DIR=$(PART_OUT) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) \
   BLOCK_LEFS= BLOCK_LIBS=
 top_env = $(flow_env) DESIGN=gharial_mas OUT_DIR=$(TOP_OUT) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
@@ -63,7 +64,7 @@ final-part: $(PART_OUT)/final.odb $(PART_OUT)/final.gds $(PART_OUT)/final.png \
   $(PART_OUT)/reports/final_ss.rpt $(PART_OUT)/reports/final_ff.rpt
 abstract-part: $(PART_VIEWS)
 
-$(PART_OUT)/floorplan.odb: $(PART_NETLIST) $(PART_SDC) $(FLOW_DIR)/read_design.tcl \
+$(PART_OUT)/floorplan.odb: $(PART_NETLIST) $(PART_SDC) $(FLOW_DIR)/read_design.tcl $(LAYOUT_HOOKS) \
     $(FLOW_DIR)/gharial_part/settings.tcl $(FLOW_DIR)/gharial_part/floorplan.tcl
 	$(call run_stage,$(part_env),$(FLOW_DIR)/gharial_part/floorplan.tcl)
 
@@ -123,7 +124,7 @@ final-top: $(TOP_OUT)/final.odb $(TOP_OUT)/final.gds $(TOP_OUT)/final.png \
   $(TOP_OUT)/reports/final_ss.rpt $(TOP_OUT)/reports/final_ff.rpt
 abstract-top: $(TOP_VIEWS)
 
-$(TOP_OUT)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(PART_VIEWS) $(FLOW_DIR)/read_design.tcl \
+$(TOP_OUT)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(PART_VIEWS) $(FLOW_DIR)/read_design.tcl $(LAYOUT_HOOKS) \
     $(FLOW_DIR)/gharial_mas/settings.tcl $(FLOW_DIR)/gharial_mas/floorplan.tcl
 	$(call run_stage,$(top_env),$(FLOW_DIR)/gharial_mas/floorplan.tcl)
 

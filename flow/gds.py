@@ -49,7 +49,10 @@ def main():
     if empty:
         sys.exit(f"gds: no layout for {', '.join(sorted(empty))}")
 
-    layout.write(args.out)
+    # no time stamps, so that the same layout always gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds: {top.name}, {top.child_instances()} instances, {layout.cells()} cells, written to {args.out}")
 
 

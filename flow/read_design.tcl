@@ -2,6 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set design $::env(DESIGN)
 set out $::env(OUT_DIR)
 set_thread_count $::env(THREADS)
+source $::env(LAYOUT_HOOKS)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

@@ -8,7 +8,7 @@ set_propagated_clock [all_clocks]
 
 # routed stages are extracted, the others estimated
 if {$stage in {route final}} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_for_timing $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

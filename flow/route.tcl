@@ -46,8 +46,7 @@ detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
 
 # repair on the extracted routes, both corners
-repair_routed_timing -setup_margin $threshold_margin -hold_margin $hold_margin -repair_args "-skip_pin_swap -skip_vt_swap" \
-  -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+repair_on_routes $threshold_margin $hold_margin $platform/rcx_patterns.rules
 puts "repair on detailed routes: [expr {[clock seconds] - $start}] s"
 
 # misses by threshold
@@ -57,7 +56,7 @@ puts "repair on detailed routes: [expr {[clock seconds] - $start}] s"
 # for hold while setup stays met. The SRAM enables' narrow window and the hold
 # buffers on the freeze's shared trunk end up here. The twins have the same
 # layout, so the wires stay.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 proc worst_slack {delay args} {
   set paths [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -endpoint_path_count 1]
   expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}

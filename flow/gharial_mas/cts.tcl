@@ -12,7 +12,7 @@ set start [clock seconds]
 # Every input gets a buffer of its own, which the repairs keep. An output gets one
 # where a gate or latch drives it, since a buffer behind a register would only
 # cost its budget.
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports -inputs -buffer_cell $port_buffer
 foreach bterm [$block getBTerms] {
   set driver [[$bterm getNet] getFirstOutput]
@@ -46,8 +46,8 @@ repair_test_trees
 set_dont_touch [get_cells u_clk_rst.u_gate_axil.icg]
 unset_dont_use [get_lib_cells [concat $clock_root_buffer $clock_buffers]]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -apply_ndr root_only \
-  -distance_between_buffers $clock_buffer_distance
+  -sink_clustering_size $clock_cluster_size -apply_ndr root_only \
+  -distance_between_buffers $clock_buffer_distance {*}[tree_bounds $clock_max_skew]
 set_dont_use [get_lib_cells [concat $clock_root_buffer $clock_buffers]]
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
