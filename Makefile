@@ -95,10 +95,10 @@ early-top: $(TOP_NETLIST)
 	  --early $$([ -f $(TOP_OUT)/place.def ] && echo $(TOP_OUT)/place.def || echo $(TOP_NETLIST))
 
 signoff-ci-part:
-	signoff run signoff/gharial_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/part_ci
+	signoff run signoff/gharial_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/part_ci
 
 signoff-ci-top:
-	signoff run signoff/gharial_mas.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/top_ci
+	signoff run signoff/gharial_mas.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/top_ci
 
 # full sign-off
 # Every level is built from its sources to GDS and judged by the sign-off
