@@ -20,6 +20,7 @@ p7     gharial_part  sign-off    +7.6       0.0         +9.7      none      0   
 t1     gharial_mas   placement   -296.5     -150,589.9  n/a       n/a       n/a  112,064     ``top_place.rst``
 t2     gharial_mas   placement   -12.5      -28.2       n/a       n/a       n/a  n/a         ``top_place.rst``
 t3     gharial_mas   sign-off    +1.4       0.0         +13.9     none      0    115,273     ``top_route.rst``
+t4     gharial_mas   sign-off    +11.3      0.0         +12.4     none      0    115,009     ``top_signoff.rst``
 =====  ============  ==========  =========  ==========  ========  ========  ===  ==========  ===============================
 
 Area is the placed cell and macro area from the router's report; at the top it includes the

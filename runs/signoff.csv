@@ -1,4 +1,19 @@
 name,figure,value
+gharial_mas,bench_cycles,122112
+gharial_mas,bench_frame_cycles,25714
+gharial_mas,cell_area_um2,11049.9
+gharial_mas,core_area_um2,188884
+gharial_mas,die_area_um2,190767
+gharial_mas,excepted_endpoints,15052
+gharial_mas,exceptions,7
+gharial_mas,hold_slack_ns,0.012449
+gharial_mas,max_delays_ns,21.4814
+gharial_mas,period_ns,0.7407
+gharial_mas,power_mw,537.967
+gharial_mas,setup_slack_ns,0.011342
+gharial_mas,synth_cells,54702
+gharial_mas,timed_endpoints,49400
+gharial_mas,wire_length_um,704286
 gharial_part,bench_cycles,63566
 gharial_part,cell_area_um2,6762.63
 gharial_part,core_area_um2,12218.6

@@ -14,58 +14,55 @@ partitions (`gharial_part`, one per chip) under an L-shaped top (`gharial_mas`).
 
 ## Status
 
-Figures come from the runs recorded in `runs/` on commit b9476b6, the layouts that this
-commit's `make` rebuilds. Neither level is signed off: the sign-off command's verdict is SIGNOFF PASS
-only when every check passes, and the open items below stand in `signoff/pending`.
+Both levels are signed off for stepping A0: the sign-off command gave SIGNOFF PASS on the
+partition (run p7, `runs/part_signoff.rst`) and then on the top with its eight partitions
+(run t4, `runs/top_signoff.rst`), and the project's own checks pass on the same layouts
+(`runs/checks.rst`). `signoff/pending` is empty. The figures come from those runs, on the
+layouts that commit b071f9e's RTL and this commit's scripts rebuild. Stepping B has not
+started.
 
 | target | limit | `gharial_part` | `gharial_mas` |
 |---|---|---|---|
-| setup at SS, 1.35 GHz, 22 ps uncertainty | >= 0 | +4.0 ps, routed, sign-off | +1.4 ps, routed, sign-off |
-| hold at SS and FF, 5 ps uncertainty | >= 0 | +3.3 ps at FF, sign-off | +13.9 ps at FF (shift +3.6), sign-off |
-| transition on data nets | 160 ps | met, sign-off | not yet measured |
-| transition on clock nets, every tree pin, SS | 60 ps | **73.3 ps** at 7 pins, own check | 38.5 ps, flow report |
-| skew within a partition | 60 ps | 39.7 ps sign-off, 44.1 ps own check at SS | |
-| skew across the hierarchy | 120 ps | | not yet measured |
-| SLVT share of cells | 25% | 2.6% | 0.5% at synthesis |
-| hold buffers, share of cell area | 7% | 0.94% | 2.9% |
-| static IR drop, each level's share | 1.5% | 0.56%, sign-off | **2.29%**, sign-off |
+| setup at SS, 1.35 GHz, 22 ps uncertainty | >= 0 | +7.6 ps, sign-off | +11.3 ps, sign-off; flat +4.2 ps, own check |
+| hold at SS and FF, 5 ps uncertainty | >= 0 | +9.7 ps at FF, sign-off | +12.4 ps at FF, sign-off; flat +10.1 ps, own check |
+| transition on data nets | 160 ps | met, sign-off | met, sign-off |
+| transition on clock nets, every tree pin, SS | 60 ps | 52.9 ps, own check | 52.9 ps (flat), own check |
+| skew within a partition | 60 ps | 42.4 ps sign-off, 47.1 ps own check at SS | |
+| skew across the hierarchy | 120 ps | | 81.5 ps at SS, own check |
+| SLVT share of cells | 25% | 2.6% | 1.3% |
+| hold buffers, share of cell area | 7% | 0.55% | 3.5% |
+| static IR drop, each level's share | 1.5% | 0.40%, sign-off | 1.15%, sign-off |
 | frame time, back-to-back frames | 26,000 cycles | | 25,714 (bench workload) |
-| cells, synthesized (planned) | 1.5 x plan | 38,000 (72,000) | 54,885 (50,000) |
+| cells, synthesized (setting) | 1.5 x setting | 38,350 (72,000) | 54,702 (50,000) |
 | router DRC, LVS, DRC deck | 0 | 0, pass, pass | 0, pass, pass |
-| line and branch coverage | 90% | 99.4%, 97.7% | pass |
-| mutants, all and control | 85%, 70% | 86.7%, 70% | pass |
+| line and branch coverage | 90% | 99.4%, 97.7% | 99.7%, 98.5% |
+| mutants, all and control | 85%, 70% | 86.7%, 70% | 90%, 85% |
 | stepping B (hold 10 ps, 110 ps transition, ECO) | | not started | not started |
 
+Slack figures of paths through the SRAMs rest on their typical-only views and are
+estimates.
 
-Closed:
+RTL freeze is declared at commit b071f9e. Later RTL changes need a reason from a report, a
+review or a failing test. The outlines that the freeze fixes:
 
-- The specification, reference model, full-size RTL of both levels and benches written
-  from the specification. Ten top runs and seven partition runs pass against the model,
-  mutants and coverage pass at both levels, and the workload takes 25,714 cycles a frame.
-- LANES is 15, from the recorded cell counts (`runs/part_lanes.rst`).
-- The partition is routed and passed every check of the sign-off command in full, the
-  record aside, which now has its row (`runs/part_route.rst`).
-- Both levels are routed in CI on their designed floorplans, and both meet the floorplan
-  and scan targets of `flow/check_floorplan.py`. The top placed at -12.5 ps before its
-  notch was set back (`runs/top_place.rst`).
+| level | die | core | start utilization | final utilization |
+|---|---|---|---|---|
+| `gharial_part` | 112.968 x 115.032 um (12,994.9 um2) | 110.376 x 110.7 um (12,218.6 um2) | 62% | 66.3% |
+| `gharial_mas` | 433.728 x 439.83 um, less the 133 x 135 um notch at the northeast | 431.568 x 437.67 um | | 61.1% of the core, partitions included |
 
-Open:
+Known weaknesses:
 
-- The partition's clock-net transition at the slow corner, 73.3 ps against 60 ps on one
-  tree net (`signoff/pending`).
-- The top is routed with no router violation and no negative slack by the flow's
-  extraction, but its first full sign-off left five items open (`runs/top_route.rst`):
-  gate-level simulation from a random start, the reset crossing into the link pipes, static
-  IR drop of 2.29% against 1.5%, the levels check and the record. Its 25 other checks
-  passed, with setup +1.4 ps and hold +13.9 ps (+3.6 ps in shift mode).
-- Flat timing across the hierarchy, skew across the hierarchy and the scan shift
-  simulation on the routed levels have not run.
-- The top's equivalence proof in CI treats RTL x as either value, because the gap splitter
-  reads its schedule table past its end, and leaves crossings to sign-off
-  (`tools/README.rst`).
-- Stepping B has not started.
-
-RTL freeze has not been declared.
+- With the router's default timer, which delays a gate whose inputs switch together, the
+  flat top reads -4.7 ps at SS at four seam endpoints inside the partitions; the sign-off
+  command's timer does not model that effect (`runs/checks.rst`).
+- The top's global route is over the router's derated capacity on about 5,000 gcell edges
+  where the middle row and column channels cross, with no overflow of the real tracks.
+- Top placement slack moves by tens of ps with small netlist changes.
+- A partition waiting with a late packet drops its stall request in two of every four
+  cycles so that the pop can act; this relies on all partitions leaving reset on the same
+  edge.
+- Surviving mutants are listed in the sign-off logs, for example `seam_vert_o` driven
+  outside the gap pass, which the partition bench does not check.
 
 ## Documents
 
@@ -93,9 +90,11 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result.
 | `make cases` | the bench cases, from the reference model |
 | `make bench` | every bench run of both levels in the simulator |
 | `make final-part abstract-part` | the routed partition, its GDS and its views |
-| `make place-top` | the placed top |
+| `make final-top` | the routed top and its GDS, with the partitions' GDS merged |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make early` | the sign-off command's early checks at both levels |
+| `make checks` | the project's own checks on the routed levels |
+| `make signoff` | both levels to GDS, the sign-off command on each, then `make checks` |
 | `make ci` | what CI runs |
 
 The test command is `bash .ci/run`.
