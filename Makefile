@@ -15,6 +15,7 @@ TOP_SDC := constraints/gharial_mas.func.sdc
 
 -include flow/flow.mk
 include tools/equiv.mk
+-include eco/eco.mk
 .DEFAULT_GOAL := all
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -103,10 +104,11 @@ signoff-ci-top:
 # full sign-off
 # Every level is built from its sources to GDS and judged by the sign-off
 # command, the partition first, since the top's run reads the partition's
-# verdict; the project's own checks follow. Each step runs even when another
-# fails, and the target fails when any does.
+# verdict, and then each level's stepping-B ECO; the project's own checks
+# follow. Each step runs even when another fails, and the target fails when
+# any does.
 SIGNOFF_FLAGS ?=
-signoff_steps := signoff-part signoff-top checks
+signoff_steps := signoff-part signoff-top signoff-b0-part signoff-b0-top checks checks-b0
 
 signoff:
 	@failed=""; \
@@ -122,9 +124,11 @@ signoff-top: final-top
 # continuous integration
 # Run with -k, so that one failing step does not hide the state of the others.
 # The partition's views come before the top's synthesis, which times the
-# partition by them.
+# partition by them. The stepping-B netlists are the last of the flow, so they
+# are the ones proved equal to the RTL.
 ci: model-test signoff-ci-part signoff-ci-top synth-part final-part check-stage-part abstract-part \
-  synth-top final-top check-stage-top early check-floorplan equiv-part equiv-top
+  synth-top final-top check-stage-top early check-floorplan eco-part check-stage-b0-part eco-top \
+  check-stage-b0-top equiv-b0-part equiv-b0-top
 
 # the reference model's own tests
 model-test:

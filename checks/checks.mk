@@ -12,6 +12,8 @@ CHECK_OUT ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_CORNERS ?= ss tt ff
 CHECK_MODES ?= func shift
+# b0_ times the layouts by the stepping-B constraints
+CHECK_MODE_PREFIX ?=
 FLAT_CORNERS ?= ss ff
 
 # targets
@@ -72,7 +74,7 @@ define sessions
 	  log=$${report%.tsv}.log; \
 	  rm -f $$report; \
 	  echo "$(basename $(3)) $(2) $$corner $$mode"; \
-	  $(1) CORNER=$$corner MODE=$$mode SDC=constraints/$(2).$$mode.sdc REPORT=$$report \
+	  $(1) CORNER=$$corner MODE=$$mode SDC=constraints/$(2).$(CHECK_MODE_PREFIX)$$mode.sdc REPORT=$$report \
 	    $(PNR) -exit $(CHECKS_DIR)/$(3) > $$log 2>&1 || \
 	    { tail -20 $$log; echo "FAIL $@: the router stopped, see $$log"; exit 1; }; \
 	done; done
