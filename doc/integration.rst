@@ -22,7 +22,11 @@ SDC                 ``constraints/gharial_mas.func.sdc`` and
 ==================  ===============================================================
 
 ``make`` writes every view under ``build/``. The partition's own views, used only inside the
-block, are written the same way.
+block, are written the same way. Stepping B has the same views, from the ECO on the routed
+stepping-A layout (``make eco``, under ``build/gharial_mas/b0`` and
+``build/gharial_part/b0``), with ``constraints/gharial_mas.b0_func.sdc`` and
+``constraints/gharial_mas.b0_shift.sdc``. Its pins, outline and clock tree are those of
+stepping A.
 
 Placement and pins
 ------------------

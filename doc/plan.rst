@@ -238,3 +238,21 @@ The frame time follows from the pass structure: 63 x 390 = 24,570 cycles for the
 passes, and the gap pass is limited by stream 0, which sends three virtual rows of 521
 pixels, 1,563 x 80 / 128 = 977 beats, plus a lead-in of a few slots for the two-hop corner
 words. The pixels alone would take 64 x 128 x 3 = 24,576 cycles.
+
+Stepping B
+----------
+
+Stepping B raises the hold uncertainty to 10 ps and lowers the transition limit on data
+nets to 110 ps. It is an ECO on each level's routed stepping-A database, in
+``eco/stepping_b.tcl``, under the stepping-B constraints, which read a level's stepping-A
+constraints and then set those two rules. RTL, clock tree, macros, ports, outlines and
+register placement stay as they are. The clock nets, registers, clock gates, lockup
+latches, macros and tree buffers are held from the repairs, and the scan-enable and
+test-mode trees, which the stepping-A flow held from them, are repaired for slew with their
+case analysis lifted. After the repairs of slew, hold and setup, only new and resized cells
+are legalized, the changed nets are routed incrementally and repaired again on their
+extracted routes, and the fill goes back in. Added and moved cells must stay under 4% of a
+level's cells. The partition's ECO comes first, and the top's reads its stepping-B views.
+
+The stepping-A flow leaves room for this: slew is repaired toward 110 ps (a 30% margin on
+160 ps) and hold to 10 ps, and the partitions were 66% full after routing.
