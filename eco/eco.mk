@@ -14,9 +14,10 @@ eco_top_env = $(flow_env) DESIGN=gharial_mas OUT_DIR=$(TOP_B0) NETLIST=$(TOP_NET
   SDC=constraints/gharial_mas.b0_func.sdc BLOCK_LEFS=$(PART_B0_LEF) BLOCK_LIBS=$(PART_B0)/abstract/gharial_part_ss.lib
 
 .PHONY: eco eco-part eco-top signoff-b0-part signoff-b0-top check-stage-b0-part check-stage-b0-top \
-  equiv-b0-part equiv-b0-top checks-b0
+  equiv-b0-part equiv-b0-top checks-b0 abstract-b0-top
 
-eco: eco-part eco-top
+eco: eco-part eco-top abstract-b0-top
+abstract-b0-top: $(TOP_B0)/abstract/gharial_mas.lef $(foreach corner,ss tt ff,$(TOP_B0)/abstract/gharial_mas_$(corner).lib)
 eco-part: $(PART_B0)/final.odb $(PART_B0)/scan_chains.txt $(PART_B0)/final.gds $(PART_B0)/reports/final_ss.rpt $(PART_B0)/reports/final_ff.rpt \
   $(PART_B0_VIEWS)
 eco-top: $(TOP_B0)/final.odb $(TOP_B0)/scan_chains.txt $(TOP_B0)/final.gds $(TOP_B0)/reports/final_ss.rpt $(TOP_B0)/reports/final_ff.rpt
@@ -64,6 +65,11 @@ $(TOP_B0)/final.gds: $(TOP_B0)/final.odb $(PART_B0)/final.gds $(FLOW_DIR)/gds.py
 
 $(TOP_B0)/reports/final_%.rpt: $(TOP_B0)/final.odb $(FLOW_DIR)/report.tcl
 	$(call run_stage,$(eco_top_env) STAGE=final CORNER=$*,$(FLOW_DIR)/report.tcl)
+
+$(TOP_B0)/abstract/gharial_mas_%.lib: $(TOP_B0)/final.odb $(FLOW_DIR)/abstract.tcl
+	$(call run_stage,$(eco_top_env) CORNER=$*,$(FLOW_DIR)/abstract.tcl)
+
+$(TOP_B0)/abstract/gharial_mas.lef: $(TOP_B0)/abstract/gharial_mas_ss.lib
 
 # sign-off of stepping B, with its own configurations
 signoff-b0-part: eco-part
