@@ -7,21 +7,26 @@ they use ideal clocks and wire estimates from placement. Hold, overflow and DRC 
 once the stage that measures them has run. The records beside this file give the cause and
 fix of each run that decided something.
 
-=====  ============  ==========  =========  ==========  ========  ========  ===  ==========  ===============================
-run    level         stage       WNS (ps)   TNS (ps)    hold      overflow  DRC  area (um2)  record
-=====  ============  ==========  =========  ==========  ========  ========  ===  ==========  ===============================
-p1     gharial_part  synthesis   +4 (est.)  n/a         n/a       n/a       n/a  6,954       ``part_lanes.rst``
-p2     gharial_part  placement   -84.0      -1,257.5    n/a       n/a       n/a  7,942       ``part_place.rst``
-p3     gharial_part  placement   -48.7      -6,060.3    n/a       n/a       n/a  7,942       ``part_place.rst``
-p4     gharial_part  placement   -49.7      -184.3      n/a       n/a       n/a  7,888       ``part_place.rst``
-p5     gharial_part  placement   0.0        0.0         n/a       n/a       n/a  7,888       ``part_place.rst``
-p6     gharial_part  sign-off    +4.0       0.0         +3.3      none      0    8,088       ``part_route.rst``
-p7     gharial_part  sign-off    +7.6       0.0         +9.7      none      0    8,047       ``part_signoff.rst``
-t1     gharial_mas   placement   -296.5     -150,589.9  n/a       n/a       n/a  112,064     ``top_place.rst``
-t2     gharial_mas   placement   -12.5      -28.2       n/a       n/a       n/a  n/a         ``top_place.rst``
-t3     gharial_mas   sign-off    +1.4       0.0         +13.9     none      0    115,273     ``top_route.rst``
-t4     gharial_mas   sign-off    +11.3      0.0         +12.4     none      0    115,009     ``top_signoff.rst``
-=====  ============  ==========  =========  ==========  ========  ========  ===  ==========  ===============================
+=====  ============  ===========  =========  ==========  ========  ========  ===  ==========  ===============================
+run    level         stage        WNS (ps)   TNS (ps)    hold      overflow  DRC  area (um2)  record
+=====  ============  ===========  =========  ==========  ========  ========  ===  ==========  ===============================
+p1     gharial_part  synthesis    +4 (est.)  n/a         n/a       n/a       n/a  6,954       ``part_lanes.rst``
+p2     gharial_part  placement    -84.0      -1,257.5    n/a       n/a       n/a  7,942       ``part_place.rst``
+p3     gharial_part  placement    -48.7      -6,060.3    n/a       n/a       n/a  7,942       ``part_place.rst``
+p4     gharial_part  placement    -49.7      -184.3      n/a       n/a       n/a  7,888       ``part_place.rst``
+p5     gharial_part  placement    0.0        0.0         n/a       n/a       n/a  7,888       ``part_place.rst``
+p6     gharial_part  sign-off     +4.0       0.0         +3.3      none      0    8,088       ``part_route.rst``
+p7     gharial_part  sign-off     +7.6       0.0         +9.7      none      0    8,047       ``part_signoff.rst``
+t1     gharial_mas   placement    -296.5     -150,589.9  n/a       n/a       n/a  112,064     ``top_place.rst``
+t2     gharial_mas   placement    -12.5      -28.2       n/a       n/a       n/a  n/a         ``top_place.rst``
+t3     gharial_mas   sign-off     +1.4       0.0         +13.9     none      0    115,273     ``top_route.rst``
+t4     gharial_mas   sign-off     +11.3      0.0         +12.4     none      0    115,009     ``top_signoff.rst``
+p8     gharial_part  B0 sign-off  +7.8       0.0         +6.7      none      0    8,066       ``stepping_b.rst``
+t5     gharial_mas   B0 sign-off  +10.6      0.0         +7.4      none      0    115,085     ``stepping_b.rst``
+=====  ============  ===========  =========  ==========  ========  ========  ===  ==========  ===============================
 
 Area is the placed cell and macro area from the router's report; at the top it includes the
-eight partitions. Overflow is in gcell-edge tracks after the last global route.
+eight partitions. Hold in the B0 rows is taken with the stepping-B uncertainty of 10 ps.
+Overflow is in gcell-edge tracks after the last global route. ``checks.rst`` holds the
+project's own checks on runs p7 and t4, and ``make_signoff.rst`` the full sign-off from a
+clean checkout.

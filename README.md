@@ -14,14 +14,15 @@ partitions (`gharial_part`, one per chip) under an L-shaped top (`gharial_mas`).
 
 ## Status
 
-Both levels are signed off for stepping A0: the sign-off command gave SIGNOFF PASS on the
-partition (run p7, `runs/part_signoff.rst`) and then on the top with its eight partitions
-(run t4, `runs/top_signoff.rst`), and the project's own checks pass on the same layouts
-(`runs/checks.rst`). `signoff/pending` is empty. The figures come from those runs, on the
-layouts that commit b071f9e's RTL and this commit's scripts rebuild. Stepping B has not
-started.
+Both levels are signed off in both steppings. The sign-off command gave SIGNOFF PASS on the
+partition and then on the top with its eight partitions, first for stepping A (runs p7 and
+t4, `runs/part_signoff.rst`, `runs/top_signoff.rst`) and then for stepping B, the ECO on
+those routed databases (runs p8 and t5, `runs/stepping_b.rst`). The project's own checks
+pass on all four layouts (`runs/checks.rst`), and `make signoff` from a clean checkout of
+57c2a40 rebuilt stepping A and passed (`runs/make_signoff.rst`). `signoff/pending` is
+empty. The figures come from those runs, on the layouts that this commit's `make` rebuilds.
 
-| target | limit | `gharial_part` | `gharial_mas` |
+| target, stepping A | limit | `gharial_part` | `gharial_mas` |
 |---|---|---|---|
 | setup at SS, 1.35 GHz, 22 ps uncertainty | >= 0 | +7.6 ps, sign-off | +11.3 ps, sign-off; flat +4.2 ps, own check |
 | hold at SS and FF, 5 ps uncertainty | >= 0 | +9.7 ps at FF, sign-off | +12.4 ps at FF, sign-off; flat +10.1 ps, own check |
@@ -37,7 +38,16 @@ started.
 | router DRC, LVS, DRC deck | 0 | 0, pass, pass | 0, pass, pass |
 | line and branch coverage | 90% | 99.4%, 97.7% | 99.7%, 98.5% |
 | mutants, all and control | 85%, 70% | 86.7%, 70% | 90%, 85% |
-| stepping B (hold 10 ps, 110 ps transition, ECO) | | not started | not started |
+
+| target, stepping B | limit | `gharial_part` | `gharial_mas` |
+|---|---|---|---|
+| setup at SS | >= 0 | +7.8 ps, sign-off | +10.6 ps, sign-off; flat +4.2 ps, own check |
+| hold at SS and FF, 10 ps uncertainty | >= 0 | +6.7 ps at FF, sign-off | +7.4 ps at FF, sign-off; flat +7.2 ps, own check |
+| transition on data nets | 110 ps | met, sign-off | met, sign-off |
+| clock nets, skew, SLVT, IR drop | as stepping A | unchanged tree, 2.5% SLVT, 0.40% | unchanged tree, 1.3% SLVT, 1.15% |
+| added and moved instances | 4% | 265 added, 91 moved (0.80%) | 1,164 added, 16 moved (1.50%) |
+| hold buffers, share of cell area | 7% | 0.66% (45 um2) | 3.50% (390 um2) |
+| RTL, clock tree, ports, pins, outline | unchanged | frozen check passes, netlist proved equal to the RTL | frozen check passes, netlist proved equal to the RTL |
 
 Slack figures of paths through the SRAMs rest on their typical-only views and are
 estimates.
@@ -94,7 +104,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result.
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make early` | the sign-off command's early checks at both levels |
 | `make checks` | the project's own checks on the routed levels |
-| `make signoff` | both levels to GDS, the sign-off command on each, then `make checks` |
+| `make eco` | the stepping-B ECO on both routed levels, with its GDS and views |
+| `make signoff` | both levels to GDS and through the stepping-B ECO, the sign-off command on each, then the own checks on both steppings |
 | `make ci` | what CI runs |
 
 The test command is `bash .ci/run`.
