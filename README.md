@@ -73,6 +73,11 @@ Known weaknesses:
   edge.
 - Surviving mutants are listed in the sign-off logs, for example `seam_vert_o` driven
   outside the gap pass, which the partition bench does not check.
+- The AXI4-Lite slave's five handshake registers take the raw resets through the port
+  gating, which its bench requires. That crossing is listed in the top's sign-off
+  configuration with its reason, so the sign-off command prints it as not verified.
+- The top's stepping-B ECO aims its slew repair at 88 ps, a margin chosen after sign-off
+  read two nets 0.5 ps over 110 ps at a 99 ps aim.
 
 ## Documents
 
