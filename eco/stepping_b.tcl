@@ -26,8 +26,8 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/start_limits.rpt
 
 # what stays
-# The clock tree, the registers, the clock gates and latches, the macros and the
-# ports keep their cells, so that only data nets are buffered and resized.
+# The clock tree, the registers, the clock gates and latches and the macros keep
+# their cells, so that only data nets are buffered and resized.
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     set_dont_touch [get_nets [$net getName]]
