@@ -82,6 +82,8 @@ module gharial_mas_tb;
   logic link_noise = 0;
   int unsigned link_gap_permille = 0;
   int unsigned link_gap_max = 1;
+  logic [59:0] counter_toggle = 0;
+  bit extra_packets = 0;
   int unsigned link_words [LINKS];
   logic [31:0] sizes [16];
 
@@ -98,6 +100,10 @@ module gharial_mas_tb;
       .size(sizes[k]),
       .gap_permille(link_gap_permille),
       .gap_max(link_gap_max),
+      .late_pause(0),
+      .toggle(counter_toggle),
+      .damaged_row(extra_packets ? 22 + k : -1),
+      .repeated_row(extra_packets ? 33 + k : -1),
       .tdata(link_tdata[k]),
       .tvalid(link_tvalid[k]),
       .tready(link_tready[k]),
@@ -161,6 +167,7 @@ module gharial_mas_tb;
     .restart(sink_restart),
     .check(sink_check),
     .size(sizes[9]),
+    .toggle(counter_toggle),
     .ready_permille(ready_permille[0]),
     .hold(sink_hold[0]),
     .cycle,
@@ -185,6 +192,7 @@ module gharial_mas_tb;
     .restart(sink_restart),
     .check(sink_check),
     .size(sizes[10]),
+    .toggle(counter_toggle),
     .ready_permille(ready_permille[1]),
     .hold(sink_hold[1]),
     .cycle,
@@ -768,12 +776,24 @@ module gharial_mas_tb;
   // FRAME_SYNC is checked for a range where the bench sent several pulses
   int unsigned frame_sync_pulses = 1;
 
+  // with extra packets every link carries a damaged copy of one row (a CRC error) and a repeat of
+  // another (a late packet)
+  function automatic logic [31:0] added_counts(logic [13:0] address);
+    if (!extra_packets || address >= 14'h2400)
+      return 0;
+    if (address[9:2] == ERR_LINK)
+      return 32'h0000_0001;
+    if (address[9:2] == ERR_ROW)
+      return 32'h0001_0000;
+    return 0;
+  endfunction
+
   task automatic check_registers();
     for (int unsigned i = 0; i < sizes[11]; i++) begin
       logic [13:0] address;
       logic [31:0] expected;
       address = regs_table[i][45:32];
-      expected = regs_table[i][31:0];
+      expected = regs_table[i][31:0] + added_counts(address);
       if (address == FRAME_SYNC_ADDRESS && frame_sync_pulses != 1) begin
         logic [31:0] count;
         read_value(address, count);
@@ -866,9 +886,8 @@ module gharial_mas_tb;
       fail($sformatf("STALL reads %0d right after it was cleared", after_clear));
   endtask
 
-  // error counters come from regs.mem, then each half is cleared on its own
-  task automatic test_link_errors();
-    run_case("link_errors");
+  // each half of every nonzero error counter is cleared on its own
+  task automatic clear_counter_halves();
     for (int unsigned partition = 0; partition < 8; partition++) begin
       for (int unsigned word = ERR_LINK; word <= ERR_SEAM; word++) begin
         logic [13:0] address;
@@ -885,6 +904,25 @@ module gharial_mas_tb;
         read_check(address, 32'h0, 32'hFFFF_FFFF, OKAY, "after clearing bits 31:16");
       end
     end
+  endtask
+
+  task automatic test_link_errors();
+    extra_packets = 1;
+    run_case("link_errors");
+    clear_counter_halves();
+  endtask
+
+  // The reset coefficients pass every center counter, so inverting bits of plain pixels' counters
+  // on the links inverts the same bits in their output pixels. The mask sets high bits of every
+  // plane, which the case's counters hardly reach.
+  task automatic test_identity();
+    counter_toggle = {5{12'hA5A}};
+    run_case("identity");
+  endtask
+
+  task automatic test_saturate();
+    run_case("saturate");
+    clear_counter_halves();
   endtask
 
   task automatic test_gap();
@@ -1567,8 +1605,8 @@ module gharial_mas_tb;
       "stalls": test_stalls();
       "link_errors": test_link_errors();
       "gap": test_gap();
-      "identity": run_case("identity");
-      "saturate": run_case("saturate");
+      "identity": test_identity();
+      "saturate": test_saturate();
       "axil": test_axil();
       "reset_core": test_reset_core();
       "reset_axil": test_reset_axil();

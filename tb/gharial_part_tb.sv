@@ -53,6 +53,7 @@ module gharial_part_tb;
   logic link_run = 0;
   int unsigned link_gap_permille = 0;
   int unsigned link_gap_max = 1;
+  int unsigned link_late_pause = 0;
   int unsigned link_words;
   logic [31:0] sizes [8];
 
@@ -68,6 +69,10 @@ module gharial_part_tb;
     .size(sizes[0]),
     .gap_permille(link_gap_permille),
     .gap_max(link_gap_max),
+    .late_pause(link_late_pause),
+    .toggle(60'h0),
+    .damaged_row(-1),
+    .repeated_row(-1),
     .tdata(link_tdata),
     .tvalid(link_tvalid),
     .tready(link_tready),
@@ -125,13 +130,20 @@ module gharial_part_tb;
   bit freeze_injection = 0;
   int unsigned freeze_left = 0;
   longint unsigned frozen_cycles = 0;
+  int unsigned fill_freezes_asked = 0;
+  int unsigned fill_freezes_given = 0;
 
   always @(posedge clk)
     frozen_cycles <= frozen_cycles + lock_freeze_i;
 
+  // row 62 of every frame starts with a 500-cycle freeze, in which the link brings the next
+  // frame's row 0 in, so that the frame turn is checked
   always @(posedge clk) begin
     if (!freeze_injection) begin
       freeze_left = 0;
+    end else if (fill_freezes_given != fill_freezes_asked) begin
+      freeze_left = 500;
+      fill_freezes_given = fill_freezes_asked;
     end else if (freeze_left > 0) begin
       freeze_left--;
     end else if (chance(8)) begin
@@ -262,6 +274,21 @@ module gharial_part_tb;
     reset_seen <= !rst_n;
   end
 
+  // read data changes only at the edge after a read strobe, and a strobe in reset is no read
+  logic [31:0] rdata_seen;
+  logic reset_edge = 1;
+  logic read_strobe = 0;
+  logic read_strobe_q = 0;
+
+  always @(posedge clk) begin
+    if (!reset_edge && !read_strobe_q && cfg_rdata_o !== rdata_seen)
+      fail($sformatf("cfg_rdata_o changed from %h to %h without a read", rdata_seen, cfg_rdata_o));
+    rdata_seen <= cfg_rdata_o;
+    reset_edge <= !rst_n;
+    read_strobe <= rst_n && cfg_sel_i && cfg_re_i;
+    read_strobe_q <= read_strobe;
+  end
+
   // pixels as the top's pixel register takes them: one sample at every edge that is not frozen
   logic [79:0] expected_pixels [PIXEL_DEPTH];
   int unsigned expected_count = 0;
@@ -372,8 +399,95 @@ module gharial_part_tb;
     end
   end
 
+  // row 0 packets taken whole on the link
+  logic [31:0] packet_header = 0;
+  int unsigned packet_words = 0;
+  int unsigned row0_packets = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      packet_words = 0;
+      row0_packets = 0;
+    end else if (link_tvalid && link_tready) begin
+      if (link_tuser) begin
+        packet_header = link_tdata;
+        packet_words = 0;
+      end
+      packet_words++;
+      if (link_tlast) begin
+        if (packet_words == PACKET_WORDS && packet_header[31:16] == 0)
+          row0_packets++;
+        packet_words = 0;
+      end
+    end
+  end
+
+  // pixel timing in unfrozen cycles
+  // Every partition moves with the freeze alone, so a partition that waits for a row must ask
+  // for a stall. The pixels of a row are P cycles apart, and a row follows the one before after
+  // the halo slots (two more before row 63) and at most TURN_SLACK cycles that a freeze keeps
+  // the front at the end of a pass. When the next frame's row 0 has been taken whole on the link
+  // by pixel 8 of row 62, that frame is filled inside the gap pass and follows as a row does. The
+  // vertical seam carries words in the gap pass only, so it holds while rows 0 to 61 leave.
+  localparam int TURN_SLACK = 16;
+  longint unsigned unfrozen = 0;
+  longint unsigned start_cycle = 0;
+  int unsigned starts = 0;
+  int unsigned row0_by_row62 = 0;
+  longint unsigned longest_turn = 0;
+  int unsigned frame_turns = 0;
+  bit vertical_quiet = 0;
+  logic [63:0] vertical_seen;
+
+  always @(posedge clk) begin
+    if (vertical_quiet && seam_vert_o !== vertical_seen)
+      fail($sformatf("seam_vert_o changed from %h to %h outside the gap pass (pixel %0d)", vertical_seen,
+                     seam_vert_o, starts));
+    vertical_seen <= seam_vert_o;
+    if (!rst_n) begin
+      starts = 0;
+      vertical_quiet = 0;
+    end else if (!lock_freeze_i) begin
+      unfrozen++;
+      if (pix_valid_o) begin
+        int unsigned column;
+        int unsigned row;
+        int unsigned frame;
+        longint unsigned spacing;
+        column = starts % PASS_PIXELS;
+        row = (starts / PASS_PIXELS) % CHIP_ROWS;
+        frame = starts / FRAME_PIXELS;
+        spacing = unfrozen - start_cycle;
+        if (starts > 0 && cycles_per_pixel != 0) begin
+          if (column != 0) begin
+            if (spacing != cycles_per_pixel)
+              fail($sformatf("pixel %0d (frame %0d row %0d column %0d) starts %0d unfrozen cycles after the one before, P is %0d",
+                             starts, frame, row, column, spacing, cycles_per_pixel));
+          end else if (row != 0 || row0_by_row62 > frame) begin
+            if (spacing > longest_turn)
+              longest_turn = spacing;
+            if (spacing > cycles_per_pixel * ((row == CHIP_ROWS - 1) ? 5 : 3) + TURN_SLACK)
+              fail($sformatf("pixel %0d (frame %0d row %0d column 0) starts %0d unfrozen cycles after the row before",
+                             starts, frame, row, spacing));
+            if (row == 0)
+              frame_turns++;
+          end
+        end
+        if (column == 0 && row == CHIP_ROWS - 2)
+          fill_freezes_asked++;
+        if (column == 8 && row == CHIP_ROWS - 2)
+          row0_by_row62 = row0_packets;
+        if (column == 0)
+          vertical_quiet = row < CHIP_ROWS - 2;
+        start_cycle = unfrozen;
+        starts++;
+      end
+    end
+  end
+
   task automatic finish_run();
     $display("%0d of the cycles frozen, %0d pixels", frozen_cycles, pixels_seen);
+    $display("longest row turn %0d unfrozen cycles, %0d frame turns checked", longest_turn, frame_turns);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -494,9 +608,27 @@ module gharial_part_tb;
     next_cycle();
     link_restart <= 0;
     link_run <= first_access;
-    repeat (length - 1)
+
+    // random requests in reset must change nothing, and the last one reads a register whose reset
+    // value is not zero
+    for (int unsigned n = 1; n < length; n++) begin
+      cfg_sel_i <= chance(800);
+      cfg_we_i <= 2'(random_below(4));
+      cfg_re_i <= chance(500);
+      cfg_addr_i <= 7'(random_below(128));
+      cfg_wdata_i <= random32();
+      if (n == length - 1) begin
+        cfg_sel_i <= 1;
+        cfg_we_i <= 0;
+        cfg_re_i <= 1;
+        cfg_addr_i <= ROW_TIMEOUT;
+      end
       next_cycle();
+    end
     rst_n <= 1;
+    cfg_sel_i <= 0;
+    cfg_we_i <= 0;
+    cfg_re_i <= 0;
     pixels_seen = 0;
     if (first_access) begin
       cfg_sel_i <= 1;
@@ -595,6 +727,7 @@ module gharial_part_tb;
 
   // each counter half clears on its own
   task automatic test_errors();
+    link_late_pause = 1500;
     run_case("part_errors");
     for (int unsigned word = ERR_LINK; word <= ERR_SEAM; word++) begin
       logic [31:0] value;

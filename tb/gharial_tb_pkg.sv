@@ -7,6 +7,7 @@ package gharial_tb_pkg;
   localparam int ROWS_PER_PACKET_FRAME = 63;
   localparam int COLUMNS = 128;
   localparam int CHIP_ROWS = 64;
+  localparam int PACKET_WORDS = 242;
 
   string case_dir = "tests/cases/identity";
   int unsigned error_count;
@@ -52,6 +53,13 @@ package gharial_tb_pkg;
 
   function automatic logic [31:0] random32();
     return random64() >> 16;
+  endfunction
+
+  // CRC-32 of the link, reflected, so a word's bits enter from bit 0 up
+  function automatic logic [31:0] crc32_word(logic [31:0] crc, logic [31:0] word);
+    for (int i = 0; i < 32; i++)
+      crc = (crc >> 1) ^ ((crc[0] ^ word[i]) ? 32'hEDB8_8320 : 32'h0);
+    return crc;
   endfunction
 
 endpackage

@@ -9,6 +9,7 @@ module stream_sink #(
   input  logic            restart,
   input  logic            check,
   input  int unsigned     size,
+  input  logic [59:0]     toggle,
   input  int unsigned     ready_permille,
   input  logic            hold,
   input  longint unsigned cycle,
@@ -77,6 +78,25 @@ module stream_sink #(
     return text;
   endfunction
 
+  // the links invert the toggle bits of every counter in rows 0 to 62 and columns 1 to 126, which
+  // are the pixels 7 to 510 of a row packet; with the reset coefficients the same bits invert there
+  function automatic void toggle_pixels();
+    logic [ROW_BEATS*128-1:0] pattern;
+    logic [79:0] pixel;
+    pattern = '0;
+    pixel = '0;
+    for (int unsigned plane = 0; plane < 5; plane++)
+      pixel[16 * plane +: 12] = toggle[12 * plane +: 12];
+    for (int unsigned n = 7; n < 7 + 4 * (COLUMNS - 2); n++)
+      pattern[80 * n +: 80] = pixel;
+    for (int unsigned beat = 0; beat < count; beat++) begin
+      int unsigned offset;
+      offset = beat % FRAME_BEATS;
+      if (offset < ROWS_PER_PACKET_FRAME * ROW_BEATS)
+        expected[beat][127:0] ^= pattern[128 * (offset % ROW_BEATS) +: 128];
+    end
+  endfunction
+
   always @(posedge clk) begin
     if (load) begin
       string path;
@@ -88,6 +108,8 @@ module stream_sink #(
         if (size > 0)
           $readmemh(path, expected, 0, size - 1);
         count = size;
+        if (toggle != 0)
+          toggle_pixels();
       end
     end
   end
