@@ -71,8 +71,10 @@ Known weaknesses:
 - A partition waiting with a late packet drops its stall request in two of every four
   cycles so that the pop can act; this relies on all partitions leaving reset on the same
   edge.
-- Surviving mutants are listed in the sign-off logs, for example `seam_vert_o` driven
-  outside the gap pass, which the partition bench does not check.
+- Of the 16 mutants that survived the first sign-off runs, nine now fail a bench run and
+  seven are argued equivalent in `tb/README.rst`; two of those only because the
+  specification sets no latency for `lock_row0_ready_o` and no rule for a `ROW_TIMEOUT`
+  write during a wait.
 - The AXI4-Lite slave's five handshake registers take the raw resets through the port
   gating, which its bench requires. That crossing is listed in the top's sign-off
   configuration with its reason, so the sign-off command prints it as not verified.
