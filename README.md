@@ -18,7 +18,8 @@ Both levels are signed off in both steppings. The sign-off command gave SIGNOFF 
 partition and then on the top with its eight partitions, first for stepping A (runs p7 and
 t4, `runs/part_signoff.rst`, `runs/top_signoff.rst`) and then for stepping B, the ECO on
 those routed databases (runs p8 and t5, `runs/stepping_b.rst`). The project's own checks
-pass on all four layouts (`runs/checks.rst`), and `make signoff` from a clean checkout of
+pass on all four layouts (`runs/checks.rst`), the benches were then strengthened against the surviving mutants and
+their sign-off checks run again (`runs/bench_survivors.rst`), and `make signoff` from a clean checkout of
 57c2a40 rebuilt stepping A and passed (`runs/make_signoff.rst`). `signoff/pending` is
 empty. The figures come from those runs, on the layouts that this commit's `make` rebuilds.
 
@@ -37,7 +38,7 @@ empty. The figures come from those runs, on the layouts that this commit's `make
 | cells, synthesized (setting) | 1.5 x setting | 38,350 (72,000) | 54,702 (50,000) |
 | router DRC, LVS, DRC deck | 0 | 0, pass, pass | 0, pass, pass |
 | line and branch coverage | 90% | 99.4%, 97.7% | 99.7%, 98.5% |
-| mutants, all and control | 85%, 70% | 86.7%, 70% | 90%, 85% |
+| mutants, all and control | 85%, 70% | 93.3%, 85% | 100%, 90% |
 
 | target, stepping B | limit | `gharial_part` | `gharial_mas` |
 |---|---|---|---|
