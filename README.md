@@ -18,10 +18,12 @@ Both levels are signed off in both steppings. The sign-off command gave SIGNOFF 
 partition and then on the top with its eight partitions, first for stepping A (runs p7 and
 t4, `runs/part_signoff.rst`, `runs/top_signoff.rst`) and then for stepping B, the ECO on
 those routed databases (runs p8 and t5, `runs/stepping_b.rst`). The project's own checks
-pass on all four layouts (`runs/checks.rst`), the benches were then strengthened against the surviving mutants and
-their sign-off checks run again (`runs/bench_survivors.rst`), and `make signoff` from a clean checkout of
-57c2a40 rebuilt stepping A and passed (`runs/make_signoff.rst`). `signoff/pending` is
-empty. The figures come from those runs, on the layouts that this commit's `make` rebuilds.
+pass on all four layouts (`runs/checks.rst`, `runs/stepping_b.rst`). The benches were then
+strengthened against the surviving mutants, and the sign-off command's bench, mutant,
+coverage and gate-level checks passed again on every level (`runs/bench_survivors.rst`).
+`make signoff` from a clean checkout of 57c2a40 rebuilt stepping A and passed
+(`runs/make_signoff.rst`). `signoff/pending` is empty. The figures come from those runs, on
+the layouts that this commit's `make` rebuilds.
 
 | target, stepping A | limit | `gharial_part` | `gharial_mas` |
 |---|---|---|---|
