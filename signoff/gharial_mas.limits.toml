@@ -64,3 +64,8 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_frame_cycles"
 max = 26000
+
+# outline at RTL freeze: bounding box of the L, 433.728 x 439.83 um
+[[goal]]
+figure = "die_area_um2"
+max = 190767

@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram7_128x64 = 2.5
 fakeregfile_128x64 = 2.5
+
+# outline at RTL freeze: 112.968 x 115.032 um, 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12995
