@@ -19,8 +19,9 @@ eco_top_env = $(flow_env) DESIGN=gharial_mas OUT_DIR=$(TOP_B0) NETLIST=$(TOP_NET
 eco: eco-part eco-top abstract-b0-top
 abstract-b0-top: $(TOP_B0)/abstract/gharial_mas.lef $(foreach corner,ss tt ff,$(TOP_B0)/abstract/gharial_mas_$(corner).lib)
 eco-part: $(PART_B0)/final.odb $(PART_B0)/scan_chains.txt $(PART_B0)/final.gds $(PART_B0)/reports/final_ss.rpt $(PART_B0)/reports/final_ff.rpt \
-  $(PART_B0_VIEWS)
-eco-top: $(TOP_B0)/final.odb $(TOP_B0)/scan_chains.txt $(TOP_B0)/final.gds $(TOP_B0)/reports/final_ss.rpt $(TOP_B0)/reports/final_ff.rpt
+  $(PART_B0_VIEWS) $(PART_B0)/pins.txt
+eco-top: $(TOP_B0)/final.odb $(TOP_B0)/scan_chains.txt $(TOP_B0)/final.gds $(TOP_B0)/reports/final_ss.rpt $(TOP_B0)/reports/final_ff.rpt \
+  $(TOP_B0)/pins.txt
 
 # partition
 # The ECO leaves the scan chains as they are.
@@ -70,6 +71,13 @@ $(TOP_B0)/abstract/gharial_mas_%.lib: $(TOP_B0)/final.odb $(FLOW_DIR)/abstract.t
 	$(call run_stage,$(eco_top_env) CORNER=$*,$(FLOW_DIR)/abstract.tcl)
 
 $(TOP_B0)/abstract/gharial_mas.lef: $(TOP_B0)/abstract/gharial_mas_ss.lib
+
+# pin-order tables of the final stepping-B layouts, which sign-off holds to stepping A's
+$(PART_B0)/pins.txt: $(PART_B0)/final.odb $(FLOW_DIR)/pin_table.py
+	$(PYTHON_EXE) $(FLOW_DIR)/pin_table.py --def $(PART_B0)/final.def --out $@
+
+$(TOP_B0)/pins.txt: $(TOP_B0)/final.odb $(FLOW_DIR)/pin_table.py
+	$(PYTHON_EXE) $(FLOW_DIR)/pin_table.py --def $(TOP_B0)/final.def --out $@
 
 # sign-off of stepping B, with its own configurations
 signoff-b0-part: eco-part

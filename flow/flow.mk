@@ -52,7 +52,7 @@ endef
 
 .PHONY: floorplan-part pdn-part place-part cts-part route-part final-part abstract-part \
   floorplan-top pdn-top place-top cts-top route-top final-top abstract-top \
-  check-floorplan check-floorplan-part check-floorplan-top
+  check-floorplan check-floorplan-part check-floorplan-top pins
 
 # partition
 floorplan-part: $(PART_OUT)/floorplan.odb
@@ -61,7 +61,7 @@ place-part: $(PART_OUT)/place.odb $(PART_OUT)/floorplan.png $(PART_OUT)/place.pn
 cts-part: $(PART_OUT)/cts.odb $(PART_OUT)/reports/cts_ss.rpt $(PART_OUT)/reports/cts_ff.rpt
 route-part: $(PART_OUT)/route.odb
 final-part: $(PART_OUT)/final.odb $(PART_OUT)/final.gds $(PART_OUT)/final.png \
-  $(PART_OUT)/reports/final_ss.rpt $(PART_OUT)/reports/final_ff.rpt
+  $(PART_OUT)/reports/final_ss.rpt $(PART_OUT)/reports/final_ff.rpt $(PART_OUT)/pins.txt
 abstract-part: $(PART_VIEWS)
 
 $(PART_OUT)/floorplan.odb: $(PART_NETLIST) $(PART_SDC) $(FLOW_DIR)/read_design.tcl $(LAYOUT_HOOKS) \
@@ -121,7 +121,7 @@ place-top: $(TOP_OUT)/place.odb $(TOP_OUT)/floorplan.png $(TOP_OUT)/place.png
 cts-top: $(TOP_OUT)/cts.odb $(TOP_OUT)/reports/cts_ss.rpt $(TOP_OUT)/reports/cts_ff.rpt
 route-top: $(TOP_OUT)/route.odb
 final-top: $(TOP_OUT)/final.odb $(TOP_OUT)/final.gds $(TOP_OUT)/final.png \
-  $(TOP_OUT)/reports/final_ss.rpt $(TOP_OUT)/reports/final_ff.rpt
+  $(TOP_OUT)/reports/final_ss.rpt $(TOP_OUT)/reports/final_ff.rpt $(TOP_OUT)/pins.txt
 abstract-top: $(TOP_VIEWS)
 
 $(TOP_OUT)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(PART_VIEWS) $(FLOW_DIR)/read_design.tcl $(LAYOUT_HOOKS) \
@@ -172,6 +172,24 @@ $(TOP_OUT)/place.png: $(TOP_OUT)/place.odb $(FLOW_DIR)/image.tcl
 
 $(TOP_OUT)/final.png: $(TOP_OUT)/final.odb $(FLOW_DIR)/image.tcl
 	$(call draw,$(TOP_OUT)/final.def,M1 M2 M7,0.2,$(PART_LEF))
+
+# pin-order tables
+# The floorplan places the signal pins and the power grid adds the supply pins, so
+# the grid's DEF is the first to hold every pin. No later stage moves one, which the
+# sign-off of stepping B confirms on its final layouts.
+PIN_TABLES ?= doc/pins
+
+$(PART_OUT)/pins.txt: $(PART_OUT)/pdn.odb $(FLOW_DIR)/pin_table.py
+	$(PYTHON_EXE) $(FLOW_DIR)/pin_table.py --def $(PART_OUT)/pdn.def --out $@
+
+$(TOP_OUT)/pins.txt: $(TOP_OUT)/pdn.odb $(FLOW_DIR)/pin_table.py
+	$(PYTHON_EXE) $(FLOW_DIR)/pin_table.py --def $(TOP_OUT)/pdn.def --out $@
+
+# renews the committed tables after a layout change that moves a pin
+pins: $(PART_OUT)/pins.txt $(TOP_OUT)/pins.txt
+	@mkdir -p $(PIN_TABLES)
+	cp $(PART_OUT)/pins.txt $(PIN_TABLES)/gharial_part.txt
+	cp $(TOP_OUT)/pins.txt $(PIN_TABLES)/gharial_mas.txt
 
 # floorplan and scan targets of the placed levels
 check-floorplan: check-floorplan-part check-floorplan-top
