@@ -83,3 +83,8 @@ input_ns = [0.0, 0.260]
 output_ns = [0.0, 0.260]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# pin orders handed to chip integration, renewed by make pins
+[[rebuilt]]
+committed = "doc/pins/gharial_mas.txt"
+built = "build/gharial_mas/pins.txt"

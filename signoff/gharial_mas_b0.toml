@@ -98,3 +98,9 @@ input_ns = [0.0, 0.260]
 output_ns = [0.0, 0.260]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# Stepping B keeps the pins of stepping A, so the table written from its own final
+# layout must equal the committed stepping-A table.
+[[rebuilt]]
+committed = "doc/pins/gharial_mas.txt"
+built = "build/gharial_mas/b0/pins.txt"

@@ -91,3 +91,8 @@ input_ns = [0.0, 0.200]
 output_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# pin orders handed to chip integration, renewed by make pins
+[[rebuilt]]
+committed = "doc/pins/gharial_part.txt"
+built = "build/gharial_part/pins.txt"
