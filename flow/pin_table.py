@@ -128,18 +128,20 @@ def read_pin(tokens, path):
 
 def um(value, units):
     """A length in DBU, which may end in a half, as microns with at least three decimals."""
-    text = str((Decimal(value) / units).normalize())
+    text = format((Decimal(value) / units).normalize(), "f")
     whole, _, fraction = text.partition(".")
     return f"{whole}.{fraction.ljust(3, '0')}"
 
 
 def edges_of(die):
-    """Each side of the outline as (name, horizontal, fixed coordinate, low, high)."""
+    """Each edge of the outline as (name, horizontal, fixed coordinate, low, high)."""
     xs = [x for x, _ in die]
     ys = [y for _, y in die]
     area = sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(die, die[1:] + die[:1]))
-    sides = []
+    edges = []
     for (x0, y0), (x1, y1) in zip(die, die[1:] + die[:1]):
+        if x0 != x1 and y0 != y1:
+            sys.exit("the die outline has an edge that is neither horizontal nor vertical")
         horizontal = y0 == y1
         if horizontal:
             outward = "south" if (x1 > x0) == (area > 0) else "north"
@@ -149,18 +151,16 @@ def edges_of(die):
             outward = "east" if (y1 > y0) == (area > 0) else "west"
             fixed = x0
             on_box = x0 in (min(xs), max(xs))
-        if x0 != x1 and y0 != y1:
-            sys.exit("the die outline has a side that is not horizontal or vertical")
         name = outward if on_box else f"notch_{OPPOSITE[outward]}"
         low, high = sorted((x0, x1) if horizontal else (y0, y1))
-        sides.append((name, horizontal, fixed, low, high))
-    return sides
+        edges.append((name, horizontal, fixed, low, high))
+    return edges
 
 
-def nearest_edge(sides, x2, y2):
-    """The side nearest to a pin centre given in half DBU, and its distance in half DBU."""
+def nearest_edge(edges, x2, y2):
+    """The die edge nearest to a pin center given in half DBU, and its distance in half DBU."""
     best = None
-    for name, horizontal, fixed, low, high in sides:
+    for name, horizontal, fixed, low, high in edges:
         along, across = (x2, y2) if horizontal else (y2, x2)
         overshoot = max(2 * low - along, along - 2 * high, 0)
         distance = max(abs(across - 2 * fixed), overshoot)
@@ -181,7 +181,7 @@ def aligned(rows):
     return ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
 
 
-def signal_rows(pins, sides, units, groups, path):
+def signal_rows(pins, edges, units, groups, path):
     entries = []
     for pin in pins:
         if len(pin["shapes"]) != 1:
@@ -190,15 +190,15 @@ def signal_rows(pins, sides, units, groups, path):
         group = group_of(pin["name"], groups)
         if group is None:
             sys.exit(f"{path}: pin {pin['name']} belongs to no interface of the table")
-        (edge, horizontal), distance = nearest_edge(sides, x0 + x1, y0 + y1)
+        (edge, horizontal), distance = nearest_edge(edges, x0 + x1, y0 + y1)
         if distance > 2 * EDGE_REACH * units:
-            sys.exit(f"{path}: pin {pin['name']} is {distance / 2 / units:.3f} um from the nearest side")
+            sys.exit(f"{path}: pin {pin['name']} is {distance / 2 / units:.3f} um from the nearest edge of the die")
         along = x0 + x1 if horizontal else y0 + y1
         width, depth = (x1 - x0, y1 - y0) if horizontal else (y1 - y0, x1 - x0)
         entries.append({"name": pin["name"], "group": group, "edge": edge, "along": along, "layer": layer,
                         "x2": x0 + x1, "y2": y0 + y1, "width": width, "depth": depth})
 
-    # order along each side, from its west or south end
+    # order along each edge, from its west or south end
     for edge in EDGES:
         on_edge = sorted((entry for entry in entries if entry["edge"] == edge),
                          key=lambda entry: (entry["along"], entry["name"]))
@@ -246,14 +246,14 @@ def supply_rows(pins, units):
 
     rows = [["net", "layer", "direction", "straps", "width", "pitch", "offset", "last", "from", "to"]]
     runs = []
-    for key, centres in straps.items():
-        centres.sort()
-        run = [centres[0]]
-        for centre in centres[1:]:
-            if len(run) > 1 and centre - run[-1] != run[1] - run[0]:
+    for key, centers in straps.items():
+        centers.sort()
+        run = [centers[0]]
+        for center in centers[1:]:
+            if len(run) > 1 and center - run[-1] != run[1] - run[0]:
                 runs.append((key, run))
                 run = []
-            run.append(centre)
+            run.append(center)
         runs.append((key, run))
     runs.sort(key=lambda item: (item[0][0], item[0][1], item[0][2], item[1][0], item[0][3:]))
     for (net, layer, direction, width, low, high), run in runs:
@@ -273,21 +273,24 @@ def main():
     if design not in GROUPS:
         sys.exit(f"{args.def_file}: no interfaces are listed for {design}")
     groups = GROUPS[design]
-    sides = edges_of(die)
+    edges = edges_of(die)
     signals = [pin for pin in pins if not pin["special"] and pin["use"] not in ("POWER", "GROUND")]
     supplies = [pin for pin in pins if pin not in signals]
 
-    entries, signal_table = signal_rows(signals, sides, units, groups, args.def_file)
+    entries, signal_table = signal_rows(signals, edges, units, groups, args.def_file)
     outline = " ".join(f"({um(x, units)} {um(y, units)})" for x, y in die)
     lines = [
         f"# written by flow/pin_table.py from the layout of {design}; do not edit",
         f"# die outline {outline}",
-        "# Lengths are in um. A pin's order runs from the west end of a horizontal side and from",
-        "# the south end of a vertical one. Its width is measured along the side and its depth",
-        "# into the die. A notch side is named for the side of the notch that it forms. The pitch",
-        "# of a summary row is the smallest step between its pins' centres, and from and to are",
-        "# the centres of its end pins along the side. A supply strap's offset and last are the",
-        "# centres of the first and last strap of a run, and from and to are its extent.",
+        "# Lengths are in um. Order runs west to east along a horizontal edge and south to north",
+        "# along a vertical one. Width is measured along the edge and depth into the die.",
+    ]
+    if any(name.startswith("notch_") for name, *_ in edges):
+        lines.append("# The notch's floor and west side are the edges notch_south and notch_west.")
+    lines += [
+        "# In the summary, pitch is the smallest step between pin centers, and from and to are the",
+        "# centers of the end pins along the edge. A strap run's offset and last are the centers of",
+        "# its first and last strap, and from and to its extent along the straps.",
         "",
         "summary",
         *aligned(summary_rows(entries, units, groups)),
