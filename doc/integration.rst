@@ -38,6 +38,98 @@ clock enters at the notch's inner corner. AXI4-Lite, ``div_phase`` and ``frame_s
 the north edge, and the resets, scan ports and ``test_mode`` on the west edge near the
 south-west corner. Pin orders are in the routed DEF and the LEF.
 
+Pin orders
+----------
+
+The pin orders of both levels are tables that the flow writes from the layout of the power
+grid stage, the first that holds every pin. The committed copies are
+``doc/pins/gharial_mas.txt`` and ``doc/pins/gharial_part.txt``, and ``make pins`` renews
+them from ``build/``. Each table lists every signal pin by interface with its edge, its order
+along that edge, its layer, its center and its size, and then the supply straps by net.
+Orders run from the west end of a horizontal edge and from the south end of a vertical one.
+The notch's floor and its west side are named ``notch_south`` and ``notch_west``. Sign-off of
+each level compares the committed table with the one just built, so a layout that moves a
+pin fails until the table is renewed. Stepping B keeps the pins of stepping A, and its
+sign-off compares the tables written from its final layouts with the same committed tables.
+
+Every signal pin is 24 nm wide and stands on a track of the 48 nm grid, on M5 on horizontal
+edges and on M4 on vertical ones. Pins that the flow spreads are 84 nm deep and touch the
+die edge. The stream pins and ``clk`` are 192 nm deep and stop 96 nm short of the notch's
+edges, because the router treats the notch as a wide obstruction. The figures below are
+those of the tables committed at c96de32. Pitch is the smallest step between two pins of
+an interface, and the span runs between the centers of its end pins along the edge.
+
+Pins of the block (``gharial_mas``, 701 signal pins):
+
+==============  ===========  ====  =====  =========  ==================
+interface       edge         pins  layer  pitch, um  span, um
+==============  ===========  ====  =====  =========  ==================
+``link0_``      south        36    M5     0.096      335.244 to 344.652
+``link1_``      south        36    M5     0.096      165.420 to 172.620
+``link2_``      south        36    M5     0.096      87.756 to 95.052
+``link3_``      west         36    M4     0.096      133.740 to 138.732
+``link4_``      south        36    M5     0.096      325.260 to 342.156
+``link5_``      west         36    M4     0.096      255.084 to 259.308
+``link6_``      west         36    M4     0.096      381.132 to 387.084
+``link7_``      west         36    M4     0.096      380.268 to 386.028
+``strm0_``      notch_south  132   M5     0.192      301.452 to 326.604
+``strm1_``      notch_west   132   M4     0.192      305.628 to 330.780
+``axil_``       north        110   M5     0.096      2.028 to 183.276
+``div_phase``   north        1     M5                167.820
+``frame_sync``  north        1     M5                175.308
+``clk``         notch_west   1     M4                305.244
+resets          west         2     M4     5.376      132.876 to 138.252
+scan            west         34    M4     0.096      2.028 to 138.156
+==============  ===========  ====  =====  =========  ==================
+
+The east edge has no pins. Links 0 and 4 share a stretch of the south edge and their pins
+are interleaved, as are those of links 6 and 7 and, near 135 um, those of link 3, the resets
+and the scan ports on the west edge. Each stream leaves in the order ``tlast``, ``tready``,
+``tuser``, ``tvalid`` and then ``tdata`` from bit 127 down to bit 0, west to east on the
+notch floor and south to north on its west side.
+
+Pins of the partition (``gharial_part``, 566 signal pins, in R0):
+
+===============  =====  ====  =====  =========  ==================
+interface        edge   pins  layer  pitch, um  span, um
+===============  =====  ====  =====  =========  ==================
+``seam_vert_``   north  128   M5     0.096      17.004 to 32.076
+``seam_last_``   east   128   M4     0.096      49.932 to 64.716
+``seam_first_``  west   128   M4     0.096      52.908 to 72.780
+``pix_``         south  28    M5     0.096      41.964 to 54.732
+``lock_``        south  5     M5     0.096      31.500 to 37.164
+``cfg_``         south  75    M5     0.096      85.452 to 107.244
+``strap_``       south  2     M5     0.192      22.572 to 22.764
+``link_``        south  36    M5     0.096      27.564 to 38.988
+``clk``          south  1     M5                80.268
+``rst_n``        south  1     M5                58.476
+scan             south  34    M5     0.096      2.028 to 88.812
+===============  =====  ====  =====  =========  ==================
+
+The supplies are straps over the whole core. The block's are vertical M7 straps, 0.544 um
+wide at 10.8 um for each net, VSS from x = 3.780 um and VDD from x = 9.180 um, 40 of each.
+Those east of the notch's west side end at y = 304.758 um, below the notch floor. The
+partition's are horizontal M6 straps, 0.576 um wide at 5.4 um for each net, VSS from
+y = 3.510 um (21 straps) and VDD from y = 6.210 um (20 straps), and the block's M7 straps
+land on them.
+
+The block places the partitions in four orientations. A partition's north edge holds the
+vertical seam, its east edge the last seam, its west edge the first seam and its south edge
+every other interface. The table gives the block edge that each of them faces:
+
+===========  ==========  =====  =====  =====  =====
+orientation  chips       north  east   south  west
+===========  ==========  =====  =====  =====  =====
+R0           A1          north  east   south  west
+MX           B1, B3      south  east   north  west
+MY           A0, A2, A3  north  west   south  east
+R180         B0, B2      south  west   north  east
+===========  ==========  =====  =====  =====  =====
+
+An orientation that mirrors x (MY, R180) reverses the order of a partition's north and
+south pins as seen from the block, and one that mirrors y (MX, R180) reverses the order of
+its east and west pins.
+
 Clocks
 ------
 
