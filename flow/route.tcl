@@ -101,6 +101,20 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_
   swap_path $path min {_75t_SL _75t_L _75t_L _75t_R} $hold_margin max $threshold_setup_room
 }
 
+# room for joint switching
+# Where the top ties a partition's unused seam inputs low, the router's default
+# timer delays the parity gates behind those registers as if their inputs
+# switched together, by up to 36 ps at SS. Sign-off's timer does not, and the
+# registers cannot change, but these endpoints are given that room as well.
+if {[info exists joint_input_endpoints]} {
+  foreach pattern $joint_input_endpoints {
+    foreach path [find_timing_paths -path_delay max -to [get_pins $pattern] -group_path_count 100 \
+        -endpoint_path_count 1 -slack_max $joint_input_margin] {
+      swap_path $path max {_75t_R _75t_L _75t_L _75t_SL} $joint_input_margin min $hold_margin
+    }
+  }
+}
+
 # fill
 # Decaps and fillers go in once the repairs are done. Their M1 shapes can clash
 # with pin access wires, so the router runs again over them.

@@ -63,6 +63,11 @@ set slew_margin 30
 set hold_margin 10
 set threshold_setup_room 5
 set threshold_margin 3
+# The seam parity counter's inputs see 36 ps more at SS in the flat top under the
+# router's joint-input timing (runs/joint_inputs.rst), on top of the 3 ps above and
+# the 6 ps by which a block's paths can read worse at the top than alone.
+set joint_input_endpoints {u_seam.pending*/D}
+set joint_input_margin 45
 
 # routing and fill
 set route_adjustment 0.25
