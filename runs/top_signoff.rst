@@ -67,3 +67,7 @@ the scan shift through all 16 chains.
 Slack figures of paths through the SRAMs rest on their typical-only views and are estimates.
 The partitions are timed by their Liberty views here; only the flat check times paths inside
 them in the top's context.
+
+``img/gharial_mas_place.png`` is run t4's placement: the eight partitions on their grid,
+the top's logic in the L beside the notch and in the channels, and the empty east and
+north margins. It is the placement stage's own picture, scaled to 1,100 pixels.
