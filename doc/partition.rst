@@ -106,8 +106,29 @@ raises it early enough that two more advances are safe.
 At the start of the gap pass every partition samples ``lock_fill_i`` at the same point of its
 schedule. When it is high, every partition fills the next frame's row 0 into its line buffers
 during the gap pass, and the next frame starts with pass 1. When it is low, every partition
-runs a separate fill pass. ``lock_row0_ready_o`` does not fall once it has risen until the
-row is taken.
+waits after the gap pass and starts a separate fill pass once ``lock_fill_i`` is high.
+
+``lock_row0_ready_o`` is high when the partition can take the next frame's first row, that is
+when the oldest good packet that it holds belongs to the frame after the current one or to a
+newer frame (normally it is that frame's row 0). The partition looks for such a packet from
+the last cycles of the pass of center row 62 on, through a gap pass that does not fill and in
+the wait, and after reset. In every other pass the output stays low. A cycle in which
+``lock_freeze_i`` is low is called an advancing cycle here. The output rises in the later of
+two cycles:
+
+===================================  ==========================================================
+bound                                cycle
+===================================  ==========================================================
+arrival of the packet                the sixth cycle after the one in which its CRC word is
+                                     taken
+end of the pass of center row 62     the cycle after the 19th advancing cycle before the last
+                                     pixel of row 62, counting the cycle in which
+                                     ``pix_valid_o`` starts that pixel as the first
+===================================  ==========================================================
+
+The second bound applies only where a frame precedes the packet. A late packet that is held
+ahead of it is dropped first, and the output then rises later. Once it has risen,
+``lock_row0_ready_o`` does not fall until the row is taken.
 
 Configuration bus
 -----------------

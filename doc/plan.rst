@@ -94,6 +94,16 @@ partition registers at edge n stops it from edge n+3. The link receivers and the
 configuration registers are never frozen. A signal from a frozen register that a
 free-running register acts on is qualified by the freeze, so a held pulse acts once.
 
+In every cycle after reset, every partition has the same pass, slot, phase and four-cycle
+beat count (``pass``, ``slot``, ``phase`` and ``beat`` of
+``part_ctrl``). The top releases all eight partition resets at the same edge, from copies of
+one register, and a partition's sequencer moves only at edges that the shared freeze lets
+through. The stall request of a partition that waits with a late packet at the head relies on
+this. It drops the request in beats 2 and 3 of the count, and because every partition counts
+alike, all waiting partitions release the freeze in the same two cycles, so the pop can act
+while no sequencer leaves the end of its pass. The top's RTL asserts the rule
+(``partitions_in_step``), because the testbench may not reach inside the design.
+
 Top
 ---
 
