@@ -200,3 +200,29 @@ class RowSource:
                 counts[:, row, :] = taken
         self.end_frame()
         return counts
+
+
+# lock_row0_ready_o of a partition, in clk cycles
+READY_DELAY = 6
+READY_LEAD = 19
+
+
+def row0_ready_cycle(crc_cycle, last_row62_cycle=None, frozen=()):
+    """First cycle with lock_row0_ready_o high for the next frame's first packet.
+
+    crc_cycle is the cycle that takes the packet's CRC word. last_row62_cycle is the cycle in
+    which pix_valid_o starts the last pixel of row 62 of the frame before, or None after reset,
+    and frozen holds the cycles with lock_freeze_i high. The packet is the oldest good one held.
+    """
+    ready = crc_cycle + READY_DELAY
+    if last_row62_cycle is None:
+        return ready
+    cycle = last_row62_cycle
+    advancing = 0
+    while True:
+        if cycle not in frozen:
+            advancing += 1
+            if advancing == READY_LEAD:
+                break
+        cycle -= 1
+    return max(ready, cycle + 1)

@@ -8,8 +8,9 @@ import pytest
 
 from correction import class_map, correct, identity_coefficients
 from gharial import Module, Partition, correct_alone, correct_module
-from links import (LinkReceiver, Packet, RowSource, gray_decode, gray_encode,
-                   idle_entry, packet_entries, packet_words, word_entry)
+from links import (READY_DELAY, LinkReceiver, Packet, RowSource, gray_decode,
+                   gray_encode, idle_entry, packet_entries, packet_words, row0_ready_cycle,
+                   word_entry)
 from registers import (OKAY, SLVERR, ModuleRegisters, PartitionRegisters,
                        coefficient_index, pack_coefficients, unpack_coefficients)
 from streams import MODULE_ROWS, ROW_PIXELS, frame_beats, gap_rows, module_row, packet_beats
@@ -164,6 +165,27 @@ def test_forced_timeout_gives_zeros_and_the_row_is_late_later():
 def test_row_zero_with_no_packet_waits():
     with pytest.raises(RuntimeError):
         RowSource([]).take(0)
+
+
+# lock_row0_ready_o
+
+def test_ready_six_cycles_after_the_crc_word_after_reset_and_in_a_wait():
+    assert row0_ready_cycle(1000) == 1006
+    assert row0_ready_cycle(5000, last_row62_cycle=4000) == 5006
+
+
+def test_held_packet_raises_ready_after_the_19th_advancing_cycle_before_row_62_ends():
+    assert row0_ready_cycle(100, last_row62_cycle=4000) == 3983
+
+
+def test_frozen_cycles_move_the_held_packet_rise_earlier():
+    assert row0_ready_cycle(100, last_row62_cycle=4000, frozen={3981, 3990, 3991}) == 3980
+    assert row0_ready_cycle(100, last_row62_cycle=4000, frozen={3982}) == 3982
+
+
+def test_packet_late_in_the_last_pass_rises_on_arrival():
+    assert row0_ready_cycle(3990, last_row62_cycle=4000) == 3990 + READY_DELAY
+    assert row0_ready_cycle(3976, last_row62_cycle=4000) == 3983
 
 
 # correction
