@@ -8,7 +8,7 @@ import pytest
 
 from correction import class_map, correct, identity_coefficients
 from gharial import Module, Partition, correct_alone, correct_module
-from links import (READY_DELAY, LinkReceiver, Packet, RowSource, gray_decode,
+from links import (READY_DELAY, READY_LEAD, LinkReceiver, Packet, RowSource, gray_decode,
                    gray_encode, idle_entry, packet_entries, packet_words, row0_ready_cycle,
                    word_entry)
 from registers import (OKAY, SLVERR, ModuleRegisters, PartitionRegisters,
@@ -186,6 +186,13 @@ def test_frozen_cycles_move_the_held_packet_rise_earlier():
 def test_packet_late_in_the_last_pass_rises_on_arrival():
     assert row0_ready_cycle(3990, last_row62_cycle=4000) == 3990 + READY_DELAY
     assert row0_ready_cycle(3976, last_row62_cycle=4000) == 3983
+
+
+def test_bench_uses_the_model_figures():
+    with open(os.path.join(HERE, os.pardir, "tb", "gharial_part_tb.sv")) as handle:
+        bench = handle.read()
+    assert "localparam int READY_DELAY = %d;" % READY_DELAY in bench
+    assert "localparam int READY_LEAD = %d;" % READY_LEAD in bench
 
 
 # correction

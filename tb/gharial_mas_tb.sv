@@ -101,6 +101,7 @@ module gharial_mas_tb;
       .gap_permille(link_gap_permille),
       .gap_max(link_gap_max),
       .late_pause(0),
+      .hold(1'b0),
       .toggle(counter_toggle),
       .damaged_row(extra_packets ? 22 + k : -1),
       .repeated_row(extra_packets ? 33 + k : -1),
@@ -1291,6 +1292,7 @@ module gharial_mas_tb;
     next_cycle();
     sink_restart <= 0;
     checks_on = 1;
+    $asserton;
     check_defaults(8);
 
     // rst_axil_n alone leaves the registers

@@ -54,6 +54,7 @@ module gharial_part_tb;
   int unsigned link_gap_permille = 0;
   int unsigned link_gap_max = 1;
   int unsigned link_late_pause = 0;
+  logic link_hold = 0;
   int unsigned link_words;
   logic [31:0] sizes [8];
 
@@ -70,6 +71,7 @@ module gharial_part_tb;
     .gap_permille(link_gap_permille),
     .gap_max(link_gap_max),
     .late_pause(link_late_pause),
+    .hold(link_hold),
     .toggle(60'h0),
     .damaged_row(-1),
     .repeated_row(-1),
@@ -403,6 +405,8 @@ module gharial_part_tb;
   logic [31:0] packet_header = 0;
   int unsigned packet_words = 0;
   int unsigned row0_packets = 0;
+  int unsigned row0_crc_count = 0;
+  longint unsigned row0_crc_cycle = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -415,8 +419,11 @@ module gharial_part_tb;
       end
       packet_words++;
       if (link_tlast) begin
-        if (packet_words == PACKET_WORDS && packet_header[31:16] == 0)
+        if (packet_words == PACKET_WORDS && packet_header[31:16] == 0) begin
           row0_packets++;
+          row0_crc_cycle <= cycle;
+          row0_crc_count <= row0_crc_count + 1;
+        end
         packet_words = 0;
       end
     end
@@ -439,11 +446,59 @@ module gharial_part_tb;
   bit vertical_quiet = 0;
   logic [63:0] vertical_seen;
 
+  // lock_row0_ready_o against the row 0 packets
+  localparam int READY_DELAY = 6;
+  localparam int READY_LEAD = 19;
+  logic ready_last = 0;
+  int unsigned row0_crc_handled = 0;
+  bit ready_open = 1;
+  bit ready_due = 0;
+  bit ready_rose = 0;
+  bit ready_on_time = 0;
+  longint unsigned ready_unfrozen = 0;
+  int unsigned row0_in_gap = 0;
+  int unsigned row0_in_wait = 0;
+  int unsigned ready_leads = 0;
+
   always @(posedge clk) begin
     if (vertical_quiet && seam_vert_o !== vertical_seen)
       fail($sformatf("seam_vert_o changed from %h to %h outside the gap pass (pixel %0d)", vertical_seen,
                      seam_vert_o, starts));
     vertical_seen <= seam_vert_o;
+    ready_last <= lock_row0_ready_o;
+    if (!rst_n) begin
+      ready_open = 1;
+      ready_due = 0;
+      ready_rose = 0;
+      row0_crc_handled = row0_crc_count;
+    end else begin
+      if (row0_crc_handled != row0_crc_count) begin
+        int unsigned position;
+        row0_crc_handled = row0_crc_count;
+        ready_due = ready_open && !lock_row0_ready_o;
+        position = starts % FRAME_PIXELS;
+        if (starts > 0 && position > (CHIP_ROWS - 1) * PASS_PIXELS && position < FRAME_PIXELS - 8)
+          row0_in_gap++;
+        if (starts > 0 && position == 0 && !lock_row0_ready_o)
+          row0_in_wait++;
+      end
+      if (lock_row0_ready_o && !ready_last) begin
+        ready_on_time = cycle == row0_crc_cycle + READY_DELAY;
+        if (cycle < row0_crc_cycle + READY_DELAY || (ready_open && !ready_on_time))
+          fail($sformatf("lock_row0_ready_o rose %0d cycles after the CRC word of row 0 (pixel %0d), expected %0d",
+                         cycle - row0_crc_cycle, starts, READY_DELAY));
+        ready_rose = 1;
+        ready_unfrozen = unfrozen;
+      end
+      if (ready_due && cycle == row0_crc_cycle + READY_DELAY) begin
+        if (!lock_row0_ready_o)
+          fail($sformatf("lock_row0_ready_o low %0d cycles after the CRC word of row 0 (pixel %0d)", READY_DELAY,
+                         starts));
+        ready_due = 0;
+      end
+      if (!lock_row0_ready_o && ready_last)
+        ready_open = 0;
+    end
     if (!rst_n) begin
       starts = 0;
       vertical_quiet = 0;
@@ -473,8 +528,20 @@ module gharial_part_tb;
               frame_turns++;
           end
         end
-        if (column == 0 && row == CHIP_ROWS - 2)
+        if (column == PASS_PIXELS - 1 && row == CHIP_ROWS - 2) begin
+          if (ready_rose) begin
+            if (unfrozen - ready_unfrozen > READY_LEAD - 1
+                || (!ready_on_time && unfrozen - ready_unfrozen != READY_LEAD - 1))
+              fail($sformatf("lock_row0_ready_o rose %0d unfrozen cycles before the last pixel of row 62, expected %0d",
+                             unfrozen - ready_unfrozen, READY_LEAD - 1));
+            ready_leads++;
+          end
+          ready_open = 1;
+        end
+        if (column == 0 && row == CHIP_ROWS - 2) begin
           fill_freezes_asked++;
+          ready_rose = 0;
+        end
         if (column == 8 && row == CHIP_ROWS - 2)
           row0_by_row62 = row0_packets;
         if (column == 0)
@@ -488,6 +555,8 @@ module gharial_part_tb;
   task automatic finish_run();
     $display("%0d of the cycles frozen, %0d pixels", frozen_cycles, pixels_seen);
     $display("longest row turn %0d unfrozen cycles, %0d frame turns checked", longest_turn, frame_turns);
+    $display("row 0 taken %0d times in a gap pass and %0d times in a wait, %0d times before row 62 ended",
+             row0_in_gap, row0_in_wait, ready_leads);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -660,7 +729,35 @@ module gharial_part_tb;
       fail($sformatf("the link still holds words after the last pixel (%0d sent)", link_words));
   endtask
 
-  task automatic run_case(string name, int unsigned gap_permille = 5, int unsigned gap_max = 16);
+  // row 0 of frame 1 held back into the gap pass or the wait
+  typedef enum {
+    ROW0_FREE,
+    ROW0_IN_GAP,
+    ROW0_IN_WAIT
+  } row0_hold_t;
+
+  task automatic hold_row0(row0_hold_t hold);
+    wait (row0_packets >= 1);
+    link_hold <= 1;
+    if (hold == ROW0_IN_GAP) begin
+      wait (pixels_seen > FRAME_PIXELS - PASS_PIXELS);
+    end else begin
+      wait (pixels_seen >= FRAME_PIXELS);
+      repeat (random_range(1, 300))
+        @(posedge clk);
+    end
+    link_hold <= 0;
+  endtask
+
+  task automatic check_row0_hold(row0_hold_t hold);
+    if (hold == ROW0_IN_GAP && row0_in_gap == 0)
+      fail("row 0 of frame 1 did not come in the gap pass");
+    if (hold == ROW0_IN_WAIT && row0_in_wait == 0)
+      fail("row 0 of frame 1 did not come in the wait");
+  endtask
+
+  task automatic run_case(string name, int unsigned gap_permille = 5, int unsigned gap_max = 16,
+                          row0_hold_t hold = ROW0_FREE);
     freeze_injection = 1;
     link_gap_permille = gap_permille;
     link_gap_max = gap_max;
@@ -668,7 +765,10 @@ module gharial_part_tb;
     reset_partition(8);
     configure();
     link_run <= 1;
+    if (hold != ROW0_FREE)
+      hold_row0(hold);
     wait_pixels();
+    check_row0_hold(hold);
     freeze_injection = 0;
     check_registers();
   endtask
@@ -773,10 +873,12 @@ module gharial_part_tb;
     corrupt_one_pass(2, 0);
     wait_for_row(0, 30);
     corrupt_one_pass(0, 1);
+    hold_row0(ROW0_IN_WAIT);
     wait_for_row(1, 40);
     corrupt_one_pass(1, 0);
     seam_errors_added += 3;
     wait_pixels();
+    check_row0_hold(ROW0_IN_WAIT);
     freeze_injection = 0;
     check_registers();
   endtask
@@ -814,7 +916,7 @@ module gharial_part_tb;
     seed_random(seed);
     $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
     case (test_name)
-      "part_workload": run_case("part_workload");
+      "part_workload": run_case("part_workload", 5, 16, ROW0_IN_GAP);
       // long link gaps starve the pipeline in mid-frame, so the partition must stall
       "part_seams": run_case("part_seams", 4, 1500);
       "part_saturate": run_case("part_saturate");
