@@ -746,4 +746,23 @@ module gharial_mas (
     .stall_clear      (stall_clear)
   );
 
+  // partitions in lockstep
+  // A waiting partition drops its stall request in beats 2 and 3 of its own count, which is
+  // safe only while every partition's front and count agree.
+  partitions_in_step : assert property (@(posedge clk) disable iff (rst_part_n !== 8'hFF)
+    {u_part_a1.u_ctrl.pass, u_part_a1.u_ctrl.slot, u_part_a1.u_ctrl.phase, u_part_a1.u_ctrl.beat}
+       == {u_part_a0.u_ctrl.pass, u_part_a0.u_ctrl.slot, u_part_a0.u_ctrl.phase, u_part_a0.u_ctrl.beat}
+    && {u_part_a2.u_ctrl.pass, u_part_a2.u_ctrl.slot, u_part_a2.u_ctrl.phase, u_part_a2.u_ctrl.beat}
+       == {u_part_a0.u_ctrl.pass, u_part_a0.u_ctrl.slot, u_part_a0.u_ctrl.phase, u_part_a0.u_ctrl.beat}
+    && {u_part_a3.u_ctrl.pass, u_part_a3.u_ctrl.slot, u_part_a3.u_ctrl.phase, u_part_a3.u_ctrl.beat}
+       == {u_part_a0.u_ctrl.pass, u_part_a0.u_ctrl.slot, u_part_a0.u_ctrl.phase, u_part_a0.u_ctrl.beat}
+    && {u_part_b0.u_ctrl.pass, u_part_b0.u_ctrl.slot, u_part_b0.u_ctrl.phase, u_part_b0.u_ctrl.beat}
+       == {u_part_a0.u_ctrl.pass, u_part_a0.u_ctrl.slot, u_part_a0.u_ctrl.phase, u_part_a0.u_ctrl.beat}
+    && {u_part_b1.u_ctrl.pass, u_part_b1.u_ctrl.slot, u_part_b1.u_ctrl.phase, u_part_b1.u_ctrl.beat}
+       == {u_part_a0.u_ctrl.pass, u_part_a0.u_ctrl.slot, u_part_a0.u_ctrl.phase, u_part_a0.u_ctrl.beat}
+    && {u_part_b2.u_ctrl.pass, u_part_b2.u_ctrl.slot, u_part_b2.u_ctrl.phase, u_part_b2.u_ctrl.beat}
+       == {u_part_a0.u_ctrl.pass, u_part_a0.u_ctrl.slot, u_part_a0.u_ctrl.phase, u_part_a0.u_ctrl.beat}
+    && {u_part_b3.u_ctrl.pass, u_part_b3.u_ctrl.slot, u_part_b3.u_ctrl.phase, u_part_b3.u_ctrl.beat}
+       == {u_part_a0.u_ctrl.pass, u_part_a0.u_ctrl.slot, u_part_a0.u_ctrl.phase, u_part_a0.u_ctrl.beat});
+
 endmodule
