@@ -29,5 +29,6 @@ Area is the placed cell and macro area from the router's report; at the top it i
 eight partitions. Hold in the B0 rows is taken with the stepping-B uncertainty of 10 ps.
 Overflow is in gcell-edge tracks after the last global route. ``checks.rst`` holds the
 project's own checks on runs p7 and t4, ``bench_survivors.rst`` the benches' changes
-against the surviving mutants and the sign-off checks run again after them, and
-``make_signoff.rst`` the full sign-off from a clean checkout.
+against the surviving mutants and the sign-off checks run again after them,
+``make_signoff.rst`` the full sign-off from a clean checkout, and ``handoff.rst`` run h1,
+which wrote the hand-off folders of both steppings.
