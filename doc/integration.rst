@@ -5,28 +5,73 @@ Gharial-MAS is delivered as one hard block, ``gharial_mas``, which holds eight c
 hard partition ``gharial_part``. Chip integration places the block beside the module
 serializer and its PLL, which fill the notch of the block's L outline.
 
-Views
------
+Hand-off
+--------
 
-==================  ===============================================================
-view                content
-==================  ===============================================================
-GDS                 the block with the partitions merged in
-LEF                 abstract of the block, signal routing M1 to M7, supplies on M7
-Liberty             timing view at SS, TT and FF, each written from a session of its
-                    own corner
-netlist             the routed Verilog netlist, scan chains included
-SPEF                parasitics at the slow and fast corners
-SDC                 ``constraints/gharial_mas.func.sdc`` and
-                    ``constraints/gharial_mas.shift.sdc``
-==================  ===============================================================
+``make handoff`` writes one folder for each stepping and level, ``build/handoff/a0/`` and
+``build/handoff/b0/``, each with ``gharial_mas`` and ``gharial_part``. It copies the layouts
+that sign-off judged and the views written from them, and writes the netlists, SPEF and SDC
+from the same final layouts, so it rebuilds nothing that ``make signoff`` built. The
+partition's folder serves flat timing and LVS of the block, which contains its layout eight
+times. In the table LEVEL stands for the level's
+name, CORNER for ``ss``, ``tt`` or ``ff`` and MODE for ``func`` or ``shift``.
 
-``make`` writes every view under ``build/``. The partition's own views, used only inside the
-block, are written the same way. Stepping B has the same views, from the ECO on the routed
-stepping-A layout (``make eco``, under ``build/gharial_mas/b0`` and
-``build/gharial_part/b0``), with ``constraints/gharial_mas.b0_func.sdc`` and
-``constraints/gharial_mas.b0_shift.sdc``. Its pins, outline and clock tree are those of
-stepping A.
+=========================  ====================================================================
+file                       use
+=========================  ====================================================================
+``LEVEL.gds``              layout; the block's has the partition's cell merged in
+``LEVEL.odb``              routed database of the router
+``LEVEL.def``              routed DEF, with the pin orders
+``LEVEL.lef``              abstract for placement and routing of the level above
+``LEVEL_CORNER.lib``       timing view at SS (0.63 V, 100 C), TT (0.70 V, 25 C) or FF
+                           (0.77 V, 0 C)
+``LEVEL.v``                routed netlist of the cells with logic, for timing
+``LEVEL.lvs.v``            routed netlist with the fill, decap and tap cells and the supply
+                           pins, for LVS
+``LEVEL_CORNER.spef``      parasitics of the level's own wires, for timing with ``LEVEL.v``
+``LEVEL.MODE.sdc``         constraints of functional mode or scan shift
+``scan_chains.txt``        scan chains, in the format of Scan, section Chain file
+``pins.txt``               pin-order table
+``manifest.txt``           size, SHA-256, commit and origin of every file, and the sign-off run
+                           whose inputs hold the same bytes
+=========================  ====================================================================
+
+Stepping A is taped out from the ``a0`` folders and stepping B from the ``b0`` folders. The
+stepping-B constraints are ``LEVEL.b0_func.sdc`` and ``LEVEL.b0_shift.sdc``. They are
+those of stepping A with its hold uncertainty raised to 10 ps and its limit on data-net
+transition lowered to 110 ps, and these two rules exist only there. Stepping B keeps the
+pins, outline and clock tree of stepping A, and its LEF, chain file and pin table are the
+same bytes as stepping A's, which the last column of its manifest shows. Every other file
+differs.
+
+Each SDC is the project's file of that mode with the files that it sources written in. It
+still sources the sign-off command's ``sdc.tcl``, whose ``at_mean_arrival`` counts the port
+budgets from the mean clock arrival at the level's registers (see Clocks). A flow without it
+must give the budgets against that arrival as measured on the routed level.
+
+The platform's extraction rules hold one model, so the SS, TT and FF SPEF files come from
+one extraction and differ only in their date line. The sign-off command times every corner
+with that one extraction too. It uses OpenROAD's ``extract_parasitics`` with the platform's
+``rcx_patterns.rules`` and the via resistances of its ``setRC.tcl``, and the hand-off SPEF
+is that same extraction. The block's SPEF covers its own wires only, so flat timing reads
+the partition's SPEF for each of the eight instances. Run h1, recorded as Hand-off of both
+steppings among the runs, found each SPEF equal to the sign-off command's in every net, the
+fill, decap and tap cells in the LVS netlists and in no timing netlist, and the partition's
+layout in the block's GDS.
+
+Each Liberty view was written from the final layout in a session with only its own corner
+loaded, because with several corners loaded the fast view takes the slow clock-to-output.
+The constraints were read without their driving cells, which the timing model would
+otherwise count into every arc. The views hold timing only, with no power. They model the
+level at its pins and leave out every path inside it, so the block's views say nothing of
+paths inside the partitions, which only flat timing sees. The SRAMs have a typical view only
+(with a 10% derate in place of 5%), so every arc and check through an SRAM is an estimate
+at SS and FF.
+
+The LEF obstructs M1 to M9 over the whole 433.728 x 439.83 um bounding box, the notch
+included, because the views bloat every occupied layer. A chip that places the serializer
+in the notch, or reaches the M7 supply straps from M8, has to cut those obstructions or work
+from the DEF.
 
 Placement and pins
 ------------------
@@ -156,25 +201,73 @@ Drivers are taken as ``BUFx2_ASAP7_75t_R`` and loads as 4 fF. Minimum delays are
 Resets
 ------
 
-``rst_n`` resets the whole block and ``rst_axil_n`` the AXI4-Lite slave alone. Both may be
-asserted at any time and must stay low for the lengths in the interface specification.
-Readies and valids at the ports fall as soon as their reset falls. After ``rst_n`` rises,
-the links and the AXI4-Lite slave start to accept transfers a few cycles later, once every
-partition has left reset. Issue one ``frame_sync`` pulse to start processing.
+``rst_n`` resets the whole block and ``rst_axil_n`` the AXI4-Lite slave alone. Both are
+active low, may be asserted at any time and must stay low for at least:
+
+==============  =================================  ========================================
+reset           minimum length                     clears
+==============  =================================  ========================================
+``rst_n``       8 ``clk`` cycles                   partitions, top and AXI4-Lite slave
+``rst_axil_n``  4 ``axil_clk`` cycles (8 ``clk``)  the AXI4-Lite slave
+==============  =================================  ========================================
+
+The lengths count cycles of a running ``clk``. Readies and valids at the ports fall as soon
+as their reset falls. After ``rst_n`` rises, the links and the AXI4-Lite slave start to
+accept transfers a few cycles later, once every partition has left reset. Issue one
+``frame_sync`` pulse to start processing.
 
 Power
 -----
 
-The block has one supply, VDD, and ground, VSS, both on M7 straps. The static IR-drop
-limit of 3% is shared as 1.5% inside the partitions and 1.5% in the block's own grid, so the
-chip's grid must deliver the supply at the block's M7 straps within its own budget. Each
-SRAM is taken at 2.5 mW.
+The block has one supply, VDD, and ground, VSS, both on M7 straps. In the sign-off runs of
+the run table, power was measured at TT (0.70 V, 25 C) on the testbench's sustained
+workload in functional mode, and the static drop with every supply pin of the level held
+ideal:
+
+========  ================  ==========================  ===============  ===============  ===
+stepping  level             power (mW)                  drop, VDD        drop, VSS        run
+========  ================  ==========================  ===============  ===============  ===
+A         ``gharial_part``  60.9                        2.82 mV (0.40%)  2.75 mV (0.39%)  p7
+A         ``gharial_mas``   538.0, 487.1 of it in the   8.06 mV (1.15%)  7.71 mV (1.10%)  t4
+                            eight partitions
+B         ``gharial_part``  60.9                        2.82 mV (0.40%)  2.75 mV (0.39%)  p8
+B         ``gharial_mas``   538.1                       8.06 mV (1.15%)  7.71 mV (1.10%)  t5
+========  ================  ==========================  ===============  ===============  ===
+
+These figures are estimates, because the SRAMs have no power model beyond their typical
+Liberty view and 2.5 mW each, and the activity comes from a simulation without cell delays,
+which leaves out glitch power. The static IR-drop limit of 3% per rail is shared as 1.5%
+inside the partitions and 1.5% in the block's own grid. Both levels' worst drops add up to
+10.9 mV (1.55%) on VDD below the block's M7 straps. The chip's grid feeds those straps and
+adds its own drop, at 0.77 A per rail for the workload. A chip that holds its cells within
+3% of the supply at its bumps leaves its own grid 1.45% (10.1 mV) up to the block's straps.
 
 Test
 ----
 
-Sixteen scan chains run from ``scan_in`` to ``scan_out`` through the block's own flops and,
-in the order A2, A1, A0, B0, B1, B2, B3, A3, through the partitions' chains. Chains change
-clock domain and enter partitions through lockup latches, and ``scan_en`` reaches every scan
-flop through a buffer tree. The chains' lengths and order are written by the flow to
-``build/gharial_mas/scan_chains.txt``.
+Both levels have 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. In functional
+mode ``scan_en`` and ``test_mode`` are held low. For scan shift both are high and ``clk``
+runs at 100 MHz. ``test_mode`` holds every clock gate open, the divider's gate included, so
+the AXI4-Lite registers shift on ``clk``, and ``scan_en`` reaches every scan flop through a
+buffer tree. The SDC files time these two modes only.
+
+Block chain i runs from ``scan_in[i]`` through the block's own flops and chain i of every
+partition, in the order A2, A1, A0, B0, B1, B2, B3, A3, to ``scan_out[i]``. Chains change
+clock domain and enter and leave partitions through lockup latches, and the last stage
+before every ``scan_out`` is a lockup latch, so ``scan_out`` changes half a cycle after the
+rising edge of ``clk``. From the chain files of both steppings, which are the same:
+
+================  ======  ======================  =====================
+level             chains  scan flops a chain      scan flops in all
+================  ======  ======================  =====================
+``gharial_part``  16      513 (chains 0 and 1:    8,210
+                          514)
+``gharial_mas``   16      5,031 (chains 0 to 3:   80,500, of them 14,820
+                          5,032)                  in the block's own
+                                                  logic
+================  ======  ======================  =====================
+
+A block chain holds 920 to 928 of the block's own flops and 8 to 11 lockup latches, so one
+load takes 5,032 shift cycles (50.3 us at 100 MHz). Seven sequential cells of the block are
+in no chain: the first stages of the two reset synchronizers and the AXI4-Lite slave's five
+handshake registers. ``scan_chains.txt`` lists every chain cell by cell.
