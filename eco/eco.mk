@@ -67,8 +67,9 @@ $(TOP_B0)/final.gds: $(TOP_B0)/final.odb $(PART_B0)/final.gds $(FLOW_DIR)/gds.py
 $(TOP_B0)/reports/final_%.rpt: $(TOP_B0)/final.odb $(FLOW_DIR)/report.tcl
 	$(call run_stage,$(eco_top_env) STAGE=final CORNER=$*,$(FLOW_DIR)/report.tcl)
 
-$(TOP_B0)/abstract/gharial_mas_%.lib: $(TOP_B0)/final.odb $(FLOW_DIR)/abstract.tcl
+$(TOP_B0)/abstract/gharial_mas_%.lib: $(TOP_B0)/final.odb $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/lef_outline.py
 	$(call run_stage,$(eco_top_env) CORNER=$*,$(FLOW_DIR)/abstract.tcl)
+	@if [ $* = ss ]; then $(call lef_outline,$(TOP_B0)/final.def,$(TOP_B0)/abstract/gharial_mas.lef); fi
 
 $(TOP_B0)/abstract/gharial_mas.lef: $(TOP_B0)/abstract/gharial_mas_ss.lib
 

@@ -159,8 +159,14 @@ $(TOP_OUT)/reports/cts_%.rpt: $(TOP_OUT)/cts.odb $(FLOW_DIR)/report.tcl
 $(TOP_OUT)/reports/final_%.rpt: $(TOP_OUT)/final.odb $(FLOW_DIR)/report.tcl
 	$(call run_stage,$(top_env) STAGE=final CORNER=$*,$(FLOW_DIR)/report.tcl)
 
-$(TOP_ABSTRACT)/gharial_mas_%.lib: $(TOP_OUT)/final.odb $(FLOW_DIR)/abstract.tcl
+# The top's LEF is obstructed over the L alone and up to M7, its top routing layer,
+# so that the chip can use the notch and reach the M7 supply pins from above.
+TOP_ROUTING_TOP := M7
+lef_outline = $(PYTHON_EXE) $(FLOW_DIR)/lef_outline.py --def $(1) --top-layer $(TOP_ROUTING_TOP) $(2)
+
+$(TOP_ABSTRACT)/gharial_mas_%.lib: $(TOP_OUT)/final.odb $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/lef_outline.py
 	$(call run_stage,$(top_env) CORNER=$*,$(FLOW_DIR)/abstract.tcl)
+	@if [ $* = ss ]; then $(call lef_outline,$(TOP_OUT)/final.def,$(TOP_ABSTRACT)/gharial_mas.lef); fi
 
 $(TOP_ABSTRACT)/gharial_mas.lef: $(TOP_ABSTRACT)/gharial_mas_ss.lib
 
