@@ -68,10 +68,11 @@ paths inside the partitions, which only flat timing sees. The SRAMs have a typic
 (with a 10% derate in place of 5%), so every arc and check through an SRAM is an estimate
 at SS and FF.
 
-The LEF obstructs M1 to M9 over the whole 433.728 x 439.83 um bounding box, the notch
-included, because the views bloat every occupied layer. A chip that places the serializer
-in the notch, or reaches the M7 supply straps from M8, has to cut those obstructions or work
-from the DEF.
+The top's LEF obstructs M1 to M7 over the L alone, as two rectangles (0 to 433.728 um up
+to y = 304.83 um, and 0 to 300.672 um above it). Its SIZE is still the 433.728 x 439.83 um
+bounding box, because a LEF macro is a rectangle, so a chip that places the serializer in
+the notch must allow that overlap. M8 and M9 are free over the whole block, for the chip's
+grid to reach the M7 supply pins. The partition's LEF obstructs M1 to M6 over its die.
 
 Placement and pins
 ------------------
