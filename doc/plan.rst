@@ -163,9 +163,11 @@ Partition
 ~~~~~~~~~
 
 The partition is near-square, sized for 62% utilization at the start of placement from the
-synthesized cell area and the four macros (two register files of 8.36 x 33.6 um and two
-RAMs of 16.72 x 21.6 um, 1,284 um2 together). At about 36,000 cells, near 4,300 um2 of
-cells, the core comes to about 9,000 um2, or a side of about 95 um. Each macro's signal pins
+cell area after scan insertion and the four macros (two register files of 8.36 x 33.6 um and
+two RAMs of 16.72 x 21.6 um, 1,284.1 um2 together). The floorplan stage takes the square
+root of that area over 0.62 and rounds the core up to whole sites and row pairs, and the die
+adds 1.296 um a side in x and 2.16 um in y, snapped to the top's 48 nm pin grid. The sizes
+of the layout of run p7 are given below (see *Sizes*). Each macro's signal pins
 lie on one long side, so the register files stand on the link edge (south in R0) and the
 RAMs on the adjacent edge by the window, with their pin sides toward the logic. Pins: first
 seam west, last seam east, vertical seam north, and link, pixel, lockstep and configuration
@@ -176,12 +178,14 @@ Top
 
 The top is an L: a square with its northeast ninth cut out for the module serializer and
 its PLL. The eight partitions fill the other cells of a 3 x 3 grid with channels of at most
-12 um, and the top's own logic stands in the channels and the margins. The channels alone cannot hold
-that logic (about 10,000 um2 placed) and still leave tracks for the buses, so the notch
-stands 40 um back from the partitions' grid, with 60 um margins on the east and north: the
-die is 434 x 440 um, the notch 133 x 135 um, and the L along the notch's inner edges holds
-the gap splitter and packers beside their pins and the clock. The partitions
-stand as follows (row from south, column from west):
+12 um, and the top's own logic stands in the channels, in the free ninth cell and in the
+margins. The channels alone cannot hold that logic (11,050 um2 in the routed layout of run
+t4) and still leave tracks for the buses, so the notch stands 40 um back from the
+partitions' grid. The L that this leaves in the ninth cell, along the notch's inner edges,
+holds the gap splitter and the packers beside their pins and the clock. The margins of
+60 um on the east and north keep the notch at about a third of the die each way: the die is
+433.728 x 439.83 um and the notch 133.056 x 135 um. The areas are given under *Sizes*. The
+partitions stand as follows (row from south, column from west):
 
 =====  ======  ===========
 chip   cell    orientation
@@ -220,13 +224,119 @@ middle of its M6 pins, so a pin carries about 4.4 mA over half the 10.8 um betwe
 straps to either side. With 0.288 um pins that cost the top 16 mV (2.3%), and the pins are
 therefore 0.576 um wide.
 
+Sizes
+-----
+
+The specification estimates 36,000 cells a partition and 25,000 at the top. Both levels
+were synthesized at full size, and the figures below come from the synthesis reports and
+netlists of runs p7 and t4 (``build/LEVEL/synth``) and from those runs' layouts. Cells are
+counted to a unit by their names: a register carries its unit's instance name, and a logic
+cell is counted to the units of the registers that it feeds, shared evenly where it feeds
+several (``python3 flow/unit_cells.py build/LEVEL/synth/LEVEL.v --cells
+build/LEVEL/synth/cells.txt``). Sign-off fits about 110,000 synthesized cells in one level
+on this machine, so both levels stay well under it.
+
+Partition
+~~~~~~~~~
+
+=======================  ======  =========  ==============
+unit                     cells   registers  area (um2)
+=======================  ======  =========  ==============
+corr_lanes               18,317  2,977      2,689.0
+coef_regs                11,534  3,089      1,698.2
+window                   3,471   863        508.8
+seam_io                  1,581   406        245.9
+link_rx                  1,420   306        217.6
+part_ctrl                838     144        105.2
+line_buf                 524     180        81.6
+reorder                  414     133        64.1
+pixel output, gates      251     114        48.3
+all                      38,350  8,212      5,658.7
+=======================  ======  =========  ==============
+
+The partition comes to 38,350 cells, 6.5% over the estimate, with 8,210 flip-flops and two
+clock gates. The correction lanes and the coefficient registers make up 78% of it. The 180
+coefficients are held in 2,880 flip-flops, as the specification asks, and with their write
+decode and read multiplexer they take 11,500 cells. The area excludes the macros, which the
+report gives as 1,238.3 um2 of its 6,897.1 um2.
+
+=================================  ===========  =================================
+step                               area (um2)   source
+=================================  ===========  =================================
+cells, synthesized                 5,658.7      synthesis report
+cells, scan flops swapped in       6,257.2      floorplan stage (``outline`` line)
+with the four macros               7,541.3      floorplan stage
+core at 62%, rounded up            12,218.6     110.376 x 110.7 um, 61.7% full
+die                                12,994.9     112.968 x 115.032 um
+cells and macros, placed           7,888        placement stage, 64.6%
+cells and macros, routed (p7)      8,096        final stage, 66.3%, 44,388 cells
+=================================  ===========  =================================
+
+Scan flops cost 10.6% of the cell area, and placement, the clock tree and the repairs add
+another 7.4% to cells and macros together. The first estimate of about 4,300 um2 of cells
+and a 95 um side took neither the scan flops nor the measured count into account.
+
+Top
+~~~
+
+=============================  ======  =========  ==============
+unit                           cells   registers  area (um2)
+=============================  ======  =========  ==============
+gap_split                      33,684  7,732      4,885.9
+stream_pack, two               12,601  3,788      2,019.1
+link_pipe, eight               2,953   868        445.2
+seam_route                     2,560   1,280      429.2
+configuration and read data    1,778   838        301.7
+axil_slave                     844     224        119.0
+lockstep                       220     64         31.3
+clk_rst, freeze gate, ports    62      35         12.0
+all                            54,702  14,829     8,243.2
+=============================  ======  =========  ==============
+
+The top comes to 54,702 cells, 2.2 times the estimate, with 14,827 flip-flops and two clock
+gates. The gap splitter alone exceeds the estimate for the whole top. Its store of four
+slots of the chips' pixels is 2,560 flip-flops, and the units that form the virtual pixels,
+in x for every row and in y in the gap pass, hold another 5,000 registers with their adders.
+The two packers take 12,600 cells with their 8-in-5 beat packing and skid buffers. The rest
+is pipelining across a die of 434 um: the register slices of the links, one register each
+way on the ten 64-bit seams, and the configuration write and read-data pipelines between the
+AXI4-Lite slave and the partitions, which sit at the top level. Scan adds no cells, because
+the layout flow swaps every flip-flop for its scan twin, but it raises the top's cell area
+from 8,243 to 9,324 um2 before placement. Placement and routing bring it to 11,050 um2 and
+77,250 cells in run t4.
+
+The die's area is shared out as follows in the routed layout of run t4 (``python3
+flow/top_regions.py build/gharial_mas/final.def`` with the kit's cell LEFs and the
+partition's LEF). A cell counts where its centre stands.
+
+=============================  ==========  ===============  =========================
+region                         area (um2)  top logic (um2)  size
+=============================  ==========  ===============  =========================
+partitions                     103,959.5                    8 x 112.968 x 115.032 um
+channels, west and south edge  25,159.0    3,370.0          11.4 to 11.9 um wide
+L beside the notch             7,484.2     5,525.0          40 um strips
+east margin                    18,238.6    740.6            59.832 x 304.83 um
+north margin                   17,962.7    1,414.3          300.672 x 59.742 um
+notch                          17,962.6                     133.056 x 135 um
+die, outline box               190,766.6   11,049.9         433.728 x 439.83 um
+=============================  ==========  ===============  =========================
+
+Half of the top's logic stands in the L and 30% in the channels, which global placement
+holds to 25% density. The margins add 36,201 um2 and hold the other 2,155 um2 of logic, at
+about 6% of their area: the packers' cells next to their pins on the notch's inner edges,
+repair buffers, and parts of the AXI4-Lite slave and of the upper links. They are there to keep the notch at about a
+third of the die each way (133 of 434 um and 135 of 440 um), not to hold logic. The top's
+placed utilization is 61.1% of the core, partitions included.
+
 Budgets
 -------
 
 ==================  ==================================================================
 item                budget
 ==================  ==================================================================
-cells               about 36,000 a partition and 25,000 at the top
+cells               38,350 a partition and 54,702 at the top, synthesized (estimates
+                    36,000 and 25,000), against about 110,000 that sign-off fits in one
+                    level
 throughput          63 passes of 390 cycles plus the gap pass, paced by stream 0's 977
                     beats, and its lead-in: about 25,600 cycles a frame against a limit
                     of 26,000 (51,900 frames/s)
