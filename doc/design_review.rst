@@ -31,16 +31,16 @@ First review
     partition still in reset.                                              pipeline.
 7   link_rx received more counters than it could write.          medium    ``tready`` holds the link to three words in four cycles.            workload (continuous tvalid), three-in-four assertion on
                                                                                                                                                every link
-8   23 or 24 lanes cannot keep the rate, and lanes between the   medium    Useful range 6 to 22; LANES is 15 or 16, chosen by cell count.      trial synthesis record in runs/
+8   23 or 24 lanes cannot keep the rate, and lanes between the   medium    Useful range 6 to 22; LANES is 15 or 16, chosen by cell count.      trial synthesis, run p1
     steps of P add nothing.
-9   The row channel under the top row was overloaded.            medium    Pixel buses narrowed to ceil(80 / P) bits; the A2 to B2 seam and    global-route congestion map of the top
-                                                                           the lower pixel buses routed above row 0 and north.
+9   The row channel under the top row was overloaded.            medium    Pixel buses narrowed to ceil(80 / P) bits; the A2 to B2 seam and    global route of runs t3 and t4: no overflow of the
+                                                                           the lower pixel buses routed above row 0 and north.                 real tracks
 10  Four macros with pins facing the logic do not fit on one     low       Register files on the link edge, RAMs on the adjacent edge.         partition floorplan picture, floorplan check
     edge.
-11  The second freeze cycle is tight.                            low       Timed from the first placement, freeze register at the grid's       placed timing of the freeze path in runs/
-                                                                           center.
-12  The size ceiling was read as looser than sign-off allows.    none      No change: the planned size is twice the estimate and sign-off
-                                                                           allows 1.5 times that.
+11  The second freeze cycle is tight.                            low       Timed from the first placement, freeze register at the grid's       sign-off setup at SS in runs t4 and t5 (+11.3 and
+                                                                           center.                                                             +10.6 ps), and the flat setup check (+4.2 ps)
+12  The size ceiling was read as looser than sign-off allows.    none      No change: the levels synthesized to 38,350 and 54,702 cells, well  synthesis of runs p7 and t4 (the plan's *Sizes*)
+                                                                           under the 110,000 that sign-off fits in one level.
 ==  ===========================================================  ========  ==================================================================  ======================================================
 
 Second reading
@@ -58,10 +58,11 @@ Second reading
 15  A reset that falls just before an ``axil_clk`` edge reached  high      The synchronous resets come from a synchronizer that asserts and    reset_axil, reset_min (reset swept over each cycle of a
     the flops' D logic with different delays and could launch              releases on a clock edge; the raw reset only gates port readies     transfer)
     a mixed coefficient write.                                             and valids.
-16  ``div_phase`` timed against ``axil_clk`` left about 21 ps    medium    The phase output is launched from ``clk`` and constrained on        sign-off timing of ``div_phase`` (output on clk)
-    for a core-clock master to sample it.                                  ``clk`` with a 260 ps budget, and named so that the AXI4-Lite
+16  ``div_phase`` timed against ``axil_clk`` left about 21 ps    medium    The phase output is launched from ``clk`` and constrained on        sign-off timing of ``div_phase`` (output on clk) in
+    for a core-clock master to sample it.                                  ``clk`` with a 260 ps budget, and named so that the AXI4-Lite       runs t4 and t5
                                                                            budget does not match it.
-17  The top's IR-drop analysis had no figure for the             medium    The sign-off command takes each hardened partition's power from     top-level IR-drop run (first run: 2.29% against 1.5%,
-    partitions' current.                                                   its own run by default, SRAMs included; the top's grid must carry   still open)
-                                                                           eight partitions' workload power.
+17  The top's IR-drop analysis had no figure for the             medium    The sign-off command takes each hardened partition's power from     top-level IR drop: 2.29% in run t3, then 1.15% against
+    partitions' current.                                                   its own run by default, SRAMs included; the top's grid must carry   the top's 1.5% share in runs t4 and t5, with 0.40% in
+                                                                           eight partitions' workload power. The partitions' M6 supply pins    the partition (runs p7 and p8)
+                                                                           were widened to 0.576 um after the first run.
 ==  ===========================================================  ========  ==================================================================  ======================================================
