@@ -30,5 +30,7 @@ eight partitions. Hold in the B0 rows is taken with the stepping-B uncertainty o
 Overflow is in gcell-edge tracks after the last global route. ``checks.rst`` holds the
 project's own checks on runs p7 and t4, ``bench_survivors.rst`` the benches' changes
 against the surviving mutants and the sign-off checks run again after them,
-``make_signoff.rst`` the full sign-off from a clean checkout, and ``handoff.rst`` run h1,
-which wrote the hand-off folders of both steppings.
+``make_signoff.rst`` the full sign-off from a clean checkout, ``handoff.rst`` run h1,
+which wrote the hand-off folders of both steppings, and ``lockstep_and_gaps.rst`` the
+lockstep assertion, the timing of ``lock_row0_ready_o`` and an open fault of a
+``ROW_TIMEOUT`` write during a wait.

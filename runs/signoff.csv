@@ -30,7 +30,7 @@ gharial_mas-b0,setup_slack_ns,0.010624
 gharial_mas-b0,synth_cells,54702
 gharial_mas-b0,timed_endpoints,49400
 gharial_mas-b0,wire_length_um,705480
-gharial_part,bench_cycles,65293
+gharial_part,bench_cycles,67197
 gharial_part,cell_area_um2,6762.63
 gharial_part,core_area_um2,12218.6
 gharial_part,die_area_um2,12994.9

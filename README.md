@@ -21,6 +21,9 @@ those routed databases (runs p8 and t5, `runs/stepping_b.rst`). The project's ow
 pass on all four layouts (`runs/checks.rst`, `runs/stepping_b.rst`). The benches were then
 strengthened against the surviving mutants, and the sign-off command's bench, mutant,
 coverage and gate-level checks passed again on every level (`runs/bench_survivors.rst`).
+The top's RTL now asserts that the eight partitions stay in lockstep, the partition bench
+checks the timing of `lock_row0_ready_o`, and the bench, mutant and coverage checks passed
+again (`runs/lockstep_and_gaps.rst`).
 `make signoff` from a clean checkout of 57c2a40 rebuilt stepping A and passed
 (`runs/make_signoff.rst`). `signoff/pending` is empty. The figures come from those runs, on
 the layouts that this commit's `make` rebuilds.
@@ -40,7 +43,7 @@ the layouts that this commit's `make` rebuilds.
 | cells, synthesized (setting) | 1.5 x setting | 38,350 (72,000) | 54,702 (50,000) |
 | router DRC, LVS, DRC deck | 0 | 0, pass, pass | 0, pass, pass |
 | line and branch coverage | 90% | 99.4%, 97.7% | 99.7%, 98.5% |
-| mutants, all and control | 85%, 70% | 93.3%, 85% | 100%, 90% |
+| mutants, all and control | 85%, 70% | 96.7%, 85% | 100%, 90% |
 
 | target, stepping B | limit | `gharial_part` | `gharial_mas` |
 |---|---|---|---|
@@ -72,12 +75,16 @@ Known weaknesses:
   where the middle row and column channels cross, with no overflow of the real tracks.
 - Top placement slack moves by tens of ps with small netlist changes.
 - A partition waiting with a late packet drops its stall request in two of every four
-  cycles so that the pop can act; this relies on all partitions leaving reset on the same
-  edge.
-- Of the 16 mutants that survived the first sign-off runs, nine now fail a bench run and
-  seven are argued equivalent in `tb/README.rst`; two of those only because the
-  specification sets no latency for `lock_row0_ready_o` and no rule for a `ROW_TIMEOUT`
-  write during a wait.
+  cycles so that the pop can act. This relies on all partitions staying in lockstep, which
+  the top's RTL asserts in every bench run.
+- A `ROW_TIMEOUT` write that raises the value two or three cycles after a partition's row
+  timed out withdraws the timeout after the freeze has been released. That partition then
+  falls out of lockstep with the others and the streams go wrong
+  (`runs/lockstep_and_gaps.rst`). The RTL is frozen and unchanged, and the specification
+  gives no rule for such a write yet.
+- Of the 16 mutants that survived the first sign-off runs, ten now fail a bench run and
+  six are argued equivalent in `tb/README.rst`. One of those, the timer's `decided` stuck
+  at 0, differs only through the `ROW_TIMEOUT` write above.
 - The AXI4-Lite slave's five handshake registers take the raw resets through the port
   gating, which its bench requires. That crossing is listed in the top's sign-off
   configuration with its reason, so the sign-off command prints it as not verified.
