@@ -234,7 +234,9 @@ module part_ctrl #(
       if (!decided && timer != 16'hFFFF) begin
         timer <= timer + 16'd1;
       end
-      timed_out <= row_timeout != 16'd0 && timer >= row_timeout;
+      // A timeout stands until the pass moves on, because the freeze may already
+      // have been released on it: a later raise of ROW_TIMEOUT must not take it back.
+      timed_out <= timed_out || (row_timeout != 16'd0 && timer >= row_timeout);
     end
   end
 
