@@ -17,6 +17,7 @@ TOP_SDC := constraints/gharial_mas.func.sdc
 include tools/equiv.mk
 -include eco/eco.mk
 -include flow/handoff.mk
+include flow/correlate.mk
 .DEFAULT_GOAL := all
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))

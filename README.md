@@ -124,6 +124,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result.
 | `make eco` | the stepping-B ECO on both routed levels, with its GDS and views |
 | `make signoff` | both levels to GDS and through the stepping-B ECO, the sign-off command on each, then the own checks on both steppings |
 | `make handoff` | the hand-off folders of both steppings and levels under `build/handoff`, from the signed-off layouts, each with its manifest |
+| `make correlate` | the flow's slew and slack against sign-off's on the routed levels, outside CI and `make signoff` |
 | `make ci` | what CI runs |
 
 The test command is `bash .ci/run`.
