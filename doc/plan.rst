@@ -359,6 +359,63 @@ passes, and the gap pass is limited by stream 0, which sends three virtual rows 
 pixels, 1,563 x 80 / 128 = 977 beats, plus a lead-in of a few slots for the two-hop corner
 words. The pixels alone would take 64 x 128 x 3 = 24,576 cycles.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+The repairs aim inside each limit by a margin that must cover the difference between the
+router's timing and sign-off's. That difference was measured on the signed-off layouts of
+runs p7, t4, p8 and t5 (``make correlate``, described in the record *Correlation of the
+flow's timing with sign-off*). The router times each layout as its repairs do, on its own
+extraction of the routes and on its global-route estimate, and the open timer reads the
+same pins and endpoints on sign-off's own parasitics and constraints. A margin is the worst
+difference, sign-off minus router, among the pins and endpoints near the limit, plus an
+allowance of 2 ps, rounded up. Near the limit means a sign-off slew of at least 70% of the
+limit, or a router slack under 50 ps, because the top's slack moves by tens of ps between
+rebuilds. The allowance covers the fill and the final reroute that follow the last repair,
+and the scatter between layouts: the two steppings, nearly one layout, agree to 0.9 ps on
+every worst difference.
+
+=====================  =====  ======  ======================  ============  =======  ==========
+margin                 level  in use  router's view           median,       derived  verdict
+                                                              worst (ps)
+=====================  =====  ======  ======================  ============  =======  ==========
+``slew_margin``        part   30%     global route, A         -1.1, +23.8   17%      kept
+``slew_margin``        top    30%     global route, A         -1.0, +27.3   19%      kept
+``eco_slew_margin``    part   10%     extraction, B           -1.2, +3.8    6%       see below
+                                      global route, B         -1.1, +21.7   22%
+``eco_slew_margin``    top    20%     extraction, B           -1.2, +11.5   13%      see below
+                                      global route, B         -1.0, +33.0   32%
+``threshold_margin``   part   3 ps    extraction, SS, A       +3.9, -4.1    7 ps     too small
+``threshold_margin``   top    15 ps   extraction, SS, B       +5.4, -12.5   15 ps    kept
+``eco_setup_margin``   part   0       extraction, SS, B       +4.2, -3.2    6 ps     too small
+``eco_setup_margin``   top    0       extraction, SS, B       +5.4, -12.5   15 ps    too small
+``hold_margin``        part   10 ps   extraction, SS, A       -1.3, -6.1    9 ps     kept
+``hold_margin``        top    10 ps   extraction, FF, A       -0.4, -11.2   14 ps    too small
+``eco_hold_margin``    part   3 ps    extraction, SS, B       -1.2, -4.9    7 ps     too small
+``eco_hold_margin``    top    3 ps    extraction, FF, B       -0.4, -11.3   14 ps    too small
+=====================  =====  ======  ======================  ============  =======  ==========
+
+Slew margins are shares of the limit (160 ps in stepping A, 110 ps in stepping B), and the
+median is taken over all pins of data nets or all endpoints. Hold is repaired at SS and FF
+together, and each row gives the corner with the larger difference. The top's worst differences
+lie on paths with nets of 40 to 90 um: setup on the lockstep's stall and fill registers and
+the configuration bus, hold on the vertical seam registers. They confirm the 15 ps set after
+routing. Within 20 ps of the limit the worst differences are smaller (setup -1.5 and
+-2.8 ps, hold at FF -3.4 and -3.1 ps for the partition and the top), so the margins marked too
+small have held so far on the paths that the repairs brought near the limit, not on every
+path that a rebuild can bring there. The hold swaps after routing keep setup slack of
+``threshold_setup_room`` (5 ps), which the setup rows also bear on.
+
+The slew repair of stepping A aims on the global-route estimate at 112 ps, well inside 160 ps
+at both levels, so that stepping B has little to repair. The stepping-B ECO repairs slew
+once with the scan-enable and test-mode cases lifted, on the router's extraction for the
+nets it finds and on an estimate for the nets it changes, whose routes it removes until it
+routes them again. Its margins cover the extraction's difference but not the estimate's.
+Afterwards only data nets are repaired again on the extracted routes, and there at the limit
+itself. The scan-enable and test-mode trees differ from the estimate by at most +3.3 ps in
+the partition and +8.2 ps at the top, which 10% and 20% cover. For the data nets, a margin
+of 6% and 13% in the repair on the extracted routes would cover the measured difference.
+
 Stepping B
 ----------
 
