@@ -89,11 +89,12 @@ Known weaknesses:
   gating, which its bench requires. That crossing is listed in the top's sign-off
   configuration with its reason, so the sign-off command prints it as not verified.
 - The top's stepping-B ECO aims its slew repair at 88 ps, a margin chosen after sign-off
-  read two nets 0.5 ps over 110 ps at a 99 ps aim. Derived from the measured correlation
-  with sign-off (`runs/correlation.rst`), that margin holds, but the partition's setup
-  margin after routing, the top's hold margin and the stepping-B setup and hold margins
-  come out smaller than the differences near the limit call for. No setting has been
-  changed, so both steppings stand as signed off.
+  read two nets 0.5 ps over 110 ps at a 99 ps aim. The measured correlation with sign-off
+  (`runs/correlation.rst`) shows that margin covering the router's extraction but not its
+  estimate of the nets that the ECO changes, and the partition's setup margin after
+  routing, the top's hold margin and the stepping-B setup and hold margins smaller than
+  the differences near the limit call for. No setting has been changed, so both steppings
+  stand as signed off.
 
 ## Documents
 
