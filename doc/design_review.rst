@@ -16,11 +16,11 @@ First review
     with no SRAM at the top, and the output stall then freezes             and the next frame's row 0 is filled inside the gap pass. The       packets), gap
     the partitions before the first row ends: deadlock. The                frame limit is restated as 26,000 cycles against an estimate of
     frame goal had no room for the gap pass.                               about 25,600.
-2   The freeze stopped at the partition boundary, so seam words  high      The same aligned freeze gates the top's seam registers, the pixel   stalls, part_workload (random freeze), freeze
-    were lost or repeated and a frozen pixel was split again               registers and the gap splitter's input.                             assertion in the partition bench
-    on every frozen cycle.
-3   SRAMs kept running during a freeze and repeated their last   medium    SRAM enables are gated by the freeze.                               stalls, part_workload; no-access-while-frozen assertion
-    access, so a pre-read was lost.
+2   The freeze stopped at the partition boundary, so seam words  high      The same aligned freeze gates the top's seam registers, the pixel   stalls, part_workload (random freeze), and the
+    were lost or repeated and a frozen pixel was split again on            registers and the gap splitter's input.                             partition bench's freeze check that outputs hold at
+    every frozen cycle.                                                                                                                        every frozen edge
+3   SRAMs kept running during a freeze and repeated their last   medium    SRAM enables are gated by the freeze.                               stalls, part_workload (random freeze, every output
+    access, so a pre-read was lost.                                                                                                            compared with the model)
 4   Facing and routed seams arrived in different cycles, so two  high      Every seam is exactly four cycles, with one top register on every   workload, stalls (every seam and corner pixel compared
     partitions sampled different columns.                                  seam.                                                               with the model)
 5   A master dividing the clock itself starts in the wrong       high      ``div_phase`` output on ``clk``, and the divider's phase enable on  axil (both phases, back-to-back writes and reads)
