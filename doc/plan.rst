@@ -324,9 +324,9 @@ die, outline box               190,766.6   11,049.9         433.728 x 439.83 um
 Half of the top's logic stands in the L and 30% in the channels, which global placement
 holds to 25% density. The margins add 36,201 um2 and hold the other 2,155 um2 of logic, at
 about 6% of their area: the packers' cells next to their pins on the notch's inner edges,
-repair buffers, and parts of the AXI4-Lite slave and of the upper links. They are there to keep the notch at about a
-third of the die each way (133 of 434 um and 135 of 440 um), not to hold logic. The top's
-placed utilization is 61.1% of the core, partitions included.
+repair buffers, and parts of the AXI4-Lite slave and of the upper links. They are there to
+keep the notch at about a third of the die each way (133 of 434 um and 135 of 440 um), not
+to hold logic. The top's placed utilization is 61.1% of the core, partitions included.
 
 Budgets
 -------
