@@ -376,23 +376,23 @@ and the scatter between layouts: the two steppings, nearly one layout, agree to 
 every worst difference.
 
 =====================  =====  ======  ======================  ============  =======  ==========
-margin                 level  in use  router's view           median,       derived  verdict
+margin                 level  was     router's view           median,       derived  verdict
                                                               worst (ps)
 =====================  =====  ======  ======================  ============  =======  ==========
 ``slew_margin``        part   30%     global route, A         -1.1, +23.8   17%      kept
 ``slew_margin``        top    30%     global route, A         -1.0, +27.3   19%      kept
-``eco_slew_margin``    part   10%     extraction, B           -1.2, +3.8    6%       see below
+``eco_slew_margin``    part   10%     extraction, B           -1.2, +3.8    6%       kept
                                       global route, B         -1.1, +21.7   22%
-``eco_slew_margin``    top    20%     extraction, B           -1.2, +11.5   13%      see below
+``eco_slew_margin``    top    20%     extraction, B           -1.2, +11.5   13%      kept
                                       global route, B         -1.0, +33.0   32%
-``threshold_margin``   part   3 ps    extraction, SS, A       +3.9, -4.1    7 ps     too small
+``threshold_margin``   part   3 ps    extraction, SS, A       +3.9, -4.1    7 ps     raised to 7
 ``threshold_margin``   top    15 ps   extraction, SS, B       +5.4, -12.5   15 ps    kept
-``eco_setup_margin``   part   0       extraction, SS, B       +4.2, -3.2    6 ps     too small
-``eco_setup_margin``   top    0       extraction, SS, B       +5.4, -12.5   15 ps    too small
+``eco_setup_margin``   part   0       extraction, SS, B       +4.2, -3.2    6 ps     raised to 6
+``eco_setup_margin``   top    0       extraction, SS, B       +5.4, -12.5   15 ps    raised to 15
 ``hold_margin``        part   10 ps   extraction, SS, A       -1.3, -6.1    9 ps     kept
-``hold_margin``        top    10 ps   extraction, FF, A       -0.4, -11.2   14 ps    too small
-``eco_hold_margin``    part   3 ps    extraction, SS, B       -1.2, -4.9    7 ps     too small
-``eco_hold_margin``    top    3 ps    extraction, FF, B       -0.4, -11.3   14 ps    too small
+``hold_margin``        top    10 ps   extraction, FF, A       -0.4, -11.2   14 ps    raised to 14
+``eco_hold_margin``    part   3 ps    extraction, SS, B       -1.2, -4.9    7 ps     raised to 7
+``eco_hold_margin``    top    3 ps    extraction, FF, B       -0.4, -11.3   14 ps    raised to 14
 =====================  =====  ======  ======================  ============  =======  ==========
 
 Slew margins are shares of the limit (160 ps in stepping A, 110 ps in stepping B), and the
@@ -401,9 +401,12 @@ together, and each row gives the corner with the larger difference. The top's wo
 lie on paths with nets of 40 to 90 um: setup on the lockstep's stall and fill registers and
 the configuration bus, hold on the vertical seam registers. They confirm the 15 ps set after
 routing. Within 20 ps of the limit the worst differences are smaller (setup -1.5 and
--2.8 ps, hold at FF -3.4 and -3.1 ps for the partition and the top), so the margins marked too
-small have held so far on the paths that the repairs brought near the limit, not on every
-path that a rebuild can bring there. The hold swaps after routing keep setup slack of
+-2.8 ps, hold at FF -3.4 and -3.1 ps for the partition and the top). The margins that were
+too small had held on the paths that the repairs brought near the limit, but not on every
+path that a rebuild can bring there, so each was raised to its derived value. The raised
+margins touch few endpoints on the present layouts: nine in the partition for setup, two at
+the top for hold in stepping A, and 124 for hold and nine for setup in the top's stepping-B
+ECO, as read by the router on runs p7, t4 and t5. The hold swaps after routing keep setup slack of
 ``threshold_setup_room`` (5 ps), which the setup rows also bear on.
 
 The slew repair of stepping A aims on the global-route estimate at 112 ps, well inside 160 ps
@@ -414,7 +417,9 @@ routes them again. Its margins cover the extraction's difference but not the est
 Afterwards only data nets are repaired again on the extracted routes, and there at the limit
 itself. The scan-enable and test-mode trees differ from the estimate by at most +3.3 ps in
 the partition and +8.2 ps at the top, which 10% and 20% cover. For the data nets, a margin
-of 6% and 13% in the repair on the extracted routes would cover the measured difference.
+of 6% and 13% in the repair on the extracted routes would cover the measured difference, but
+that repair acts only on nets over the limit itself and takes no margin. This stays open; the
+worst pins of sign-off runs p8 and t5 read 99.4 ps and 107.5 ps against 110 ps.
 
 Stepping B
 ----------

@@ -1,6 +1,7 @@
-# Slew is repaired to 20% under the 110 ps limit, since at the top two nets that
-# the repair left at 99 ps on estimated wires came to 110.5 ps in sign-off's
-# extraction. Hold is repaired to 3 ps over the 10 ps uncertainty.
+# Margins cover the worst difference between the router's timing and sign-off's on
+# paths near the limit, which the plan derives under Repair margins: 11.5 ps of slew
+# (13%) on the router's extraction, and on the scan-enable and test-mode trees that
+# this repair sees once, 11.3 ps of hold at FF and 12.5 ps of setup.
 set eco_slew_margin 20
-set eco_hold_margin 3
-set eco_setup_margin 0
+set eco_hold_margin 14
+set eco_setup_margin 15

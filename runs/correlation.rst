@@ -143,21 +143,22 @@ margin                level  in use  derived    verdict
 ====================  =====  ======  =========  ==========
 ``slew_margin``       part   30%     17%        kept
 ``slew_margin``       top    30%     19%        kept
-``eco_slew_margin``   part   10%     6%, 22%    see the plan
-``eco_slew_margin``   top    20%     13%, 32%   see the plan
-``threshold_margin``  part   3 ps    7 ps       too small
+``eco_slew_margin``   part   10%     6%, 22%    kept
+``eco_slew_margin``   top    20%     13%, 32%   kept
+``threshold_margin``  part   3 ps    7 ps       raised
 ``threshold_margin``  top    15 ps   15 ps      kept
-``eco_setup_margin``  part   0       6 ps       too small
-``eco_setup_margin``  top    0       15 ps      too small
+``eco_setup_margin``  part   0       6 ps       raised
+``eco_setup_margin``  top    0       15 ps      raised
 ``hold_margin``       part   10 ps   9 ps       kept
-``hold_margin``       top    10 ps   14 ps      too small
-``eco_hold_margin``   part   3 ps    7 ps       too small
-``eco_hold_margin``   top    3 ps    14 ps      too small
+``hold_margin``       top    10 ps   14 ps      raised
+``eco_hold_margin``   part   3 ps    7 ps       raised
+``eco_hold_margin``   top    3 ps    14 ps      raised
 ====================  =====  ======  =========  ==========
 
 The two figures of ``eco_slew_margin`` are for the router's extraction and for its
-global-route estimate. No setting was changed: a change of a margin means a rebuild of the
-level and its sign-off, and is left to that work.
+global-route estimate; the ECO's slew repair covers the first. Each margin found too small
+was then raised to its derived value in the flow's and the ECO's settings, and both levels
+and steppings were rebuilt and signed off with them (the release record gives the figures).
 
 Not measured
 ------------

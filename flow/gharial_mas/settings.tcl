@@ -81,12 +81,12 @@ set clock_buffer_distance 70
 # ports and repair behind the tree
 set port_buffer BUFx4f_ASAP7_75t_L
 
-# Slew is repaired toward 110 ps and hold to 10 ps, so that the tighter limits of
-# the next stepping cost little. Setup is repaired to 15 ps after routing, because
-# sign-off's extraction read the top's long buffered nets up to 12 ps slower than
-# the router's.
+# Slew is repaired toward 110 ps, so that the tighter limit of the next stepping
+# costs little. Hold and setup margins cover the worst difference between the
+# router's timing and sign-off's on paths near the limit, which the plan derives
+# under Repair margins (11.2 ps for hold at FF and 12.4 ps for setup at SS).
 set slew_margin 30
-set hold_margin 10
+set hold_margin 14
 set threshold_setup_room 5
 set threshold_margin 15
 

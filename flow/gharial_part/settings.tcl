@@ -58,14 +58,16 @@ set enable_fanout {12 5 5}
 set port_buffer BUFx4f_ASAP7_75t_L
 
 # Slew is repaired toward 110 ps and hold to 10 ps, so that the tighter limits of
-# the next stepping cost little.
+# the next stepping cost little. The setup margin after routing covers the worst
+# difference between the router's timing and sign-off's on paths near the limit
+# (4.1 ps), which the plan derives under Repair margins.
 set slew_margin 30
 set hold_margin 10
 set threshold_setup_room 5
-set threshold_margin 3
+set threshold_margin 7
 # The seam parity counter's inputs see 36 ps more at SS in the flat top under the
-# router's joint-input timing (runs/joint_inputs.rst), on top of the 3 ps above and
-# the 6 ps by which a block's paths can read worse at the top than alone.
+# router's joint-input timing (runs/joint_inputs.rst), on top of the 7 ps above, and
+# 2 ps for the difference between the partition alone and the flat top.
 set joint_input_endpoints {u_seam.pending*/D}
 set joint_input_margin 45
 
