@@ -359,6 +359,20 @@ passes, and the gap pass is limited by stream 0, which sends three virtual rows 
 pixels, 1,563 x 80 / 128 = 977 beats, plus a lead-in of a few slots for the two-hop corner
 words. The pixels alone would take 64 x 128 x 3 = 24,576 cycles.
 
+Timing model
+~~~~~~~~~~~~
+
+The block is closed to the sign-off command's timer, which takes each input of a gate on
+its own with the kit's NLDM tables, characterized that way, at 5% OCV with the sign-off
+command's extraction. The project's flat check of the top with its partitions uses the same
+setting in the router's timer. The router's default also delays a gate whose inputs switch
+together. In the flat top that model reads 36 ps more on the seam parity paths of the four
+partitions whose unused seam inputs the top ties low, on registers that cannot change after
+their first edge, and nowhere else more than a few picoseconds. The kit gives no data for
+such a model, so it does not decide closure, but the partition's flow gives those endpoints
+45 ps of setup slack alone, so that the flat top also passes under it (the record *Seam
+parity paths under joint-input timing*).
+
 Repair margins
 ~~~~~~~~~~~~~~
 
