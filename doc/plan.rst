@@ -368,10 +368,11 @@ command's extraction. The project's flat check of the top with its partitions us
 setting in the router's timer. The router's default also delays a gate whose inputs switch
 together. In the flat top that model reads 36 ps more on the seam parity paths of the four
 partitions whose unused seam inputs the top ties low, on registers that cannot change after
-their first edge, and nowhere else more than a few picoseconds. The kit gives no data for
+their first edge. The kit gives no data for
 such a model, so it does not decide closure, but the partition's flow gives those endpoints
-45 ps of setup slack alone, so that the flat top also passes under it (the record *Seam
-parity paths under joint-input timing*).
+45 ps of setup slack alone, so that the flat top also passes under it. Its worst endpoint
+then reads +4.22 ps at SS under either model (the record *Seam parity paths under
+joint-input timing*).
 
 Repair margins
 ~~~~~~~~~~~~~~
