@@ -214,6 +214,37 @@ row 0 is used at once and a newer frame's later row makes row 0 missing. A row t
 given as zeros after a timeout and arrives later is late. A damaged or lost row therefore
 costs only that row, and later rows and frames keep their positions.
 
+Row timeout
+~~~~~~~~~~~
+
+A chip waits for row r > 0 from the first cycle in which its pipeline needs the row and it
+holds no good packet for it. That cycle is cycle 0 of the wait, and in cycle n the chip has
+waited n cycles. The count runs on ``clk`` and goes on while the pipeline is frozen. The row
+times out at the end of the first cycle n in which the ROW_TIMEOUT value in force is not 0
+and is at most n. With an unchanged value T the row therefore times out at the end of cycle
+T. The wait ends earlier when a good packet of the row, of a later row or of a newer frame
+becomes the oldest one held, and the table above then applies.
+
+A ROW_TIMEOUT write during a wait is compared with the cycles already waited from the cycle
+in which it comes into force (partition interface, section Row wait). For a value V in
+force from cycle m of the wait:
+
+=========================================  ======================================================
+write                                      outcome
+=========================================  ======================================================
+0 < V <= m, before the timeout             the row times out at the end of cycle m
+V > m, before the timeout                  the wait goes on, and the row times out at the end of
+                                           cycle V unless it ends earlier
+V = 0, before the timeout                  the row does not time out unless a later write
+                                           sets another value
+any V, once the row has timed out          none, the timeout stands until the next pass
+                                           starts and the row is processed as zeros
+=========================================  ======================================================
+
+A timed-out row releases the freeze, and the other chips may already be moving on with it,
+so a later write must not withdraw the timeout. The value in force when the next wait starts
+applies to that wait.
+
 Output streams (``strm0_`` and ``strm1_``)
 ------------------------------------------
 
@@ -325,7 +356,8 @@ word         name         access  content
 97           ERR_ROW      RW1C    missing rows in 15:0, late packets in 31:16
 98           ERR_PIPE     RW1C    row timeouts in 15:0, saturated pixels in 31:16
 99           ERR_SEAM     RW1C    seam parity errors in 15:0; bits 31:16 read 0
-100          ROW_TIMEOUT  RW      row timeout in cycles, bits 15:0 (reset 4095; 0 waits forever)
+100          ROW_TIMEOUT  RW      row timeout in cycles, bits 15:0 (reset 4095; 0 waits forever),
+                                  see Row timeout
 other        (none)               SLVERR
 ===========  ===========  ======  ==================================================================
 

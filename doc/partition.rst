@@ -130,6 +130,32 @@ The second bound applies only where a frame precedes the packet. A late packet t
 ahead of it is dropped first, and the output then rises later. Once it has risen,
 ``lock_row0_ready_o`` does not fall until the row is taken.
 
+Row wait
+--------
+
+While the partition waits for a row (interface specification, section Row timeout), it
+holds ``lock_stall_o`` high from cycle 1 of the wait, so cycle 0 is the cycle before the
+output rises. A ROW_TIMEOUT write strobed on the configuration bus in cycle w of the wait
+comes into force in cycle w + 2. A row that times out at the end of cycle n leaves
+``lock_stall_o`` high in cycles 1 to n + 1, and the output is low from cycle n + 2 until the
+next wait. With ROW_TIMEOUT unchanged at T it is therefore high for exactly T + 1 cycles. For
+T = 300:
+
+=================================  =====================================  ================
+write strobed in cycle w           outcome                                high cycles
+=================================  =====================================  ================
+none                               timeout at the end of cycle 300        301
+0 < V <= w + 2, w <= 298           timeout at the end of cycle w + 2      w + 3
+V > w + 2, w <= 298                timeout at the end of cycle V, unless  V + 1
+                                   the row arrives first
+V = 0, w <= 298                    no timeout                             until the row
+                                                                          arrives
+any V, w >= 299                    timeout at the end of cycle 300        301
+=================================  =====================================  ================
+
+These lengths hold while no late packet is at the head. A partition that pops one drops its
+request in two of every four cycles (the design plan, section Lockstep and freeze).
+
 Configuration bus
 -----------------
 
