@@ -202,6 +202,30 @@ class RowSource:
         return counts
 
 
+# row timeout of a partition, in clk cycles
+
+def row_wait(timeout, writes=(), arrival=None):
+    """One wait of a partition for a row, as lock_stall_o shows it.
+
+    Cycle 0 is the cycle in which the partition first needs the row and holds no good packet
+    for it, so that lock_stall_o rises in cycle 1. writes holds (strobe cycle, value) pairs of
+    ROW_TIMEOUT, each in force from the second cycle after its strobe. arrival is the first cycle in
+    which the row's packet is at the head, or None. Returns whether the row times out and the
+    number of cycles that lock_stall_o stays high.
+    """
+    changes = dict(writes)
+    value = timeout
+    cycle = 0
+    while arrival is None or cycle < arrival:
+        if value != 0 and cycle >= value:
+            return True, cycle + 1
+        if value == 0 and arrival is None and all(strobe + 2 <= cycle for strobe in changes):
+            raise RuntimeError("no packet and no timeout: the partition would wait forever")
+        cycle += 1
+        value = changes.get(cycle - 2, value)
+    return False, cycle
+
+
 # lock_row0_ready_o of a partition, in clk cycles
 READY_DELAY = 6
 READY_LEAD = 19

@@ -19,7 +19,7 @@ import numpy as np
 from correction import CLASSES, CORNER_GAP, GAP, INTERIOR, NEXT_TO_GAP, ONE, TERMS, class_map
 from gharial import CHIPS, FIRST_SEAM, LAST_SEAM, Module, Partition
 from links import (COLUMNS, COUNTER_MAX, CRC_INDEX, PLANES, ROWS, crc32_words,
-                   header_word, idle_entry, packet_entries, packet_words)
+                   header_word, idle_entry, packet_entries, packet_words, row_wait)
 from registers import (BROADCAST_BASE, COEF_WORDS, ERR_LINK, ERR_PIPE, ERR_ROW,
                        ERR_SEAM, PARTITION_STRIDE, ROW_TIMEOUT, TOP_BASE, pack_coefficients)
 
@@ -271,16 +271,20 @@ def partition_reads():
 # cases
 
 class ModuleCase:
-    def __init__(self, name, links, frames, writes=(), timeouts=None):
+    def __init__(self, name, links, frames, writes=(), waits=()):
         self.name = name
         self.links = links
         self.frames = frames
         self.writes = list(writes)
+        self.waits = list(waits)
         model = Module()
         for address, data in self.writes:
             if model.write(address, data):
                 raise ValueError("%s: write to 0x%04x is refused" % (name, address))
         model.frame_sync()
+        timeouts = {}
+        for wait in self.waits:
+            timeouts.setdefault(wait.chip, []).append((0, wait.row))
         self.strm0, self.strm1 = model.run(links, frames, timeouts)
         if any(model.leftover):
             raise ValueError("%s: packets left over after the last frame" % name)
@@ -297,25 +301,29 @@ class ModuleCase:
         for stream, beats in (("strm0.mem", self.strm0), ("strm1.mem", self.strm1)):
             files[stream] = ["%x%032x" % ((tuser << 1) | tlast, tdata) for tuser, tlast, tdata in beats]
         files["regs.mem"] = ["%012x" % ((address << 32) | data) for address, data in self.reads]
+        if self.waits:
+            files["waits.mem"] = [wait.entry() for wait in self.waits]
         order = ["link%d.mem" % chip for chip in range(len(CHIPS))]
         order += ["cfg.mem", "strm0.mem", "strm1.mem", "regs.mem"]
-        sizes = [len(files[name]) for name in order] + [self.frames]
+        sizes = [len(files[name]) for name in order] + [self.frames, len(self.waits)]
         files["sizes.mem"] = ["%08x" % size for size in sizes]
         return files
 
 
 class PartitionCase:
-    def __init__(self, name, entries, frames, first_seam, last_seam, writes=()):
+    def __init__(self, name, entries, frames, first_seam, last_seam, writes=(), waits=()):
         self.name = name
         self.entries = entries
         self.frames = frames
         self.first_seam = first_seam
         self.last_seam = last_seam
         self.writes = list(writes)
+        self.waits = list(waits)
         model = Partition(first_seam, last_seam)
         for word, data in self.writes:
             model.write(word, data)
-        self.pixels = model.run(entries, frames)
+        timeouts = [(0, wait.row) for wait in self.waits if wait.timed_out]
+        self.pixels = model.run(entries, frames, timeouts)
         if model.leftover:
             raise ValueError("%s: packets left over after the last frame" % name)
         self.reads = [(word, model.read(word)) for word in partition_reads()]
@@ -327,10 +335,55 @@ class PartitionCase:
             "pix.mem": ["%020x" % pixel for pixel in self.pixels],
             "regs.mem": ["%012x" % ((word << 32) | data) for word, data in self.reads],
         }
+        if self.waits:
+            files["waits.mem"] = [wait.entry() for wait in self.waits]
         sizes = [len(files[name]) for name in ("link.mem", "cfg.mem", "pix.mem", "regs.mem")]
-        sizes += [int(self.first_seam), int(self.last_seam)]
+        sizes += [int(self.first_seam), int(self.last_seam), len(self.waits)]
         files["sizes.mem"] = ["%08x" % size for size in sizes]
         return files
+
+
+class RowWait:
+    """A row of frame 0 held back on the link while ROW_TIMEOUT changes during its wait.
+
+    Cycles count from the wait's cycle 0, as in links.row_wait. The bench writes timeout
+    before the wait, value in the strobe cycle, and lets the row go in the release cycle.
+    A row that is let go is at the head at the latest HEAD_DELAY cycles later.
+    """
+
+    HEAD_DELAY = 400
+
+    def __init__(self, row, timeout, strobe, value, release):
+        self.row = row
+        self.timeout = timeout
+        self.strobe = strobe
+        self.value = value
+        self.release = release
+        self.timed_out, self.stall = row_wait(timeout, [(strobe, value)], release + self.HEAD_DELAY)
+
+    def entry(self):
+        # a row that is used gives no exact stall length, only its bounds
+        stall = self.stall if self.timed_out else 0
+        return "%02x%04x%04x%04x%04x%04x" % (self.row, self.timeout, self.strobe, self.value,
+                                             self.release, stall)
+
+
+class HeldRow:
+    """A row of frame 0 held back on one link for longer than either timeout, while the
+    bench raises ROW_TIMEOUT around the time of the first. The row times out either way,
+    and the freeze lasts for one timeout or the other."""
+
+    def __init__(self, chip, row, timeout, value):
+        self.chip = chip
+        self.row = row
+        self.timeout = timeout
+        self.value = value
+        self.short = row_wait(timeout)[1]
+        self.long = row_wait(timeout, [(0, value)])[1]
+
+    def entry(self):
+        return "%x%02x%04x%04x%04x%04x" % (self.chip, self.row, self.timeout, self.value,
+                                            self.short, self.long)
 
 
 def plain_links(first_frame, counts, idles=None):
@@ -395,6 +448,13 @@ def case_identity():
     return ModuleCase("identity", plain_links(0x0200, counts), 1)
 
 
+def case_row_timeout():
+    rng = np.random.RandomState(1313)
+    counts = module_frames(rng, 1)
+    waits = [HeldRow(0, row, 300, 4000) for row in range(6, 62, 5)]
+    return ModuleCase("row_timeout", plain_links(0x0600, counts), 1, waits=waits)
+
+
 def partition_writes(rng):
     words = pack_coefficients(random_coefficients(rng))
     return [(word, value) for word, value in enumerate(words)]
@@ -448,6 +508,27 @@ def case_part_identity():
     return PartitionCase("part_identity", chip_link(0x0300, counts, 2), 1, True, True)
 
 
+def case_part_row_timeout():
+    rng = np.random.RandomState(1212)
+    counts = module_frames(rng, 1)
+    timeout = 300
+    waits = [
+        RowWait(4, timeout, 100, 60, 130),
+        RowWait(9, timeout, 150, 152, 180),
+        RowWait(14, timeout, 100, 200, 230),
+        RowWait(19, timeout, 200, 2000, 400),
+        RowWait(24, timeout, 200, 700, 730),
+    ]
+    # a raise strobed in the cycles around the timeout at cycle 300, which a strobe in cycle
+    # 298 is the last to reach
+    for index, strobe in enumerate(range(timeout - 3, timeout + 4)):
+        release = 400 if strobe < timeout - 1 else 330
+        waits.append(RowWait(29 + 5 * index, timeout, strobe, 2000, release))
+    writes = partition_writes(rng)
+    return PartitionCase("part_row_timeout", chip_link(0x0500, counts, 0), 1, False, True,
+                         writes, waits)
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -455,11 +536,13 @@ CASES = {
     "gap": case_gap,
     "saturate": case_saturate,
     "identity": case_identity,
+    "row_timeout": case_row_timeout,
     "part_workload": case_part_workload,
     "part_seams": case_part_seams,
     "part_errors": case_part_errors,
     "part_identity": case_part_identity,
     "part_saturate": case_part_saturate,
+    "part_row_timeout": case_part_row_timeout,
 }
 
 

@@ -6,11 +6,12 @@ import sys
 import numpy as np
 import pytest
 
+import make_cases
 from correction import class_map, correct, identity_coefficients
 from gharial import Module, Partition, correct_alone, correct_module
 from links import (READY_DELAY, READY_LEAD, LinkReceiver, Packet, RowSource, gray_decode,
                    gray_encode, idle_entry, packet_entries, packet_words, row0_ready_cycle,
-                   word_entry)
+                   row_wait, word_entry)
 from registers import (OKAY, SLVERR, ModuleRegisters, PartitionRegisters,
                        coefficient_index, pack_coefficients, unpack_coefficients)
 from streams import MODULE_ROWS, ROW_PIXELS, frame_beats, gap_rows, module_row, packet_beats
@@ -165,6 +166,57 @@ def test_forced_timeout_gives_zeros_and_the_row_is_late_later():
 def test_row_zero_with_no_packet_waits():
     with pytest.raises(RuntimeError):
         RowSource([]).take(0)
+
+
+# row timeout
+
+def test_unchanged_timeout_holds_the_stall_for_one_cycle_more():
+    assert row_wait(300) == (True, 301)
+    assert row_wait(1) == (True, 2)
+
+
+def test_write_counts_from_the_second_cycle_after_its_strobe():
+    assert row_wait(300, [(100, 60)]) == (True, 103)
+    assert row_wait(300, [(100, 102)]) == (True, 103)
+    assert row_wait(300, [(100, 103)]) == (True, 104)
+    assert row_wait(300, [(100, 200)]) == (True, 201)
+
+
+def test_raise_before_the_timeout_extends_the_wait():
+    assert row_wait(300, [(298, 2000)]) == (True, 2001)
+    assert row_wait(300, [(200, 2000)], arrival=727) == (False, 727)
+
+
+def test_raise_after_the_timeout_does_not_withdraw_it():
+    for strobe in range(299, 320):
+        assert row_wait(300, [(strobe, 2000)]) == (True, 301)
+        assert row_wait(300, [(strobe, 2000)], arrival=700) == (True, 301)
+
+
+def test_zero_never_times_out():
+    assert row_wait(0, arrival=5000) == (False, 5000)
+    assert row_wait(300, [(100, 0)], arrival=900) == (False, 900)
+    assert row_wait(0, [(100, 50)]) == (True, 103)
+    with pytest.raises(RuntimeError):
+        row_wait(0)
+
+
+def test_arrival_before_the_timeout_uses_the_row():
+    assert row_wait(300, arrival=120) == (False, 120)
+    assert row_wait(300, arrival=301) == (True, 301)
+
+
+def test_row_timeout_cases_straddle_the_timeout():
+    partition = make_cases.case_part_row_timeout()
+    raised = [wait for wait in partition.waits if wait.value == 2000 and wait.strobe > 290]
+    assert [wait.timed_out for wait in raised] == [False, False, True, True, True, True, True]
+    assert all(wait.stall == 301 for wait in raised if wait.timed_out)
+    assert sum(wait.timed_out for wait in partition.waits) == 9
+    assert partition.reads[-3][1] == 9 and partition.reads[-4][1] == 9 << 16
+    module = make_cases.case_row_timeout()
+    assert all((wait.short, wait.long) == (301, 4001) for wait in module.waits)
+    assert dict(module.reads)[4 * 97] == len(module.waits) << 16
+    assert dict(module.reads)[4 * 98] & 0xFFFF == len(module.waits)
 
 
 # lock_row0_ready_o
@@ -491,7 +543,7 @@ def test_generated_partition_case_files(tmp_path):
         lines = (folder / name).read_text().splitlines()
         assert len(lines) == sizes[index]
         assert all(len(line) == width and int(line, 16) >= 0 for line in lines)
-    assert sizes[4:] == [1, 1]
+    assert sizes[4:] == [1, 1, 0]
     assert "generated" in (tmp_path / "GENERATED").read_text()
     regs = {int(line[:-8], 16): int(line[-8:], 16) for line in (folder / "regs.mem").read_text().split()}
     assert regs[0] == 0x4000 and regs[100] == 4095 and regs[96] == 0
