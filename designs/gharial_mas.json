@@ -72,7 +72,8 @@
       "+test=axil",
       "+test=reset_core",
       "+test=reset_axil",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=row_timeout"
     ]
   },
   "spec": "doc/interface.rst",

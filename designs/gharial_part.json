@@ -51,7 +51,8 @@
       "+test=part_identity",
       "+test=part_saturate",
       "+test=part_seam_parity",
-      "+test=part_reset"
+      "+test=part_reset",
+      "+test=part_row_timeout"
     ]
   },
   "spec": "doc/interface.rst",

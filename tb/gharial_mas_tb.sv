@@ -6,6 +6,7 @@ module gharial_mas_tb;
   localparam int LINK_DEPTH = 1 << 17;
   localparam int STREAM_DEPTH = 1 << 18;
   localparam int TABLE_DEPTH = 4096;
+  localparam int WAIT_DEPTH = 16;
   localparam int FRAME_CYCLES_GOAL = 26000;
 
   localparam logic [13:0] ID_ADDRESS = 14'h3000;
@@ -86,6 +87,8 @@ module gharial_mas_tb;
   bit extra_packets = 0;
   int unsigned link_words [LINKS];
   logic [31:0] sizes [16];
+  logic [LINKS-1:0] link_hold = 0;
+  int unsigned link_hold_row = 0;
 
   for (genvar k = 0; k < LINKS; k++) begin : gen_link
     link_source #(
@@ -101,7 +104,8 @@ module gharial_mas_tb;
       .gap_permille(link_gap_permille),
       .gap_max(link_gap_max),
       .late_pause(0),
-      .hold(1'b0),
+      .hold(link_hold[k]),
+      .hold_row(link_hold_row),
       .toggle(counter_toggle),
       .damaged_row(extra_packets ? 22 + k : -1),
       .repeated_row(extra_packets ? 33 + k : -1),
@@ -673,12 +677,13 @@ module gharial_mas_tb;
   // case files
   logic [47:0] cfg_table [TABLE_DEPTH];
   logic [47:0] regs_table [TABLE_DEPTH];
+  logic [75:0] waits_table [WAIT_DEPTH];
 
   task automatic load_case(string name);
     case_dir = {"tests/cases/", name};
     for (int i = 0; i < 16; i++)
       sizes[i] = 0;
-    $readmemh({case_dir, "/sizes.mem"}, sizes, 0, 12);
+    $readmemh({case_dir, "/sizes.mem"}, sizes, 0, 13);
     if (sizes[8] > TABLE_DEPTH || sizes[11] > TABLE_DEPTH) begin
       fail($sformatf("%s: cfg.mem or regs.mem is longer than %0d entries", case_dir, TABLE_DEPTH));
       finish_run();
@@ -691,6 +696,12 @@ module gharial_mas_tb;
       $readmemh({case_dir, "/cfg.mem"}, cfg_table, 0, sizes[8] - 1);
     if (sizes[11] > 0)
       $readmemh({case_dir, "/regs.mem"}, regs_table, 0, sizes[11] - 1);
+    if (sizes[13] > WAIT_DEPTH) begin
+      fail($sformatf("%s: more held rows than the bench holds", case_dir));
+      finish_run();
+    end
+    if (sizes[13] > 0)
+      $readmemh({case_dir, "/waits.mem"}, waits_table, 0, sizes[13] - 1);
     next_cycle();
     link_load <= 1;
     sink_load <= 1;
@@ -1591,6 +1602,79 @@ module gharial_mas_tb;
                        read_data[i], shadow[partitions[i]][words[i]]));
   endtask
 
+  // held rows
+  // the raise of ROW_TIMEOUT starts a fixed number of cycles after strm0 has sent the row three
+  // before the held one, one cycle later for each held row, so that the raises sweep across the
+  // timeout. The freeze has ended once STALL stops growing. STALL also counts the gap
+  // splitter's two-cycle requests at pass turns, 4 cycles in this case.
+  localparam int RAISE_FIRST = 1028;
+  localparam int STALL_OTHER = 16;
+
+  task automatic test_row_timeout();
+    int unsigned short_waits = 0;
+    int unsigned long_waits = 0;
+    load_case("row_timeout");
+    if (sizes[13] == 0)
+      fail("row_timeout has no held rows");
+    link_hold <= LINKS'(1) << waits_table[0][75:72];
+    link_hold_row <= waits_table[0][71:64];
+    reset_all(16);
+    wait_ready();
+    configure();
+    pulse_frame_sync();
+    link_run <= '1;
+    for (int unsigned index = 0; index < sizes[13]; index++) begin
+      logic [3:0] chip;
+      logic [7:0] row;
+      logic [15:0] timeout;
+      logic [15:0] value;
+      logic [15:0] short_stall;
+      logic [15:0] long_stall;
+      longint unsigned reference;
+      logic [31:0] stall;
+      logic [31:0] previous;
+      {chip, row, timeout, value, short_stall, long_stall} = waits_table[index];
+      wait (sink_beats[0] >= (row - 3) * ROW_BEATS);
+      reference = cycle;
+      write_check(register_address(chip, ROW_TIMEOUT), timeout);
+      write_check(STALL_ADDRESS, 32'hFFFF_FFFF, 4'b0011);
+      while (cycle < reference + RAISE_FIRST + index)
+        next_cycle();
+      write_check(register_address(chip, ROW_TIMEOUT), value);
+      previous = 0;
+      forever begin
+        read_value(STALL_ADDRESS, stall);
+        if (stall > timeout && stall == previous)
+          break;
+        previous = stall;
+        repeat (50)
+          @(posedge clk);
+      end
+      if (index + 1 < sizes[13]) begin
+        link_hold <= LINKS'(1) << waits_table[index + 1][75:72];
+        link_hold_row <= waits_table[index + 1][71:64];
+      end else begin
+        link_hold <= 0;
+      end
+      $display("link %0d row %0d: ROW_TIMEOUT raised to %0d %0d cycles after the reference, STALL %0d", chip, row,
+               value, RAISE_FIRST + index, stall);
+      if (stall >= short_stall && stall <= short_stall + STALL_OTHER) begin
+        short_waits++;
+      end else if (stall >= long_stall && stall <= long_stall + STALL_OTHER && short_waits == 0) begin
+        long_waits++;
+      end else begin
+        fail($sformatf("link %0d row %0d: STALL %0d after the raise, expected %0d%s, or up to %0d more", chip, row,
+                       stall, short_stall, short_waits == 0 ? $sformatf(" or %0d", long_stall) : "", STALL_OTHER));
+      end
+    end
+    wait_streams();
+    write_check(register_address(waits_table[0][75:72], ROW_TIMEOUT), ROW_TIMEOUT_RESET);
+    check_registers();
+    if (short_waits == 0 || long_waits == 0)
+      fail($sformatf("the raises fell on one side of the timeout only (%0d before it, %0d after it)", long_waits,
+                     short_waits));
+  endtask
+
   string test_name;
   int unsigned seed;
 
@@ -1613,6 +1697,7 @@ module gharial_mas_tb;
       "reset_core": test_reset_core();
       "reset_axil": test_reset_axil();
       "reset_min": test_reset_min();
+      "row_timeout": test_row_timeout();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -5,10 +5,12 @@ module gharial_part_tb;
   localparam int LINK_DEPTH = 1 << 17;
   localparam int PIXEL_DEPTH = 1 << 17;
   localparam int TABLE_DEPTH = 1024;
+  localparam int WAIT_DEPTH = 16;
   localparam int PASS_PIXELS = COLUMNS;
   localparam int FRAME_PIXELS = COLUMNS * CHIP_ROWS;
   localparam int COEF_WORDS = 90;
   localparam int ERR_LINK = 96;
+  localparam int ERR_PIPE = 98;
   localparam int ERR_SEAM = 99;
   localparam int ROW_TIMEOUT = 100;
   localparam logic [31:0] ROW_TIMEOUT_RESET = 32'd4095;
@@ -55,6 +57,7 @@ module gharial_part_tb;
   int unsigned link_gap_max = 1;
   int unsigned link_late_pause = 0;
   logic link_hold = 0;
+  int unsigned link_hold_row = 0;
   int unsigned link_words;
   logic [31:0] sizes [8];
 
@@ -72,6 +75,7 @@ module gharial_part_tb;
     .gap_max(link_gap_max),
     .late_pause(link_late_pause),
     .hold(link_hold),
+    .hold_row(link_hold_row),
     .toggle(60'h0),
     .damaged_row(-1),
     .repeated_row(-1),
@@ -638,12 +642,13 @@ module gharial_part_tb;
   // case files
   logic [47:0] cfg_table [TABLE_DEPTH];
   logic [47:0] regs_table [TABLE_DEPTH];
+  logic [87:0] waits_table [WAIT_DEPTH];
 
   task automatic load_case(string name);
     case_dir = {"tests/cases/", name};
     for (int i = 0; i < 8; i++)
       sizes[i] = 0;
-    $readmemh({case_dir, "/sizes.mem"}, sizes, 0, 5);
+    $readmemh({case_dir, "/sizes.mem"}, sizes, 0, 6);
     if (sizes[1] > TABLE_DEPTH || sizes[3] > TABLE_DEPTH || sizes[2] > PIXEL_DEPTH || sizes[2] == 0) begin
       fail($sformatf("%s: sizes.mem out of the bench's range", case_dir));
       finish_run();
@@ -652,6 +657,12 @@ module gharial_part_tb;
       $readmemh({case_dir, "/cfg.mem"}, cfg_table, 0, sizes[1] - 1);
     if (sizes[3] > 0)
       $readmemh({case_dir, "/regs.mem"}, regs_table, 0, sizes[3] - 1);
+    if (sizes[6] > WAIT_DEPTH) begin
+      fail($sformatf("%s: more row waits than the bench holds", case_dir));
+      finish_run();
+    end
+    if (sizes[6] > 0)
+      $readmemh({case_dir, "/waits.mem"}, waits_table, 0, sizes[6] - 1);
     $readmemh({case_dir, "/pix.mem"}, expected_pixels, 0, sizes[2] - 1);
     expected_count = sizes[2];
     strap_first_seam = sizes[4][0];
@@ -883,6 +894,109 @@ module gharial_part_tb;
     check_registers();
   endtask
 
+  // row waits
+  // lock_stall_o is sampled at every edge, so stall_rise is the wait's cycle 1 and stall_fall
+  // the first cycle low again.
+  logic stall_q = 0;
+  longint unsigned stall_rise = 0;
+  longint unsigned stall_fall = 0;
+  longint unsigned timeout_strobe = 0;
+  int unsigned stall_rises = 0;
+  int unsigned stall_falls = 0;
+
+  always @(posedge clk) begin
+    stall_q <= rst_n && lock_stall_o;
+    if (rst_n && lock_stall_o && !stall_q) begin
+      stall_rise <= cycle;
+      stall_rises <= stall_rises + 1;
+    end
+    if (rst_n && !lock_stall_o && stall_q) begin
+      stall_fall <= cycle;
+      stall_falls <= stall_falls + 1;
+    end
+    if (cfg_sel_i && cfg_we_i != 0 && cfg_addr_i == ROW_TIMEOUT)
+      timeout_strobe <= cycle;
+  end
+
+  // a ROW_TIMEOUT write strobed in a given cycle
+  task automatic timeout_write_at(longint unsigned target, logic [31:0] value);
+    while (cycle + 1 < target)
+      next_cycle();
+    cfg_write(ROW_TIMEOUT, value);
+    @(posedge clk);
+    if (timeout_strobe != target)
+      fail($sformatf("ROW_TIMEOUT write strobed in cycle %0d, not %0d", timeout_strobe, target));
+  endtask
+
+  task automatic row_wait(int unsigned index, int unsigned next_row);
+    logic [7:0] row;
+    logic [15:0] timeout;
+    logic [15:0] strobe;
+    logic [15:0] value;
+    logic [15:0] release_cycle;
+    logic [15:0] stall;
+    int unsigned rises;
+    int unsigned falls;
+    longint unsigned rise;
+    longint unsigned start;
+    longint unsigned high;
+    int unsigned timeouts;
+    logic [31:0] counters;
+    {row, timeout, strobe, value, release_cycle, stall} = waits_table[index];
+
+    wait (pixels_seen >= (row - 3) * PASS_PIXELS);
+    cfg_read(ERR_PIPE, counters);
+    timeouts = counters[15:0];
+    cfg_write(ROW_TIMEOUT, timeout);
+    rises = stall_rises;
+    falls = stall_falls;
+    wait (stall_rises > rises);
+    if (pixels_seen < (row - 2) * PASS_PIXELS || pixels_seen >= (row - 1) * PASS_PIXELS)
+      fail($sformatf("lock_stall_o rose for row %0d after %0d pixels", row, pixels_seen));
+    rise = stall_rise;
+    start = rise - 1;
+    timeout_write_at(start + strobe, value);
+    while (cycle < start + release_cycle)
+      next_cycle();
+    link_hold_row <= next_row;
+    wait (stall_falls > falls);
+    high = stall_fall - rise;
+    $display("row %0d: ROW_TIMEOUT %0d written in cycle %0d of the wait, lock_stall_o high %0d cycles", row, value,
+             strobe, high);
+
+    // the reset value again before the wait for the next row, which the late packet delays
+    repeat (20)
+      next_cycle();
+    cfg_write(ROW_TIMEOUT, ROW_TIMEOUT_RESET);
+
+    if (stall != 0 && high != stall)
+      fail($sformatf("row %0d, ROW_TIMEOUT %0d written in cycle %0d of the wait: lock_stall_o high %0d cycles, %s %0d",
+                     row, value, strobe, high, "expected", stall));
+    if (stall == 0 && (high <= release_cycle || high > value))
+      fail($sformatf("row %0d, ROW_TIMEOUT %0d written in cycle %0d of the wait: lock_stall_o high %0d cycles, %s",
+                     row, value, strobe, high, $sformatf("expected %0d to %0d", release_cycle + 1, value)));
+    wait (pixels_seen >= (row + 1) * PASS_PIXELS);
+    cfg_read(ERR_PIPE, counters);
+    if (counters[15:0] != timeouts + (stall != 0))
+      fail($sformatf("after the wait for row %0d: %0d timeouts in ERR_PIPE, expected %0d", row, counters[15:0],
+                     timeouts + (stall != 0)));
+  endtask
+
+  task automatic test_row_timeout();
+    load_case("part_row_timeout");
+    if (sizes[6] == 0)
+      fail("part_row_timeout has no row waits");
+    reset_partition(8);
+    configure();
+    link_hold <= 1;
+    link_hold_row <= waits_table[0][87:80];
+    link_run <= 1;
+    for (int unsigned index = 0; index < sizes[6]; index++)
+      row_wait(index, index + 1 < sizes[6] ? waits_table[index + 1][87:80] : CHIP_ROWS);
+    wait_pixels();
+    check_registers();
+  endtask
+
   // reset in mid-traffic, sometimes while frozen, then the whole case from its start
   task automatic test_reset();
     freeze_injection = 1;
@@ -924,6 +1038,7 @@ module gharial_part_tb;
       "part_identity": test_identity();
       "part_seam_parity": test_seam_parity();
       "part_reset": test_reset();
+      "part_row_timeout": test_row_timeout();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -13,6 +13,7 @@ module link_source #(
   input  int unsigned gap_max,
   input  int unsigned late_pause,
   input  logic        hold,
+  input  int unsigned hold_row,
   input  logic [59:0] toggle,
   input  int          damaged_row,
   input  int          repeated_row,
@@ -190,8 +191,8 @@ module link_source #(
       end
       if (run && idle == 0 && next < count && gap_permille > 0 && chance(gap_permille))
         idle = random_range(1, gap_max);
-      // hold keeps a packet of row 0 back from its first word on
-      if (run && idle == 0 && next < count && !(hold && entries[next][33] && entries[next][21:16] == 0)) begin
+      // hold keeps the packets of one row back from the first word on
+      if (run && idle == 0 && next < count && !(hold && entries[next][33] && entries[next][21:16] == hold_row)) begin
         if (entries[next][33]) begin
           last_header = entries[next][31:0];
           header_sent = 1;
