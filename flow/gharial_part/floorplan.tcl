@@ -36,11 +36,14 @@ if {[llength $regfiles] != 2 || [llength $rams] != 2} {
   error "expected two register files and two RAMs, found [llength $regfiles] and [llength $rams]"
 }
 
-# rows come in pairs so that the rails repeat, and the die is 24 nm off the 48 nm
-# grid so that mirrored copies keep their M4 and M5 pins on the top's tracks
-set core_side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_width [expr {ceil($core_side / 0.216) * 0.216}]
-set core_height [expr {ceil($core_side / 0.54) * 0.54}]
+# The core is the one frozen at RTL freeze, which 62% of the netlist's area gave
+# then. Rows come in pairs so that the rails repeat, and the die is 24 nm off the
+# 48 nm grid so that mirrored copies keep their M4 and M5 pins on the top's tracks.
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$start_utilization > $utilization_limit} {
+  error [format "the netlist fills %.1f%% of the frozen core, over %.0f%%" \
+    [expr {100 * $start_utilization}] [expr {100 * $utilization_limit}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set die_width [expr {(ceil(($die_width * 1000 - 24) / 48.0) * 48 + 24) / 1000.0}]

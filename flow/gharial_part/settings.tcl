@@ -1,4 +1,8 @@
-set utilization 0.62
+# outline frozen at RTL freeze (b071f9e), sized then for 62% starting utilization;
+# a netlist that fills more of it than the limit stops the floorplan
+set core_width 110.376
+set core_height 110.7
+set utilization_limit 0.63
 set core_margin_x 1.296
 set core_margin_y 2.16
 set macro_halo 2.16
