@@ -32,6 +32,7 @@ project's own checks on runs p7 and t4, ``bench_survivors.rst`` the benches' cha
 against the surviving mutants and the sign-off checks run again after them,
 ``make_signoff.rst`` the full sign-off from a clean checkout, ``handoff.rst`` run h1,
 which wrote the hand-off folders of both steppings, and ``lockstep_and_gaps.rst`` the
-lockstep assertion, the timing of ``lock_row0_ready_o`` and an open fault of a
-``ROW_TIMEOUT`` write during a wait. ``correlation.rst`` compares the flow's slew and slack
-with sign-off's on the layouts of runs p7, t4, p8 and t5 and derives the repair margins.
+lockstep assertion, the timing of ``lock_row0_ready_o`` and the fault of a ``ROW_TIMEOUT``
+write during a wait, with its fix, rule and checks. ``correlation.rst`` compares the flow's
+slew and slack with sign-off's on the layouts of runs p7, t4, p8 and t5 and derives the repair
+margins.

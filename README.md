@@ -77,11 +77,8 @@ Known weaknesses:
 - A partition waiting with a late packet drops its stall request in two of every four
   cycles so that the pop can act. This relies on all partitions staying in lockstep, which
   the top's RTL asserts in every bench run.
-- A `ROW_TIMEOUT` write that raises the value two or three cycles after a partition's row
-  timed out withdraws the timeout after the freeze has been released. That partition then
-  falls out of lockstep with the others and the streams go wrong
-  (`runs/lockstep_and_gaps.rst`). The RTL is frozen and unchanged, and the specification
-  gives no rule for such a write yet.
+- A `ROW_TIMEOUT` write just after a row timeout could withdraw it and break the lockstep,
+  which was fixed at 613bbae (`runs/lockstep_and_gaps.rst`).
 - Of the 16 mutants that survived the first sign-off runs, ten now fail a bench run and
   six are argued equivalent in `tb/README.rst`. One of those, the timer's `decided` stuck
   at 0, differs only through the `ROW_TIMEOUT` write above.
