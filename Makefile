@@ -30,7 +30,7 @@ SIM_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CLOCK_NS := 0.7407
 SIGNOFF_CORES ?= 4
 
-.PHONY: all cases bench bench-part bench-top synth-part synth-top early early-part early-top \
+.PHONY: all cases bench bench-part bench-top unit synth-part synth-top early early-part early-top \
   signoff signoff-part signoff-top signoff-ci-part signoff-ci-top ci clean model-test check-stage-part check-stage-top
 
 all: synth-part synth-top
@@ -59,6 +59,26 @@ bench-part bench-top:
 	    echo "FAIL  $(LEVEL) $$run, see $$log"; failed=1; \
 	  fi; \
 	done < $(BUILD)/bench/$(LEVEL)/runs.txt; \
+	exit $$failed
+
+# unit benches
+# Each unit bench runs the top's RTL file list with the macro models and the clock
+# gate cell, and passes when its last line says PASS.
+UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+
+unit:
+	@mkdir -p $(BUILD)/unit
+	@failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  log=$(BUILD)/unit/$$bench.log; \
+	  printf '%s\n' tb/models/fakeram7_128x64.sv tb/models/fakeregfile_128x64.sv $(TOP_RTL) \
+	    tb/gharial_tb_pkg.sv tb/link_source.sv tb/unit/$$bench.sv > $(BUILD)/unit/$$bench.f; \
+	  if $(call simulate,$(BUILD)/unit/$$bench.f,$$bench,,$$log) && tail -n 1 $$log | grep -q 'PASS$$'; then \
+	    echo "pass  $$bench"; \
+	  else \
+	    echo "FAIL  $$bench, see $$log"; failed=1; \
+	  fi; \
+	done; \
 	exit $$failed
 
 # synthesis
@@ -128,7 +148,7 @@ signoff-top: final-top
 # The partition's views come before the top's synthesis, which times the
 # partition by them. The stepping-B netlists are the last of the flow, so they
 # are the ones proved equal to the RTL.
-ci: model-test signoff-ci-part signoff-ci-top synth-part final-part check-stage-part abstract-part \
+ci: model-test unit signoff-ci-part signoff-ci-top synth-part final-part check-stage-part abstract-part \
   synth-top final-top check-stage-top early check-floorplan eco-part check-stage-b0-part eco-top \
   check-stage-b0-top equiv-b0-part equiv-b0-top
 
