@@ -303,8 +303,11 @@ foreach path [find_timing_paths -path_delay max -from [all_inputs] -group_path_c
   dict lappend late [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
 }
 dict for {net pins} $late {
-  set_dont_touch [insert_buffer -buffer_cell $late_clock_buffer -load_pins [get_pins $pins] -buffer_name clkbuf_late -net_name clknet_late]
-  puts "late inputs: [llength $pins] registers of $net clocked one buffer later"
+  for {set first 0} {$first < [llength $pins]} {incr first $late_clock_group} {
+    set group [lrange $pins $first [expr {$first + $late_clock_group - 1}]]
+    set_dont_touch [insert_buffer -buffer_cell $late_clock_buffer -load_pins [get_pins $group] -buffer_name clkbuf_late -net_name clknet_late]
+    puts "late inputs: [llength $group] registers of $net clocked one buffer later"
+  }
 }
 
 estimate_parasitics -placement
