@@ -102,7 +102,7 @@ Every signal pin is 24 nm wide and stands on a track of the 48 nm grid, on M5 on
 edges and on M4 on vertical ones. Pins that the flow spreads are 84 nm deep and touch the
 die edge. The stream pins and ``clk`` are 192 nm deep and stop 96 nm short of the notch's
 edges, because the router treats the notch as a wide obstruction. The figures below are
-those of the tables committed at c96de32. Pitch is the smallest step between two pins of
+those of the tables renewed after the row-timeout fix (commit 613bbae). Pitch is the smallest step between two pins of
 an interface, and the span runs between the centers of its end pins along the edge.
 
 Pins of the block (``gharial_mas``, 701 signal pins):
@@ -110,27 +110,28 @@ Pins of the block (``gharial_mas``, 701 signal pins):
 ==============  ===========  ====  =====  =========  ==================
 interface       edge         pins  layer  pitch, um  span, um
 ==============  ===========  ====  =====  =========  ==================
-``link0_``      south        36    M5     0.096      335.244 to 344.652
-``link1_``      south        36    M5     0.096      165.420 to 172.620
-``link2_``      south        36    M5     0.096      87.756 to 95.052
+``link0_``      south        36    M5     0.096      335.532 to 343.980
+``link1_``      south        36    M5     0.096      165.900 to 172.812
+``link2_``      south        36    M5     0.096      87.180 to 94.668
 ``link3_``      west         36    M4     0.096      133.740 to 138.732
-``link4_``      south        36    M5     0.096      325.260 to 342.156
-``link5_``      west         36    M4     0.096      255.084 to 259.308
-``link6_``      west         36    M4     0.096      381.132 to 387.084
-``link7_``      west         36    M4     0.096      380.268 to 386.028
+``link4_``      south        36    M5     0.096      325.740 to 344.460
+``link5_``      west         36    M4     0.096      255.084 to 259.692
+``link6_``      west         36    M4     0.096      381.612 to 386.892
+``link7_``      west         36    M4     0.096      380.076 to 385.932
 ``strm0_``      notch_south  132   M5     0.192      301.452 to 326.604
 ``strm1_``      notch_west   132   M4     0.192      305.628 to 330.780
-``axil_``       north        110   M5     0.096      2.028 to 183.276
-``div_phase``   north        1     M5                167.820
-``frame_sync``  north        1     M5                175.308
+``axil_``       north        110   M5     0.096      2.028 to 186.540
+``div_phase``   north        1     M5                170.412
+``frame_sync``  north        1     M5                177.036
 ``clk``         notch_west   1     M4                305.244
-resets          west         2     M4     5.376      132.876 to 138.252
+resets          west         2     M4     119.424    18.828 to 138.252
 scan            west         34    M4     0.096      2.028 to 138.156
 ==============  ===========  ====  =====  =========  ==================
 
 The east edge has no pins. Links 0 and 4 share a stretch of the south edge and their pins
-are interleaved, as are those of links 6 and 7 and, near 135 um, those of link 3, the resets
-and the scan ports on the west edge. Each stream leaves in the order ``tlast``, ``tready``,
+are interleaved, as are those of links 6 and 7 and, near 135 um, those of link 3,
+``rst_axil_n`` and the scan ports on the west edge; ``rst_n`` stands among the scan ports
+near the southwest corner. Each stream leaves in the order ``tlast``, ``tready``,
 ``tuser``, ``tvalid`` and then ``tdata`` from bit 127 down to bit 0, west to east on the
 notch floor and south to north on its west side.
 
@@ -139,17 +140,17 @@ Pins of the partition (``gharial_part``, 566 signal pins, in R0):
 ===============  =====  ====  =====  =========  ==================
 interface        edge   pins  layer  pitch, um  span, um
 ===============  =====  ====  =====  =========  ==================
-``seam_vert_``   north  128   M5     0.096      17.004 to 32.076
-``seam_last_``   east   128   M4     0.096      49.932 to 64.716
-``seam_first_``  west   128   M4     0.096      52.908 to 72.780
-``pix_``         south  28    M5     0.096      41.964 to 54.732
-``lock_``        south  5     M5     0.096      31.500 to 37.164
-``cfg_``         south  75    M5     0.096      85.452 to 107.244
-``strap_``       south  2     M5     0.192      22.572 to 22.764
-``link_``        south  36    M5     0.096      27.564 to 38.988
-``clk``          south  1     M5                80.268
-``rst_n``        south  1     M5                58.476
-scan             south  34    M5     0.096      2.028 to 88.812
+``seam_vert_``   north  128   M5     0.096      14.508 to 32.172
+``seam_last_``   east   128   M4     0.096      46.092 to 67.308
+``seam_first_``  west   128   M4     0.096      52.908 to 77.100
+``pix_``         south  28    M5     0.096      54.156 to 58.284
+``lock_``        south  5     M5     0.288      32.076 to 41.484
+``cfg_``         south  75    M5     0.096      89.964 to 107.244
+``strap_``       south  2     M5     8.832      23.148 to 31.980
+``link_``        south  36    M5     0.096      28.044 to 37.836
+``clk``          south  1     M5                80.652
+``rst_n``        south  1     M5                38.220
+scan             south  34    M5     0.096      2.028 to 93.036
 ===============  =====  ====  =====  =========  ==================
 
 The supplies are straps over the whole core. The block's are vertical M7 straps, 0.544 um
