@@ -33,8 +33,9 @@ Flat timing is read with the router's timer, set to take each input of a gate on
 as the sign-off command's timer does (``tools/timer.tcl``). With its default, which delays
 a gate whose inputs switch together, the flat top read -4.7 ps at SS at four endpoints of
 ``u_seam.pending`` in the partitions (5 to 7 ps more on AND and XOR gates whose inputs come
-from the same seam register). Sign-off's own timer does not model that effect, so it is
-listed here as a weakness, not as a miss.
+from the same seam register). Sign-off's own timer does not model that effect. The
+partition's flow has since given those endpoints room for it (``joint_inputs.rst``), and the
+release record gives the flat figures of the rebuilt layouts.
 
 Each check seen to fail
 -----------------------
