@@ -51,9 +51,10 @@ p4      -49.7      -184.3     65%          u_lanes ... part[2][19]
 p5      0.0        0.0        65%          (none failing)
 ======  =========  =========  ===========  =======================
 
-The placed picture is ``img/gharial_part_place.png``. The static drop at placement, at an
-assumed input activity of 0.1 and 2.5 mW for each SRAM, was 0.82% on VDD and 0.46% on VSS;
-it is an estimate, since the SRAM views are typical only and no workload activity was used.
+The placed picture ``img/gharial_part_place.png`` is now that of the release's run p9, on
+the same floorplan. The static drop at placement, at an assumed input activity of 0.1 and
+2.5 mW for each SRAM, was 0.82% on VDD and 0.46% on VSS; it is an estimate, since the SRAM
+views are typical only and no workload activity was used.
 The early sign-off (lock, sdc, constrained, exceptions and taps) passed on the placed DEF.
 Not run at this stage: clock tree, routing, hold, and any sign-off check beyond the early
 ones.

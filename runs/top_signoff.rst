@@ -68,6 +68,9 @@ Slack figures of paths through the SRAMs rest on their typical-only views and ar
 The partitions are timed by their Liberty views here; only the flat check times paths inside
 them in the top's context.
 
-``img/gharial_mas_place.png`` is run t4's placement: the eight partitions on their grid,
-the top's logic in the L beside the notch and in the channels, and the empty east and
-north margins. It is the placement stage's own picture, scaled to 1,100 pixels.
+``img/gharial_mas_place.png`` is now the placement of the release's run t6
+(``release_1_0.rst``), on the same floorplan as t4: the eight partitions on their grid, the
+top's logic in the L beside the notch and in the channels, and the east and north margins,
+which hold some of the packers' cells beside their pins, parts of the AXI4-Lite slave and
+the upper links, and repair buffers. It is the placement
+stage's own picture, scaled to 1,100 pixels.
