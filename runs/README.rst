@@ -23,11 +23,21 @@ t3     gharial_mas   sign-off     +1.4       0.0         +13.9     none      0  
 t4     gharial_mas   sign-off     +11.3      0.0         +12.4     none      0    115,009     ``top_signoff.rst``
 p8     gharial_part  B0 sign-off  +7.8       0.0         +6.7      none      0    8,066       ``stepping_b.rst``
 t5     gharial_mas   B0 sign-off  +10.6      0.0         +7.4      none      0    115,085     ``stepping_b.rst``
+r1     gharial_part  sign-off     +7.6       0.0         +9.7      n/a       0    8,047       ``release_1_0.rst``
+r2     gharial_part  sign-off     +8.6       0.0         +12.0     n/a       0    8,083       ``release_1_0.rst``
+r3     gharial_part  sign-off     +4.7       0.0         +14.9     n/a       0    8,082       ``release_1_0.rst``
+r4     gharial_part  sign-off     +8.2       0.0         +14.8     15        0    8,105       ``release_1_0.rst``
+p9     gharial_part  sign-off     +8.2       0.0         +14.8     15        0    8,105       ``release_1_0.rst``
+t6     gharial_mas   sign-off     +16.9      0.0         +9.8      3,548     0    114,979     ``release_1_0.rst``
+@P10@
+@T7@
 =====  ============  ===========  =========  ==========  ========  ========  ===  ==========  ===============================
 
 Area is the placed cell and macro area from the router's report; at the top it includes the
 eight partitions. Hold in the B0 rows is taken with the stepping-B uncertainty of 10 ps.
-Overflow is in gcell-edge tracks after the last global route. ``checks.rst`` holds the
+Overflow is in gcell-edge tracks after the last global route; from run r4 on it is the
+router's report at its last incremental global route, against its derated capacity, and
+detailed routing then ended with 0 violations. ``checks.rst`` holds the
 project's own checks on runs p7 and t4, ``bench_survivors.rst`` the benches' changes
 against the surviving mutants and the sign-off checks run again after them,
 ``make_signoff.rst`` the full sign-off from a clean checkout, ``handoff.rst`` run h1,
@@ -36,3 +46,7 @@ lockstep assertion, the timing of ``lock_row0_ready_o`` and the fault of a ``ROW
 write during a wait, with its fix, rule and checks. ``correlation.rst`` compares the flow's
 slew and slack with sign-off's on the layouts of runs p7, t4, p8 and t5 and derives the repair
 margins.
+``joint_inputs.rst`` reads the seam parity paths under the router's joint-input timing and
+gives them room in the partition's flow. ``release_1_0.rst`` records release 1.0, built and
+signed off from a clean clone (runs p9, t6, p10 and t7), and the runs r1 to r4 from clean
+clones that led to it.

@@ -70,4 +70,7 @@ router violations after detailed route      0               0
 With the change the flat top's worst endpoint under either model is
 ``u_lanes.lane_g[14].part[2][13]`` in a partition, at +4.22 ps. (1) Each input alone,
 ``checks.rst``; not read with joint inputs. (2) The same with either model. The full rebuild and sign-off
-of both levels with this change are in the release record.
+of both levels with this change are in the release record. On the release's layouts (runs
+p9 and t6, after the row-timeout fix and the raised margins) the flat top reads +7.5 ps at
+SS with joint inputs and +8.0 ps with each input alone, and the ``u_seam.pending``
+endpoints +50.2 ps at worst with joint inputs.

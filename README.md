@@ -14,84 +14,98 @@ partitions (`gharial_part`, one per chip) under an L-shaped top (`gharial_mas`).
 
 ## Status
 
-Both levels are signed off in both steppings. The sign-off command gave SIGNOFF PASS on the
-partition and then on the top with its eight partitions, first for stepping A (runs p7 and
-t4, `runs/part_signoff.rst`, `runs/top_signoff.rst`) and then for stepping B, the ECO on
-those routed databases (runs p8 and t5, `runs/stepping_b.rst`). The project's own checks
-pass on all four layouts (`runs/checks.rst`, `runs/stepping_b.rst`). The benches were then
-strengthened against the surviving mutants, and the sign-off command's bench, mutant,
-coverage and gate-level checks passed again on every level (`runs/bench_survivors.rst`).
-The top's RTL now asserts that the eight partitions stay in lockstep, the partition bench
-checks the timing of `lock_row0_ready_o`, and the bench, mutant and coverage checks passed
-again (`runs/lockstep_and_gaps.rst`).
-`make signoff` from a clean checkout of 57c2a40 rebuilt stepping A and passed
-(`runs/make_signoff.rst`). `signoff/pending` is empty. The figures come from those runs, on
-the layouts that this commit's `make` rebuilds.
+Release 1.0 is signed off at both levels in both steppings. From a fresh clone of commit
+88ba02f, one `make signoff` rebuilt both levels from their RTL to GDS (runs p9 and t6), ran
+the stepping-B ECO on them (runs p10 and t7), and gave SIGNOFF PASS at all four sign-off
+configurations; the project's own checks passed on both steppings, and `make handoff`
+wrote the hand-off (`runs/release_1_0.rst`). `signoff/pending` is empty. Every figure below
+comes from that run, on the layouts that the release commit rebuilds byte for byte.
 
-| target, stepping A | limit | `gharial_part` | `gharial_mas` |
+| target, stepping A | limit | `gharial_part` (p9) | `gharial_mas` (t6) |
 |---|---|---|---|
-| setup at SS, 1.35 GHz, 22 ps uncertainty | >= 0 | +7.6 ps, sign-off | +11.3 ps, sign-off; flat +4.2 ps, own check |
-| hold at SS and FF, 5 ps uncertainty | >= 0 | +9.7 ps at FF, sign-off | +12.4 ps at FF, sign-off; flat +10.1 ps, own check |
+| setup at SS, 1.35 GHz, 22 ps uncertainty | >= 0 | +8.2 ps, sign-off | +16.9 ps, sign-off; flat +8.0 ps, own check |
+| hold at SS and FF, 5 ps uncertainty | >= 0 | +14.8 ps at FF, sign-off | +9.8 ps at FF, sign-off; flat +11.5 ps, own check |
 | transition on data nets | 160 ps | met, sign-off | met, sign-off |
-| transition on clock nets, every tree pin, SS | 60 ps | 52.9 ps, own check | 52.9 ps (flat), own check |
-| skew within a partition | 60 ps | 42.4 ps sign-off, 47.1 ps own check at SS | |
-| skew across the hierarchy | 120 ps | | 81.5 ps at SS, own check |
-| SLVT share of cells | 25% | 2.6% | 1.3% |
-| hold buffers, share of cell area | 7% | 0.55% | 3.5% |
-| static IR drop, each level's share | 1.5% | 0.40%, sign-off | 1.15%, sign-off |
+| transition on clock nets, every tree pin, SS | 60 ps | 48.9 ps, own check | 49.8 ps (flat), own check |
+| skew within a partition | 60 ps | 39.6 ps sign-off, 44.2 ps own check at SS | |
+| skew across the hierarchy | 120 ps | | 103.6 ps sign-off, 106.3 ps own check at SS |
+| SLVT share of cells | 25% | 2.4% | 1.3% |
+| hold buffers, share of cell area | 7% | 0.91% | 3.54% |
+| static IR drop, each level's share | 1.5% | 0.40%, sign-off | 1.13%, sign-off |
 | frame time, back-to-back frames | 26,000 cycles | | 25,714 (bench workload) |
-| cells, synthesized (setting) | 1.5 x setting | 38,350 (72,000) | 54,702 (50,000) |
+| cells, synthesized (setting) | 1.5 x setting | 38,810 (72,000) | 54,730 (50,000) |
+| die area, frozen outline | 12,995 / 190,767 um2 | 12,994.9 um2 | 190,766.6 um2 |
 | router DRC, LVS, DRC deck | 0 | 0, pass, pass | 0, pass, pass |
 | line and branch coverage | 90% | 99.4%, 97.7% | 99.7%, 98.5% |
 | mutants, all and control | 85%, 70% | 96.7%, 85% | 100%, 90% |
 
-| target, stepping B | limit | `gharial_part` | `gharial_mas` |
+| target, stepping B | limit | `gharial_part` (p10) | `gharial_mas` (t7) |
 |---|---|---|---|
-| setup at SS | >= 0 | +7.8 ps, sign-off | +10.6 ps, sign-off; flat +4.2 ps, own check |
-| hold at SS and FF, 10 ps uncertainty | >= 0 | +6.7 ps at FF, sign-off | +7.4 ps at FF, sign-off; flat +7.2 ps, own check |
-| transition on data nets | 110 ps | met, sign-off | met, sign-off |
-| clock nets, skew, SLVT, IR drop | as stepping A | unchanged tree, 2.5% SLVT, 0.40% | unchanged tree, 1.3% SLVT, 1.15% |
-| added and moved instances | 4% | 265 added, 91 moved (0.80%) | 1,164 added, 16 moved (1.50%) |
-| hold buffers, share of cell area | 7% | 0.66% (45 um2) | 3.50% (390 um2) |
-| RTL, clock tree, ports, pins, outline | unchanged | frozen check passes, netlist proved equal to the RTL | frozen check passes, netlist proved equal to the RTL |
+@B0TABLE@
 
 Slack figures of paths through the SRAMs rest on their typical-only views and are
-estimates.
+estimates. The flat figures are the project's own check of the top with its eight
+partitions, timed with each gate input taken alone as sign-off does; with the router's
+default joint-input model the flat top reads +7.5 ps at SS on the same layout
+(`runs/joint_inputs.rst`).
 
-RTL freeze is declared at commit b071f9e. Later RTL changes need a reason from a report, a
-review or a failing test. The outlines that the freeze fixes:
+RTL freeze is declared at commit b071f9e. Since then the RTL changed once in logic, at
+613bbae, after a bench run showed that a `ROW_TIMEOUT` write could withdraw a timeout
+that the freeze had already acted on (`runs/lockstep_and_gaps.rst`), and the top gained an
+assertion that the eight partitions stay in lockstep. The outlines that the freeze fixes,
+which the partition's floorplan now takes as given:
 
 | level | die | core | start utilization | final utilization |
 |---|---|---|---|---|
-| `gharial_part` | 112.968 x 115.032 um (12,994.9 um2) | 110.376 x 110.7 um (12,218.6 um2) | 62% | 66.3% |
-| `gharial_mas` | 433.728 x 439.83 um, less the 133 x 135 um notch at the northeast | 431.568 x 437.67 um | | 61.1% of the core, partitions included |
+| `gharial_part` | 112.968 x 115.032 um (12,994.9 um2) | 110.376 x 110.7 um (12,218.6 um2) | 62.0% | 66.7% (p9) |
+| `gharial_mas` | 433.728 x 439.83 um, less the 133.056 x 135 um notch at the northeast | 431.568 x 437.67 um | | 61.1% of the core, partitions included (t6) |
 
-Known weaknesses:
+## Release 1.0
 
-- With the router's default timer, which delays a gate whose inputs switch together, the
-  flat top reads -4.7 ps at SS at four seam endpoints inside the partitions; the sign-off
-  command's timer does not model that effect (`runs/checks.rst`).
-- The top's global route is over the router's derated capacity on about 5,000 gcell edges
-  where the middle row and column channels cross, with no overflow of the real tracks.
-- Top placement slack moves by tens of ps with small netlist changes.
-- A partition waiting with a late packet drops its stall request in two of every four
-  cycles so that the pop can act. This relies on all partitions staying in lockstep, which
-  the top's RTL asserts in every bench run.
-- A `ROW_TIMEOUT` write just after a row timeout could withdraw it and break the lockstep,
-  which was fixed at 613bbae (`runs/lockstep_and_gaps.rst`).
-- Of the 16 mutants that survived the first sign-off runs, ten now fail a bench run and
-  six are argued equivalent in `tb/README.rst`. One of those, the timer's `decided` stuck
-  at 0, differs only through the `ROW_TIMEOUT` write above.
+Signed off: `gharial_part` and `gharial_mas` in stepping A, and both after the stepping-B
+ECO, each with SIGNOFF PASS from the sign-off command in the release run above, with the
+project's own checks (clock-net transition and skew, SLVT and hold-buffer share,
+utilization, flat timing, scan shift through all 16 chains, four-state run) passing on
+both steppings. The run recorded its figures (`--record`), so the sign-off command's
+record check was not applicable in it; `runs/signoff.csv` holds those figures, and later
+runs are held to them.
+
+The hand-off is built by `make handoff` after `make signoff`: one folder per stepping and
+level under `build/handoff/` with the GDS, routed database and DEF, LEF, Liberty at SS, TT
+and FF, the routed netlist with and without physical cells, SPEF, the SDC of each mode, the
+scan chains, the pin table and a manifest of sizes, SHA-256 and the building commit.
+`doc/integration.rst` says what each file is for, and `doc/pins/` holds the pin orders,
+which sign-off compares with every rebuilt layout.
+
+Open points and known weaknesses, each with the run that measured it:
+
+- The stepping-B ECO's last slew repair, on the extracted routes, acts only on nets over
+  110 ps and takes no margin, where the correlation with sign-off derives 6% and 13%
+  (`runs/correlation.rst`). Sign-off's worst pins: @B0SLEW@.
+- The top's stepping-B ECO changes @B0TOPPCT@ of the instances against the 4% limit,
+  most of it hold buffers for the 14 ps margin that the correlation derived.
+- The stepping-B targets (10 ps hold uncertainty, 110 ps) are set by the stepping-B SDC;
+  the locked limits hold stepping A's, so the sign-off command's sdc check does not itself
+  require them.
 - The AXI4-Lite slave's five handshake registers take the raw resets through the port
   gating, which its bench requires. That crossing is listed in the top's sign-off
-  configuration with its reason, so the sign-off command prints it as not verified.
-- The top's stepping-B ECO aims its slew repair at 88 ps, a margin chosen after sign-off
-  read two nets 0.5 ps over 110 ps at a 99 ps aim. The measured correlation with sign-off
-  (`runs/correlation.rst`) shows that margin covering the router's extraction but not its
-  estimate of the nets that the ECO changes, and the partition's setup margin after
-  routing, the top's hold margin and the stepping-B setup and hold margins smaller than
-  the differences near the limit call for. No setting has been changed, so both steppings
-  stand as signed off.
+  configuration with its reason, so the sign-off command takes it as not verified.
+- The top's global routes overflow the router's derated gcell capacity, by 3,686 tracks in
+  run t6; in run t4 that overflow lay where the middle row and column channels cross
+  (`runs/top_route.rst`). Detailed routing ends with 0 violations.
+- Top placement slack moves with small netlist changes: the row-timeout fix took the top's
+  setup slack at SS from +11.3 ps (t4) to +16.9 ps (t6) and its hold at FF from +12.4 to
+  +9.8 ps.
+- Six surviving mutants are argued equivalent in `tb/README.rst` (four in the partition,
+  two at the top), each for a reason the specification gives.
+- The top's `row_timeout` run times its `ROW_TIMEOUT` writes by a cycle offset that was
+  measured; a change of the pipeline's latency makes it fail with a message saying so.
+- The project's own flat check times the layouts with the router's extraction, which reads
+  about 10% more wire capacitance than sign-off's and no via resistance. With sign-off's
+  parasitics the flat top of run t4 read +9.1 ps setup and +9.7 ps hold, against +4.2 and
+  +10.1 ps.
+- The top's LEF is obstructed over the L only, but its SIZE is the bounding box, so a chip
+  placing the serializer in the notch must allow the overlap (`doc/integration.rst`).
 
 ## Documents
 
@@ -118,8 +132,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result.
 |---|---|
 | `make cases` | the bench cases, from the reference model |
 | `make bench` | every bench run of both levels in the simulator |
+| `make unit` | the unit benches in the simulator |
 | `make final-part abstract-part` | the routed partition, its GDS and its views |
 | `make final-top` | the routed top and its GDS, with the partitions' GDS merged |
+| `make pins` | copies the rebuilt pin tables over the committed ones in `doc/pins/` |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make early` | the sign-off command's early checks at both levels |
 | `make checks` | the project's own checks on the routed levels |
