@@ -351,7 +351,8 @@ lockstep hold       ``lock_freeze_i``, ``lock_fill_i`` and ``lock_run_i`` change
                     enables' 50 ps hold needs
 SRAM outputs        registered before any logic (typical-only views, 10% derate)
 B0 headroom         the A0 flow repairs slew toward 110 ps and keeps hold margin and free
-                    area, so the B0 ECO stays well under 4% of instances
+                    area, so the B0 ECO stays under 4% of instances (0.66% and 3.67% in
+                    the release's runs p10 and t7, most of it hold buffers at the top)
 ==================  ==================================================================
 
 The frame time follows from the pass structure: 63 x 390 = 24,570 cycles for the normal

@@ -29,8 +29,8 @@ r3     gharial_part  sign-off     +4.7       0.0         +14.9     n/a       0  
 r4     gharial_part  sign-off     +8.2       0.0         +14.8     15        0    8,105       ``release_1_0.rst``
 p9     gharial_part  sign-off     +8.2       0.0         +14.8     15        0    8,105       ``release_1_0.rst``
 t6     gharial_mas   sign-off     +16.9      0.0         +9.8      3,548     0    114,979     ``release_1_0.rst``
-@P10@
-@T7@
+p10    gharial_part  B0 sign-off  +7.0       0.0         +11.9     n/a       0    8,120       ``release_1_0.rst``
+t7     gharial_mas   B0 sign-off  +14.4      0.0         +16.8     n/a       0    115,157     ``release_1_0.rst``
 =====  ============  ===========  =========  ==========  ========  ========  ===  ==========  ===============================
 
 Area is the placed cell and macro area from the router's report; at the top it includes the

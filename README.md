@@ -41,7 +41,13 @@ comes from that run, on the layouts that the release commit rebuilds byte for by
 
 | target, stepping B | limit | `gharial_part` (p10) | `gharial_mas` (t7) |
 |---|---|---|---|
-@B0TABLE@
+| setup at SS | >= 0 | +7.0 ps, sign-off | +14.4 ps, sign-off; flat +8.0 ps, own check |
+| hold at SS and FF, 10 ps uncertainty | >= 0 | +11.9 ps at FF, sign-off | +16.8 ps at FF, sign-off; flat +11.9 ps, own check |
+| transition on data nets | 110 ps | 103.9 ps, sign-off | 97.9 ps, sign-off |
+| clock nets, skew, SLVT, IR drop | as stepping A | unchanged tree, 2.4% SLVT, 0.40% | unchanged tree, 1.3% SLVT, 1.13% |
+| added and moved instances | 4% | 199 added, 99 moved (0.66%) | 2,890 added, 39 moved (3.67%) |
+| hold buffers, share of cell area | 7% | 1.02% | 4.38% |
+| RTL, clock tree, ports, pins, outline | unchanged | frozen check passes, netlist proved equal to the RTL | frozen check passes, netlist proved equal to the RTL |
 
 Slack figures of paths through the SRAMs rest on their typical-only views and are
 estimates. The flat figures are the project's own check of the top with its eight
@@ -81,8 +87,8 @@ Open points and known weaknesses, each with the run that measured it:
 
 - The stepping-B ECO's last slew repair, on the extracted routes, acts only on nets over
   110 ps and takes no margin, where the correlation with sign-off derives 6% and 13%
-  (`runs/correlation.rst`). Sign-off's worst pins: @B0SLEW@.
-- The top's stepping-B ECO changes @B0TOPPCT@ of the instances against the 4% limit,
+  (`runs/correlation.rst`). Sign-off's worst pins read 103.9 ps (p10) and 97.9 ps (t7).
+- The top's stepping-B ECO changes 3.67% of the instances (t7) against the 4% limit,
   most of it hold buffers for the 14 ps margin that the correlation derived.
 - The stepping-B targets (10 ps hold uncertainty, 110 ps) are set by the stepping-B SDC;
   the locked limits hold stepping A's, so the sign-off command's sdc check does not itself
