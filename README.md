@@ -25,7 +25,7 @@ comes from that run, on the layouts that the release commit rebuilds byte for by
 |---|---|---|---|
 | setup at SS, 1.35 GHz, 22 ps uncertainty | >= 0 | +8.2 ps, sign-off | +16.9 ps, sign-off; flat +8.0 ps, own check |
 | hold at SS and FF, 5 ps uncertainty | >= 0 | +14.8 ps at FF, sign-off | +9.8 ps at FF, sign-off; flat +11.5 ps, own check |
-| transition on data nets | 160 ps | met, sign-off | met, sign-off |
+| transition on data nets | 160 ps | 132.0 ps, sign-off | 133.5 ps, sign-off |
 | transition on clock nets, every tree pin, SS | 60 ps | 48.9 ps, own check | 49.8 ps (flat), own check |
 | skew within a partition | 60 ps | 39.6 ps sign-off, 44.2 ps own check at SS | |
 | skew across the hierarchy | 120 ps | | 103.6 ps sign-off, 106.3 ps own check at SS |
