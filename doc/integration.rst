@@ -229,20 +229,20 @@ ideal:
 ========  ================  ==========================  ===============  ===============  ===
 stepping  level             power (mW)                  drop, VDD        drop, VSS        run
 ========  ================  ==========================  ===============  ===============  ===
-A         ``gharial_part``  60.9                        2.82 mV (0.40%)  2.75 mV (0.39%)  p7
-A         ``gharial_mas``   538.0, 487.1 of it in the   8.06 mV (1.15%)  7.71 mV (1.10%)  t4
+A         ``gharial_part``  59.9                        2.82 mV (0.40%)  2.75 mV (0.39%)  p9
+A         ``gharial_mas``   529.5, 479.6 of it in the   7.93 mV (1.13%)  7.59 mV (1.08%)  t6
                             eight partitions
-B         ``gharial_part``  60.9                        2.82 mV (0.40%)  2.75 mV (0.39%)  p8
-B         ``gharial_mas``   538.1                       8.06 mV (1.15%)  7.71 mV (1.10%)  t5
+B         ``gharial_part``  60.0                        2.82 mV (0.40%)  2.75 mV (0.39%)  p10
+B         ``gharial_mas``   529.7                       7.94 mV (1.13%)  7.59 mV (1.08%)  t7
 ========  ================  ==========================  ===============  ===============  ===
 
 These figures are estimates, because the SRAMs have no power model beyond their typical
 Liberty view and 2.5 mW each, and the activity comes from a simulation without cell delays,
 which leaves out glitch power. The static IR-drop limit of 3% per rail is shared as 1.5%
 inside the partitions and 1.5% in the block's own grid. Both levels' worst drops add up to
-10.9 mV (1.55%) on VDD below the block's M7 straps. The chip's grid feeds those straps and
-adds its own drop, at 0.77 A per rail for the workload. A chip that holds its cells within
-3% of the supply at its bumps leaves its own grid 1.45% (10.1 mV) up to the block's straps.
+10.8 mV (1.54%) on VDD below the block's M7 straps. The chip's grid feeds those straps and
+adds its own drop, at 0.76 A per rail for the workload. A chip that holds its cells within
+3% of the supply at its bumps leaves its own grid 1.46% (10.2 mV) up to the block's straps.
 
 Test
 ----
