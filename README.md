@@ -123,6 +123,7 @@ Open points and known weaknesses, each with the run that measured it:
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | the review's failing cases and what covers them |
 | [doc/scan.rst](doc/scan.rst) | scan chains at both levels |
+| [doc/pins/](doc/pins) | the pin orders of both levels, written by the flow |
 | [tb/README.rst](tb/README.rst) | the test plan |
 | [runs/README.rst](runs/README.rst) | the table of runs and their records |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which runs each step |
