@@ -453,4 +453,5 @@ extracted routes, and the fill goes back in. Added and moved cells must stay und
 level's cells. The partition's ECO comes first, and the top's reads its stepping-B views.
 
 The stepping-A flow leaves room for this: slew is repaired toward 110 ps (a 30% margin on
-160 ps) and hold to 10 ps, and the partitions were 66% full after routing.
+160 ps) and hold to 10 ps in the partition and 14 ps at the top, and the partitions were
+67% full after routing (run p9).
