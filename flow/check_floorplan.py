@@ -389,11 +389,13 @@ def check_scan(design, require_chains, problems):
     port_net = {pin: net for net, terms in design["nets"].items() for component, pin in terms if component == "PIN"}
     blocks = blocks_of(design)
 
+    # Repair puts buffers and inverters, often in pairs, between a flop and the next
+    # scan input; the shift simulation checks the data, this only the connection.
     def is_buffer(cell):
-        return design["components"][cell]["master"].startswith(("BUF", "HB"))
+        return design["components"][cell]["master"].startswith(("BUF", "HB", "INV"))
 
     def next_stage(net, end_net):
-        """The chain's next element behind net, through buffers alone. Repair buffers can put
+        """The chain's next element behind net, through buffers and inverters alone. Repair can put
         functional loads and the scan input behind different buffers, so every buffered
         branch is searched, nearest first."""
         queue = [net]
