@@ -88,6 +88,18 @@ and ``make handoff`` do; no LVS or timing was run on the hand-off copies themsel
 top's stepping-B ECO began its incremental global route 12,280 tracks over the router's
 derated capacity; it routed with 0 violations.
 
+CI is not part of ``make signoff``. Run from a fresh clone with an empty HOME on 8a19c59,
+which builds the same layouts, it failed in one step, the placed-floorplan check of the
+partition::
+
+   FAIL scan: chain 0 does not run from scan_in[0] to scan_out[0]
+   FAIL scan: 2175 scan flops are on no chain, such as last_seam$_DFF_P_
+
+Placement repair had put inverters between some flops and the next scan input, and the
+check followed buffers alone; the netlist's chain structure and the scan shift through
+every chain passed in the release run. The check now follows inverters as well (7493a4d),
+and CI was run again on the final commit.
+
 
 
 Runs that led to the release
