@@ -156,7 +156,7 @@ ci: model-test unit signoff-ci-part signoff-ci-top synth-part final-part check-s
 model-test:
 	python3 -m pytest -q model
 
-# the routed level's own reports against signoff/pending
+# the routed level's own reports against tb/pending
 check-stage-part: $(PART_OUT)/final.odb $(PART_OUT)/reports/final_ss.rpt $(PART_OUT)/reports/final_ff.rpt
 	python3 flow/check_stage.py --level gharial_part --reports $(PART_OUT)/reports
 

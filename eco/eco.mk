@@ -87,7 +87,7 @@ signoff-b0-part: eco-part
 signoff-b0-top: eco-top
 	signoff run signoff/gharial_mas_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gharial_mas_b0
 
-# the routed ECOs' own reports against signoff/pending
+# the routed ECOs' own reports against tb/pending
 check-stage-b0-part: eco-part
 	python3 $(FLOW_DIR)/check_stage.py --level gharial_part-b0 --reports $(PART_B0)/reports
 

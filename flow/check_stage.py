@@ -2,7 +2,7 @@
 """Hold a routed level's own reports to zero router violations and non-negative slack.
 
 Reads the final stage's reports that the flow writes (setup at SS, hold at SS and FF, the
-clock-slew line and the router's DRC report) and fails on any miss that signoff/pending
+clock-slew line and the router's DRC report) and fails on any miss that tb/pending
 does not list under the sign-off command's key for it.
 """
 
@@ -38,7 +38,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
     parser.add_argument("--reports", required=True, type=Path)
-    parser.add_argument("--pending", default="signoff/pending", type=Path)
+    parser.add_argument("--pending", default="tb/pending", type=Path)
     parser.add_argument("--stage", default="final")
     args = parser.parse_args()
 

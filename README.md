@@ -18,7 +18,8 @@ Release 1.0 is signed off at both levels in both steppings. From a fresh clone o
 88ba02f, one `make signoff` rebuilt both levels from their RTL to GDS (runs p9 and t6), ran
 the stepping-B ECO on them (runs p10 and t7), and gave SIGNOFF PASS at all four sign-off
 configurations; the project's own checks passed on both steppings, and `make handoff`
-wrote the hand-off (`runs/release_1_0.rst`). `signoff/pending` is empty. Every figure below
+wrote the hand-off (`runs/release_1_0.rst`). The list of open items, then
+`signoff/pending` and now `tb/pending`, was empty. Every figure below
 comes from that run, on the layouts that the release commit rebuilds byte for byte.
 
 | target, stepping A | limit | `gharial_part` (p9) | `gharial_mas` (t6) |
