@@ -18,6 +18,7 @@ include tools/equiv.mk
 -include eco/eco.mk
 -include flow/handoff.mk
 include flow/correlate.mk
+include flow/g145.mk
 .DEFAULT_GOAL := all
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))

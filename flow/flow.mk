@@ -25,12 +25,16 @@ KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= python3
 
+# a speed grade's settings, read over each level's own (flow/g145.mk)
+PART_GRADE_SETTINGS ?=
+TOP_GRADE_SETTINGS ?=
+
 flow_env = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) CORNER=ss \
   LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 part_env = $(flow_env) DESIGN=gharial_part OUT_DIR=$(PART_OUT) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) \
-  BLOCK_LEFS= BLOCK_LIBS=
+  BLOCK_LEFS= BLOCK_LIBS= GRADE_SETTINGS=$(PART_GRADE_SETTINGS)
 top_env = $(flow_env) DESIGN=gharial_mas OUT_DIR=$(TOP_OUT) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
-  BLOCK_LEFS=$(PART_LEF) BLOCK_LIBS=$(PART_ABSTRACT)/gharial_part_ss.lib
+  BLOCK_LEFS=$(PART_LEF) BLOCK_LIBS=$(PART_ABSTRACT)/gharial_part_ss.lib GRADE_SETTINGS=$(TOP_GRADE_SETTINGS)
 
 # one stage in the router: $(call run_stage,ENVIRONMENT,SCRIPT); the log keeps the target's name
 define run_stage
@@ -65,23 +69,23 @@ final-part: $(PART_OUT)/final.odb $(PART_OUT)/final.gds $(PART_OUT)/final.png \
 abstract-part: $(PART_VIEWS)
 
 $(PART_OUT)/floorplan.odb: $(PART_NETLIST) $(PART_SDC) $(FLOW_DIR)/read_design.tcl $(LAYOUT_HOOKS) \
-    $(FLOW_DIR)/gharial_part/settings.tcl $(FLOW_DIR)/gharial_part/floorplan.tcl
+    $(FLOW_DIR)/gharial_part/settings.tcl $(FLOW_DIR)/gharial_part/floorplan.tcl $(PART_GRADE_SETTINGS)
 	$(call run_stage,$(part_env),$(FLOW_DIR)/gharial_part/floorplan.tcl)
 
-$(PART_OUT)/pdn.odb: $(PART_OUT)/floorplan.odb $(FLOW_DIR)/gharial_part/pdn.tcl
+$(PART_OUT)/pdn.odb: $(PART_OUT)/floorplan.odb $(FLOW_DIR)/gharial_part/pdn.tcl $(PART_GRADE_SETTINGS)
 	$(call run_stage,$(part_env),$(FLOW_DIR)/gharial_part/pdn.tcl)
 
-$(PART_OUT)/place.odb: $(PART_OUT)/pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/estimate.tcl
+$(PART_OUT)/place.odb: $(PART_OUT)/pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/estimate.tcl $(PART_GRADE_SETTINGS)
 	$(call run_stage,$(part_env),$(FLOW_DIR)/place.tcl)
 
 # the repairs behind the tree see the slow and the fast corner at once
-$(PART_OUT)/cts.odb: $(PART_OUT)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/gharial_part/settings.tcl
+$(PART_OUT)/cts.odb: $(PART_OUT)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/gharial_part/settings.tcl $(PART_GRADE_SETTINGS)
 	$(call run_stage,$(part_env) CORNER="ss ff",$(FLOW_DIR)/cts.tcl)
 
-$(PART_OUT)/route.odb: $(PART_OUT)/cts.odb $(FLOW_DIR)/route.tcl
+$(PART_OUT)/route.odb: $(PART_OUT)/cts.odb $(FLOW_DIR)/route.tcl $(PART_GRADE_SETTINGS)
 	$(call run_stage,$(part_env) CORNER="ss ff",$(FLOW_DIR)/route.tcl)
 
-$(PART_OUT)/final.odb: $(PART_OUT)/route.odb $(FLOW_DIR)/finish.tcl
+$(PART_OUT)/final.odb: $(PART_OUT)/route.odb $(FLOW_DIR)/finish.tcl $(PART_GRADE_SETTINGS)
 	$(call run_stage,$(part_env),$(FLOW_DIR)/finish.tcl)
 
 # the fakeram views have no layout, so their cells stay empty
@@ -125,25 +129,25 @@ final-top: $(TOP_OUT)/final.odb $(TOP_OUT)/final.gds $(TOP_OUT)/final.png \
 abstract-top: $(TOP_VIEWS)
 
 $(TOP_OUT)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(PART_VIEWS) $(FLOW_DIR)/read_design.tcl $(LAYOUT_HOOKS) \
-    $(FLOW_DIR)/gharial_mas/settings.tcl $(FLOW_DIR)/gharial_mas/floorplan.tcl
+    $(FLOW_DIR)/gharial_mas/settings.tcl $(FLOW_DIR)/gharial_mas/floorplan.tcl $(TOP_GRADE_SETTINGS)
 	$(call run_stage,$(top_env),$(FLOW_DIR)/gharial_mas/floorplan.tcl)
 
-$(TOP_OUT)/pdn.odb: $(TOP_OUT)/floorplan.odb $(FLOW_DIR)/gharial_mas/pdn.tcl
+$(TOP_OUT)/pdn.odb: $(TOP_OUT)/floorplan.odb $(FLOW_DIR)/gharial_mas/pdn.tcl $(TOP_GRADE_SETTINGS)
 	$(call run_stage,$(top_env),$(FLOW_DIR)/gharial_mas/pdn.tcl)
 
 # the top's placement keeps its channels for wires
 $(TOP_OUT)/place.odb: $(TOP_OUT)/pdn.odb $(FLOW_DIR)/gharial_mas/place.tcl $(FLOW_DIR)/estimate.tcl \
-    $(FLOW_DIR)/scan_stitch.tcl
+    $(FLOW_DIR)/scan_stitch.tcl $(TOP_GRADE_SETTINGS)
 	$(call run_stage,$(top_env),$(FLOW_DIR)/gharial_mas/place.tcl)
 
 # the top's own tree, since its sinks are partitions, the divider's gate and the freeze gate
-$(TOP_OUT)/cts.odb: $(TOP_OUT)/place.odb $(FLOW_DIR)/gharial_mas/cts.tcl $(FLOW_DIR)/gharial_mas/settings.tcl
+$(TOP_OUT)/cts.odb: $(TOP_OUT)/place.odb $(FLOW_DIR)/gharial_mas/cts.tcl $(FLOW_DIR)/gharial_mas/settings.tcl $(TOP_GRADE_SETTINGS)
 	$(call run_stage,$(top_env) CORNER="ss ff",$(FLOW_DIR)/gharial_mas/cts.tcl)
 
-$(TOP_OUT)/route.odb: $(TOP_OUT)/cts.odb $(FLOW_DIR)/route.tcl
+$(TOP_OUT)/route.odb: $(TOP_OUT)/cts.odb $(FLOW_DIR)/route.tcl $(TOP_GRADE_SETTINGS)
 	$(call run_stage,$(top_env) CORNER="ss ff",$(FLOW_DIR)/route.tcl)
 
-$(TOP_OUT)/final.odb: $(TOP_OUT)/route.odb $(FLOW_DIR)/finish.tcl
+$(TOP_OUT)/final.odb: $(TOP_OUT)/route.odb $(FLOW_DIR)/finish.tcl $(TOP_GRADE_SETTINGS)
 	$(call run_stage,$(top_env),$(FLOW_DIR)/finish.tcl)
 
 # every partition takes the layout of the routed partition

@@ -102,3 +102,8 @@ set physical_cells [concat $fill_cells $tap_cell]
 
 # the reset pipeline stage in front of each partition
 set partition_reset_flop SDFHx4_ASAP7_75t_SL
+
+# a speed grade's own settings, read over these
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

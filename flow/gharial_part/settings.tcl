@@ -89,3 +89,8 @@ foreach vt {R L SL} {
   }
 }
 set physical_cells [concat $fill_cells $tap_cell]
+
+# a speed grade's own settings, read over these
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

@@ -1,0 +1,20 @@
+# speed grade 1.45 GHz, built to the stepping-B rules
+
+# placement and repair
+# The repairs may take SLVT cells, which the plan's threshold budget allows on
+# the paths that miss the shorter cycle.
+set repair_slvt 1
+
+# clock tree
+# SLVT buffers cut the insertion delay, and with it the 5% derates' share of
+# the cycle and of the skew budget.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set macro_clock_buffer BUFx16f_ASAP7_75t_SL
+set clock_sizes {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+# repair margins
+# The constraints carry the 110 ps limit and the 10 ps hold uncertainty, so the
+# margins are those that the plan derives for stepping B's repairs.
+set slew_margin 10
+set hold_margin 7
