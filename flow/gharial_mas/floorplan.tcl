@@ -69,62 +69,68 @@ foreach chip $chips entry $partitions {
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 
-# Links enter on the south or the west edge, whichever is nearer to the partition's link
-# pins, and beside them, so that no link runs farther than it must.
-proc span {low high} {
-  return "[format %.3f $low]-[format %.3f $high]"
-}
-set link_reach 50
-foreach entry $partitions {
-  lassign $entry index name
-  set xs {}
-  set ys {}
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[string match link_* [[$iterm getMTerm] getName]]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend xs [expr {double($x) / $dbu}]
-      lappend ys [expr {double($y) / $dbu}]
+# pins where a grade's pin table puts them, or else as follows
+if {[info exists pin_table]} {
+  source $::env(FLOW_DIR)/pins_from_table.tcl
+  place_pins_from_table $pin_table
+} else {
+  # Links enter on the south or the west edge, whichever is nearer to the partition's link
+  # pins, and beside them, so that no link runs farther than it must.
+  proc span {low high} {
+    return "[format %.3f $low]-[format %.3f $high]"
+  }
+  set link_reach 50
+  foreach entry $partitions {
+    lassign $entry index name
+    set xs {}
+    set ys {}
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[string match link_* [[$iterm getMTerm] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs [expr {double($x) / $dbu}]
+        lappend ys [expr {double($y) / $dbu}]
+      }
     }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    if {$x < $y} {
+      set region "left:[span [expr {max(2, $y - $link_reach)}] [expr {min($die_height - 3, $y + $link_reach)}]]"
+    } else {
+      set region "bottom:[span [expr {max(2, $x - $link_reach)}] [expr {min($die_width - 3, $x + $link_reach)}]]"
+    }
+    set_io_pin_constraint -pin_names [get_ports "link${index}_*"] -region $region
   }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  if {$x < $y} {
-    set region "left:[span [expr {max(2, $y - $link_reach)}] [expr {min($die_height - 3, $y + $link_reach)}]]"
-  } else {
-    set region "bottom:[span [expr {max(2, $x - $link_reach)}] [expr {min($die_width - 3, $x + $link_reach)}]]"
-  }
-  set_io_pin_constraint -pin_names [get_ports "link${index}_*"] -region $region
-}
-set north [get_ports {axil_* div_phase frame_sync}]
-set_io_pin_constraint -pin_names $north -region "top:[span 0 [expr {$notch_x - 2}]]"
-set west [get_ports {rst_n rst_axil_n scan_* test_mode}]
-set_io_pin_constraint -pin_names $west -region "left:[span 2 $row_y(1)]"
+  set north [get_ports {axil_* div_phase frame_sync}]
+  set_io_pin_constraint -pin_names $north -region "top:[span 0 [expr {$notch_x - 2}]]"
+  set west [get_ports {rst_n rst_axil_n scan_* test_mode}]
+  set_io_pin_constraint -pin_names $west -region "left:[span 2 $row_y(1)]"
 
-# streams on the inner edges of the notch, lower chips on its floor and upper chips on its
-# west side, and the clock in its corner. Each pin stands on an M4 or M5 track and stops
-# notch_pin_gap short of the notch, since the router counts the notch as a wide obstruction
-# that needs 72 nm of space.
-proc next_track {value} {
-  return [format %.3f [expr {ceil(($value - 0.012) / 0.048 - 1e-9) * 0.048 + 0.012}]]
+  # streams on the inner edges of the notch, lower chips on its floor and upper chips on its
+  # west side, and the clock in its corner. Each pin stands on an M4 or M5 track and stops
+  # notch_pin_gap short of the notch, since the router counts the notch as a wide obstruction
+  # that needs 72 nm of space.
+  proc next_track {value} {
+    return [format %.3f [expr {ceil(($value - 0.012) / 0.048 - 1e-9) * 0.048 + 0.012}]]
+  }
+  set pitch $stream_pin_pitch
+  set length 0.192
+  set inset [expr {$length / 2 + $notch_pin_gap}]
+  set x [next_track [expr {$notch_x + 4 * $pitch}]]
+  foreach port [get_ports strm0_*] {
+    place_pin -pin_name [get_name $port] -layer $pin_layer_vertical -pin_size "0.024 $length" \
+      -location "$x [expr {$notch_y - $inset}]"
+    set x [expr {$x + $pitch}]
+  }
+  set y [next_track [expr {$notch_y + 4 * $pitch}]]
+  foreach port [get_ports strm1_*] {
+    place_pin -pin_name [get_name $port] -layer $pin_layer_horizontal -pin_size "$length 0.024" \
+      -location "[expr {$notch_x - $inset}] $y"
+    set y [expr {$y + $pitch}]
+  }
+  place_pin -pin_name clk -layer $pin_layer_horizontal -pin_size "$length 0.024" \
+    -location "[expr {$notch_x - $inset}] [next_track [expr {$notch_y + 2 * $pitch}]]"
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
 }
-set pitch $stream_pin_pitch
-set length 0.192
-set inset [expr {$length / 2 + $notch_pin_gap}]
-set x [next_track [expr {$notch_x + 4 * $pitch}]]
-foreach port [get_ports strm0_*] {
-  place_pin -pin_name [get_name $port] -layer $pin_layer_vertical -pin_size "0.024 $length" \
-    -location "$x [expr {$notch_y - $inset}]"
-  set x [expr {$x + $pitch}]
-}
-set y [next_track [expr {$notch_y + 4 * $pitch}]]
-foreach port [get_ports strm1_*] {
-  place_pin -pin_name [get_name $port] -layer $pin_layer_horizontal -pin_size "$length 0.024" \
-    -location "[expr {$notch_x - $inset}] $y"
-  set y [expr {$y + $pitch}]
-}
-place_pin -pin_name clk -layer $pin_layer_horizontal -pin_size "$length 0.024" \
-  -location "[expr {$notch_x - $inset}] [next_track [expr {$notch_y + 2 * $pitch}]]"
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
 
 report_design_area
 write_db $out/floorplan.odb

@@ -8,7 +8,18 @@ set scan_block_chains [list gharial_part [file join [file dirname $out] gharial_
 # the paths that miss the shorter cycle.
 set repair_slvt 1
 
+# global route
+# East-west wires run only in the channels, since the partitions block M2, M4 and
+# M6, and the channel between B1 and B2 holds B1's link, pixel, configuration and
+# lockstep pins and the B1-B2 and A2-B2 seams. The 25% reserve that serves pin
+# access on M2 and M3 is kept there; M4 to M7 carry no cell pins and keep 10%.
+set upper_route_layers M4-M7
+set upper_route_adjustment 0.10
+
 # repair margins
 # The constraints carry the 110 ps limit and the 10 ps hold uncertainty, so the
-# margins are those that the plan derives for stepping B's repairs.
-set slew_margin 20
+# slew margin is the share that the plan derives for the flow's stages.
+set slew_margin 19
+
+# the pins of 1.0, from the table handed to chip integration
+set pin_table doc/pins/gharial_mas.txt

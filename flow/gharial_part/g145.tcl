@@ -15,6 +15,9 @@ set clock_sizes {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx
 
 # repair margins
 # The constraints carry the 110 ps limit and the 10 ps hold uncertainty, so the
-# margins are those that the plan derives for stepping B's repairs.
-set slew_margin 10
-set hold_margin 7
+# margins are the shares and figures that the plan derives for the flow's stages.
+set slew_margin 17
+set hold_margin 9
+
+# the pins of 1.0, from the table handed to chip integration
+set pin_table doc/pins/gharial_part.txt
