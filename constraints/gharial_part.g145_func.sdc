@@ -7,7 +7,7 @@ set scan_budget 300
 
 # Each interface keeps the share of the cycle that it had at 1.35 GHz, which the
 # plan derives under Speed grade 1.45 GHz from the top's routes.
-array set budget {reset 186 link 307 seam 447 pixel 447 lockstep 428 config_in 372 config_out 428}
+array set budget {reset 186 link 307 seam 447 pixel 447 lockstep_in 320 lockstep_out 428 config_in 372 config_out 428}
 
 create_clock -name clk -period $clk_period [get_ports clk]
 

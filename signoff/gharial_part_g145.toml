@@ -60,7 +60,7 @@ load_ff = 4
 [[timing.port]]
 name = ["lock_freeze_i", "lock_fill_i", "lock_run_i"]
 modes = ["func", "shift"]
-input_ns = [0.030, 0.428]
+input_ns = [0.030, 0.320]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
