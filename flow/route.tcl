@@ -12,6 +12,9 @@ set start [clock seconds]
 # global route
 file mkdir $out/reports
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+if {[info exists upper_route_adjustment]} {
+  set_global_routing_layer_adjustment $upper_route_layers $upper_route_adjustment
+}
 global_route -congestion_report_file $out/reports/congestion.rpt
 puts "global route: [expr {[clock seconds] - $start}] s"
 
