@@ -32,7 +32,7 @@ CLOCK_NS := 0.7407
 SIGNOFF_CORES ?= 4
 
 .PHONY: all cases bench bench-part bench-top unit synth-part synth-top early early-part early-top \
-  signoff signoff-part signoff-top signoff-ci-part signoff-ci-top ci clean model-test check-stage-part check-stage-top
+  signoff signoff-part signoff-top signoff-ci-part signoff-ci-top signoff-ci-g145 ci clean model-test check-stage-part check-stage-top
 
 all: synth-part synth-top
 
@@ -124,6 +124,11 @@ signoff-ci-part:
 signoff-ci-top:
 	signoff run signoff/gharial_mas.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/top_ci
 
+# the grade's configurations, whose sources are 1.0's; its flow runs outside CI
+signoff-ci-g145:
+	signoff run signoff/gharial_part_g145.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/part_g145_ci
+	signoff run signoff/gharial_mas_g145.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/top_g145_ci
+
 # full sign-off
 # Every level is built from its sources to GDS and judged by the sign-off
 # command, the partition first, since the top's run reads the partition's
@@ -149,7 +154,7 @@ signoff-top: final-top
 # The partition's views come before the top's synthesis, which times the
 # partition by them. The stepping-B netlists are the last of the flow, so they
 # are the ones proved equal to the RTL.
-ci: model-test unit signoff-ci-part signoff-ci-top synth-part final-part check-stage-part abstract-part \
+ci: model-test unit signoff-ci-part signoff-ci-top signoff-ci-g145 synth-part final-part check-stage-part abstract-part \
   synth-top final-top check-stage-top early check-floorplan eco-part check-stage-b0-part eco-top \
   check-stage-b0-top equiv-b0-part equiv-b0-top
 
