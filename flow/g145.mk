@@ -9,7 +9,7 @@ g145_make = $(MAKE) --no-print-directory BUILD=$(G145_BUILD) \
   CHECK_MODE_PREFIX=g145_
 
 .PHONY: layout-g145 layout-g145-part layout-g145-top signoff-g145 signoff-g145-part signoff-g145-top \
-  checks-g145 check-floorplan-g145
+  checks-g145 check-floorplan-g145 handoff-g145
 
 layout-g145: layout-g145-part layout-g145-top
 
@@ -30,6 +30,12 @@ signoff-g145-part: layout-g145-part
 
 signoff-g145-top: layout-g145-top
 	signoff run signoff/gharial_mas_g145.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(G145_BUILD)/signoff/gharial_mas
+
+# hand-off folders of both levels under build/g145/handoff/g145
+handoff-g145:
+	$(g145_make) HANDOFF_LEVELS=g145 HANDOFF_MODES="g145_func g145_shift" \
+	  HANDOFF_SIGNOFF_PART=$(G145_BUILD)/signoff/gharial_part/report.json \
+	  HANDOFF_SIGNOFF_TOP=$(G145_BUILD)/signoff/gharial_mas/report.json handoff-levels
 
 # both levels and the own checks, each step run even when another fails
 signoff-g145:

@@ -72,12 +72,18 @@ $(HANDOFF)/$(1)/$(2)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/$(2)/,$(2).gds $(
 	@echo "manifest -> $$@"
 endef
 
-$(eval $(call handoff_folder,a0,gharial_part,$(PART_OUT),part_env,func shift,$(HANDOFF_SIGNOFF_PART) $(HANDOFF_SIGNOFF_TOP),))
-$(eval $(call handoff_folder,a0,gharial_mas,$(TOP_OUT),top_env,func shift,$(HANDOFF_SIGNOFF_TOP),))
+# The routed levels' folders take another name and other mode files for a speed grade.
+HANDOFF_LEVELS ?= a0
+HANDOFF_MODES ?= func shift
+$(eval $(call handoff_folder,$(HANDOFF_LEVELS),gharial_part,$(PART_OUT),part_env,$(HANDOFF_MODES),$(HANDOFF_SIGNOFF_PART) $(HANDOFF_SIGNOFF_TOP),))
+$(eval $(call handoff_folder,$(HANDOFF_LEVELS),gharial_mas,$(TOP_OUT),top_env,$(HANDOFF_MODES),$(HANDOFF_SIGNOFF_TOP),))
 $(eval $(call handoff_folder,b0,gharial_part,$(PART_B0),eco_part_env,b0_func b0_shift,$(HANDOFF_SIGNOFF_B0_PART) $(HANDOFF_SIGNOFF_B0_TOP),$(HANDOFF)/a0/gharial_part))
 $(eval $(call handoff_folder,b0,gharial_mas,$(TOP_B0),eco_top_env,b0_func b0_shift,$(HANDOFF_SIGNOFF_B0_TOP),$(HANDOFF)/a0/gharial_mas))
 
 # The hand-off takes the layouts that make signoff judges, and the top's own views.
-.PHONY: handoff
+.PHONY: handoff handoff-levels
+handoff-levels: final-part abstract-part final-top abstract-top \
+  $(foreach level,gharial_part gharial_mas,$(HANDOFF)/$(HANDOFF_LEVELS)/$(level)/manifest.txt)
+
 handoff: final-part abstract-part final-top abstract-top eco-part eco-top abstract-b0-top \
   $(foreach stepping,a0 b0,$(foreach level,gharial_part gharial_mas,$(HANDOFF)/$(stepping)/$(level)/manifest.txt))
