@@ -82,7 +82,7 @@ endef
 
 reports = $(foreach corner,$(3),$(foreach mode,$(4),$(CHECK_OUT)/$(1)/$(2)_$(corner)_$(mode).tsv))
 
-.PHONY: checks check-clocks-part check-clocks-top check-cells-part check-cells-top check-scan-part check-scan-top \
+.PHONY: port-usage checks check-clocks-part check-clocks-top check-cells-part check-cells-top check-scan-part check-scan-top \
   check-flat check-xprop
 
 check-clocks-part:
@@ -143,6 +143,18 @@ check-scan-top:
 	$(call require,$(TOP_OUT)/final.v $(TOP_OUT)/scan_chains.txt $(PART_OUT)/final.v $(PART_OUT)/scan_chains.txt)
 	$(scan_shift) --netlist $(TOP_OUT)/final.v --chains $(TOP_OUT)/scan_chains.txt \
 	  --block gharial_part $(PART_OUT)/final.v $(PART_OUT)/scan_chains.txt --out $(CHECK_OUT)/gharial_mas/scan
+
+# What the top uses of each partition port's cycle, from which the plan derives the
+# partition's budgets; outside make checks, since it judges nothing.
+PORT_USAGE_REFERENCE ?= u_part_a1
+port-usage:
+	$(call require,$(top_inputs))
+	@mkdir -p $(CHECK_OUT)/gharial_mas
+	@$(top_check_env) CORNER=ss MODE=func SDC=constraints/gharial_mas.$(CHECK_MODE_PREFIX)func.sdc \
+	  REFERENCE_PARTITION=$(PORT_USAGE_REFERENCE) REPORT=$(CHECK_OUT)/gharial_mas/port_usage.tsv \
+	  $(PNR) -exit flow/port_usage.tcl > $(CHECK_OUT)/gharial_mas/port_usage.log 2>&1 || \
+	  { tail -20 $(CHECK_OUT)/gharial_mas/port_usage.log; exit 1; }
+	@set -o pipefail; python3 flow/port_usage.py $(CHECK_OUT)/gharial_mas/port_usage.tsv | tee $(CHECK_OUT)/gharial_mas/port_usage.txt
 
 # every check, each run even when another fails
 check_targets := check-clocks-part check-cells-part check-scan-part check-clocks-top check-cells-top check-scan-top \
