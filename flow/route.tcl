@@ -118,6 +118,17 @@ if {[info exists joint_input_endpoints]} {
   }
 }
 
+# room for the block's flat timing
+# Flat, the top's port budgets count from the mean clock arrival over the
+# partitions' registers as well, which stand later than the top's own, so the
+# paths from the top's inputs are given that difference on top of the margin.
+if {[info exists flat_input_margin]} {
+  foreach path [find_timing_paths -path_delay max -from [all_inputs] -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $flat_input_margin] {
+    swap_path $path max {_75t_R _75t_L _75t_L _75t_SL} $flat_input_margin min $hold_margin
+  }
+}
+
 # fill
 # Decaps and fillers go in once the repairs are done. Their M1 shapes can clash
 # with pin access wires, so the router runs again over them.

@@ -12,9 +12,17 @@ set repair_slvt 1
 # East-west wires run only in the channels, since the partitions block M2, M4 and
 # M6, and the channel between B1 and B2 holds B1's link, pixel, configuration and
 # lockstep pins and the B1-B2 and A2-B2 seams. The 25% reserve that serves pin
-# access on M2 and M3 is kept there; M4 to M7 carry no cell pins and keep 10%.
+# access stays on M2 and M3, and M4 to M7, which carry no cell pins, keep 10%.
 set upper_route_layers M4-M7
 set upper_route_adjustment 0.10
+
+# inputs in the flat timing
+# The block's flat timing counts the port budgets from the mean clock arrival over
+# the partitions' registers too, 24 ps later at SS than over the top's own (run
+# g7), where link and frame_sync inputs missed by up to 12.9 ps. Paths from the
+# inputs take faster threshold twins after routing until they keep this margin,
+# the top's setup margin and that difference.
+set flat_input_margin 40
 
 # repair margins
 # The constraints carry the 110 ps limit and the 10 ps hold uncertainty, so the
