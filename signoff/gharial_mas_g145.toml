@@ -19,6 +19,7 @@ name = "gharial_part"
 lef = "build/g145/gharial_part/abstract/gharial_part.lef"
 gds = "build/g145/gharial_part/final.gds"
 lib = { slow = "build/g145/gharial_part/abstract/gharial_part_ss.lib", typical = "build/g145/gharial_part/abstract/gharial_part_tt.lib", fast = "build/g145/gharial_part/abstract/gharial_part_ff.lib" }
+report = "build/g145/signoff/gharial_part/report.json"
 
 [[macro]]
 name = "fakeram7_128x64"
