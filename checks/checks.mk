@@ -146,12 +146,11 @@ check-scan-top:
 
 # What the top uses of each partition port's cycle, from which the plan derives the
 # partition's budgets; outside make checks, since it judges nothing.
-PORT_USAGE_REFERENCE ?= u_part_a1
 port-usage:
 	$(call require,$(top_inputs))
 	@mkdir -p $(CHECK_OUT)/gharial_mas
 	@$(top_check_env) CORNER=ss MODE=func SDC=constraints/gharial_mas.$(CHECK_MODE_PREFIX)func.sdc \
-	  REFERENCE_PARTITION=$(PORT_USAGE_REFERENCE) REPORT=$(CHECK_OUT)/gharial_mas/port_usage.tsv \
+	  REPORT=$(CHECK_OUT)/gharial_mas/port_usage.tsv \
 	  $(PNR) -exit flow/port_usage.tcl > $(CHECK_OUT)/gharial_mas/port_usage.log 2>&1 || \
 	  { tail -20 $(CHECK_OUT)/gharial_mas/port_usage.log; exit 1; }
 	@set -o pipefail; python3 flow/port_usage.py $(CHECK_OUT)/gharial_mas/port_usage.tsv | tee $(CHECK_OUT)/gharial_mas/port_usage.txt

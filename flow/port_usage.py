@@ -14,20 +14,22 @@ def main():
     args = parser.parse_args()
 
     groups = defaultdict(list)
-    reference = None
+    means = {}
     for line in args.report.read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "mean_arrival":
-            reference = fields[1:]
+            means[fields[1]] = (float(fields[2]), int(fields[3]))
         elif fields[0] == "port":
             _, inst, direction, name, used, slack = fields
             groups[(direction, re.sub(r"\[\d+\]$", "", name))].append((float(used), inst, name, float(slack)))
         else:
             sys.exit(f"port_usage: unread line '{line}'")
-    if reference is None or not groups:
+    if not means or not groups:
         sys.exit(f"port_usage: {args.report} holds no mean arrival or no port")
 
-    print(f"reference {reference[0]}, mean clock arrival {float(reference[1]):.1f} ps over {reference[2]} registers")
+    print("each partition's uses count from the mean clock arrival at its own registers:")
+    for inst, (mean, count) in sorted(means.items()):
+        print(f"  {inst:12} {mean:7.1f} ps over {count} registers")
     print(f"{'direction':9} {'port':20} {'pins':>5} {'median':>7} {'worst':>7}  worst pin")
     for (direction, name), values in sorted(groups.items()):
         values.sort()
