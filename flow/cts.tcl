@@ -130,6 +130,37 @@ foreach gate [$block getInsts] {
 # The copies' enables are buffered from the bottom up in clusters, each buffer at
 # the middle of its loads. The repair buffers a net this wide in up to seven
 # stages, so the tree is kept from it by dont_touch.
+# The repairs at placement may have split the gates' enables among copies of the
+# freeze's inverter. The tree takes over that load, so each enable joins the
+# first gate's net again, and a copy left without a load is removed.
+set enable_net ""
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set enable [$gate findITerm ENA]
+  set net [$enable getNet]
+  if {$enable_net eq ""} {
+    set enable_net $net
+    continue
+  }
+  if {$net eq $enable_net} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set first [[$enable_net getFirstOutput] getInst]
+  if {![string match INV* [[$driver getMaster] getName]] || ![string match INV* [[$first getMaster] getName]] ||
+      [[$driver getFirstInput] getNet] ne [[$first getFirstInput] getNet]} {
+    error "freeze enable: [$gate getName] takes its enable from [$net getName], no copy of [$first getName]"
+  }
+  $enable disconnect
+  $enable connect $enable_net
+  if {[llength [$net getITerms]] == 1} {
+    puts "freeze enable: [$driver getName] removed, its gate [$gate getName] joins [$enable_net getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
 set loads {}
 foreach gate [$block getInsts] {
   if {[string match ICG* [[$gate getMaster] getName]]} {
