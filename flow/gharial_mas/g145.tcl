@@ -11,8 +11,11 @@ set repair_slvt 1
 # global route
 # East-west wires run only in the channels, since the partitions block M2, M4 and
 # M6, and the channel between B1 and B2 holds B1's link, pixel, configuration and
-# lockstep pins and the B1-B2 and A2-B2 seams. The 25% reserve that serves pin
-# access stays on M2 and M3, and M4 to M7, which carry no cell pins, keep 10%.
+# lockstep pins and the B1-B2 and A2-B2 seams. The 25% reserve that serves the
+# cells' pin access stays on M2 and M3. M4 to M7 keep 10%: the partitions' M4 and
+# M5 pins stand on the channels' edges and are reached along their own tracks, and
+# a 25% reserve on M4 and M5, at the faces or everywhere, left the channel 266 or
+# 748 tracks over with the same clean detailed route (runs g11 and g12).
 set upper_route_layers M4-M7
 set upper_route_adjustment 0.10
 
@@ -25,9 +28,12 @@ set upper_route_adjustment 0.10
 set flat_input_margin 40
 
 # repair margins
-# The constraints carry the 110 ps limit and the 10 ps hold uncertainty, so the
-# slew margin is the share that the plan derives for the flow's stages.
-set slew_margin 19
+# The constraints carry the 110 ps limit and the 10 ps hold uncertainty. The slew
+# margin covers the worst difference that the plan derives for the global-route
+# estimate (33.0 ps and 2 ps) as a share of 110 ps; hold swaps after routing keep
+# the setup margin.
+set slew_margin 32
+set threshold_setup_room 15
 
 # the pins of 1.0, from the table handed to chip integration
 set pin_table doc/pins/gharial_mas.txt

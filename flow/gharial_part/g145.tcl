@@ -14,10 +14,13 @@ set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 set clock_sizes {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # repair margins
-# The constraints carry the 110 ps limit and the 10 ps hold uncertainty, so the
-# margins are the shares and figures that the plan derives for the flow's stages.
-set slew_margin 17
+# The constraints carry the 110 ps limit and the 10 ps hold uncertainty. The slew
+# margin covers the worst difference that the plan derives for the global-route
+# estimate (23.8 ps and 2 ps) as a share of 110 ps; hold swaps after routing keep
+# the setup margin.
+set slew_margin 24
 set hold_margin 9
+set threshold_setup_room 7
 
 # the pins of 1.0, from the table handed to chip integration
 set pin_table doc/pins/gharial_part.txt
