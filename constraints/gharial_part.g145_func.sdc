@@ -5,9 +5,10 @@ set test_value 0
 # hold checks stay
 set scan_budget 300
 
-# Each interface keeps the share of the cycle that it had at 1.35 GHz, which the
-# plan derives under Speed grade 1.45 GHz from the top's routes.
-array set budget {reset 186 link 307 seam 447 pixel 447 lockstep_in 320 lockstep_out 428 config_in 372 config_out 428}
+# Each interface keeps the share of the cycle that it had at 1.35 GHz, except the
+# lockstep ports, which take what the top's routes need; the plan derives both
+# under Speed grade 1.45 GHz.
+array set budget {reset 186 link 307 seam 447 pixel 447 lockstep_in 320 fill_in 390 lockstep_out 480 config_in 372 config_out 428}
 
 create_clock -name clk -period $clk_period [get_ports clk]
 

@@ -19,7 +19,7 @@ set outside [at_mean_arrival clk]
 
 # Delays outside the partition by interface, at 1.35 GHz. A speed grade's mode
 # file sets its own before it reads this file, with their derivation in the plan.
-foreach {name value} {reset 200 link 330 seam 480 pixel 480 lockstep_in 460 lockstep_out 460 config_in 400 config_out 460} {
+foreach {name value} {reset 200 link 330 seam 480 pixel 480 lockstep_in 460 fill_in 460 lockstep_out 460 config_in 400 config_out 460} {
     if {![info exists budget($name)]} {
         set budget($name) $value
     }
@@ -66,7 +66,8 @@ set_output_delay {*}$outside -min 0 [get_ports pix_*]
 # registers' clock-to-output and the 40 um or more to the nearest partition take
 # at least 30 ps, which the SRAM enables' 50 ps hold needs, since with 0 ps their
 # window between the slow corner's setup and the fast corner's hold was 10 ps.
-set_input_delay {*}$outside -max $budget(lockstep_in) [get_ports {lock_freeze_i lock_fill_i lock_run_i}]
+set_input_delay {*}$outside -max $budget(lockstep_in) [get_ports {lock_freeze_i lock_run_i}]
+set_input_delay {*}$outside -max $budget(fill_in) [get_ports lock_fill_i]
 set_input_delay {*}$outside -min 30 [get_ports {lock_freeze_i lock_fill_i lock_run_i}]
 set_output_delay {*}$outside -max $budget(lockstep_out) [get_ports {lock_stall_o lock_row0_ready_o}]
 set_output_delay {*}$outside -min 0 [get_ports {lock_stall_o lock_row0_ready_o}]
