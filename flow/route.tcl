@@ -31,6 +31,46 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap -skip_vt_swap
 repair_timing -hold -hold_margin $hold_margin
+
+# test trees on the global routes
+# Case analysis hides the scan-enable and test-mode trees from the repairs, and
+# the placement's estimate of their long nets runs up to 58 ps fast. Where a
+# grade's settings ask for it, both trees are freed, their cases lifted and their
+# slew repaired here, and then they are held again.
+proc test_tree {block} {
+  set nets {}
+  set cells {}
+  set pending [lmap port {scan_en test_mode} { [$block findBTerm $port] getNet }]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst getFirstOutput] getNet]
+        lappend cells [$inst getName]
+      }
+    }
+  }
+  list $nets $cells
+}
+if {[info exists repair_test_trees_on_routes] && $repair_test_trees_on_routes} {
+  lassign [test_tree $block] test_nets test_cells
+  unset_dont_touch [get_nets $test_nets]
+  if {[llength $test_cells]} {
+    unset_dont_touch [get_cells $test_cells]
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $slew_margin
+  read_sdc $::env(SDC)
+  lassign [test_tree $block] test_nets test_cells
+  set_dont_touch [get_nets $test_nets]
+  if {[llength $test_cells]} {
+    set_dont_touch [get_cells $test_cells]
+  }
+  puts "test trees: [llength $test_nets] nets held again"
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

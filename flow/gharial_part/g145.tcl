@@ -24,3 +24,8 @@ set threshold_setup_room 7
 
 # the pins of 1.0, from the table handed to chip integration
 set pin_table doc/pins/gharial_part.txt
+
+# test trees
+# The scan-enable and test-mode trees take the 110 ps limit too, so their slew is
+# repaired on the global routes as well.
+set repair_test_trees_on_routes 1
