@@ -51,6 +51,36 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_dont_use [get_lib_cells [concat $clock_root_buffer $clock_buffers]]
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
+# partitions' clock pins higher up the tree, where a grade's settings ask for it
+if {[info exists partition_clock_levels_up]} {
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend partitions $inst
+    }
+  }
+  set unloaded {}
+  foreach inst $partitions {
+    set pin [$inst findITerm clk]
+    set leaf_net [$pin getNet]
+    set net $leaf_net
+    for {set level 0} {$level < $partition_clock_levels_up} {incr level} {
+      set net [[[[$net getFirstOutput] getInst] getFirstInput] getNet]
+    }
+    $pin disconnect
+    $pin connect $net
+    lappend unloaded $leaf_net
+    puts "partition [$inst getName]: clock from [$net getName]"
+  }
+  # a buffer left without a load goes
+  foreach net [lsort -unique $unloaded] {
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [[$net getFirstOutput] getInst]
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
 # test trees once more, now that the gates have moved
 repair_test_trees
 set test_nets {}

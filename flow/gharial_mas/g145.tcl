@@ -37,3 +37,16 @@ set threshold_setup_room 15
 
 # the pins of 1.0, from the table handed to chip integration
 set pin_table doc/pins/gharial_mas.txt
+
+# test trees
+# The scan-enable and test-mode trees take the 110 ps limit too, so their slew is
+# repaired on the global routes as well.
+set repair_test_trees_on_routes 1
+
+# partitions on the tree
+# The builder feeds each partition's clock pin by the insertion delay that the
+# partition's view gives, but the partitions' registers came 21 ps after the top's
+# own on average at SS in flat timing (run g14), and the block's flat timing counts
+# the top's port budgets from the mean over both. Each partition's clock pin is fed
+# one level higher in the tree, which takes about 25 ps off.
+set partition_clock_levels_up 2
