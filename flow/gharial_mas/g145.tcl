@@ -46,7 +46,8 @@ set repair_test_trees_on_routes 1
 # partitions on the tree
 # The builder feeds each partition's clock pin by the insertion delay that the
 # partition's view gives, but the partitions' registers came 21 ps after the top's
-# own on average at SS in flat timing (run g14), and the block's flat timing counts
-# the top's port budgets from the mean over both. Each partition's clock pin is fed
-# one level higher in the tree, which takes about 25 ps off.
+# own on average at SS (run g14). The block's flat timing counts the top's port
+# budgets from the mean over both, where the partitions' registers are most, so
+# the top's input registers lost that time there. Each partition's clock pin is
+# fed two levels higher in the tree, about 50 ps earlier (run g17).
 set partition_clock_levels_up 2
