@@ -66,3 +66,40 @@ Second reading
                                                                            eight partitions' workload power. The partitions' M6 supply pins    the partition (runs p7 and p8)
                                                                            were widened to 0.576 um after the first run.
 ==  ===========================================================  ========  ==================================================================  ======================================================
+
+Review of the 1.45 GHz grade
+----------------------------
+
+The plan's section on the 1.45 GHz grade was reviewed in the same way, by a reviewer who
+had only the requirements and the plan, before its final layouts were built.
+
+==  ===========================================================  ========  ==================================================================  ======================================================
+#   failing case                                                 severity  fix or reason for none                                               covered by
+==  ===========================================================  ========  ==================================================================  ======================================================
+18  The grade's slew margins of 17% and 19% were shares of       high      The margins are the worst global-route differences and 2 ps as a    sign-off slew at every corner (runs g15 and g17)
+    160 ps. At 110 ps they leave 18.7 and 20.9 ps, under the               share of 110 ps: 24% in the partition and 32% at the top.
+    measured differences of 23.8 and 33.0 ps, so a top net
+    repaired to 89 ps can read 122 ps in sign-off.
+19  The link inputs' budget (307 ps) was below the top's         high      The use was measured wrongly: the report took a register's output   ``make port-usage`` on runs g3 and g9 and again on
+    measured use (346 ps), so the flat path could not close.               as its clock arrival, about 100 ps late. Measured again from each   g15 and g17, and the flat check
+                                                                           partition's own clock pins, the top uses 295 ps of the link inputs
+                                                                           on runs g3 and g9 and 327 ps on g17, still over the 307 ps budget.
+                                                                           The partition's side of those paths is shorter than its share, and
+                                                                           the flat check closes the whole path; the plan gives the figures.
+20  The uses were measured on 1.0's layouts, whose clock         medium    The budgets are checked against the grade's own layouts. The top    ``make port-usage`` on runs g15 and g17
+    offsets between top and partitions differ from the grade's,            uses 358 ps of ``lock_fill_i``, above the 320 ps of the other
+    so the lockstep inputs had no room left.                               lockstep inputs, and up to 461 ps of the lockstep outputs, so
+                                                                           ``lock_fill_i`` gets 390 ps and the outputs 480 ps.
+21  Hold swaps after routing keep 5 ps of setup, less than the   medium    They keep the level's setup margin, 7 ps and 15 ps.                 sign-off setup at SS (runs g15 and g17)
+    grade's setup margins, so a swapped path can read -7.5 ps
+    in sign-off.
+22  The routing reserve was cut to 10% on M4 and M5, where the   medium    Runs g11 and g12 kept 25% on M4 and M5, everywhere and in 1.2 um    runs g11, g12, g14 and g17, each with 0 router violations
+    partitions' pins line the overflowing channel, on the                  strips along the partitions' faces: 748 and 266 tracks over, in
+    ground that those layers carry no pins.                                the same channel, with the same clean detailed route. The grade
+                                                                           keeps 10% on M4 to M7 and the plan now gives that reason.
+23  1.0's slew aim was quoted as 110 ps; 30% below 160 ps is     low       Corrected to 112 ps.                                                the plan's text
+    112 ps.
+24  The two steppings were said to agree to 0.9 ps on every      low       The plan gives the spread near the limit as well (1.2 ps for        the plan's text
+    worst difference, but near the limit hold differs by                   timing, 5.2 ps for slew on the extraction).
+    1.2 ps.
+==  ===========================================================  ========  ==================================================================  ======================================================

@@ -350,7 +350,7 @@ lockstep hold       ``lock_freeze_i``, ``lock_fill_i`` and ``lock_run_i`` change
                     clock-to-output and at least 40 um of route), which the SRAM
                     enables' 50 ps hold needs
 SRAM outputs        registered before any logic (typical-only views, 10% derate)
-B0 headroom         the A0 flow repairs slew toward 110 ps and keeps hold margin and free
+B0 headroom         the A0 flow repairs slew toward 112 ps and keeps hold margin and free
                     area, so the B0 ECO stays under 4% of instances (0.66% and 3.67% in
                     the release's runs p10 and t7, most of it hold buffers at the top)
 ==================  ==================================================================
@@ -388,8 +388,10 @@ difference, sign-off minus router, among the pins and endpoints near the limit, 
 allowance of 2 ps, rounded up. Near the limit means a sign-off slew of at least 70% of the
 limit, or a router slack under 50 ps, because the top's slack moves by tens of ps between
 rebuilds. The allowance covers the fill and the final reroute that follow the last repair,
-and the scatter between layouts: the two steppings, nearly one layout, agree to 0.9 ps on
-every worst difference.
+and the scatter between layouts. Over all pins and endpoints the two steppings, nearly one
+layout, agree to 0.9 ps on every worst difference. Near the limit, where stepping A has
+few pins, their worst timing differences on the extraction differ by up to 1.2 ps and
+their worst slew differences by up to 5.2 ps.
 
 =====================  =====  ======  ======================  ============  =======  ==========
 margin                 level  was     router's view           median,       derived  verdict
@@ -452,6 +454,166 @@ are legalized, the changed nets are routed incrementally and repaired again on t
 extracted routes, and the fill goes back in. Added and moved cells must stay under 4% of a
 level's cells. The partition's ECO comes first, and the top's reads its stepping-B views.
 
-The stepping-A flow leaves room for this: slew is repaired toward 110 ps (a 30% margin on
+The stepping-A flow leaves room for this: slew is repaired toward 112 ps (a 30% margin on
 160 ps) and hold to 10 ps in the partition and 14 ps at the top, and the partitions were
 67% full after routing (run p9).
+
+Speed grade 1.45 GHz
+--------------------
+
+The 1.45 GHz grade is the same design at a clock of 689.6 ps (1.4501 GHz) and an AXI4-Lite
+clock of 1379.2 ps. It is a new implementation, which tapes out after stepping B, so it is
+built to stepping B's rules from the start: 10 ps hold uncertainty and 110 ps on data nets,
+with every other target as in stepping A. The RTL, the outlines, the pins and their order,
+the macros and their placement, the power grid and the scan chains' count and ports are
+those of 1.0, so that the grade drops into a chip in 1.0's place. The pins come from the
+committed pin tables, which the grade's floorplans read instead of placing pins themselves.
+Cell placement, chain order, the clock trees, sizing and threshold flavours are the
+grade's own. At the bench's 25,714 cycles a frame, the grade delivers 56,390 frames/s.
+
+The grade is built by the same scripts as 1.0, with its own mode files
+(``constraints/*.g145_*.sdc``) and its settings in ``flow/LEVEL/g145.tcl``, read over the
+level's own. Both levels are synthesized again at the grade's clock.
+
+Port budgets
+~~~~~~~~~~~~
+
+The partition's budgets were set for 1.0 from the floorplan. For the grade they are checked
+against what the top actually uses of each port's cycle, on the routed levels timed flat at
+SS by ``make port-usage``: on 1.0's layouts (runs p9 and t6), on the grade's first ones (g3
+and g9) and on its final ones (g15 and g17). For an input, the use is the latest arrival at
+the partition's first cell behind the pin, and for an output, the cycle less the time left
+from the driver inside, both counted from the mean clock arrival at the partition's own
+registers.
+
+=====================  =========  ============  ============  ============  ==============
+ports                  1.0        top's use,    grade         top's use,    partition's
+                                  t6, worst                   g17, worst    share at the
+                                                                            grade
+=====================  =========  ============  ============  ============  ==============
+``rst_n``              200 ps     74            186 ps        77            504 ps
+link inputs            330 ps     431           307 ps        327           383 ps
+``link_tready``        330 ps     535           307 ps        438           383 ps
+seam inputs            480 ps     477           447 ps        405           243 ps
+seam outputs           480 ps     566           447 ps        453           243 ps
+pixel outputs          480 ps     483           447 ps        425           243 ps
+``lock_freeze_i``,     460 ps     336           320 ps        299           370 ps
+``lock_run_i``
+``lock_fill_i``        460 ps     319           390 ps        311           300 ps
+lockstep outputs       460 ps     536           480 ps        464           210 ps
+config inputs          400 ps     267           372 ps        287           318 ps
+``cfg_rdata_o``        460 ps     452           428 ps        418           262 ps
+=====================  =========  ============  ============  ============  ==============
+
+The budgets keep 1.0's share of the cycle (0.931 of 1.0's figure) except on the lockstep
+ports. The freeze and run inputs were given 460 ps for a freeze register that could stand
+440 um away. At the grade's clock the freeze broadcast inside the partition, from the pin
+through its enable tree to the clock gates, needs about 140 ps, a clock gate's clock arrives
+about 65 ps ahead of the registers' mean, and the gate checks its enable 42 ps before its
+edge. A budget of 428 ps left 133 ps for the tree (run g1), and 320 ps leaves 240 ps. The
+top used 358 ps of ``lock_fill_i`` and up to 461 ps of the lockstep outputs on the grade's
+first layouts, so those take 390 ps and 480 ps, which the partition meets (run g15).
+
+The top's use stays inside the budget on every port but the link ports and
+``seam_first_o``. The link inputs pass the top's link pipeline's last register and up to
+about 100 um of wire, and use up to 327 ps (``link_tlast`` of B1) against 307 ps.
+``link_tready`` leaves the partition through the reset's gate and drives the enables of
+the link pipeline's last stage, and uses 438 ps. Its budget cannot grow,
+because with ``rst_n``'s 186 ps it also bounds the reset's combinational way through the
+partition to ``link_tready``. ``seam_first_o`` of B2 uses 453 ps against 447 ps. The
+partition's own side of these paths is shorter than its share, and the block's flat timing
+closes them (``runs/g145_closure.rst``), so the budgets bound the partition's build and the
+flat check the whole path.
+
+Clocks and thresholds
+~~~~~~~~~~~~~~~~~~~~~
+
+Every cell and net carries 5% OCV, so a path between two registers loses about a tenth of
+the clock's insertion delay below the point where their branches part. A path from a port
+loses a tenth of the whole insertion, because its input delay counts from a reference
+register's clock, which shares no credited path with the register that captures it. The
+partition's tree is built of SLVT buffers in the grade, which takes its mean insertion at
+SS from 218 ps (run p9) to 185 ps and costs a partition path at most about 18 ps. The
+top's tree was SLVT in 1.0 already, and its registers' mean insertion at SS is 492 ps in
+run g17 against 531 ps in run t6. The builder's depth at the top moved by up to 86 ps
+between layouts that differed only in the partition's view or the top's repair margins
+(429 ps in g9, 515 ps in g14), which the input paths pay at about a tenth.
+
+The builder feeds each partition's clock pin by the insertion delay that the partition's
+view gives. The partitions' registers then came about 21 ps after the top's own on average
+(run g14), which matters in the block's flat timing: there the port budgets count from the
+mean over all registers, most of them the partitions', so each input of the top had those
+picoseconds less than in the top's own timing. In the grade each partition's clock pin is
+fed two levels higher, about 50 ps earlier, which puts the flat mean 5 ps before the top's
+own (run g17). The skew targets stay 60 ps within a partition and 120 ps across the
+hierarchy (52.7 ps in g17), and the trees' own bounds stay as in 1.0 (30 ps in the
+partition, 40 ps at the top).
+
+SLVT cells cost leakage, and at most 25% of a level's cells may be SLVT. Synthesis takes
+them where its 10% leakage price pays, the clock trees are SLVT, and in the grade every
+repair may also choose SLVT, where 1.0 left them to synthesis and to the swaps after
+routing. The final layouts hold 9.6% SLVT in the partition and 5.0% at the top (runs g15
+and g17).
+
+Path classes
+~~~~~~~~~~~~
+
+Timed again at the grade's clock, 1.0's layouts missed on the following classes. Each is
+closed by a new layout, not by a change of RTL:
+
+===========================================  ===========================================
+paths                                        means
+===========================================  ===========================================
+correction lanes, coefficient registers,     synthesis at 689.6 ps, repairs with SLVT,
+window, reorder and line-buffer enables      the partition's SLVT tree
+lane and pipeline clock-gate enables         the freeze's budget from the top's use (428
+                                             to 320 ps)
+seam registers, ``seam_last_o``,             the partition's share kept at 1.0's share
+``cfg_rdata_o``, link inputs                 of the cycle
+top's link pipelines, stream packers, gap    synthesis at 689.6 ps and repairs with SLVT
+splitter
+partition paths in the flat top, AXI4-Lite   lower insertion delay in the partition, and
+write data                                   the partitions fed earlier at the top
+top's inputs in the block's flat timing      partitions fed two levels higher, and paths
+(links, ``frame_sync``)                      from the inputs kept 40 ps inside the cycle
+                                             after routing by faster threshold twins
+===========================================  ===========================================
+
+The last class appears only in flat timing. Before the partitions were fed earlier, the
+flat mean lay 21 to 24 ps after the top's own (runs g7 and g14), so the top's flow keeps
+paths from its inputs 40 ps inside the cycle after routing: its 15 ps setup margin, that
+difference, and 1 ps. The swaps stop where hold through a cell would fall under its 14 ps
+margin, and on the first stage of the link pipelines the skid registers' hold and the
+input's setup leave about 30 ps between them, so the swaps alone did not close the class
+(run g14); the earlier partitions did (run g17). Clocking the input registers later also
+serves setup, but draws hold buffers onto the same inputs at FF (run g8).
+
+Routing reserve
+~~~~~~~~~~~~~~~
+
+1.0's top ended global routing 3,548 tracks over the router's capacity less a 25% reserve
+on every layer (run t6). The overflow lies in the row channel between B1 and B2, where B1's
+mirrored south face brings its link, pixel, lockstep and configuration pins and B2's
+rotated north face brings the A2 to B2 seam, and where the seam and link registers between
+them stand. East-west wires can use only that channel's M2, M4 and M6 tracks, since the
+partitions block those layers. The reserve serves pin access and the router's detours. The
+grade keeps it at 25% on M2 and M3, which hold the cells' pins, and at 10% on M4 to M7.
+The partitions' M4 and M5 pins stand on the channel's edges and are reached along their
+own tracks; keeping 25% on M4 and M5, everywhere or in 1.2 um strips along the faces, left
+748 and 266 tracks over with the same clean detailed route (runs g11 and g12). With 10%
+the overflow fell from 920 to 3 tracks on g7, but it moves with the placement of the repair
+buffers in the channel's west end and read 317 tracks on g14 and 432 on g17. It stays: the
+channel's east-west capacity is fixed by the frozen partitions' places and orientations,
+and every layout routed it with 0 violations.
+
+Margins
+~~~~~~~
+
+The grade's constraints carry stepping B's 110 ps and 10 ps themselves, so the repairs take
+margins derived under *Repair margins* for the flow's own stages rather than 1.0's aim of
+112 ps. The slew margin is the worst global-route difference of either stepping and 2 ps,
+as a share of 110 ps: 24% in the partition (23.8 ps) and 32% at the top (33.0 ps). Hold is
+repaired to 9 ps and 14 ps, setup after routing to 7 ps and 15 ps, and hold swaps after
+routing keep that setup margin. The scan-enable and test-mode trees, which case analysis
+hides from the repairs, are repaired once more on the global routes with their cases
+lifted.
