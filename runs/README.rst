@@ -31,6 +31,23 @@ p9     gharial_part  sign-off     +8.2       0.0         +14.8     15        0  
 t6     gharial_mas   sign-off     +16.9      0.0         +9.8      3,548     0    114,979     ``release_1_0.rst``
 p10    gharial_part  B0 sign-off  +7.0       0.0         +11.9     n/a       0    8,120       ``release_1_0.rst``
 t7     gharial_mas   B0 sign-off  +14.4      0.0         +16.8     n/a       0    115,157     ``release_1_0.rst``
+g1     gharial_part  routing      -7.6       n/a         +11.7     n/a       n/a  8,575       ``g145_closure.rst``
+g2     gharial_part  routing      0.0        0.0         +11.6     n/a       n/a  n/a         ``g145_closure.rst``
+g3     gharial_part  sign-off     +7.8       0.0         +11.3     n/a       0    8,543       ``g145_closure.rst``
+g4     gharial_mas   clock tree   -3.9       -3.9        +5.6      n/a       n/a  115,703     ``g145_closure.rst``
+g5     gharial_mas   routing      +13.8      0.0         +16.4     7,779     n/a  n/a         ``g145_closure.rst``
+g6     gharial_mas   routing      +16.2      0.0         +14.3     920       0    n/a         ``g145_closure.rst``
+g7     gharial_mas   routing      +10.3      0.0         +15.9     3         0    115,912     ``g145_closure.rst``
+g8     gharial_mas   routing      +16.0      0.0         +15.0     7         0    115,878     ``g145_closure.rst``
+g9     gharial_mas   sign-off     +19.9      0.0         +12.9     3         0    115,912     ``g145_closure.rst``
+g10    gharial_part  routing      +8.0       0.0         +11.6     n/a       0    8,549       ``g145_closure.rst``
+g11    gharial_mas   routing      +14.8      0.0         +13.1     748       0    116,000     ``g145_closure.rst``
+g12    gharial_mas   routing      +14.5      0.0         +9.4      266       0    n/a         ``g145_closure.rst``
+g13    gharial_part  sign-off     +9.9       0.0         +11.1     n/a       0    n/a         ``g145_closure.rst``
+g14    gharial_mas   routing      +11.6      0.0         +7.0      317       0    115,922     ``g145_closure.rst``
+g15    gharial_part  sign-off     +10.0      0.0         +11.6     n/a       0    8,642       ``release_1_1.rst``
+g16    gharial_mas   routing      +11.1      0.0         +10.4     391       0    n/a         ``g145_closure.rst``
+g17    gharial_mas   sign-off     TOPSETUP   0.0         TOPHOLD   432       0    116,037     ``release_1_1.rst``
 =====  ============  ===========  =========  ==========  ========  ========  ===  ==========  ===============================
 
 Area is the placed cell and macro area from the router's report; at the top it includes the
@@ -46,6 +63,9 @@ lockstep assertion, the timing of ``lock_row0_ready_o`` and the fault of a ``ROW
 write during a wait, with its fix, rule and checks. ``correlation.rst`` compares the flow's
 slew and slack with sign-off's on the layouts of runs p7, t4, p8 and t5 and derives the repair
 margins.
+Runs g1 to g17 build the 1.45 GHz grade (``g145_closure.rst``), at 689.6 ps with 22 ps setup
+and 10 ps hold uncertainty; a routing row gives the router's figures on its extraction, and
+run g13's sign-off failed on scan-enable slew. ``release_1_1.rst`` records release 1.1.
 ``joint_inputs.rst`` reads the seam parity paths under the router's joint-input timing and
 gives them room in the partition's flow. ``release_1_0.rst`` records release 1.0, built and
 signed off from a clean clone (runs p9, t6, p10 and t7), and the runs r1 to r4 from clean
