@@ -273,3 +273,43 @@ A block chain holds 920 to 928 of the block's own flops and 8 to 11 lockup latch
 load takes 5,032 shift cycles (50.3 us at 100 MHz). Seven sequential cells of the block are
 in no chain: the first stages of the two reset synchronizers and the AXI4-Lite slave's five
 handshake registers. ``scan_chains.txt`` lists every chain cell by cell.
+
+Speed grade 1.45 GHz
+--------------------
+
+Release 1.1 adds a 1.45 GHz grade of the same block, built to stepping B's rules, as a
+drop-in replacement for 1.0's views. ``make handoff-g145`` writes its folders to
+``build/g145/handoff/g145/``, with the same files as 1.0's folders; their SDC files are
+``LEVEL.g145_func.sdc`` and ``LEVEL.g145_shift.sdc``.
+
+The same as 1.0:
+
+- the RTL, so the logic at the ports and every register of the specification;
+- the outlines, the LEF footprints and obstructions, and the pins: every signal pin's
+  layer, center and size comes from the pin tables of 1.0, and sign-off compares the
+  grade's rebuilt tables with them;
+- the supply pins and straps, since the power grids are 1.0's;
+- the macros and their places, and the partitions' places and orientations;
+- the scan chains' count, ports and number of flops in each chain. The chains' order of
+  flops differs, and the block's chains hold 148 lockup latches against 147.
+
+What differs:
+
+==========================  ==============================  ==============================
+item                        1.0                             1.45 GHz grade
+==========================  ==============================  ==============================
+``clk`` period              740.7 ps                        689.6 ps
+``axil_clk`` period         1481.4 ps                       1379.2 ps
+hold uncertainty            5 ps (A0), 10 ps (B0)           10 ps
+data-net transition         160 ps (A0), 110 ps (B0)        110 ps
+port budgets of the block   as in Clocks                    the same
+Liberty timing              1.0's layouts                   the grade's layouts: other
+                                                            arcs, checks and clock
+                                                            latencies
+netlists, DEF, SPEF, GDS    1.0's layouts                   the grade's layouts
+==========================  ==============================  ==============================
+
+The block's port budgets are the same absolute figures as 1.0's, which the grade's clock
+leaves less room around. A chip that holds 1.0's views swaps the grade's in with the same
+placement, pins and power connection, and times them at 689.6 ps with 10 ps of hold
+uncertainty.
