@@ -47,7 +47,7 @@ g13    gharial_part  sign-off     +9.9       0.0         +11.1     n/a       0  
 g14    gharial_mas   routing      +11.6      0.0         +7.0      317       0    115,922     ``g145_closure.rst``
 g15    gharial_part  sign-off     +10.0      0.0         +11.6     n/a       0    8,642       ``release_1_1.rst``
 g16    gharial_mas   routing      +11.1      0.0         +10.4     391       0    n/a         ``g145_closure.rst``
-g17    gharial_mas   sign-off     TOPSETUP   0.0         TOPHOLD   432       0    116,037     ``release_1_1.rst``
+g17    gharial_mas   sign-off     +4.9       0.0         +11.6     432       0    116,037     ``release_1_1.rst``
 =====  ============  ===========  =========  ==========  ========  ========  ===  ==========  ===============================
 
 Area is the placed cell and macro area from the router's report; at the top it includes the

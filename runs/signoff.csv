@@ -30,6 +30,22 @@ gharial_mas-b0,setup_slack_ns,0.014395
 gharial_mas-b0,synth_cells,54730
 gharial_mas-b0,timed_endpoints,49386
 gharial_mas-b0,wire_length_um,699233
+gharial_mas_g145,bench_cycles,122112
+gharial_mas_g145,bench_frame_cycles,25714
+gharial_mas_g145,cell_area_um2,11673.6
+gharial_mas_g145,core_area_um2,188884
+gharial_mas_g145,die_area_um2,190767
+gharial_mas_g145,excepted_endpoints,15052
+gharial_mas_g145,exceptions,7
+gharial_mas_g145,frames_per_second,56389.5
+gharial_mas_g145,hold_slack_ns,0.011569
+gharial_mas_g145,max_delays_ns,21.3792
+gharial_mas_g145,period_ns,0.6896
+gharial_mas_g145,power_mw,574.492
+gharial_mas_g145,setup_slack_ns,0.004932
+gharial_mas_g145,synth_cells,55592
+gharial_mas_g145,timed_endpoints,49388
+gharial_mas_g145,wire_length_um,704565
 gharial_part,bench_cycles,67197
 gharial_part,cell_area_um2,6820.83
 gharial_part,core_area_um2,12218.6
@@ -57,3 +73,16 @@ gharial_part-b0,setup_slack_ns,0.007015
 gharial_part-b0,synth_cells,38810
 gharial_part-b0,timed_endpoints,26546
 gharial_part-b0,wire_length_um,270910
+gharial_part_g145,bench_cycles,67197
+gharial_part_g145,cell_area_um2,7309.19
+gharial_part_g145,core_area_um2,12218.6
+gharial_part_g145,die_area_um2,12994.9
+gharial_part_g145,excepted_endpoints,8226
+gharial_part_g145,exceptions,4
+gharial_part_g145,hold_slack_ns,0.011562
+gharial_part_g145,period_ns,0.6896
+gharial_part_g145,power_mw,64.6771
+gharial_part_g145,setup_slack_ns,0.010016
+gharial_part_g145,synth_cells,39927
+gharial_part_g145,timed_endpoints,26546
+gharial_part_g145,wire_length_um,279864

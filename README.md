@@ -8,7 +8,8 @@ virtual pixels, and sends the module's 521-pixel rows on two 128-bit AXI4-Stream
 An AXI4-Lite slave loads the 180 coefficients of each chip and reads its error counters.
 
 It is built in the ASAP7 kit for 1.35 GHz at the slow corner as eight identical hardened
-partitions (`gharial_part`, one per chip) under an L-shaped top (`gharial_mas`).
+partitions (`gharial_part`, one per chip) under an L-shaped top (`gharial_mas`), and in a
+1.45 GHz grade of the same block (release 1.1).
 
 ![routed top: eight partitions in the L outline, M7 straps and wires](runs/img/gharial_mas_final.png)
 
@@ -114,6 +115,58 @@ Open points and known weaknesses, each with the run that measured it:
 - The top's LEF is obstructed over the L only, but its SIZE is the bounding box, so a chip
   placing the serializer in the notch must allow the overlap (`doc/integration.rst`).
 
+## Release 1.1: the 1.45 GHz grade
+
+Release 1.1 adds a speed grade of the same block at 1.4501 GHz (689.6 ps), built to stepping
+B's rules from the start: 10 ps hold uncertainty and 110 ps on data nets, with every other
+target as in stepping A. It keeps 1.0's RTL, outlines, pins and pin orders, macros and their
+places, power grids and scan chains' ports and lengths, so its views replace 1.0's in a chip
+(`doc/integration.rst`, section Speed grade 1.45 GHz). `make signoff-g145` builds it into
+`build/g145` and runs the sign-off command on `gharial_part_g145` and `gharial_mas_g145` and
+the project's own checks; `make handoff-g145` writes its hand-off. The plan derives its
+budgets, clock and threshold plans under Speed grade 1.45 GHz, and `runs/g145_closure.rst`
+records how it closed (runs g1 to g17).
+
+Both grade configurations give SIGNOFF PASS on runs g15 and g17, built in the work tree,
+and the project's own checks pass on them; the release run from a fresh clone is recorded
+in `runs/release_1_1.rst`. `tb/pending` is empty.
+
+| target, 1.45 GHz grade | limit | `gharial_part_g145` (g15) | `gharial_mas_g145` (g17) |
+|---|---|---|---|
+| setup at SS, 689.6 ps, 22 ps uncertainty | >= 0 | +10.0 ps, sign-off | +4.9 ps, sign-off; flat +14.1 ps, own check |
+| hold at SS and FF, 10 ps uncertainty | >= 0 | +11.6 ps at FF, sign-off | +11.6 ps at FF, sign-off; flat +11.6 ps, own check |
+| transition on data nets | 110 ps | 97.7 ps, sign-off | 77.3 ps, sign-off |
+| transition on clock nets, every tree pin, SS | 60 ps | 47.9 ps, own check | 47.9 ps (flat), own check |
+| skew within a partition | 60 ps | 18.0 ps sign-off, 23.0 ps own check at SS | |
+| skew across the hierarchy | 120 ps | | 56.8 ps sign-off, 52.7 ps own check at SS |
+| SLVT share of cells | 25% | 9.6% | 5.0% |
+| hold buffers, share of cell area | 7% | 1.24% | 3.80% |
+| static IR drop, each level's share | 1.5% | 0.42%, sign-off | 1.22%, sign-off |
+| frames a second at 1.45 GHz | 55,000 | | 56,390 (25,714 cycles, bench workload) |
+| cells, synthesized (setting) | 1.5 x setting | 39,927 (72,000) | 55,592 (50,000) |
+| outline and pins | 1.0's | 12,994.9 um2, pin table equal | 190,766.6 um2, pin table equal |
+| router DRC, LVS, DRC deck | 0 | 0, pass, pass | 0, pass, pass |
+| line and branch coverage | 90% | 99.4%, 97.7% | 99.7%, 98.5% |
+| mutants, all and control | 85%, 70% | 96.7%, 85% | 100%, 90% |
+
+Open points and known weaknesses of the grade:
+
+- The top uses more than the partition's budget on three ports of the final layouts: the
+  link inputs (327 ps against 307 ps), `link_tready` (438 against 307 ps) and
+  `seam_first_o` (453 against 447 ps). The partition's side of those paths is shorter than
+  its share and flat timing closes them, but the budgets do not bound them.
+- The top's global routes end 432 tracks over the router's derated capacity in the B1-B2
+  channel (run g17), against 3 in run g9; the overflow follows the repair buffers placed in
+  the channel's west end, and detailed routing ends with 0 violations.
+- The top's clock tree depth moved by up to 86 ps between layouts that differed only in the
+  partition's view or the top's margins (runs g9 and g14), and every input of the top pays
+  about a tenth of it. The partitions are fed two levels higher to keep the flat timing's
+  reference near the top's own.
+- The block's scan chains hold 148 lockup latches against 1.0's 147, with the same flops
+  per chain, since the chain order follows the grade's placement.
+- The weaknesses listed for 1.0 that concern the RTL, the bench and the mutants hold for
+  the grade as well.
+
 ## Documents
 
 | document | content |
@@ -150,6 +203,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result.
 | `make eco` | the stepping-B ECO on both routed levels, with its GDS and views |
 | `make signoff` | both levels to GDS and through the stepping-B ECO, the sign-off command on each, then the own checks on both steppings |
 | `make handoff` | the hand-off folders of both steppings and levels under `build/handoff`, from the signed-off layouts, each with its manifest |
+| `make layout-g145` | both levels of the 1.45 GHz grade in `build/g145`, to GDS and views |
+| `make signoff-g145` | the grade's layouts, the sign-off command on both levels, then the own checks on the grade |
+| `make handoff-g145` | the grade's hand-off folders under `build/g145/handoff/g145` |
+| `make port-usage` | what the top uses of each partition port's cycle, timed flat (also with `BUILD=build/g145 CHECK_MODE_PREFIX=g145_`) |
 | `make correlate` | the flow's slew and slack against sign-off's on the routed levels, outside CI and `make signoff` |
 | `make ci` | what CI runs |
 
