@@ -307,9 +307,12 @@ Liberty timing              1.0's layouts                   the grade's layouts:
                                                             arcs, checks and clock
                                                             latencies
 netlists, DEF, SPEF, GDS    1.0's layouts                   the grade's layouts
+power at the workload, TT   59.9 mW, 529.5 mW (runs p9,     64.7 mW, 574.5 mW (runs g15,
+(partition, block)          t6)                             g17)
+static drop on VDD          0.40%, 1.13%                    0.42%, 1.22%
 ==========================  ==============================  ==============================
 
 The block's port budgets are the same absolute figures as 1.0's, which the grade's clock
 leaves less room around. A chip that holds 1.0's views swaps the grade's in with the same
 placement, pins and power connection, and times them at 689.6 ps with 10 ps of hold
-uncertainty.
+uncertainty. Its power and drop figures are estimates for the reasons given under Power.
