@@ -127,9 +127,13 @@ the project's own checks; `make handoff-g145` writes its hand-off. The plan deri
 budgets, clock and threshold plans under Speed grade 1.45 GHz, and `runs/g145_closure.rst`
 records how it closed (runs g1 to g17).
 
-Both grade configurations give SIGNOFF PASS on runs g15 and g17, built in the work tree,
-and the project's own checks pass on them; the release run from a fresh clone is recorded
-in `runs/release_1_1.rst`. `tb/pending` is empty.
+Release 1.1 is signed off. From a fresh clone of commit 18a0d61, one `make signoff-g145`
+rebuilt both levels of the grade from their RTL, byte for byte the layouts of runs g15 and
+g17, gave SIGNOFF PASS for `gharial_part_g145` and `gharial_mas_g145` with the record
+check passing, and the project's own checks passed; `make handoff-g145` wrote the grade's
+hand-off (`runs/release_1_1.rst`). Every figure below comes from that run. In a fresh
+clone of commit d4e0b59, `make signoff` still ended `PASS signoff` for release 1.0 with its
+four routed DEFs equal to the release manifest's. `tb/pending` is empty.
 
 | target, 1.45 GHz grade | limit | `gharial_part_g145` (g15) | `gharial_mas_g145` (g17) |
 |---|---|---|---|
@@ -155,6 +159,9 @@ Open points and known weaknesses of the grade:
   link inputs (327 ps against 307 ps), `link_tready` (438 against 307 ps) and
   `seam_first_o` (453 against 447 ps). The partition's side of those paths is shorter than
   its share and flat timing closes them, but the budgets do not bound them.
+- The top's setup at sign-off is +4.9 ps (run g17), below the 15 ps margin that the top's
+  flow aims to keep after routing. The swaps after routing stop at the hold buffers of the link
+  pipelines' skid loops, where setup and hold leave about 30 ps between them.
 - The top's global routes end 432 tracks over the router's derated capacity in the B1-B2
   channel (run g17), against 3 in run g9; the overflow follows the repair buffers placed in
   the channel's west end, and detailed routing ends with 0 violations.
