@@ -46,6 +46,10 @@ levels, since the figures equal those recorded from runs g15 and g17.
 ``build/g145/handoff/g145/gharial_mas`` in 1 min 27 s, each with its manifest. Their LEF files and pin tables are the same bytes as release 1.0's
 (``build/handoff/a0``), which the grade's drop-in use needs.
 
+The routed grade is drawn in ``img/gharial_mas_g145_final.png`` and
+``img/gharial_part_g145_final.png``, from the clone's final DEFs with M1 and M2 (and M7 at
+the top, M6 in the partition) hidden.
+
 =================================  ================  ================
 figure (sign-off)                  g15 (partition)   g17 (top)
 =================================  ================  ================
