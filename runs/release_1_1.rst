@@ -47,8 +47,8 @@ levels, since the figures equal those recorded from runs g15 and g17.
 (``build/handoff/a0``), which the grade's drop-in use needs.
 
 The routed grade is drawn in ``img/gharial_mas_g145_final.png`` and
-``img/gharial_part_g145_final.png``, from the clone's final DEFs with M1 and M2 (and M7 at
-the top, M6 in the partition) hidden.
+``img/gharial_part_g145_final.png``, from the clone's final DEFs, with M1, M2 and M7
+hidden at the top and M1 and M6 in the partition.
 
 =================================  ================  ================
 figure (sign-off)                  g15 (partition)   g17 (top)
