@@ -89,8 +89,10 @@ steppings (flat +8.0 ps setup, +11.5 and +11.9 ps hold), and ``make handoff`` to
 4 min 28 s. The two runs shared the machine, so their durations are longer than either
 alone.
 
-What was not run
-----------------
+CI
+--
 
-CI was run on the final commit afterwards (``.ci/run``, fresh clone, empty HOME); its
-result is in the README's status. The grade's flow runs outside CI by design.
+CI ran from a fresh clone of commit c066198, which carries this release's sources, with an
+empty HOME (``.ci/run``): it passed in 23 min 34 s, with the lock and design checks of both
+grade configurations among its steps. The later commits add pictures and record text only.
+The grade's flow runs outside CI by design.

@@ -133,7 +133,8 @@ g17, gave SIGNOFF PASS for `gharial_part_g145` and `gharial_mas_g145` with the r
 check passing, and the project's own checks passed; `make handoff-g145` wrote the grade's
 hand-off (`runs/release_1_1.rst`). Every figure below comes from that run. In a fresh
 clone of commit d4e0b59, `make signoff` still ended `PASS signoff` for release 1.0 with its
-four routed DEFs equal to the release manifest's. `tb/pending` is empty.
+four routed DEFs equal to the release manifest's. CI passed on commit c066198 in 23 min
+34 s from a fresh clone with an empty HOME. `tb/pending` is empty.
 
 | target, 1.45 GHz grade | limit | `gharial_part_g145` (g15) | `gharial_mas_g145` (g17) |
 |---|---|---|---|
