@@ -86,7 +86,7 @@ The verdict lines::
 Each passed one check more than in the release run itself, the record check, which that
 run had recorded rather than compared. The own checks read as in release 1.0 on both
 steppings (flat +8.0 ps setup, +11.5 and +11.9 ps hold), and ``make handoff`` took
-4 min 28 s. The two runs shared the machine, so their durations are longer than either
+4 min 28 s. The two runs used the machine at the same time, so each took longer than it would
 alone.
 
 CI
