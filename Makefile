@@ -19,6 +19,8 @@ include tools/equiv.mk
 -include flow/handoff.mk
 include flow/correlate.mk
 include flow/g145.mk
+include flow/r12.mk
+-include eco/r12.mk
 .DEFAULT_GOAL := all
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))

@@ -118,11 +118,14 @@ check-flat:
 	  $(call reports,gharial_mas,timing,$(FLAT_CORNERS),$(CHECK_MODES)) | tee $(CHECK_OUT)/gharial_mas/flat.txt
 
 # four-state run of the top's RTL through resets; the bench prints the verdict
+XPROP_DESIGN ?= designs/gharial_mas.json
+XPROP_BENCH ?= tb/gharial_mas_xprop_tb.sv
+
 check-xprop:
 	@mkdir -p $(CHECK_OUT)/xprop
 	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); files = design["files"]; \
 	  files += [m["model"] for m in design["macros"] if m["model"] not in files]; print("\n".join(files + sys.argv[2:]))' \
-	  designs/gharial_mas.json tb/gharial_mas_xprop_tb.sv > $(CHECK_OUT)/xprop/files.f
+	  $(XPROP_DESIGN) $(XPROP_BENCH) > $(CHECK_OUT)/xprop/files.f
 	@log=$(CHECK_OUT)/xprop/run.log; \
 	$(call simulate,$(CHECK_OUT)/xprop/files.f,gharial_mas_xprop_tb,+settle=$(XPROP_SETTLE_CYCLES) +seed=$(SIM_SEED),$$log); \
 	status=$$?; grep -h '^ERROR' $$log | head -5; \

@@ -15,6 +15,11 @@ set scan_chains 16
 set scan_chain_file $out/scan_chains.txt
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# spare cells, where the level's settings ask for them
+if {[info exists spare_group]} {
+  source $::env(FLOW_DIR)/spares.tcl
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap

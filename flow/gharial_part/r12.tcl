@@ -1,0 +1,15 @@
+# release 1.2 base: the 1.45 GHz grade with spare cells
+source [file join [file dirname [info script]] g145.tcl]
+
+# spare cells
+# One group serves a small change of next-state logic, a decode or a read
+# multiplexer. Groups stand at the registers' mean place in every 12 um square
+# that holds registers, and twice as dense over the error counters, the row
+# timeout and the pass control, where late changes of function are likeliest.
+set spare_group {INVx2_ASAP7_75t_L NAND2xp5_ASAP7_75t_L NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L
+  NOR2xp33_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L
+  AO22x1_ASAP7_75t_L XOR2xp5_ASAP7_75t_L}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_pitch 12
+set spare_dense_pitch 6
+set spare_dense_registers {u_coef.counter* u_coef.row_timeout* u_ctrl.*}
