@@ -362,23 +362,98 @@ other        (none)               SLVERR
 ===========  ===========  ======  ==================================================================
 
 Error counters are 16 bits and stop at 65535. Writing a half of an error register clears
-that counter (the written value is ignored). If a count and a clear meet in one cycle, the
-clear wins and the count is lost.
+that counter (the written value is ignored). Whether a count that meets a clear of its counter
+in the same cycle is lost or kept depends on the release (section Releases). Section Counter
+timing gives the cycles in which counts and clears take effect.
 
 Top registers:
 
 =====  ============  ======  ======================================================
 word   name          access  content
 =====  ============  ======  ======================================================
-0      ID            RO      0x47A5_0001
+0      ID            RO      identifies the release, see Releases
 1      FRAME_SYNC    RO      frame_sync pulses since reset, 16 bits, wrapping
 2      FRAMES_OUT    RO      start-of-frame beats sent on stream 0, 16 bits, wrapping
 3      STALL         RW1C    cycles with the freeze active, 16 bits, saturating
 =====  ============  ======  ======================================================
 
+A write of bits 15:0 of STALL clears it in the same way as an error counter.
+
 A coefficient write takes effect at the next pixel that the partition starts, so a write
 during a frame changes the correction from an unspecified pixel on. Software writes
 coefficients between frames.
+
+Counter timing
+~~~~~~~~~~~~~~
+
+Counts and clears take effect at ``clk`` edges. Here cycle n is the ``clk`` cycle that ends
+with edge n, and a count and a clear meet when both take effect at the end of the same cycle.
+At the partition, a cycle in which ``lock_freeze_i`` is low is an advancing cycle.
+
+A clear takes effect at the end of the cycle given below. At the top, ``bvalid`` of the write
+rises at the end of cycle b. When the slave is idle and the later of the write's AW and W
+handshakes completes at the end of cycle h, b is h + 8.
+
+========================================  ===================
+write                                     clear at the end of
+========================================  ===================
+partition, strobed on its configuration   cycle w + 1
+bus (``cfg_``) in cycle w
+top, error counter                        cycle b - 1
+top, STALL                                cycle b - 4
+========================================  ===================
+
+At the partition, a count changes its counter at the end of the cycle given below. CRC and
+framing errors follow the link port. The other kinds come from the pipeline: each of them is
+registered at the end of an advancing cycle and reaches the counter at the end of the next
+cycle, frozen or not.
+
+=====================  ========================================================================
+count                  counter changes at the end of
+=====================  ========================================================================
+CRC error              cycle t + 3, where the packet's CRC word is taken in cycle t
+framing error          cycle t + 2, where the word that shows the error is taken in cycle t. A
+                       header that is bad and cuts a packet short counts twice, in cycles t + 2
+                       and t + 3
+saturated pixel        the first cycle in which ``pix_valid_o`` is high for the pixel
+seam parity error      the cycle after the second advancing cycle after the one in which the
+                       word is on its input. Errors found in the same cycle follow in later
+                       advancing cycles, one in each
+missing row r or       the cycle after the 21st advancing cycle before ``pix_valid_o`` rises for
+timeout of row r,      the first pixel of row r - 1, counting the cycle at whose end it rises
+r > 0                  as the first
+missing row 0          in a wait in which ``lock_fill_i`` rises, the cycle after the second
+                       advancing cycle after the first one in which ``lock_fill_i`` is high.
+                       When the gap pass fills the next frame's row 0, the cycle after the 23rd
+                       advancing cycle before ``pix_valid_o`` rises for the first pixel of row
+                       63, counted in the same way
+late packet            the cycle after the advancing cycle that follows the one at whose end the
+                       packet is dropped
+=====================  ========================================================================
+
+The partition checks the input of each seam side in the second advancing cycle after each one
+at whose end it loads its own output of that side, which is where a word from the facing
+partition arrives through the register between them.
+
+A late packet is dropped at the end of the first advancing cycle in which it is the oldest good
+packet held while the partition decides on a row: in the last four cycles of a pass that takes
+a row from the link, in a wait, and, for the next frame's row 0, over the span in which
+``lock_row0_ready_o`` can rise (partition interface, section Lockstep). In a wait the
+partition lowers ``lock_stall_o`` for one or two cycles at a time while a late packet is held,
+so that the freeze lets the packet be dropped. When a wait ends with a missing row or a
+timeout, ``lock_stall_o`` falls, and the counter changes at the end of the fifth cycle counted
+from the first one in which ``lock_freeze_i`` is low again, if it then stays low.
+
+At the top, link k reaches its partition through S register stages: three for link 4, two for
+links 5 and 6 and one for the others. A word of a packet other than its header, taken at the
+top port after at least two idle cycles on its link, is taken by the partition S cycles later,
+and the table above then applies with t counted at the partition. Other words can wait longer
+in the stages. The top shows neither the pixel bus nor the freeze, so the other kinds have no
+fixed cycle at its ports, but two of them count in runs. STALL counts at the end of every cycle
+in which the partitions' ``lock_freeze_i`` is high, which end with the edges from n + 2 on in
+section Freeze, so a clear during a freeze always meets a count. A partition finishes a pixel
+in every P-th advancing cycle, so while nothing is frozen a run of saturated pixels counts in
+every P-th cycle.
 
 Frame sync
 ----------
@@ -428,3 +503,17 @@ path and the store's writes. The requests are ORed into one register. If that re
 high after clock edge n, none of these registers changes at edge n+2 or later until it
 falls, and processing restarts at the second edge after it falls. The SRAMs make no access
 while frozen. The links keep receiving.
+
+Releases
+--------
+
+Releases 1.0 and 1.1 share one function. Release 1.2 differs from them in two points only:
+
+===================================  =========================  ===========================
+point                                releases 1.0 and 1.1       release 1.2
+===================================  =========================  ===========================
+``ID``                               0x47A5_0001                0x47A5_0002
+a count that meets a clear of its    the clear wins and the     the count is kept and the
+counter (the seven error counters    counter is 0               counter restarts at 1, also
+of each partition and STALL)                                    from 65535
+===================================  =========================  ===========================

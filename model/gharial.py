@@ -4,7 +4,7 @@ import numpy as np
 
 from correction import class_map, correct, operands, padded_window
 from links import COLUMNS, PLANES, ROWS, LinkReceiver, RowSource
-from registers import ModuleRegisters, PartitionRegisters
+from registers import EARLIER_RELEASE, ModuleRegisters, PartitionRegisters
 from streams import frame_beats
 
 CHIPS = ("A0", "A1", "A2", "A3", "B0", "B1", "B2", "B3")
@@ -65,12 +65,12 @@ def count_errors(registers, receiver, source, saturated):
 class Module:
     """The whole block: eight links in, two streams and the register map out."""
 
-    def __init__(self):
-        self.registers = ModuleRegisters()
+    def __init__(self, release=EARLIER_RELEASE):
+        self.registers = ModuleRegisters(release)
         self.leftover = []
 
-    def write(self, address, data, strobes=0xF):
-        return self.registers.write(address, data, strobes)
+    def write(self, address, data, strobes=0xF, counting=()):
+        return self.registers.write(address, data, strobes, counting)
 
     def read(self, address):
         return self.registers.read(address)
@@ -115,14 +115,14 @@ class Module:
 class Partition:
     """One partition alone, its seam outputs looped to its own inputs."""
 
-    def __init__(self, first_seam, last_seam):
+    def __init__(self, first_seam, last_seam, release=EARLIER_RELEASE):
         self.first_seam = first_seam
         self.last_seam = last_seam
-        self.registers = PartitionRegisters()
+        self.registers = PartitionRegisters(release)
         self.leftover = 0
 
-    def write(self, word, data):
-        if not self.registers.write(word, data):
+    def write(self, word, data, counting=()):
+        if not self.registers.write(word, data, counting=counting):
             raise ValueError("no partition register at word %d" % word)
 
     def read(self, word):

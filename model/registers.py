@@ -15,7 +15,13 @@ PARTITIONS = 8
 PARTITION_STRIDE = 0x400
 BROADCAST_BASE = 0x2000
 TOP_BASE = 0x3000
-ID_VALUE = 0x47A50001
+
+# Releases 1.0 and 1.1 share one function. Release 1.2 keeps a count that meets a clear
+# and has its own ID.
+RELEASES = ("1.0", "1.1", "1.2")
+EARLIER_RELEASE = "1.1"
+ID_VALUES = {"1.0": 0x47A50001, "1.1": 0x47A50001, "1.2": 0x47A50002}
+COUNT_KEPT_AT_CLEAR = {"1.0": False, "1.1": False, "1.2": True}
 
 OKAY = 0
 SLVERR = 2
@@ -27,6 +33,22 @@ ERROR_FIELDS = {
     ERR_PIPE: ("timeout", "saturated"),
     ERR_SEAM: ("seam_parity", None),
 }
+
+
+def checked_release(release):
+    if release not in RELEASES:
+        raise ValueError("unknown release %r, expected one of %s" % (release, ", ".join(RELEASES)))
+    return release
+
+
+def counter_step(value, count, clear, release=EARLIER_RELEASE):
+    """An error counter or STALL after one cycle, given whether it counts and is cleared in it."""
+    kept = COUNT_KEPT_AT_CLEAR[checked_release(release)]
+    if clear:
+        return 1 if count and kept else 0
+    if count:
+        return min(COUNTER_MAX, value + 1)
+    return value
 
 
 def coefficient_index(position_class, term, row, column):
@@ -62,7 +84,8 @@ def unpack_coefficients(words):
 
 
 class PartitionRegisters:
-    def __init__(self):
+    def __init__(self, release=EARLIER_RELEASE):
+        self.release = checked_release(release)
         self.coef = pack_coefficients(identity_coefficients())
         self.row_timeout = ROW_TIMEOUT_RESET
         self.counters = {name: 0 for fields in ERROR_FIELDS.values() for name in fields if name}
@@ -73,8 +96,22 @@ class PartitionRegisters:
     def count(self, name, amount):
         self.counters[name] = min(COUNTER_MAX, self.counters[name] + amount)
 
-    def write(self, word, data, halves=(True, True)):
-        """Configuration write of the halves given, True when the word exists."""
+    def write(self, word, data, halves=(True, True), counting=()):
+        """Configuration write of the halves given, True when the word exists.
+
+        counting names the error counters that count in the cycle in which the write takes
+        effect, so that a count which meets a clear follows the release.
+        """
+        unknown = sorted(set(counting) - set(self.counters))
+        if unknown:
+            raise ValueError("no error counter %s" % ", ".join(unknown))
+        cleared = set()
+        if word in ERROR_FIELDS:
+            cleared = {name for name, enabled in zip(ERROR_FIELDS[word], halves) if name and enabled}
+        for name in cleared | set(counting):
+            self.counters[name] = counter_step(self.counters[name], name in counting, name in cleared,
+                                               self.release)
+
         if word < COEF_WORDS:
             for half, enabled in enumerate(halves):
                 if enabled:
@@ -82,10 +119,6 @@ class PartitionRegisters:
                     self.coef[word] = (self.coef[word] & ~mask) | (data & mask)
             return True
         if word in ERROR_FIELDS:
-            for half, enabled in enumerate(halves):
-                name = ERROR_FIELDS[word][half]
-                if enabled and name:
-                    self.counters[name] = 0
             return True
         if word == ROW_TIMEOUT:
             if halves[0]:
@@ -111,22 +144,27 @@ class PartitionRegisters:
 class ModuleRegisters:
     """The AXI4-Lite register map. Addresses are byte addresses; bits 1:0 are ignored."""
 
-    def __init__(self):
-        self.partitions = [PartitionRegisters() for _ in range(PARTITIONS)]
+    def __init__(self, release=EARLIER_RELEASE):
+        self.release = checked_release(release)
+        self.partitions = [PartitionRegisters(release) for _ in range(PARTITIONS)]
         self.frame_sync = 0
         self.frames_out = 0
 
-    def write(self, address, data, strobes=0xF):
+    def write(self, address, data, strobes=0xF, counting=()):
+        """Write response. counting names the error counters of the partitions written that
+        count in the cycle in which the write takes effect."""
         halves = (strobes & 0x3 == 0x3, strobes & 0xC == 0xC)
         address &= 0x3FFC
         if address < BROADCAST_BASE:
             partition = self.partitions[address // PARTITION_STRIDE]
-            ok = partition.write((address % PARTITION_STRIDE) // 4, data, halves)
+            ok = partition.write((address % PARTITION_STRIDE) // 4, data, halves, counting)
             return OKAY if ok else SLVERR
         if address < BROADCAST_BASE + PARTITION_STRIDE:
             word = (address - BROADCAST_BASE) // 4
-            results = [partition.write(word, data, halves) for partition in self.partitions]
+            results = [partition.write(word, data, halves, counting) for partition in self.partitions]
             return OKAY if all(results) else SLVERR
+        if counting:
+            raise ValueError("counting is given for a write that reaches no partition")
         if address == TOP_BASE + 12:
             return OKAY
         if TOP_BASE <= address < TOP_BASE + 12:
@@ -146,6 +184,6 @@ class ModuleRegisters:
             return (data, OKAY) if ok else (0, SLVERR)
         if TOP_BASE <= address < TOP_BASE + 16:
             word = (address - TOP_BASE) // 4
-            values = (ID_VALUE, self.frame_sync & 0xFFFF, self.frames_out & 0xFFFF, None)
+            values = (ID_VALUES[self.release], self.frame_sync & 0xFFFF, self.frames_out & 0xFFFF, None)
             return values[word], OKAY
         return 0, SLVERR

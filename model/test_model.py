@@ -12,8 +12,9 @@ from gharial import Module, Partition, correct_alone, correct_module
 from links import (READY_DELAY, READY_LEAD, LinkReceiver, Packet, RowSource, gray_decode,
                    gray_encode, idle_entry, packet_entries, packet_words, row0_ready_cycle,
                    row_wait, word_entry)
-from registers import (OKAY, SLVERR, ModuleRegisters, PartitionRegisters,
-                       coefficient_index, pack_coefficients, unpack_coefficients)
+from registers import (ERR_LINK, ERR_PIPE, ERR_ROW, ERR_SEAM, ERROR_FIELDS, OKAY, RELEASES,
+                       SLVERR, ModuleRegisters, PartitionRegisters, coefficient_index,
+                       counter_step, pack_coefficients, unpack_coefficients)
 from streams import MODULE_ROWS, ROW_PIXELS, frame_beats, gap_rows, module_row, packet_beats
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -491,6 +492,133 @@ def test_broadcast_counters_and_errors():
     assert registers.read(0x3000) == (0x47A50001, OKAY)
     assert registers.read(0x3010) == (0, SLVERR)
     assert registers.read(0x0003) == registers.read(0x0000)
+
+
+# releases
+
+ID_OF_RELEASE = {"1.0": 0x47A50001, "1.1": 0x47A50001, "1.2": 0x47A50002}
+RESTART_OF_RELEASE = {"1.0": 0, "1.1": 0, "1.2": 1}
+
+
+def test_counter_step_by_release():
+    for release in RELEASES:
+        restart = RESTART_OF_RELEASE[release]
+        assert counter_step(7, count=True, clear=True, release=release) == restart
+        assert counter_step(0xFFFF, count=True, clear=True, release=release) == restart
+        assert counter_step(7, count=False, clear=True, release=release) == 0
+        assert counter_step(7, count=True, clear=False, release=release) == 8
+        assert counter_step(0xFFFF, count=True, clear=False, release=release) == 0xFFFF
+        assert counter_step(7, count=False, clear=False, release=release) == 7
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_count_meeting_a_clear_follows_the_release(release):
+    registers = PartitionRegisters(release)
+    for name in registers.counters:
+        registers.count(name, 5)
+    for word, names in ERROR_FIELDS.items():
+        for half, name in enumerate(names):
+            if name:
+                halves = (half == 0, half == 1)
+                assert registers.write(word, 0xFFFFFFFF, halves, counting=[name])
+                assert registers.counters[name] == RESTART_OF_RELEASE[release]
+    assert registers.read(ERR_SEAM) == (RESTART_OF_RELEASE[release], True)
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_clear_alone_and_count_beside_a_clear_of_the_other_half(release):
+    registers = PartitionRegisters(release)
+    registers.count("missing", 9)
+    registers.count("late", 4)
+    assert registers.write(ERR_ROW, 0, (True, False), counting=["late"])
+    assert registers.read(ERR_ROW) == (5 << 16, True)
+    assert registers.write(ERR_ROW, 0, (False, True))
+    assert registers.read(ERR_ROW) == (0, True)
+    assert registers.write(ERR_ROW, 0, (False, False), counting=["missing"])
+    assert registers.read(ERR_ROW) == (1, True)
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_count_at_the_limit_meeting_a_clear(release):
+    registers = PartitionRegisters(release)
+    registers.count("saturated", 70000)
+    registers.count("timeout", 70000)
+    assert registers.read(ERR_PIPE) == (0xFFFFFFFF, True)
+    assert registers.write(ERR_PIPE, 0, (False, True), counting=["saturated", "timeout"])
+    assert registers.read(ERR_PIPE) == (RESTART_OF_RELEASE[release] << 16 | 0xFFFF, True)
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_module_clears_by_address_and_broadcast(release):
+    model = Module(release)
+    restart = RESTART_OF_RELEASE[release]
+    for partition in model.registers.partitions:
+        partition.count("crc", 3)
+        partition.count("framing", 3)
+    assert model.write(0x0400 * 2 + 4 * ERR_LINK, 0, strobes=0x3, counting=["crc"]) == OKAY
+    assert model.read(0x0400 * 2 + 4 * ERR_LINK) == (3 << 16 | restart, OKAY)
+    assert model.read(0x0400 * 3 + 4 * ERR_LINK) == (3 << 16 | 3, OKAY)
+    assert model.write(0x2000 + 4 * ERR_LINK, 0, strobes=0xC, counting=["framing"]) == OKAY
+    for partition in range(8):
+        assert model.read(0x0400 * partition + 4 * ERR_LINK)[0] >> 16 == restart
+    with pytest.raises(ValueError):
+        model.write(0x3000 + 12, 0, counting=["crc"])
+    with pytest.raises(ValueError):
+        model.write(4 * ERR_LINK, 0, counting=["stall"])
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_id_by_release(release):
+    assert Module(release).read(0x3000) == (ID_OF_RELEASE[release], OKAY)
+    assert ModuleRegisters(release).read(0x3003) == (ID_OF_RELEASE[release], OKAY)
+
+
+def test_default_release_is_the_earlier_function():
+    assert Module().read(0x3000) == (0x47A50001, OKAY)
+    registers = PartitionRegisters()
+    registers.count("crc", 2)
+    registers.write(ERR_LINK, 0, (True, False), counting=["crc"])
+    assert registers.counters["crc"] == 0
+
+
+def test_unknown_release_is_refused():
+    for release in ("1.3", "2.0", "", None, 1.2):
+        with pytest.raises(ValueError):
+            ModuleRegisters(release)
+        with pytest.raises(ValueError):
+            PartitionRegisters(release)
+        with pytest.raises(ValueError):
+            Module(release)
+        with pytest.raises(ValueError):
+            Partition(True, True, release)
+        with pytest.raises(ValueError):
+            counter_step(0, False, False, release)
+    script = os.path.join(HERE, "make_cases.py")
+    result = subprocess.run([sys.executable, script, "--out", os.devnull, "--release", "1.3"],
+                            capture_output=True, text=True)
+    assert result.returncode == 2 and "invalid choice" in result.stderr
+
+
+def test_release_cases_differ_only_in_the_id(tmp_path):
+    script = os.path.join(HERE, "make_cases.py")
+    folders = {}
+    for release in ("1.1", "1.2"):
+        folders[release] = tmp_path / release
+        subprocess.run([sys.executable, script, "--out", str(folders[release]),
+                        "--release", release, "--only", "identity", "part_errors"],
+                       check=True, capture_output=True)
+    for case in ("identity", "part_errors"):
+        names = sorted(path.name for path in (folders["1.1"] / case).iterdir())
+        assert names == sorted(path.name for path in (folders["1.2"] / case).iterdir())
+        for name in names:
+            earlier = (folders["1.1"] / case / name).read_text().split()
+            later = (folders["1.2"] / case / name).read_text().split()
+            changed = [(old, new) for old, new in zip(earlier, later) if old != new]
+            if case == "identity" and name == "regs.mem":
+                assert changed == [("300047a50001", "300047a50002")]
+            else:
+                assert len(earlier) == len(later) and not changed
+    assert "1.2" in (folders["1.2"] / "GENERATED").read_text()
 
 
 # whole model
