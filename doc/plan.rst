@@ -617,3 +617,104 @@ repaired to 9 ps and 14 ps, setup after routing to 7 ps and 15 ps, and hold swap
 routing keep that setup margin. The scan-enable and test-mode trees, which case analysis
 hides from the repairs, are repaired once more on the global routes with their cases
 lifted.
+
+Release 1.2: spare cells and metal-only changes
+-----------------------------------------------
+
+Release 1.2 is built in two steps. Its base is the 1.45 GHz grade again, from the released
+RTL, with spare cells placed in both levels' base layers. A later change of function is then
+made on the base's routed databases in metal alone: spare cells take the new logic, and only
+the wires and vias up to M4 change. The outlines, pins and their order, macro placement, the
+power grid and the scan chains' count and ports stay as 1.1's, so the base drops into a chip
+in 1.1's place.
+
+Spare groups
+~~~~~~~~~~~~
+
+Spares come in groups of eleven gates and one tie cell:
+
+=================  =====  ===========================================================
+cell               count  used for
+=================  =====  ===========================================================
+``INVx2``          1      a factor in the other polarity, or a buffer for a long branch
+``NAND2xp5``       2      decodes, and the NAND form of a set or clear term
+``NOR2xp33``       2      decodes of inverted factors
+``AND2x2``         1      two factors of a term
+``OR2x2``          1      a set term alone, or two inverted factors
+``AO21x1``         1      a set term on a register's next state: D or (A and B)
+``OA21x2``         1      a clear term on a register's next state: D and (A or B)
+``AO22x1``         1      a two-way read multiplexer
+``XOR2xp5``        1      a parity, compare or toggle bit
+``TIELOx1``        1      drives every input of the group low
+=================  =====  ===========================================================
+
+A group builds a set or clear term of up to four factors on the next state of an existing
+register (two or three gates), a decode of up to four bits, or one bit of a two-way read
+multiplexer. All gates are of the low-threshold flavour, which is faster than the regular
+one and does not count against the 25% SLVT limit. The group holds no flip-flop. A spare
+flop would need a clock pin on a tree that the change may not touch and a place on a scan
+chain whose order is frozen, and outside the chains it would be untested. A change that
+needs new state therefore needs new base layers; the spares serve changes of next-state
+logic, decodes and read paths of the registers that exist.
+
+The tie cell's output net drives all 25 inputs of its group, and the outputs are left open.
+Tied inputs hold every gate at a constant, so spares draw only leakage, toggle never and
+take no part in timing. The flow sets dont_touch on the spares and their tie nets, so
+that no repair removes, resizes or buffers them.
+
+Placement and count
+~~~~~~~~~~~~~~~~~~~
+
+The placement stage adds the groups after the first global placement, when the registers
+have their places, and the legalizer puts each group into the rows beside its target. A
+group goes to the mean place of the registers in each square of the level's spare pitch
+that holds any register, so that spares follow the logic and none stand in the macros'
+halos or in empty space. A second set, at half the pitch, covers the registers where late
+changes of function are likeliest:
+
+=========  =====  ============================================  ======  ======  =====
+level      pitch  dense at half the pitch                       groups  gates   share
+=========  =====  ============================================  ======  ======  =====
+partition  12 um  error counters, row timeout, pass control     124     1,364   1.62%
+top        18 um  AXI4-Lite slave, lockstep, reset pipelines    285     3,135   2.30%
+=========  =====  ============================================  ======  ======  =====
+
+The share is of each level's cell area, without fill, and the limit is 3%. The uniform
+grid covers the configuration and error registers, the lanes, the reorder and window logic
+in the partition, and the link pipelines, seam registers, gap splitter and stream packers
+at the top, in proportion to where their registers lie. In the partition the pitch matches
+the spread of a lane's registers; at the top a 15 um pitch took 2.88% of the cell area,
+and its longer tree raised the clock transition at two partitions' clock pins to 61.8 ps,
+over the 60 ps target, so the top uses 18 um.
+
+A register then has a spare of every kind within about 1.5 pitches: 18 um in the partition
+and 27 um at the top. The spare's two wires, to its factor and to the register, add at
+most about 50 um of M2 to M4, about 11 fF, or 10 to 15 ps at SS with the gate, which a
+register's next-state path with 30 ps of slack can take. ``flow/check_spares.py`` measures the
+count, the share and, for each kind, the largest distance from a register to the nearest
+free spare; ``make check-spares-r12`` holds both levels to these limits before and after a
+change.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A change is written as a table of register bits, each with a set or clear term and its
+factors as expressions over registers and ports (``eco/r12/*.changes``). The mapping script
+simulates the level's routed netlist with random register and port values, finds for each
+factor a net that carries it or its complement, and takes the nearest group with the free
+gates that the term needs. It prefers nets routed on M1 to M4 alone, and groups the
+factors as the netlist carries them. It writes the rewiring as plain router commands. The
+ECO stage then frees each input from its group's tie net, connects it, routes the touched
+nets, and finishes as the flow's last stage does.
+
+The routing session holds every other wire: untouched nets become special wires, which the
+router cannot move, and the layers above M4 are closed by obstructions everywhere but on
+the kept shapes of the nets that gain a pin. The router therefore draws new wires on M2 to
+M4 only, with M1 and V1 at the pins. The new routes are then spliced into the base's
+routing, and every other net keeps its routing exactly. The splice fails if any wire or via
+above M4 would change. No cell is added, removed, moved or resized, fill included, and hold
+must be met with the spares and wires alone.
+
+The change costs the masks of M1 to M4 and their vias at most. V4 and everything above it
+(M5 and M6 in the partition, M5 to M7 at the top) are frozen, and the sign-off of the change
+holds them to the base's layout.
