@@ -16,9 +16,11 @@ equiv-part: BOXES =
 equiv-top: LEVEL = gharial_mas
 equiv-top: BOXES = gharial_part
 
-# EQUIV_NETLIST=FILE proves another netlist of the level, one target at a time
+# EQUIV_NETLIST=FILE proves another netlist of the level, one target at a time;
+# EQUIV_DESIGN and EQUIV_STAGES name another design file and its synthesis
 equiv-part equiv-top:
-	@python3 tools/equiv_job.py --level $(LEVEL) --layout $(BUILD)/$(LEVEL) --stages $(BUILD)/$(LEVEL)/synth/stages \
+	@python3 tools/equiv_job.py --level $(LEVEL) --layout $(BUILD)/$(LEVEL) \
+	  --stages $(or $(EQUIV_STAGES),$(BUILD)/$(LEVEL)/synth/stages) $(if $(EQUIV_DESIGN),--design $(EQUIV_DESIGN)) \
 	  --work $(EQUIV_OUT)/$(LEVEL) --platform $(PLATFORM_DIR) $(addprefix --box ,$(BOXES)) --synth "$(SYNTH)" \
 	  --threads $(EQUIV_THREADS) --mem-gb $(EQUIV_MEM_GB) --wall-s $(EQUIV_WALL_S) \
 	  $(if $(EQUIV_NETLIST),--netlist $(EQUIV_NETLIST))

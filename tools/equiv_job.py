@@ -175,6 +175,7 @@ def main():
     parser.add_argument("--layout", required=True, help="folder of the level's layout netlists")
     parser.add_argument("--netlist", help="netlist to prove, else final.v or place.v, whichever is newer")
     parser.add_argument("--stages", required=True, help="stages folder of the level's synthesis")
+    parser.add_argument("--design", help="design file of the reference, else designs/LEVEL.json")
     parser.add_argument("--work", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--box", action="append", default=[], help="hardened block, compared at its pins")
@@ -184,7 +185,8 @@ def main():
     parser.add_argument("--wall-s", type=int, default=3600)
     args = parser.parse_args()
 
-    with open(f"designs/{args.level}.json") as handle:
+    design_path = args.design or f"designs/{args.level}.json"
+    with open(design_path) as handle:
         design = json.load(handle)
 
     netlist = args.netlist
@@ -232,7 +234,7 @@ def main():
     reset_value = 0 if reset["active"] == "low" else 1
 
     lines = [
-        f"# {args.level}: {os.path.realpath(netlist)} against the RTL of designs/{args.level}.json",
+        f"# {args.level}: {os.path.realpath(netlist)} against the RTL of {design_path}",
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
         "  - ['in/net.v', 'in/ref.v.boxes']",
