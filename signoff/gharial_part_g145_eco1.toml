@@ -1,0 +1,120 @@
+include = "signoff/gharial_part_g145.limits.toml"
+name = "gharial_part_g145-eco1"
+design = "designs/gharial_part_g145_eco1.json"
+
+[files]
+synth = "build/r12/eco1_synth/gharial_part/gharial_part.v"
+def = "build/r12/gharial_part/eco1/final.def"
+gds = "build/r12/gharial_part/eco1/final.gds"
+
+# Release 1.2's change of function is made in metal alone on the base's routed
+# layout: the spare cells take it, and only M1 to M4 and their vias change.
+[frozen]
+start = "build/r12/gharial_part/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["V4", "M5", "V5", "M6"]
+reason = "a metal-only change of function on spare cells, which keeps the base layers and every mask above M4"
+
+# no cell added, removed, resized or moved
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gharial_part.g145_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gharial_part.g145_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the layout flow puts where a scan chain passes from one clock branch to another"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow, so the RTL ties scan_out low"
+
+# Port budgets of the grade's partition, which keep each interface's share of the
+# cycle at 1.35 GHz (constraints/gharial_part.g145_func.sdc).
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.186]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["link_*", "strap_*"]
+modes = ["func"]
+input_ns = [0.0, 0.307]
+output_ns = [0.0, 0.307]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["seam_*", "pix_*"]
+modes = ["func"]
+input_ns = [0.0, 0.447]
+output_ns = [0.0, 0.447]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["lock_freeze_i", "lock_run_i"]
+modes = ["func", "shift"]
+input_ns = [0.030, 0.320]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["lock_fill_i"]
+modes = ["func", "shift"]
+input_ns = [0.030, 0.390]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["lock_stall_o", "lock_row0_ready_o"]
+modes = ["func"]
+output_ns = [0.0, 0.480]
+load_ff = 4
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.372]
+output_ns = [0.0, 0.428]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# The grade keeps the pins of 1.0, so the table written from its layout must equal
+# the committed one.
+[[rebuilt]]
+committed = "doc/pins/gharial_part.txt"
+built = "build/r12/gharial_part/eco1/pins.txt"
