@@ -73,7 +73,8 @@
       "+test=reset_core",
       "+test=reset_axil",
       "+test=reset_min",
-      "+test=row_timeout"
+      "+test=row_timeout",
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",

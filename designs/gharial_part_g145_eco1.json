@@ -52,7 +52,8 @@
       "+test=part_saturate",
       "+test=part_seam_parity",
       "+test=part_reset",
-      "+test=part_row_timeout"
+      "+test=part_row_timeout",
+      "+test=part_counters"
     ]
   },
   "spec": "doc/interface.rst",
