@@ -155,6 +155,11 @@ class Level:
         return True
 
 
+def function_of(master):
+    """A cell's function without its drive and flavour, such as NOR2 for NOR2x1_ASAP7_75t_L."""
+    return re.sub(r"x(p)?\d+(p\d+)?$", "", master.split("_ASAP7")[0])
+
+
 def partitions(items):
     """Every way to split items into groups."""
     if not items:
@@ -178,6 +183,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--changes", required=True)
     parser.add_argument("--box", action="append", default=[], help="hardened block, whose outputs count as free inputs")
+    parser.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE",
+                        help="input port held at a value, such as scan_en=0 for the functional mode")
     parser.add_argument("--max-layer", default="M4")
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--tcl", required=True)
@@ -221,6 +228,11 @@ def main():
                     leaves[pins[pin]] = random_vector()
     for port in level.ports:
         leaves[port] = random_vector()
+    for setting in args.constant:
+        port, value = setting.split("=")
+        if port not in level.ports:
+            raise SystemExit(f"map_change: no input port {port}")
+        leaves[port] = MASK if int(value) else 0
     # macro outputs, which the parse takes for loads, drive what has no other driver
     for net in level.loads:
         if net not in level.drivers and net not in leaves:
@@ -276,7 +288,7 @@ def main():
             continue
         tie = f"spare_{match.group(1)}_low"
         if all(net == tie for pin, net in pins.items() if pin != "Y" and net):
-            groups.setdefault(int(match.group(1)), []).append((name, master.split("_ASAP7")[0]))
+            groups.setdefault(int(match.group(1)), []).append((name, function_of(master)))
 
     def reach(net):
         """Distance from the register to the nearest pin of a net."""
@@ -293,30 +305,30 @@ def main():
     # gate variants by action and number of factors: each input is a factor in the
     # polarity given, the output of an earlier gate, or the old next state
     variants = {
-        ("set", 1): [[("OR2x2", ("A", "B"), [(0, True), "D"])]],
-        ("set", 2): [[("AO21x1", ("A1", "A2", "B"), [(0, True), (1, True), "D"])]],
-        ("set", 3): [[("AND2x2", ("A", "B"), [(0, True), (1, True)]),
-                      ("AO21x1", ("A1", "A2", "B"), ["G0", (2, True), "D"])],
-                     [("NOR2xp33", ("A", "B"), [(0, False), (1, False)]),
-                      ("AO21x1", ("A1", "A2", "B"), ["G0", (2, True), "D"])]],
-        ("set", 4): [[("AND2x2", ("A", "B"), [(0, True), (1, True)]),
-                      ("NOR2xp33", ("A", "B"), [(2, False), (3, False)]),
-                      ("AO21x1", ("A1", "A2", "B"), ["G0", "G1", "D"])],
-                     [("NOR2xp33", ("A", "B"), [(0, False), (1, False)]),
-                      ("NOR2xp33", ("A", "B"), [(2, False), (3, False)]),
-                      ("AO21x1", ("A1", "A2", "B"), ["G0", "G1", "D"])]],
-        ("clear", 1): [[("AND2x2", ("A", "B"), [(0, False), "D"])]],
-        ("clear", 2): [[("OA21x2", ("A1", "A2", "B"), [(0, False), (1, False), "D"])]],
-        ("clear", 3): [[("NAND2xp5", ("A", "B"), [(0, True), (1, True)]),
-                        ("OA21x2", ("A1", "A2", "B"), ["G0", (2, False), "D"])],
-                       [("OR2x2", ("A", "B"), [(0, False), (1, False)]),
-                        ("OA21x2", ("A1", "A2", "B"), ["G0", (2, False), "D"])]],
-        ("clear", 4): [[("NAND2xp5", ("A", "B"), [(0, True), (1, True)]),
-                        ("NAND2xp5", ("A", "B"), [(2, True), (3, True)]),
-                        ("OA21x2", ("A1", "A2", "B"), ["G0", "G1", "D"])],
-                       [("OR2x2", ("A", "B"), [(0, False), (1, False)]),
-                        ("NAND2xp5", ("A", "B"), [(2, True), (3, True)]),
-                        ("OA21x2", ("A1", "A2", "B"), ["G0", "G1", "D"])]],
+        ("set", 1): [[("OR2", ("A", "B"), [(0, True), "D"])]],
+        ("set", 2): [[("AO21", ("A1", "A2", "B"), [(0, True), (1, True), "D"])]],
+        ("set", 3): [[("AND2", ("A", "B"), [(0, True), (1, True)]),
+                      ("AO21", ("A1", "A2", "B"), ["G0", (2, True), "D"])],
+                     [("NOR2", ("A", "B"), [(0, False), (1, False)]),
+                      ("AO21", ("A1", "A2", "B"), ["G0", (2, True), "D"])]],
+        ("set", 4): [[("AND2", ("A", "B"), [(0, True), (1, True)]),
+                      ("NOR2", ("A", "B"), [(2, False), (3, False)]),
+                      ("AO21", ("A1", "A2", "B"), ["G0", "G1", "D"])],
+                     [("NOR2", ("A", "B"), [(0, False), (1, False)]),
+                      ("NOR2", ("A", "B"), [(2, False), (3, False)]),
+                      ("AO21", ("A1", "A2", "B"), ["G0", "G1", "D"])]],
+        ("clear", 1): [[("AND2", ("A", "B"), [(0, False), "D"])]],
+        ("clear", 2): [[("OA21", ("A1", "A2", "B"), [(0, False), (1, False), "D"])]],
+        ("clear", 3): [[("NAND2", ("A", "B"), [(0, True), (1, True)]),
+                        ("OA21", ("A1", "A2", "B"), ["G0", (2, False), "D"])],
+                       [("OR2", ("A", "B"), [(0, False), (1, False)]),
+                        ("OA21", ("A1", "A2", "B"), ["G0", (2, False), "D"])]],
+        ("clear", 4): [[("NAND2", ("A", "B"), [(0, True), (1, True)]),
+                        ("NAND2", ("A", "B"), [(2, True), (3, True)]),
+                        ("OA21", ("A1", "A2", "B"), ["G0", "G1", "D"])],
+                       [("OR2", ("A", "B"), [(0, False), (1, False)]),
+                        ("NAND2", ("A", "B"), [(2, True), (3, True)]),
+                        ("OA21", ("A1", "A2", "B"), ["G0", "G1", "D"])]],
     }
 
     lines = []
@@ -343,7 +355,8 @@ def main():
         def carriers(vector):
             found = {}
             for polarity, signature in ((True, vector), (False, ~vector & MASK)):
-                nets = [net for net in by_signature.get(signature, []) if net != old_d and net in level.drivers]
+                nets = [net for net in by_signature.get(signature, [])
+                        if net != old_d and net in level.drivers and not level.drivers[net][0].startswith("spare_")]
                 low = [net for net in nets if level.low(net)]
                 if low or nets:
                     found[polarity] = min((reach(net), net) for net in (low or nets))
@@ -392,7 +405,7 @@ def main():
                 found[index] = (1, best[(index, not polarity)][0], best[(index, not polarity)][1], not polarity)
 
         needed = [gate[0] for gate in template]
-        needed += ["INVx2" for index, (_, _, _, polarity) in found.items() if polarity != wanted[index]]
+        needed += ["INV" for index, (_, _, _, polarity) in found.items() if polarity != wanted[index]]
         group = min((group for group, free in groups.items()
                      if all(sum(1 for _, cell in free if cell == kind) >= needed.count(kind) for kind in set(needed))),
                     key=lambda group: distance(level.places[f"spare_{group}_0"], target))
@@ -405,11 +418,11 @@ def main():
         inputs = {}
         for index, (_, _, net, polarity) in found.items():
             if polarity != wanted[index]:
-                inverter = take(group, "INVx2")
+                inverter = take(group, "INV")
                 inverted = f"{args.prefix}_{count}_not{index}"
                 attach(net, f"{inverter}/A")
                 block.extend([f"make_net {inverted}", f"connect_pin {inverted} {inverter}/Y"])
-                table.append((register, inverter, "INVx2", net))
+                table.append((register, inverter, level.cells[inverter][0], net))
                 net = inverted
             inputs[index] = net
         outputs = []
@@ -428,7 +441,7 @@ def main():
             output = f"{args.prefix}_{count}_g{number}"
             block.extend([f"make_net {output}", f"connect_pin {output} {gate}/Y"])
             outputs.append(output)
-            table.append((register, gate, kind, " ".join(used)))
+            table.append((register, gate, level.cells[gate][0], " ".join(used)))
         block.extend([f"disconnect_pin {old_d} {{{instance}/D}}", f"connect_pin {outputs[-1]} {{{instance}/D}}"])
         lines.extend(block + [""])
 

@@ -49,6 +49,9 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} {
+    if {![dict exists $kept [$net getName]]} {
+      $net setSpecial
+    }
     continue
   }
   $shapes begin $wire

@@ -100,3 +100,18 @@ handoff-r12: eco1-r12
 	  HANDOFF_SIGNOFF_PART=$(R12_BUILD)/signoff/gharial_part_eco1/report.json \
 	  HANDOFF_SIGNOFF_TOP=$(R12_BUILD)/signoff/gharial_mas_eco1/report.json \
 	  $(foreach level,gharial_part gharial_mas,$(R12_BUILD)/handoff/r12/$(level)/manifest.txt)
+
+# CI: the patched copy, the lock and design checks of the four configurations,
+# and the patched unit benches
+r12_configs := gharial_part_g145_spares gharial_mas_g145_spares gharial_part_g145_eco1 gharial_mas_g145_eco1
+
+ci: ci-r12
+ci-r12:
+	$(r12_make) eco1-src
+	@failed=""; \
+	for config in $(r12_configs); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --only lock,design --out $(R12_BUILD)/signoff/ci_$$config \
+	    || failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL ci-r12:$$failed"; exit 1; fi
+	$(r12_make) unit-r12
