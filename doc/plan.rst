@@ -638,24 +638,28 @@ cell               count  used for
 =================  =====  ===========================================================
 ``INVx2``          1      a factor in the other polarity, or a buffer for a long branch
 ``NAND2xp5``       2      decodes, and the NAND form of a set or clear term
-``NOR2xp33``       2      decodes of inverted factors
+``NOR2x1``         2      decodes of inverted factors
 ``AND2x2``         1      two factors of a term
 ``OR2x2``          1      a set term alone, or two inverted factors
 ``AO21x1``         1      a set term on a register's next state: D or (A and B)
 ``OA21x2``         1      a clear term on a register's next state: D and (A or B)
 ``AO22x1``         1      a two-way read multiplexer
-``XOR2xp5``        1      a parity, compare or toggle bit
+``XOR2x2``         1      a parity, compare or toggle bit
 ``TIELOx1``        1      drives every input of the group low
 =================  =====  ===========================================================
 
 A group builds a set or clear term of up to four factors on the next state of an existing
 register (two or three gates), a decode of up to four bits, or one bit of a two-way read
 multiplexer. All gates are of the low-threshold flavour, which is faster than the regular
-one and does not count against the 25% SLVT limit. The group holds no flip-flop. A spare
-flop would need a clock pin on a tree that the change may not touch and a place on a scan
-chain whose order is frozen, and outside the chains it would be untested. A change that
-needs new state therefore needs new base layers; the spares serve changes of next-state
-logic, decodes and read paths of the registers that exist.
+one and does not count against the 25% SLVT limit. The NOR and XOR gates are taken at the
+larger drive, since at the smallest a NOR2 reaches 110 ps of slew at about 14 um of wire,
+less than the distance to the nearest group.
+
+The group holds no flip-flop. A spare flop could be clocked from the tree and stitched into
+a chain in the base, with its input tied, and a change would then move only wires; the
+base keeps none, so a change that needs new state, such as a sticky flag or a count
+delayed by a cycle, needs new base layers. The spares serve changes of next-state logic,
+decodes and read paths of the registers that exist.
 
 The tie cell's output net drives all 25 inputs of its group, and the outputs are left open.
 Tied inputs hold every gate at a constant, so spares draw only leakage, toggle never and
@@ -679,7 +683,8 @@ partition  12 um  error counters, row timeout, pass control     124     1,364   
 top        18 um  AXI4-Lite slave, lockstep, reset pipelines    285     3,135   2.30%
 =========  =====  ============================================  ======  ======  =====
 
-The share is of each level's cell area, without fill, and the limit is 3%. The uniform
+The share is of each level's cell area, tie cells counted with the spares and fill, tap and
+decap cells left out, and the limit is 3%. The uniform
 grid covers the configuration and error registers, the lanes, the reorder and window logic
 in the partition, and the link pipelines, seam registers, gap splitter and stream packers
 at the top, in proportion to where their registers lie. In the partition the pitch matches
@@ -688,12 +693,16 @@ and its longer tree raised the clock transition at two partitions' clock pins to
 over the 60 ps target, so the top uses 18 um.
 
 A register then has a spare of every kind within about 1.5 pitches: 18 um in the partition
-and 27 um at the top. The spare's two wires, to its factor and to the register, add at
-most about 50 um of M2 to M4, about 11 fF, or 10 to 15 ps at SS with the gate, which a
-register's next-state path with 30 ps of slack can take. ``flow/check_spares.py`` measures the
-count, the share and, for each kind, the largest distance from a register to the nearest
-free spare; ``make check-spares-r12`` holds both levels to these limits before and after a
-change.
+and 27 um at the top. A set or clear term in front of a register's input takes four wires
+of that length (the old next state to the group, the group's output back to the register,
+and two factors), about 70 um of M2 to M4 in the partition and 100 um at the top. At SS the
+AO21 and its wire then add about 40 to 50 ps, and the old next-state driver, which now
+drives the longer wire, up to 25 to 40 ps more: a changed bit's path grows by about 70 ps
+in the partition and 90 ps at the top. A change therefore needs that much setup slack on
+the changed registers, or a nearer group; the change's own sign-off judges its timing and
+slew. ``flow/check_spares.py`` measures the count, the share and, for each kind, the largest
+distance from a register to the nearest free spare; ``make check-spares-r12`` holds both
+levels to these limits before and after a change.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
@@ -703,7 +712,12 @@ factors as expressions over registers and ports (``eco/r12/*.changes``). The map
 simulates the level's routed netlist with random register and port values, finds for each
 factor a net that carries it or its complement, and takes the nearest group with the free
 gates that the term needs. It prefers nets routed on M1 to M4 alone, and groups the
-factors as the netlist carries them. It writes the rewiring as plain router commands. The
+factors as the netlist carries them. The test inputs are held inactive, each fifth of the
+patterns draws its bits with another probability (1/32 to 31/32), and compared words are
+drawn toward the values they are compared with, so that a rare factor still takes both
+values; a factor that stays constant is refused, and spare and tie nets are never taken.
+A match by simulation is not a proof: the changed netlist is proved equal to the patched
+RTL afterwards. The script writes the rewiring as plain router commands. The
 ECO stage then frees each input from its group's tie net, connects it, routes the touched
 nets, and finishes as the flow's last stage does.
 
@@ -712,8 +726,14 @@ router cannot move, and the layers above M4 are closed by obstructions everywher
 the kept shapes of the nets that gain a pin. The router therefore draws new wires on M2 to
 M4 only, with M1 and V1 at the pins. The new routes are then spliced into the base's
 routing, and every other net keeps its routing exactly. The splice fails if any wire or via
-above M4 would change. No cell is added, removed, moved or resized, fill included, and hold
+above M4 would change. The obstructions leave only 0.1 um round the kept nets' upper shapes
+and vias, too little for a new via, so a net whose factor lies on M5 or above is joined on
+M1 to M4 or not at all. A change that finds no route fails the stage. No cell is added, removed, moved or resized, fill included, and hold
 must be met with the spares and wires alone.
+
+The spares' tied inputs make their faults untestable in the base. Once a change uses
+spares, its scan patterns must be generated again from the changed netlist, and the scan
+shift simulation runs on every changed layout.
 
 The change costs the masks of M1 to M4 and their vias at most. V4 and everything above it
 (M5 and M6 in the partition, M5 to M7 at the top) are frozen, and the sign-off of the change
