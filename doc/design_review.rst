@@ -113,12 +113,13 @@ only the requirements and the plan. Run names are those of ``runs/release_1_2.rs
 ==  ===========================================================  ========  ==================================================================  ======================================================
 #   failing case                                                 severity  fix or reason for none                                               covered by
 ==  ===========================================================  ========  ==================================================================  ======================================================
-25  A set term in front of a register takes four wires, not      high      The NOR and XOR spares are taken at the larger drive (NOR2x1,       sign-off slack and slew of the change at every corner
-    two: about 70 um in the partition and 100 um at the top.               XOR2x2), and the base was built again with them (run r3). The plan  (runs e1 and e2), and the changed registers' paths in
-    The changed bit's path grows by about 70 to 90 ps, not 10              gives the reviewer's estimate: a change needs about 70 ps of setup  the run record
-    to 15 ps, and a NOR2xp33 reaches 110 ps of slew at 14 um,              slack in the partition and 90 ps at the top on the changed
-    under the 18 um to its nearest group.                                  registers, or a nearer group. The base keeps no such slack by
-                                                                           design: the change's own sign-off judges it.
+25  A set term in front of a register takes four wires, not      high      The plan gives the reviewer's estimate: a change needs about 70 ps  sign-off slack and slew of the change at every corner
+    two: about 70 um in the partition and 100 um at the top.               of setup slack in the partition and 90 ps at the top on the changed (runs e1 and e2), and the changed registers' paths in
+    The changed bit's path grows by about 70 to 90 ps, not 10              registers, or a nearer group, and the change's own sign-off judges  the run record; run r3 for the larger spares
+    to 15 ps, and a NOR2xp33 reaches 110 ps of slew at 14 um,              it. Every term ends in an AO21, OA21, AND2 or OR2, so the NOR2 and
+    under the 18 um to its nearest group.                                  XOR2 spares drive only nets inside their group. A base with NOR2x1
+                                                                           and XOR2x2 spares failed the top's flat timing (run r3), so the
+                                                                           smaller gates stay.
 26  A net that gains a pin may have its nearest shape on M5,     medium    The routing session closes every layer above M4 but a 0.1 um gap    the splice's check and the frozen layers of sign-off
     and joining it needs a new V4, which the freeze forbids.               round the kept nets' own upper shapes and vias, too little for a    (runs e1 and e2), the mask list of each change
                                                                            new via, and the splice fails on any change above M4. The mapping

@@ -638,22 +638,26 @@ cell               count  used for
 =================  =====  ===========================================================
 ``INVx2``          1      a factor in the other polarity, or a buffer for a long branch
 ``NAND2xp5``       2      decodes, and the NAND form of a set or clear term
-``NOR2x1``         2      decodes of inverted factors
+``NOR2xp33``       2      decodes of inverted factors
 ``AND2x2``         1      two factors of a term
 ``OR2x2``          1      a set term alone, or two inverted factors
 ``AO21x1``         1      a set term on a register's next state: D or (A and B)
 ``OA21x2``         1      a clear term on a register's next state: D and (A or B)
 ``AO22x1``         1      a two-way read multiplexer
-``XOR2x2``         1      a parity, compare or toggle bit
+``XOR2xp5``        1      a parity, compare or toggle bit
 ``TIELOx1``        1      drives every input of the group low
 =================  =====  ===========================================================
 
 A group builds a set or clear term of up to four factors on the next state of an existing
 register (two or three gates), a decode of up to four bits, or one bit of a two-way read
 multiplexer. All gates are of the low-threshold flavour, which is faster than the regular
-one and does not count against the 25% SLVT limit. The NOR and XOR gates are taken at the
-larger drive, since at the smallest a NOR2 reaches 110 ps of slew at about 14 um of wire,
-less than the distance to the nearest group.
+one and does not count against the 25% SLVT limit. The NOR2 and XOR2 spares are of the
+smallest drive, and a NOR2xp33 reaches 110 ps of slew at about 14 um of wire, less than the
+distance to the nearest group. A change therefore ends every term in an AO21, OA21, AND2
+or OR2, which drive the wire to the register, and uses the NOR2 and XOR2 spares only for
+nets inside their group. A base with NOR2x1 and XOR2x2 spares, 9% more spare area, moved
+the top's placement and tree enough to fail its flat timing (run r3), so the base keeps
+the smaller gates.
 
 The group holds no flip-flop. A spare flop could be clocked from the tree and stitched into
 a chain in the base, with its input tied, and a change would then move only wires; the
