@@ -115,10 +115,10 @@ only the requirements and the plan. Run names are those of ``runs/release_1_2.rs
 ==  ===========================================================  ========  ==================================================================  ======================================================
 25  A set term in front of a register takes four wires, not      high      The plan gives the reviewer's estimate: a change needs about 70 ps  sign-off slack and slew of the change at every corner
     two: about 70 um in the partition and 100 um at the top.               of setup slack in the partition and 90 ps at the top on the changed (runs e1 and e2), and the changed registers' paths in
-    The changed bit's path grows by about 70 to 90 ps, not 10              registers, or a nearer group, and the change's own sign-off judges  the run record; run r3 for the larger spares
+    The changed bit's path grows by about 70 to 90 ps, not 10              registers, or a nearer group, and the change's own sign-off judges  the run record; run s4 for the larger spares
     to 15 ps, and a NOR2xp33 reaches 110 ps of slew at 14 um,              it. Every term ends in an AO21, OA21, AND2 or OR2, so the NOR2 and
     under the 18 um to its nearest group.                                  XOR2 spares drive only nets inside their group. A base with NOR2x1
-                                                                           and XOR2x2 spares failed the top's flat timing (run r3), so the
+                                                                           and XOR2x2 spares failed the top's flat timing (run s4), so the
                                                                            smaller gates stay.
 26  A net that gains a pin may have its nearest shape on M5,     medium    The routing session closes every layer above M4 but a 0.1 um gap    the splice's check and the frozen layers of sign-off
     and joining it needs a new V4, which the freeze forbids.               round the kept nets' own upper shapes and vias, too little for a    (runs e1 and e2), the mask list of each change

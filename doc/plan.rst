@@ -656,7 +656,7 @@ smallest drive, and a NOR2xp33 reaches 110 ps of slew at about 14 um of wire, le
 distance to the nearest group. A change therefore ends every term in an AO21, OA21, AND2
 or OR2, which drive the wire to the register, and uses the NOR2 and XOR2 spares only for
 nets inside their group. A base with NOR2x1 and XOR2x2 spares, 9% more spare area, moved
-the top's placement and tree enough to fail its flat timing (run r3), so the base keeps
+the top's placement and tree enough to fail its flat timing (run s4), so the base keeps
 the smaller gates.
 
 The group holds no flip-flop. A spare flop could be clocked from the tree and stitched into
@@ -694,7 +694,7 @@ in the partition, and the link pipelines, seam registers, gap splitter and strea
 at the top, in proportion to where their registers lie. In the partition the pitch matches
 the spread of a lane's registers; at the top a 15 um pitch took 2.88% of the cell area,
 and its longer tree raised the clock transition at two partitions' clock pins to 61.8 ps,
-over the 60 ps target, so the top uses 18 um.
+over the 60 ps target (run s1), so the top uses 18 um (runs s2 and s5).
 
 A register then has a spare of every kind within about 1.5 pitches: 18 um in the partition
 and 27 um at the top. A set or clear term in front of a register's input takes four wires
