@@ -114,23 +114,24 @@ only the requirements and the plan. Run names are those of ``runs/release_1_2.rs
 #   failing case                                                 severity  fix or reason for none                                               covered by
 ==  ===========================================================  ========  ==================================================================  ======================================================
 25  A set term in front of a register takes four wires, not      high      The plan gives the reviewer's estimate: a change needs about 70 ps  sign-off slack and slew of the change at every corner
-    two: about 70 um in the partition and 100 um at the top.               of setup slack in the partition and 90 ps at the top on the changed (runs e1 and e2), and the changed registers' paths in
-    The changed bit's path grows by about 70 to 90 ps, not 10              registers, or a nearer group, and the change's own sign-off judges  the run record; run s4 for the larger spares
-    to 15 ps, and a NOR2xp33 reaches 110 ps of slew at 14 um,              it. Every term ends in an AO21, OA21, AND2 or OR2, so the NOR2 and
-    under the 18 um to its nearest group.                                  XOR2 spares drive only nets inside their group. A base with NOR2x1
-                                                                           and XOR2x2 spares failed the top's flat timing (run s4), so the
-                                                                           smaller gates stay.
+    two: about 70 um in the partition and 100 um at the top.               of setup slack in the partition and 90 ps at the top on the         (runs e1 and e2), the changed registers' paths in the
+    The changed bit's path grows by about 70 to 90 ps, not 10              changed registers, or a nearer group, and the change's own          run record, and run s4
+    to 15 ps, and a NOR2xp33 reaches 110 ps of slew at 14 um,              sign-off judges it. Every term ends in an AO21, OA21, AND2 or OR2,
+    under the 18 um to its nearest group.                                  so the NOR2 and XOR2 spares drive only nets inside their group. A
+                                                                           base with NOR2x1 and XOR2x2 spares failed the top's flat timing
+                                                                           (run s4), so the smaller gates stay.
 26  A net that gains a pin may have its nearest shape on M5,     medium    The routing session closes every layer above M4 but a 0.1 um gap    the splice's check and the frozen layers of sign-off
     and joining it needs a new V4, which the freeze forbids.               round the kept nets' own upper shapes and vias, too little for a    (runs e1 and e2), the mask list of each change
                                                                            new via, and the splice fails on any change above M4. The mapping
-                                                                           prefers nets routed on M1 to M4 alone. A route that cannot be found
-                                                                           fails the stage; no ECO wire can cross a partition at the top.
+                                                                           prefers nets routed on M1 to M4 alone. A route that cannot be
+                                                                           found fails the stage; no ECO wire can cross a partition at the
+                                                                           top.
 27  The top's groups follow area, not logic: the L holds half    medium    None in this base. The 3% limit leaves room for about 90 more       ``make check-spares-r12`` (distance per kind)
     the logic in about 40 squares, so a 16-bit change there                groups at the top; weighting the groups by register count is left
     takes groups spread over about 75 um.                                  for a later base. The distance limit of 27 um holds everywhere.
 28  Matching nets by random simulation can take a rare factor    medium    Test inputs are held inactive, the patterns are drawn at five       equivalence of each changed netlist to the patched RTL
-    for a constant and match it to a tie net, and random test              densities and compared words toward their values, a factor that     and to its synthesis (``make equiv-r12``), and sign-off's
-    inputs change clock-gate enables.                                      stays constant is refused, spare and tie nets are never taken, and  equiv and rtl checks (runs e1 and e2)
+    for a constant and match it to a tie net, and random test              densities and compared words toward their values, a factor that     and to its synthesis (``make equiv-r12``), and
+    inputs change clock-gate enables.                                      stays constant is refused, spare and tie nets are never taken, and  sign-off's equiv and rtl checks (runs e1 and e2)
                                                                            the whole change is proved afterwards.
 29  The reason for holding no spare flop is wrong: a flop can    medium    The plan gives the reason as it is: the base keeps none, so a       the plan's text
     be clocked and stitched into a chain in the base, and a                change that needs new state needs new base layers.
@@ -138,7 +139,7 @@ only the requirements and the plan. Run names are those of ``runs/release_1_2.rs
 30  The area shares cannot be recomputed, since their            low       The plan names the denominator: cell area without fill, tap and     ``make check-spares-r12``
     denominator is not given, and tie cells may or may not                 decap cells, with the tie cells counted as spares.
     count.
-31  The spares' faults in the base, and testing after a          low       The plan says that the spares' faults are untestable in the base,   the scan shift on both changed layouts
-    change, are not covered.                                               that patterns are generated again after a change, and that the      (``make checks-r12-eco``)
+31  The spares' faults in the base, and testing after a change,  low       The plan says that the spares' faults are untestable in the base,   the scan shift on both changed layouts (``make
+    are not covered.                                                       that patterns are generated again after a change, and that the      checks-r12-eco``)
                                                                            scan shift simulation runs on every changed layout.
 ==  ===========================================================  ========  ==================================================================  ======================================================
