@@ -10,6 +10,7 @@ writes the connections as router commands, and a table of what it used.
 """
 
 import argparse
+import itertools
 import random
 import re
 import sys
@@ -141,6 +142,13 @@ class Level:
                 raise SystemExit(f"map_change: {len(waiting)} gates form a loop or miss a driver")
             pending = waiting
         return values
+
+    def weak(self, net):
+        """A net driven by a register's output or by a gate of drive under 2, which a
+        branch to a distant spare can slow beyond the slew limit."""
+        name, pin = self.drivers[net]
+        master = self.cells[name][0]
+        return bool(SEQUENTIAL.match(master) or re.search(r"x(p\d+|1|1p\d+)_", master))
 
     def low(self, net):
         used = self.layers.get(net)
@@ -357,13 +365,15 @@ def main():
             for polarity, signature in ((True, vector), (False, ~vector & MASK)):
                 nets = [net for net in by_signature.get(signature, [])
                         if net != old_d and net in level.drivers and not level.drivers[net][0].startswith("spare_")]
-                low = [net for net in nets if level.low(net)]
-                if low or nets:
-                    found[polarity] = min((reach(net), net) for net in (low or nets))
+                if nets:
+                    found[polarity] = min((reach(net), net) for net in nets
+                                          if (level.weak(net), not level.low(net)) ==
+                                          min((level.weak(other), not level.low(other)) for other in nets))
             return found
 
         # Nets routed above the allowed layers are taken last, since the branch to
-        # a new pin may not reach their upper wires; then the fewest gates win.
+        # a new pin may not reach their upper wires, then nets with a weak driver;
+        # then the fewest gates win.
         choice = None
         for grouping in partitions(list(range(len(atoms)))):
             if (action, len(grouping)) not in variants:
@@ -381,7 +391,10 @@ def main():
                 high = sum(1 for index in range(len(grouping))
                            if not any(level.low(best[(index, polarity)][1])
                                       for polarity in (True, False) if (index, polarity) in best))
-                key = (high, len(grouping), sum(item[0] for item in best.values()))
+                weak = sum(1 for index in range(len(grouping))
+                           if all(level.weak(best[(index, polarity)][1])
+                                  for polarity in (True, False) if (index, polarity) in best))
+                key = (high, weak, len(grouping), sum(item[0] for item in best.values()))
                 if choice is None or key < choice[2]:
                     choice = (grouping, best, key)
         if choice is None:
@@ -390,12 +403,21 @@ def main():
         factors = [" & ".join(factors[member] for member in members) for members in grouping]
 
         # the variant that needs the fewest inverters, then the shortest reach
-        def cost(template):
+        def cost(template, best):
             wanted = [item for gate in template for item in gate[2] if isinstance(item, tuple)]
+            taken = [best.get(item, best.get((item[0], not item[1]))) for item in wanted]
             inverters = sum(1 for item in wanted if item not in best)
-            return (inverters, sum(best.get(item, best.get((item[0], not item[1]), (0, "")))[0] for item in wanted))
+            return (sum(1 for item in taken if level.weak(item[1])), inverters, sum(item[0] for item in taken))
 
-        template = min(variants[(action, len(factors))], key=cost)
+        # the factors may take the template's inputs in any order
+        options = []
+        for order in itertools.permutations(range(len(factors))):
+            ordered = {(slot, polarity): best[(group, polarity)]
+                       for slot, group in enumerate(order) for polarity in (True, False) if (group, polarity) in best}
+            for template in variants[(action, len(factors))]:
+                options.append((cost(template, ordered), order, template, ordered))
+        _, order, template, best = min(options, key=lambda option: option[0])
+        factors = [factors[group] for group in order]
         wanted = {item[0]: item[1] for gate in template for item in gate[2] if isinstance(item, tuple)}
         found = {}
         for index, polarity in wanted.items():

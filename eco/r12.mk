@@ -49,6 +49,8 @@ $(ECO1_SYNTH)/gharial_mas/gharial_mas.v: $(R12_SRC)/patched $(TOP_SDC) tools/syn
 eco1-part: $(ECO1_PART)/final.odb $(ECO1_PART)/final.gds $(ECO1_PART)/final.png $(ECO1_PART)/reports/final_ss.rpt \
   $(ECO1_PART)/reports/final_ff.rpt $(ECO1_PART_VIEWS) $(ECO1_PART)/pins.txt $(ECO1_PART)/scan_chains.txt \
   $(ECO1_PART)/masks.txt
+	@if grep -h "(VIOLATED)" $(ECO1_PART)/reports/final_ss.rpt $(ECO1_PART)/reports/final_ff.rpt; then \
+	  echo "FAIL eco1-part: the change leaves the violations above"; exit 1; fi
 
 $(ECO1_PART)/changes.tcl: $(PART_OUT)/final.odb $(ECO_R12_DIR)/r12/gharial_part.changes $(ECO_R12_DIR)/map_change.py
 	@mkdir -p $(dir $@)
@@ -105,6 +107,8 @@ $(ECO1_PART)/masks.txt: $(ECO1_PART)/final.odb $(ECO_R12_DIR)/splice_routes.py
 eco1-top: $(ECO1_TOP)/final.odb $(ECO1_TOP)/final.gds $(ECO1_TOP)/final.png $(ECO1_TOP)/reports/final_ss.rpt \
   $(ECO1_TOP)/reports/final_ff.rpt $(foreach corner,ss tt ff,$(ECO1_TOP)/abstract/gharial_mas_$(corner).lib) \
   $(ECO1_TOP)/pins.txt $(ECO1_TOP)/scan_chains.txt $(ECO1_TOP)/masks.txt
+	@if grep -h "(VIOLATED)" $(ECO1_TOP)/reports/final_ss.rpt $(ECO1_TOP)/reports/final_ff.rpt; then \
+	  echo "FAIL eco1-top: the change leaves the violations above"; exit 1; fi
 
 $(ECO1_TOP)/changes.tcl: $(TOP_OUT)/final.odb $(ECO_R12_DIR)/r12/gharial_mas.changes $(ECO_R12_DIR)/map_change.py
 	@mkdir -p $(dir $@)
