@@ -86,3 +86,30 @@ gharial_part_g145,setup_slack_ns,0.010016
 gharial_part_g145,synth_cells,39927
 gharial_part_g145,timed_endpoints,26546
 gharial_part_g145,wire_length_um,279864
+gharial_part_g145-eco1,bench_cycles,65210
+gharial_part_g145-eco1,cell_area_um2,7349.05
+gharial_part_g145-eco1,core_area_um2,12218.6
+gharial_part_g145-eco1,die_area_um2,12994.9
+gharial_part_g145-eco1,eco_cells_changed,0
+gharial_part_g145-eco1,excepted_endpoints,8226
+gharial_part_g145-eco1,exceptions,4
+gharial_part_g145-eco1,hold_slack_ns,0.011124
+gharial_part_g145-eco1,period_ns,0.6896
+gharial_part_g145-eco1,power_mw,64.7582
+gharial_part_g145-eco1,setup_slack_ns,0.0093
+gharial_part_g145-eco1,synth_cells,39716
+gharial_part_g145-eco1,timed_endpoints,26546
+gharial_part_g145-eco1,wire_length_um,280379
+gharial_part_g145-spares,bench_cycles,67197
+gharial_part_g145-spares,cell_area_um2,7349.05
+gharial_part_g145-spares,core_area_um2,12218.6
+gharial_part_g145-spares,die_area_um2,12994.9
+gharial_part_g145-spares,excepted_endpoints,8226
+gharial_part_g145-spares,exceptions,4
+gharial_part_g145-spares,hold_slack_ns,0.011124
+gharial_part_g145-spares,period_ns,0.6896
+gharial_part_g145-spares,power_mw,64.7573
+gharial_part_g145-spares,setup_slack_ns,0.009684
+gharial_part_g145-spares,synth_cells,39927
+gharial_part_g145-spares,timed_endpoints,26546
+gharial_part_g145-spares,wire_length_um,280237
