@@ -720,6 +720,9 @@ factors as the netlist carries them. The test inputs are held inactive, each fif
 patterns draws its bits with another probability (1/32 to 31/32), and compared words are
 drawn toward the values they are compared with, so that a rare factor still takes both
 values; a factor that stays constant is refused, and spare and tie nets are never taken.
+A net driven by a register or by a gate of drive under 2 is taken only where no other net
+carries the factor, since the wire to a distant spare can push it over the slew limit, and
+the change fails on any timing or slew violation in its final reports.
 A match by simulation is not a proof: the changed netlist is proved equal to the patched
 RTL afterwards. The script writes the rewiring as plain router commands. The
 ECO stage then frees each input from its group's tie net, connects it, routes the touched
