@@ -46,6 +46,22 @@ gharial_mas_g145,setup_slack_ns,0.004932
 gharial_mas_g145,synth_cells,55592
 gharial_mas_g145,timed_endpoints,49388
 gharial_mas_g145,wire_length_um,704565
+gharial_mas_g145-spares,bench_cycles,122112
+gharial_mas_g145-spares,bench_frame_cycles,25714
+gharial_mas_g145-spares,cell_area_um2,11936.6
+gharial_mas_g145-spares,core_area_um2,188884
+gharial_mas_g145-spares,die_area_um2,190767
+gharial_mas_g145-spares,excepted_endpoints,15052
+gharial_mas_g145-spares,exceptions,7
+gharial_mas_g145-spares,frames_per_second,56389.5
+gharial_mas_g145-spares,hold_slack_ns,0.011065
+gharial_mas_g145-spares,max_delays_ns,21.3792
+gharial_mas_g145-spares,period_ns,0.6896
+gharial_mas_g145-spares,power_mw,575.417
+gharial_mas_g145-spares,setup_slack_ns,0.019584
+gharial_mas_g145-spares,synth_cells,55464
+gharial_mas_g145-spares,timed_endpoints,49382
+gharial_mas_g145-spares,wire_length_um,695041
 gharial_part,bench_cycles,67197
 gharial_part,cell_area_um2,6820.83
 gharial_part,core_area_um2,12218.6
