@@ -316,3 +316,38 @@ The block's port budgets are the same absolute figures as 1.0's, which the grade
 leaves less room around. A chip that holds 1.0's views swaps the grade's in with the same
 placement, pins and power connection, and times them at 689.6 ps with 10 ps of hold
 uncertainty. Its power and drop figures are estimates for the reasons given under Power.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.45 GHz grade with spare gates in its base layers and a change of
+function made on them in metal alone. ``make handoff-r12`` writes its folders to
+``build/r12/handoff/r12/``, with the same files as the grade's; their SDC files are the
+grade's, ``LEVEL.g145_func.sdc`` and ``LEVEL.g145_shift.sdc``, since the change keeps the
+grade's clocks and budgets.
+
+What release 1.2 changes, as the interface specification gives it under Releases:
+
+- a count that meets a clear of its counter in the same cycle restarts the counter at 1
+  instead of 0, for the seven error counters of each partition and for ``STALL``;
+- ``ID`` reads 0x47A5_0002, against 0x47A5_0001 in releases 1.0 and 1.1;
+- the masks of V1, M2, V2, M3, V3 and M4 at both levels. M1, V4 and every layer above it
+  (M5 and M6 in the partition, M5 to M7 at the block) are the base's, and so are every
+  cell and its place, fill included.
+
+What it keeps from 1.1:
+
+- the outlines, pins and pin orders, the supply pins and straps, the macros and the
+  partitions' places, and the scan chains' count and ports; the pin tables are the same
+  bytes as 1.1's;
+- the LEF footprints and obstructions. The change's LEF files hold the same lines as 1.1's,
+  but list the supply pins ahead of the signal pins, because the changed layout is read
+  back from DEF, which lists them first; the base's LEF files are the same bytes as 1.1's;
+- the clocks, budgets and timing targets of the grade.
+
+Its cell placement, clock trees, chain order and sizing are the base's own, not 1.1's, so
+its Liberty views, netlists, DEF, SPEF and GDS differ from 1.1's. The base holds 124 spare
+groups in each partition and 285 in the block's own logic, each of eleven gates and a tie
+cell with every input tied low and the outputs open; the change uses 15 of the
+partition's 1,364 spare gates and 4 of the block's 3,135. The netlists list the spares,
+free and used, since they are logic cells. A later change on this base can use those left.
