@@ -48,6 +48,16 @@ g14    gharial_mas   routing      +11.6      0.0         +7.0      317       0  
 g15    gharial_part  sign-off     +10.0      0.0         +11.6     n/a       0    8,642       ``release_1_1.rst``
 g16    gharial_mas   routing      +11.1      0.0         +10.4     391       0    n/a         ``g145_closure.rst``
 g17    gharial_mas   sign-off     +4.9       0.0         +11.6     432       0    116,037     ``release_1_1.rst``
+s1     gharial_mas   own checks   n/a        n/a         n/a       n/a       0    n/a         ``release_1_2.rst``
+s2     gharial_mas   own checks   +12.6      0.0         +8.9      4         0    116,300     ``release_1_2.rst``
+s3     gharial_mas   own checks   +8.3       0.0         +10.0     n/a       0    n/a         ``release_1_2.rst``
+s4     gharial_mas   own checks   -18.0      n/a         -4.9      n/a       0    n/a         ``release_1_2.rst``
+s5     gharial_part  sign-off     +9.7       0.0         +11.1     1         0    8,682       ``release_1_2.rst``
+s5     gharial_mas   sign-off     +19.6      0.0         +11.1     4         0    116,300     ``release_1_2.rst``
+e1a    gharial_part  ECO          n/a        n/a         n/a       n/a       0    8,682       ``release_1_2.rst``
+e1b    gharial_part  ECO          n/a        n/a         n/a       n/a       0    8,682       ``release_1_2.rst``
+e1     gharial_part  sign-off     +9.3       0.0         +11.1     n/a       0    8,682       ``release_1_2.rst``
+e2     gharial_mas   sign-off     +19.6      0.0         +10.8     n/a       0    116,300     ``release_1_2.rst``
 =====  ============  ===========  =========  ==========  ========  ========  ===  ==========  ===============================
 
 Area is the placed cell and macro area from the router's report; at the top it includes the
@@ -66,6 +76,10 @@ margins.
 Runs g1 to g17 build the 1.45 GHz grade (``g145_closure.rst``), at 689.6 ps with 22 ps setup
 and 10 ps hold uncertainty; a routing row gives the router's figures on its extraction, and
 run g13's sign-off failed on scan-enable slew. ``release_1_1.rst`` records release 1.1.
+Runs s1 to s5 build release 1.2's base with spare cells and e1a to e2 make its
+metal-only change (``release_1_2.rst``); an own-checks row gives the flat figures of the
+top with its partitions, at 689.6 ps and 10 ps hold uncertainty, and runs e1a and e1b
+failed on data-net slew.
 ``joint_inputs.rst`` reads the seam parity paths under the router's joint-input timing and
 gives them room in the partition's flow. ``release_1_0.rst`` records release 1.0, built and
 signed off from a clean clone (runs p9, t6, p10 and t7), and the runs r1 to r4 from clean

@@ -46,6 +46,23 @@ gharial_mas_g145,setup_slack_ns,0.004932
 gharial_mas_g145,synth_cells,55592
 gharial_mas_g145,timed_endpoints,49388
 gharial_mas_g145,wire_length_um,704565
+gharial_mas_g145-eco1,bench_cycles,122112
+gharial_mas_g145-eco1,bench_frame_cycles,25714
+gharial_mas_g145-eco1,cell_area_um2,11936.6
+gharial_mas_g145-eco1,core_area_um2,188884
+gharial_mas_g145-eco1,die_area_um2,190767
+gharial_mas_g145-eco1,eco_cells_changed,0
+gharial_mas_g145-eco1,excepted_endpoints,15052
+gharial_mas_g145-eco1,exceptions,7
+gharial_mas_g145-eco1,frames_per_second,56389.5
+gharial_mas_g145-eco1,hold_slack_ns,0.010756
+gharial_mas_g145-eco1,max_delays_ns,21.3792
+gharial_mas_g145-eco1,period_ns,0.6896
+gharial_mas_g145-eco1,power_mw,575.425
+gharial_mas_g145-eco1,setup_slack_ns,0.019589
+gharial_mas_g145-eco1,synth_cells,55681
+gharial_mas_g145-eco1,timed_endpoints,49382
+gharial_mas_g145-eco1,wire_length_um,695098
 gharial_mas_g145-spares,bench_cycles,122112
 gharial_mas_g145-spares,bench_frame_cycles,25714
 gharial_mas_g145-spares,cell_area_um2,11936.6

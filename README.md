@@ -8,8 +8,9 @@ virtual pixels, and sends the module's 521-pixel rows on two 128-bit AXI4-Stream
 An AXI4-Lite slave loads the 180 coefficients of each chip and reads its error counters.
 
 It is built in the ASAP7 kit for 1.35 GHz at the slow corner as eight identical hardened
-partitions (`gharial_part`, one per chip) under an L-shaped top (`gharial_mas`), and in a
-1.45 GHz grade of the same block (release 1.1).
+partitions (`gharial_part`, one per chip) under an L-shaped top (`gharial_mas`), in a
+1.45 GHz grade of the same block (release 1.1), and in release 1.2, that grade with spare
+cells and a change of function made on them in metal alone.
 
 ![routed top: eight partitions in the L outline, M7 straps and wires](runs/img/gharial_mas_final.png)
 
@@ -174,6 +175,84 @@ Open points and known weaknesses of the grade:
   per chain, since the chain order follows the grade's placement.
 - The weaknesses listed for 1.0 that concern the RTL, the bench and the mutants hold for
   the grade as well.
+
+## Release 1.2: spare cells and a metal-only change
+
+Release 1.2 is built in two steps, as a block goes to tape-out. Its base is the 1.45 GHz
+grade again, from the released RTL, with groups of eleven spare gates and a tie cell in
+both levels' base layers (124 groups in each partition, 285 at the top). The change of
+function then follows on the base's routed databases in metal alone: a count that meets a
+clear restarts its counter at 1, for the seven error counters of each partition and
+`STALL`, and `ID` reads 0x47A5_0002 (`doc/interface.rst`, section Releases). The RTL and
+bench changes are patches in `eco/r12/` that make applies to a copy; `rtl/` and `tb/` stay
+as released. The change uses 15 spare gates in the partition and 4 at the top, and
+changes only the masks V1, M2, V2, M3, V3 and M4; M1, V4 and everything above, and every
+cell and its place, are the base's. The plan's section on spare cells and metal-only
+changes gives the method, and `runs/release_1_2.rst` records the runs (s1 to s5 for the
+base, e1 and e2 for the change).
+
+`make signoff-r12` builds the base into `build/r12`, signs it off as `gharial_part_g145-spares`
+and `gharial_mas_g145-spares`, makes the change, signs it off as `gharial_part_g145-eco1`
+and `gharial_mas_g145-eco1`, and runs the project's own checks on both, the spare check
+and the equivalence proofs of the changed netlists to the patched RTL; `make handoff-r12`
+writes the changed layouts' hand-off.
+
+Every figure of the base comes from the work tree's runs s5, and every figure of the change
+from runs e1 and e2 on them; a fresh clone of commit 371715d rebuilt the four routed DEFs
+byte for byte and, on the configurations that it had finished, gave the same sign-off
+figures (`runs/release_1_2.rst`).
+
+| target, release 1.2 | limit | base, `gharial_part` (s5) | base, `gharial_mas` (s5) | change, `gharial_part` (e1) | change, `gharial_mas` (e2) |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| setup at SS, 689.6 ps, 22 ps uncertainty | >= 0 | +9.7 ps | +19.6 ps; flat +12.6 ps, own check | +9.3 ps | +19.6 ps; flat +12.6 ps, own check |
+| hold at SS and FF, 10 ps uncertainty | >= 0 | +11.1 ps at FF | +11.1 ps at FF; flat +8.9 ps | +11.1 ps at FF | +10.8 ps at FF; flat +8.8 ps |
+| transition on data nets | 110 ps | 93.1 ps | 104.4 ps | 93.1 ps | 104.4 ps |
+| transition on clock nets, every tree pin, SS | 60 ps | 47.6 ps, own check | 54.7 ps (flat), own check | 47.6 ps | 54.7 ps |
+| skew within a partition | 60 ps | 18.7 ps sign-off, 19.9 ps own check at SS | | 18.7 ps, 19.9 ps | |
+| skew across the hierarchy | 120 ps | | 61.8 ps sign-off, 50.8 ps own check at SS | | 61.8 ps, 50.8 ps |
+| SLVT share of cells | 25% | 18.6% | 4.9% | 18.6% | 4.9% |
+| hold buffers, share of cell area | 7% | 1.18% | 4.05% | 1.18% | 4.05% |
+| static IR drop, each level's share | 1.5% | 0.42% | 1.22% | 0.42% | 1.22% |
+| spare gates, share of cell area | 3% | 1,364, 1.62% | 3,135, 2.30% | 15 used | 4 used |
+| largest distance, register to a free spare of each kind | 18 um, 27 um | 13.8 um | 18.0 um | 13.8 um | 18.0 um |
+| cells added, removed, moved or resized | 0 | | | 0 | 0 |
+| masks above M4, base layers, pins, outline, clock tree | unchanged | | | unchanged (frozen check) | unchanged (frozen check) |
+| equivalence to the patched RTL | proved | | | proved | proved |
+| router DRC, LVS, DRC deck | 0 | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| line and branch coverage | 90% | 99.4%, 97.7% | 99.7%, 98.5% | 99.4%, 97.7% | 99.7%, 98.5% |
+| mutants, all and control | 85%, 70% | 96.7%, 85% | 100%, 90% | 96.7%, 85% | 100%, 90% |
+
+The clock, cell, flat and four-state figures are the project's own checks (`make
+checks-r12-base`, `make checks-r12-eco`); the spare figures are `make check-spares-r12`.
+The changed partition's bench runs one more run, `part_counters`, and the top's one more,
+`counters`, from the patch.
+
+Open points of release 1.2:
+
+- The fresh-clone run of `make signoff-r12` on commit 371715d ran with `--record`, since the
+  work tree's top figures were not yet recorded when it started, so its record check wrote
+  rather than compared; its figures and routed DEFs equal the work tree's.
+  When this was written, the clone had passed the base's two sign-offs, the own checks on
+  the base and the change's partition sign-off, and was running the rest.
+- Releases 1.0 and 1.1 build the same routed DEFs before and after release 1.2's changes
+  to the placement stage and the own checks, but their sign-off targets were not run again.
+  1.0's stepping-A top, built on this machine from the commit before release 1.2, is
+  129,133,382 bytes against the 129,263,762 of 1.0's hand-off manifest, made at 88ba02f on
+  another machine (`runs/release_1_2.rst`).
+- The change's LEF files list the supply pins ahead of the signal pins, so they are not the
+  same bytes as 1.1's, though they hold the same lines; the base's are the same bytes
+  (`doc/integration.rst`, section Release 1.2).
+- The top's patched bench bounds `STALL` after a clear in a freeze but cannot pin the
+  cycle of a read, so the mutant in which `STALL`'s clear wins again survives it; the
+  lockstep unit bench kills it.
+- The top's spare groups follow area, not register count, so a wide change in the L would
+  take groups up to 27 um away, and the base holds no spare flip-flop, so a change that
+  needs new state needs new base layers (review rows 27 and 29).
+- The changed registers lost 20 to 60 ps of setup slack; the least is +45.3 ps at
+  `u_coef.counter[3][0]` (run e1).
+- CI was not run in full on the release commit; its new step, `make ci-r12`, passed in
+  1 min 45 s in the work tree.
 
 ## Documents
 
