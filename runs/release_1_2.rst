@@ -227,9 +227,14 @@ The release manifests themselves are not kept in the repository, only the first 
 8b78a266 for 1.0's stepping-A top, made at 88ba02f on another machine. Built on this
 machine from e597b02, the same DEF is 129,133,382 bytes, so this machine does not rebuild
 that manifest's top, with or without release 1.2's changes; whether commits between
-88ba02f and e597b02 or the machine moved it was not found. The sign-off targets of 1.0
-and 1.1 were not run again: 1.1's ``make signoff-g145`` was started on the 9ab5018 clone
-and stopped, to leave the machine's memory to release 1.2's top sign-offs.
+88ba02f and e597b02 or the machine moved it was not found. 1.0's ``make signoff`` was not run
+again. 1.1's ``make signoff-g145`` was run on the 9ab5018 clone, whose layout and check
+scripts are those of the release commit, beside the fresh clone of release 1.2. Its
+partition gave, with the record check comparing its figures to 1.1's recorded ones::
+
+   SIGNOFF PASS gharial_part_g145: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its top sign-off and own checks were still running when this record was written.
 
 Pictures
 --------

@@ -236,7 +236,9 @@ Open points of release 1.2:
   When this was written, the clone had passed the base's two sign-offs, the own checks on
   the base and the change's partition sign-off, and was running the rest.
 - Releases 1.0 and 1.1 build the same routed DEFs before and after release 1.2's changes
-  to the placement stage and the own checks, but their sign-off targets were not run again.
+  to the placement stage and the own checks. 1.0's `make signoff` was not run again; of
+  1.1's `make signoff-g145`, the partition gave SIGNOFF PASS with its figures equal to 1.1's
+  record, and the top was still running when this was written.
   1.0's stepping-A top, built on this machine from the commit before release 1.2, is
   129,133,382 bytes against the 129,263,762 of 1.0's hand-off manifest, made at 88ba02f on
   another machine (`runs/release_1_2.rst`).
