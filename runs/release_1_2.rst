@@ -187,19 +187,25 @@ A fresh clone of 371715d, with ``build/`` linked to an empty folder, ran::
    make handoff-r12 FLOW_THREADS=4
 
 It started at 15:14:19 UTC, while the work tree's top runs were still open, so it recorded
-its figures rather than compared them; its rows of ``runs/signoff.csv`` are then compared
-with the work tree's by hand. Its four routed DEFs, base and change at both levels, are the
-same bytes as the work tree's, and so are the figures of the configurations that it has
-finished. Its verdicts so far::
+its figures rather than compared them. ``make signoff-r12`` ended after 287 min 29 s with
+``PASS signoff-r12``, and ``make handoff-r12`` took 1 min 59 s. The verdict lines::
 
    SIGNOFF PASS gharial_part_g145-spares: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS gharial_mas_g145-spares: 30 passed; not applicable: frozen, antenna, faults, record
    PASS checks
    SIGNOFF PASS gharial_part_g145-eco1: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS gharial_mas_g145-eco1: 31 passed; not applicable: antenna, faults, record
+   PASS checks
+   PASS spares
+   gharial_part: EQUIVALENT (exit 0)
+   gharial_mas: EQUIVALENT (exit 0)
+   PASS signoff-r12
 
-When this record was written, the clone's sign-off of ``gharial_mas_g145-eco1``, the own
-checks on the change, the spare check, the equivalence proofs and its hand-off were still
-running.
+The last two proofs, of the patched syntheses, also ended EQUIVALENT. Its four routed
+DEFs, base and change at both levels, are the same bytes as the work tree's, its 60 rows of
+``runs/signoff.csv`` for the four configurations are the same as the work tree's, and its
+hand-off pin tables are the same bytes as 1.1's. The long steps were the top's sign-offs,
+about 90 minutes each, most of it in mutants and the DRC deck's windows.
 
 Releases 1.0 and 1.1
 --------------------

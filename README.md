@@ -199,8 +199,8 @@ writes the changed layouts' hand-off.
 
 Every figure of the base comes from the work tree's runs s5, and every figure of the change
 from runs e1 and e2 on them; a fresh clone of commit 371715d rebuilt the four routed DEFs
-byte for byte and, on the configurations that it had finished, gave the same sign-off
-figures (`runs/release_1_2.rst`).
+byte for byte, gave the same sign-off figures and ended `PASS signoff-r12`
+(`runs/release_1_2.rst`).
 
 | target, release 1.2 | limit | base, `gharial_part` (s5) | base, `gharial_mas` (s5) | change, `gharial_part` (e1) | change, `gharial_mas` (e2) |
 |---|---|---|---|---|---|
@@ -228,13 +228,12 @@ checks-r12-base`, `make checks-r12-eco`); the spare figures are `make check-spar
 The changed partition's bench runs one more run, `part_counters`, and the top's one more,
 `counters`, from the patch.
 
-Open points of release 1.2:
+Release 1.2 is signed off at its four configurations. Open points and caveats:
 
-- The fresh-clone run of `make signoff-r12` on commit 371715d ran with `--record`, since the
+- From a fresh clone of commit 371715d, `make signoff-r12` ended `PASS signoff-r12` in
+  287 min and `make handoff-r12` wrote the hand-off. It ran with `--record`, since the
   work tree's top figures were not yet recorded when it started, so its record check wrote
   rather than compared; its figures and routed DEFs equal the work tree's.
-  When this was written, the clone had passed the base's two sign-offs, the own checks on
-  the base and the change's partition sign-off, and was running the rest.
 - Releases 1.0 and 1.1 build the same routed DEFs before and after release 1.2's changes
   to the placement stage and the own checks. 1.0's `make signoff` was not run again; of
   1.1's `make signoff-g145`, the partition gave SIGNOFF PASS with its figures equal to 1.1's
