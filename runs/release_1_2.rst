@@ -241,8 +241,8 @@ partition gave, with the record check comparing its figures to 1.1's recorded on
    SIGNOFF PASS gharial_part_g145: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS gharial_mas_g145: 31 passed; not applicable: frozen, antenna, faults
 
-The record check passed at both levels, so their figures equal 1.1's recorded ones. Its
-own checks were still running when this record was written.
+The record check passed at both levels, so their figures equal 1.1's recorded ones, and
+the run ended ``PASS checks`` and ``PASS signoff-g145``.
 
 Pictures
 --------

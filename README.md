@@ -236,8 +236,8 @@ Release 1.2 is signed off at its four configurations. Open points and caveats:
   rather than compared; its figures and routed DEFs equal the work tree's.
 - Releases 1.0 and 1.1 build the same routed DEFs before and after release 1.2's changes
   to the placement stage and the own checks. 1.0's `make signoff` was not run again; 1.1's
-  `make signoff-g145` gave SIGNOFF PASS at both levels with the figures of 1.1's record,
-  and its own checks were still running when this was written.
+  `make signoff-g145` ended `PASS signoff-g145`, with SIGNOFF PASS at both levels and the
+  figures of 1.1's record.
   1.0's stepping-A top, built on this machine from the commit before release 1.2, is
   129,133,382 bytes against the 129,263,762 of 1.0's hand-off manifest, made at 88ba02f on
   another machine (`runs/release_1_2.rst`).
