@@ -93,11 +93,12 @@ $(PART_NETLIST): $(PART_RTL) $(PART_SDC) constraints/gharial_part.sdc constraint
 	$(call synthesize,gharial_part,$(dir $@),$(PART_SDC),,$(PART_RTL))
 	@cat $(dir $@)summary.txt
 
-# The partition is a black box at the top, timed by its slow view once the
-# flow has written one.
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) constraints/gharial_mas.sdc constraints/common.sdc tools/synth.tcl $(wildcard $(PART_LIB_SS))
+# The partition is a black box at the top, timed by its routed slow view. The
+# view is a prerequisite, not an option, since without it the top is mapped
+# differently and its layout then depends on the order of the targets.
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) constraints/gharial_mas.sdc constraints/common.sdc tools/synth.tcl $(PART_LIB_SS)
 	@mkdir -p $(dir $@)
-	$(call synthesize,gharial_mas,$(dir $@),$(TOP_SDC),-box gharial_part $$([ -f $(PART_LIB_SS) ] && echo -lib $(PART_LIB_SS)),$(TOP_RTL))
+	$(call synthesize,gharial_mas,$(dir $@),$(TOP_SDC),-box gharial_part -lib $(PART_LIB_SS),$(TOP_RTL))
 	@cat $(dir $@)summary.txt
 
 # Trial synthesis of the partition at another lane count, with the parameter
