@@ -212,37 +212,87 @@ Releases 1.0 and 1.1
 
 The placement stage that 1.0 and 1.1 run gained the spare stage behind a test that their
 settings never pass, and the own checks' four-state target gained two variables whose
-defaults are the old file names. Both releases' layouts were built on this machine from
-clones of e597b02, the last commit before release 1.2's work, and of 9ab5018, which holds
-those changes, at four threads. The four routed DEFs of 1.0 (both levels, both steppings)
-and the two of 1.1 are the same bytes in both clones:
-
-===================================  ============  ================
-DEF                                  bytes         SHA-256, first 16
-===================================  ============  ================
-1.0, ``gharial_part``                53,247,318    c889b75b0966aee2
-1.0, ``gharial_mas``                 129,133,382   2ccda49d48a12503
-1.0, stepping B, ``gharial_part``    53,346,365    ff793dd4c94f3d45
-1.0, stepping B, ``gharial_mas``     130,447,416   b0329a1a90be11a2
-1.1, ``gharial_part``                56,722,046    768c86209e0754fb
-1.1, ``gharial_mas``                 132,719,002   9a56a3d39f52e17e
-===================================  ============  ================
-
-The release manifests themselves are not kept in the repository, only the first lines of
-1.0's top manifest in its record. That line gives 129,263,762 bytes and a hash that begins
-8b78a266 for 1.0's stepping-A top, made at 88ba02f on another machine. Built on this
-machine from e597b02, the same DEF is 129,133,382 bytes, so this machine does not rebuild
-that manifest's top, with or without release 1.2's changes; whether commits between
-88ba02f and e597b02 or the machine moved it was not found. 1.0's ``make signoff`` was not run
-again. 1.1's ``make signoff-g145`` was run on the 9ab5018 clone, whose layout and check
-scripts are those of the release commit, beside the fresh clone of release 1.2. Its
-partition gave, with the record check comparing its figures to 1.1's recorded ones::
+defaults are the old file names. 1.1's ``make signoff-g145`` was run on a clone of
+9ab5018, whose layout and check scripts are those of the release commit, beside the fresh
+clone of release 1.2. With the record check comparing its figures to 1.1's recorded ones::
 
    SIGNOFF PASS gharial_part_g145: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS gharial_mas_g145: 31 passed; not applicable: frozen, antenna, faults
 
-The record check passed at both levels, so their figures equal 1.1's recorded ones, and
-the run ended ``PASS checks`` and ``PASS signoff-g145``.
+and it ended ``PASS checks`` and ``PASS signoff-g145``.
+
+1.0's stepping-A top, first rebuilt on this machine in clones of e597b02 and 9ab5018, came
+out at 129,133,382 bytes against the 129,263,762 bytes (SHA-256 beginning 8b78a266) of
+1.0's hand-off manifest, whose first lines are kept in the record of release 1.0. Only
+the tools' README changed between d4e0b59, whose ``make signoff`` had rebuilt the
+manifest's DEFs, and e597b02, and the tools' versions are the same, so the difference had
+to come from how the clones were built. Those clones were built by layout targets alone, and their top
+synthesis log shows why::
+
+   Note: [FLOW-040] 54985 cells, 14827 of them registers, area 8261.3; ...     (clone of e597b02)
+   Note: [FLOW-040] 54738 cells, 14827 of them registers, area 72717.1; ...    (make signoff order)
+
+The top's synthesis rule passed the partition's slow view only if the file existed when
+the rule ran, and listed it as a prerequisite only if it existed when make started. On an
+empty ``build/``, ``make final-top`` synthesized the top before the partition's views were
+written, with the partition as an untimed black box, so the netlist and every later stage
+differed. ``make signoff`` and the grade's and release 1.2's targets write the partition's
+views first, which is why their runs had reproduced. Commit 073379b makes the view a
+prerequisite of the top's synthesis. The order-dependent case was run again on it: from an
+empty ``build/``, ``make final-top`` alone built both levels of 1.0, and both DEFs equal
+the manifest's. The same clone then ran ``make layout-g145`` and ``make eco1-r12``, and
+their six routed DEFs equal 1.1's and this release's:
+
+=================================  ===========  =================  ========================
+DEF                                bytes        SHA-256, first 16  built from
+=================================  ===========  =================  ========================
+1.0, ``gharial_part``              53,247,318   c889b75b0966aee2   073379b (3), 5edde46
+1.0, ``gharial_mas``               129,263,762  8b78a266533f7b62   073379b (3), 5edde46
+1.0, stepping B, ``gharial_part``  53,346,365   ff793dd4c94f3d45   073379b (2), 5edde46
+1.0, stepping B, ``gharial_mas``   130,831,934  d4da1c9492e7fad9   073379b (CI)
+1.1, ``gharial_part``              56,722,046   768c86209e0754fb   9ab5018, 073379b
+1.1, ``gharial_mas``               132,719,002  9a56a3d39f52e17e   9ab5018, 073379b
+1.2 base, ``gharial_part``         56,476,617   6232bbdc63bec153   371715d, 073379b (2)
+1.2 base, ``gharial_mas``          133,707,779  5d14e5e28d876ead   371715d, 073379b (2)
+1.2 change, ``gharial_part``       56,493,536   15c14675dc886898   371715d, 073379b (2)
+1.2 change, ``gharial_mas``        133,715,419  dde81b12ec40ea5a   371715d, 073379b (2)
+=================================  ===========  =================  ========================
+
+A count after a commit is the number of its clones that built the DEF. Beside the clone
+above, CI and the rerun of 1.0's ``make signoff`` below built 1.0's DEFs from fresh clones
+of 073379b, and a fourth clone built release 1.2's again. The kept lines of the manifest
+give only the stepping-A top, so 1.0's stepping-B top is compared between the builds of
+073379b. The clones built by layout targets alone had given another stepping-B top
+(130,447,416 bytes), as they had another stepping-A top.
+
+1.0's ``make signoff`` was first run from a fresh clone of 5edde46 with an empty ``build/``,
+at the default four threads and four sign-off cores, from 21:06 UTC. Both stepping-A levels
+passed::
+
+   SIGNOFF PASS gharial_part: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS gharial_mas: 31 passed; not applicable: frozen, antenna, faults
+
+and the stepping-B partition was routed as in the table, but the machine restarted during
+the stepping-B partition's sign-off, which ended the run and emptied its build folder. The
+whole target was run again from a fresh clone of 073379b with an empty ``build/``, beside
+the CI run below, from 00:21 UTC. Its stepping-A levels passed again, with the same
+stepping-A DEFs::
+
+   SIGNOFF PASS gharial_part: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS gharial_mas: 31 passed; not applicable: frozen, antenna, faults
+
+Its stepping-B steps and the own checks had not ended when this record was written.
+
+The clone of 073379b that ran ``make final-top`` alone also ran the sign-off of release
+1.2's two partition configurations again without ``--record``, so that their record checks
+compared against the rows that the fresh clone of 371715d had written::
+
+   SIGNOFF PASS gharial_part_g145-spares: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS gharial_part_g145-eco1: 31 passed; not applicable: antenna, levels, faults
+
+The two top configurations were not run again, since each takes about 90 minutes and
+20 to 25 GB, and they would have overlapped 1.0's top sign-off; their record checks have
+only recorded so far.
 
 Pictures
 --------
@@ -260,9 +310,25 @@ manifests, which name ``gharial_part_eco1`` and ``gharial_mas_eco1`` as the sign
 of the copied layouts. Their pin tables are the same bytes as 1.1's; their LEF files hold
 1.1's lines in another order, as above.
 
+CI
+--
+
+CI ran from a fresh clone of commit 073379b with an empty HOME (``.ci/run``), pinned to 7 of
+the machine's 15 cores while 1.0's ``make signoff`` ran beside it, and passed in 36 min 10 s,
+against the 30-minute aim. Its new steps applied the patch to the copy, passed the lock and
+design checks of the four configurations and ran the patched unit benches of the changed
+units::
+
+   pass  coef_regs_tb (release 1.2)
+   pass  axil_slave_tb (release 1.2)
+   pass  lockstep_tb (release 1.2)
+
+Its layouts of 1.0 are the four DEFs of the table above. Release 1.1's CI, alone on the
+machine, took 23 min 34 s, so the time over the aim is taken to come from the shared cores,
+though CI was not run alone on this commit.
+
 Not run
 -------
 
-The full CI was not run on the release commit; its new step, ``make ci-r12``, passed in the
-work tree in 1 min 45 s. The hand-off copies were not read back into another tool. No scan patterns were generated;
+The hand-off copies were not read back into another tool. No scan patterns were generated;
 the scan shift simulation is the only test of the chains.

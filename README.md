@@ -234,13 +234,16 @@ Release 1.2 is signed off at its four configurations. Open points and caveats:
   287 min and `make handoff-r12` wrote the hand-off. It ran with `--record`, since the
   work tree's top figures were not yet recorded when it started, so its record check wrote
   rather than compared; its figures and routed DEFs equal the work tree's.
-- Releases 1.0 and 1.1 build the same routed DEFs before and after release 1.2's changes
-  to the placement stage and the own checks. 1.0's `make signoff` was not run again; 1.1's
-  `make signoff-g145` ended `PASS signoff-g145`, with SIGNOFF PASS at both levels and the
-  figures of 1.1's record.
-  1.0's stepping-A top, built on this machine from the commit before release 1.2, is
-  129,133,382 bytes against the 129,263,762 of 1.0's hand-off manifest, made at 88ba02f on
-  another machine (`runs/release_1_2.rst`).
+- At commit 073379b, releases 1.0 and 1.1 and both steps of 1.2 rebuild their routed DEFs
+  byte for byte, 1.0's top equal to its hand-off manifest. Clones built by layout targets
+  alone had given another 1.0 top, because on an empty `build/` the top was synthesized
+  before the partition's views existed. Commit 073379b makes the partition's slow view a
+  prerequisite of the top's synthesis (`runs/release_1_2.rst`, section Releases 1.0 and
+  1.1). 1.1's `make signoff-g145` ended `PASS signoff-g145` with the figures of 1.1's
+  record. 1.0's `make signoff`, run again from a fresh clone of 073379b, gave SIGNOFF
+  PASS at both stepping-A levels; its stepping-B steps had not ended when this was written.
+  At 073379b the partition's two 1.2 configurations passed again with their record check
+  comparing; the top's two were not run again.
 - The change's LEF files list the supply pins ahead of the signal pins, so they are not the
   same bytes as 1.1's, though they hold the same lines; the base's are the same bytes
   (`doc/integration.rst`, section Release 1.2).
@@ -252,8 +255,9 @@ Release 1.2 is signed off at its four configurations. Open points and caveats:
   needs new state needs new base layers (review rows 27 and 29).
 - The changed registers lost 20 to 60 ps of setup slack; the least is +45.3 ps at
   `u_coef.counter[3][0]` (run e1).
-- CI was not run in full on the release commit; its new step, `make ci-r12`, passed in
-  1 min 45 s in the work tree.
+- CI passed from a fresh clone of 073379b with an empty HOME in 36 min, over its 30-minute
+  aim, on 7 of the machine's 15 cores beside 1.0's `make signoff`. Release 1.1's CI took
+  23.5 min alone.
 
 ## Documents
 
