@@ -249,7 +249,7 @@ DEF                                bytes        SHA-256, first 16  built from
 1.0, ``gharial_part``              53,247,318   c889b75b0966aee2   073379b (3), 5edde46
 1.0, ``gharial_mas``               129,263,762  8b78a266533f7b62   073379b (3), 5edde46
 1.0, stepping B, ``gharial_part``  53,346,365   ff793dd4c94f3d45   073379b (2), 5edde46
-1.0, stepping B, ``gharial_mas``   130,831,934  d4da1c9492e7fad9   073379b (CI)
+1.0, stepping B, ``gharial_mas``   130,831,934  d4da1c9492e7fad9   073379b (2)
 1.1, ``gharial_part``              56,722,046   768c86209e0754fb   9ab5018, 073379b
 1.1, ``gharial_mas``               132,719,002  9a56a3d39f52e17e   9ab5018, 073379b
 1.2 base, ``gharial_part``         56,476,617   6232bbdc63bec153   371715d, 073379b (2)
@@ -275,13 +275,23 @@ passed::
 and the stepping-B partition was routed as in the table, but the machine restarted during
 the stepping-B partition's sign-off, which ended the run and emptied its build folder. The
 whole target was run again from a fresh clone of 073379b with an empty ``build/``, beside
-the CI run below, from 00:21 UTC. Its stepping-A levels passed again, with the same
-stepping-A DEFs::
+the CI run below and later release 1.2's top sign-off, from 00:21:17 UTC. It ended
+``PASS signoff`` after 300 min, with the record check comparing at all four configurations
+and the four DEFs of the table::
 
    SIGNOFF PASS gharial_part: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS gharial_mas: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS gharial_part-b0: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS gharial_mas-b0: 32 passed; not applicable: antenna, faults
+   PASS flat gharial_mas: setup +8.0 ps (ss func) at u_part_b3/u_lanes.plane_g[3].level_g[1].node[0][31]$_DFF_P_/D, hold +11.5 ps (ff shift) at g_link[6].u_link_pipe.g_stage[0].main_data[18]$_DFFE_PP_/D
+   PASS checks
+   PASS flat gharial_mas: setup +8.0 ps (ss func) at u_part_a0/u_lanes.plane_g[3].level_g[1].node[0][31]$_DFF_P_/D, hold +11.9 ps (ff func) at u_part_a2/u_lanes.lane_g[0].operand[2]$_DFF_P_/SI
+   PASS checks
+   PASS signoff
 
-Its stepping-B steps and the own checks had not ended when this record was written.
+The own checks' flat figures are 1.0's recorded ones for both steppings. The run took
+longer than 1.0's release run (113 min at eight sign-off cores) because it ran at the
+default four and shared the machine.
 
 The clone of 073379b that ran ``make final-top`` alone also ran the sign-off of release
 1.2's two partition configurations again without ``--record``, so that their record checks

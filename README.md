@@ -240,8 +240,9 @@ Release 1.2 is signed off at its four configurations. Open points and caveats:
   before the partition's views existed. Commit 073379b makes the partition's slow view a
   prerequisite of the top's synthesis (`runs/release_1_2.rst`, section Releases 1.0 and
   1.1). 1.1's `make signoff-g145` ended `PASS signoff-g145` with the figures of 1.1's
-  record. 1.0's `make signoff`, run again from a fresh clone of 073379b, gave SIGNOFF
-  PASS at both stepping-A levels; its stepping-B steps had not ended when this was written.
+  record. 1.0's `make signoff`, run again from a fresh clone of 073379b with an empty
+  `build/`, ended `PASS signoff`, with SIGNOFF PASS at its four configurations, the
+  record check comparing, and the own checks passing.
   At 073379b the partition's two 1.2 configurations passed again with their record check
   comparing; the top's two were not run again.
 - The change's LEF files list the supply pins ahead of the signal pins, so they are not the
