@@ -300,9 +300,18 @@ compared against the rows that the fresh clone of 371715d had written::
    SIGNOFF PASS gharial_part_g145-spares: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS gharial_part_g145-eco1: 31 passed; not applicable: antenna, levels, faults
 
-The two top configurations were not run again, since each takes about 90 minutes and
-20 to 25 GB, and they would have overlapped 1.0's top sign-off; their record checks have
-only recorded so far.
+A fourth clone of 073379b rebuilt release 1.2's layouts (the DEFs of the table) and ran
+the sign-off of the change at both levels without ``--record``, the top's started 18
+minutes after 1.0's stepping-B top so that the two runs' memory peaks fell apart (41 GB
+at most together)::
+
+   SIGNOFF PASS gharial_part_g145-eco1: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS gharial_mas_g145-eco1: 32 passed; not applicable: antenna, faults
+
+Both record checks compared and passed, so the change's figures at both levels are those
+that the fresh clone of 371715d recorded. The top's base configuration was not run again
+without ``--record``, since a third top run did not fit the session; its record check
+has only recorded.
 
 Pictures
 --------

@@ -243,8 +243,9 @@ Release 1.2 is signed off at its four configurations. Open points and caveats:
   record. 1.0's `make signoff`, run again from a fresh clone of 073379b with an empty
   `build/`, ended `PASS signoff`, with SIGNOFF PASS at its four configurations, the
   record check comparing, and the own checks passing.
-  At 073379b the partition's two 1.2 configurations passed again with their record check
-  comparing; the top's two were not run again.
+  At 073379b the partition's two 1.2 configurations and the top's change passed again with
+  their record check comparing. The top's base configuration was not run again, so its
+  record check has only recorded.
 - The change's LEF files list the supply pins ahead of the signal pins, so they are not the
   same bytes as 1.1's, though they hold the same lines; the base's are the same bytes
   (`doc/integration.rst`, section Release 1.2).
