@@ -310,7 +310,7 @@ at most together)::
 
 Both record checks compared and passed, so the change's figures at both levels are those
 that the fresh clone of 371715d recorded. The top's base configuration was not run again
-without ``--record``, since a third top run did not fit the session; its record check
+without ``--record``, since a third top run did not fit the time left; its record check
 has only recorded.
 
 Pictures
