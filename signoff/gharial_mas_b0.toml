@@ -1,4 +1,4 @@
-include = "signoff/gharial_mas.limits.toml"
+include = "signoff/gharial_mas_b0.limits.toml"
 name = "gharial_mas-b0"
 design = "designs/gharial_mas.json"
 

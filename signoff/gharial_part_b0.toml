@@ -1,4 +1,4 @@
-include = "signoff/gharial_part.limits.toml"
+include = "signoff/gharial_part_b0.limits.toml"
 name = "gharial_part-b0"
 design = "designs/gharial_part.json"
 
