@@ -3,6 +3,9 @@ set params {}
 set boxes {}
 set box_libs {}
 set files {}
+set clock_gate {}
+set gate_bits {}
+set gate_scope all
 set rest [lrange $argv 3 end]
 while {[llength $rest]} {
     set rest [lassign $rest word]
@@ -10,6 +13,9 @@ while {[llength $rest]} {
         -param { set rest [lassign $rest value]; lappend params $value }
         -box { set rest [lassign $rest value]; lappend boxes $value }
         -lib { set rest [lassign $rest value]; lappend box_libs $value }
+        -clock_gate { set rest [lassign $rest clock_gate] }
+        -gate_bits { set rest [lassign $rest gate_bits] }
+        -gate_scope { set rest [lassign $rest gate_scope] }
         default { lappend files $word }
     }
 }
@@ -63,11 +69,23 @@ foreach box $boxes {
 read_rtl -top $top {*}$options {*}$files
 link_design
 
-# Clock gates come only from the RTL's wrapper. One that is always open must
-# still stay, so that test mode and the freeze keep their gate.
+# The RTL's own clock gates stay, even one that is always open, so that test mode
+# and the freeze keep their gate.
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} {
     set_dont_touch $gates
+}
+
+# inferred clock gates, for registers that share an enable
+# The gate's test enable is tied low here, and the layout flow joins it to scan_en.
+# With the scope "free", registers behind the RTL's own gates get none.
+if {$clock_gate ne ""} {
+    lassign [split $gate_bits :] least most
+    set gating [list -cells $clock_gate -min_bits $least -max_bits $most]
+    if {$gate_scope eq "free"} {
+        lappend gating -not_behind_gates
+    }
+    set_clock_gating {*}$gating
 }
 
 read_sdc -read_dir /opt/signoff $sdc
