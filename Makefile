@@ -20,6 +20,7 @@ include tools/equiv.mk
 include flow/correlate.mk
 include flow/g145.mk
 include flow/r12.mk
+include flow/lp.mk
 -include eco/r12.mk
 .DEFAULT_GOAL := all
 
@@ -90,7 +91,7 @@ synth-top: $(TOP_NETLIST)
 
 $(PART_NETLIST): $(PART_RTL) $(PART_SDC) constraints/gharial_part.sdc constraints/common.sdc tools/synth.tcl
 	@mkdir -p $(dir $@)
-	$(call synthesize,gharial_part,$(dir $@),$(PART_SDC),,$(PART_RTL))
+	$(call synthesize,gharial_part,$(dir $@),$(PART_SDC),$(PART_SYNTH_OPTIONS),$(PART_RTL))
 	@cat $(dir $@)summary.txt
 
 # The partition is a black box at the top, timed by its routed slow view. The
@@ -98,7 +99,7 @@ $(PART_NETLIST): $(PART_RTL) $(PART_SDC) constraints/gharial_part.sdc constraint
 # differently and its layout then depends on the order of the targets.
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) constraints/gharial_mas.sdc constraints/common.sdc tools/synth.tcl $(PART_LIB_SS)
 	@mkdir -p $(dir $@)
-	$(call synthesize,gharial_mas,$(dir $@),$(TOP_SDC),-box gharial_part -lib $(PART_LIB_SS),$(TOP_RTL))
+	$(call synthesize,gharial_mas,$(dir $@),$(TOP_SDC),-box gharial_part -lib $(PART_LIB_SS) $(TOP_SYNTH_OPTIONS),$(TOP_RTL))
 	@cat $(dir $@)summary.txt
 
 # Trial synthesis of the partition at another lane count, with the parameter

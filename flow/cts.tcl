@@ -88,8 +88,9 @@ proc split_sinks {sinks groups} {
 }
 
 set gate_master [$db findMaster $clock_gate_cell]
+set freeze_copies [dict create]
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
+  if {[$gate getName] ni $freeze_gates} {
     continue
   }
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -121,9 +122,81 @@ foreach gate [$block getInsts] {
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
+    dict set freeze_copies [$copy getName] 1
     incr index
   }
   puts "clock gate [$gate getName]: [llength $sinks] sinks on $groups copies"
+}
+
+# inferred clock gates
+# A gate that synthesis inferred drives its registers with no tree behind it.
+# Registers that share an enable can lie far apart, since placement follows their
+# data, so each gate is split into copies that each drive registers within a
+# span, at their middle, and each copy is sized by its count of registers.
+proc split_span {sinks span} {
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set cut [expr {[llength $sinks] / 2}]
+  concat [split_span [lrange $sorted 0 [expr {$cut - 1}]] $span] [split_span [lrange $sorted $cut end] $span]
+}
+
+if {[info exists inferred_gate_sizes]} {
+  set span [expr {round($inferred_gate_span * [$block getDefUnits])}]
+  set copies 0
+  set inferred 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [dict exists $freeze_copies [$gate getName]]} {
+      continue
+    }
+    incr inferred
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [list {*}[center $iterm] $iterm]
+      }
+    }
+    set index 0
+    foreach group [split_span $sinks $span] {
+      foreach {most cell} $inferred_gate_sizes {
+        if {[llength $group] <= $most} {
+          break
+        }
+      }
+      if {$index == 0} {
+        set copy $gate
+        $copy swapMaster [$db findMaster $cell]
+      } else {
+        set copy [odb::dbInst_create $block [$db findMaster $cell] "[$gate getName]_$index"]
+        set net [odb::dbNet_create $block "[$gated_net getName]_$index"]
+        # the scan-enable tree's nets are held, and open only for the copy
+        foreach pin {CLK ENA SE} {
+          set source [[$gate findITerm $pin] getNet]
+          set held [$source isDoNotTouch]
+          $source setDoNotTouch 0
+          [$copy findITerm $pin] connect $source
+          $source setDoNotTouch $held
+        }
+        [$copy findITerm GCLK] connect $net
+        foreach sink $group {
+          [lindex $sink 2] connect $net
+        }
+        incr copies
+      }
+      set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts "inferred clock gates: $inferred gates, $copies copies added"
 }
 
 # freeze enable tree
@@ -131,15 +204,40 @@ foreach gate [$block getInsts] {
 # the middle of its loads. The repair buffers a net this wide in up to seven
 # stages, so the tree is kept from it by dont_touch.
 # The repairs at placement may have split the gates' enables among copies of the
-# freeze's inverter. The tree takes over that load, so each enable joins the
-# first gate's net again, and a copy left without a load is removed.
+# freeze's inverter, or put buffers in front of some. The tree takes over that
+# load, so each enable joins the first gate's net again, and a copy or buffer
+# left without a load is removed.
+proc unbuffered {net} {
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] getFirstInput] getNet]
+    set driver [$net getFirstOutput]
+  }
+  return $net
+}
+proc drop_unloaded {net} {
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    set next [[$driver getFirstInput] getNet]
+    puts "freeze enable: [$driver getName] removed without a load"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
 set enable_net ""
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
+  if {![dict exists $freeze_copies [$gate getName]]} {
     continue
   }
   set enable [$gate findITerm ENA]
-  set net [$enable getNet]
+  set net [unbuffered [$enable getNet]]
+  if {$net ne [$enable getNet]} {
+    set buffered [$enable getNet]
+    $enable disconnect
+    $enable connect $net
+    drop_unloaded $buffered
+  }
   if {$enable_net eq ""} {
     set enable_net $net
     continue
@@ -150,7 +248,7 @@ foreach gate [$block getInsts] {
   set driver [[$net getFirstOutput] getInst]
   set first [[$enable_net getFirstOutput] getInst]
   if {![string match INV* [[$driver getMaster] getName]] || ![string match INV* [[$first getMaster] getName]] ||
-      [[$driver getFirstInput] getNet] ne [[$first getFirstInput] getNet]} {
+      [unbuffered [[$driver getFirstInput] getNet]] ne [unbuffered [[$first getFirstInput] getNet]]} {
     error "freeze enable: [$gate getName] takes its enable from [$net getName], no copy of [$first getName]"
   }
   $enable disconnect
@@ -163,7 +261,7 @@ foreach gate [$block getInsts] {
 }
 set loads {}
 foreach gate [$block getInsts] {
-  if {[string match ICG* [[$gate getMaster] getName]]} {
+  if {[dict exists $freeze_copies [$gate getName]]} {
     lappend loads [list {*}[center [$gate findITerm ENA]] "[$gate getName]/ENA"]
   }
 }

@@ -166,7 +166,8 @@ $(TOP_OUT)/reports/final_%.rpt: $(TOP_OUT)/final.odb $(FLOW_DIR)/report.tcl
 # The top's LEF is obstructed over the L alone and up to M7, its top routing layer,
 # so that the chip can use the notch and reach the M7 supply pins from above.
 TOP_ROUTING_TOP := M7
-lef_outline = $(PYTHON_EXE) $(FLOW_DIR)/lef_outline.py --def $(1) --top-layer $(TOP_ROUTING_TOP) $(2)
+LEF_OUTLINE_OPTIONS ?=
+lef_outline = $(PYTHON_EXE) $(FLOW_DIR)/lef_outline.py --def $(1) --top-layer $(TOP_ROUTING_TOP) $(LEF_OUTLINE_OPTIONS) $(2)
 
 $(TOP_ABSTRACT)/gharial_mas_%.lib: $(TOP_OUT)/final.odb $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/lef_outline.py
 	$(call run_stage,$(top_env) CORNER=$*,$(FLOW_DIR)/abstract.tcl)

@@ -60,6 +60,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--top-layer", required=True, help="highest routing layer of the block, e.g. M7")
+    parser.add_argument("--overlap-layer", help="layer of type OVERLAP to obstruct over the die outline, e.g. OVERLAP")
     parser.add_argument("lef")
     args = parser.parse_args()
 
@@ -77,12 +78,17 @@ def main():
 
     kept = []
     for layer in layers:
+        if layer == args.overlap_layer:
+            continue
         metal = re.fullmatch(r"M(\d+)", layer)
         if layer in ("Pad",) or re.fullmatch(r"V\d+", layer) or (metal and int(metal.group(1)) > top):
             continue
         kept.append(layer)
+    # The footprint goes last, because OpenROAD's LEF reader drops the rest of an
+    # OBS section after a layer that the technology lacks.
+    written = kept + ([args.overlap_layer] if args.overlap_layer else [])
     lines = ["  OBS"]
-    for layer in kept:
+    for layer in written:
         lines.append(f"    LAYER {layer} ;")
         for left, bottom, right, upper in boxes:
             lines.append(f"     RECT  {left / units:g} {bottom / units:g} {right / units:g} {upper / units:g} ;")
@@ -90,8 +96,9 @@ def main():
     text = text[:match.start()] + "\n" + "\n".join(lines) + "\n" + text[match.end():]
     with open(args.lef, "w") as handle:
         handle.write(text)
-    dropped = [layer for layer in layers if layer not in kept]
-    print(f"{args.lef}: {len(boxes)} rectangles on {len(kept)} layers, dropped {' '.join(dropped) or 'none'}")
+    dropped = [layer for layer in layers if layer not in kept and layer != args.overlap_layer]
+    overlap = f", footprint on {args.overlap_layer}" if args.overlap_layer else ""
+    print(f"{args.lef}: {len(boxes)} rectangles on {len(kept)} layers{overlap}, dropped {' '.join(dropped) or 'none'}")
 
 
 if __name__ == "__main__":

@@ -172,3 +172,33 @@ if {[llength $unscanned]} {
     puts "  $line"
   }
 }
+
+# test enables of inferred clock gates
+# Synthesis ties the test enable of each clock gate that it infers low. Each one
+# joins scan_en, so that every gate is open while the chains shift.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL"} {
+    error "scan insertion: clock gate [$inst getName] has no test enable"
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable_net
+  incr joined
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+}
+if {$joined} {
+  puts "scan insertion: $joined clock gates take scan_en as their test enable"
+}

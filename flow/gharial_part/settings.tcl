@@ -56,6 +56,7 @@ set late_clock_group 8
 # freeze gates
 # 16 registers keep an ICGx5 edge under 50 ps. SLVT gates and enable buffers
 # win back the time that a gate's clock runs ahead of the registers.
+set freeze_gates {gate_pipe.icg gate_lanes.icg}
 set clock_gate_cell ICGx5_ASAP7_75t_SL
 set sinks_per_gate 16
 set enable_root_inverter INVx8_ASAP7_75t_SL

@@ -1,0 +1,49 @@
+# release 1.3, the low-power build
+# Built from the released RTL at 1.35 GHz to the stepping-B rules, by the same
+# layout scripts into a folder of its own, with synthesis inferring clock gates
+# and the build's settings read over each level's own. Outlines, pins, macro
+# placement, the power grid and the scan chains' ports stay as 1.0's.
+LP_BUILD := $(BUILD)/lp
+LP_GATE_CELL ?= ICGx1_ASAP7_75t_R
+LP_GATE_BITS ?= 4:16
+LP_GATE_SCOPE ?= free
+lp_synth_options = -clock_gate $(LP_GATE_CELL) -gate_bits $(LP_GATE_BITS) -gate_scope $(LP_GATE_SCOPE)
+lp_make = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) \
+  PART_SDC=constraints/gharial_part.b0_func.sdc TOP_SDC=constraints/gharial_mas.b0_func.sdc \
+  PART_GRADE_SETTINGS=flow/gharial_part/lp.tcl TOP_GRADE_SETTINGS=flow/gharial_mas/lp.tcl \
+  PART_SYNTH_OPTIONS="$(lp_synth_options)" TOP_SYNTH_OPTIONS="$(lp_synth_options)" \
+  CHECK_MODE_PREFIX=b0_ LEF_OUTLINE_OPTIONS="--overlap-layer OVERLAP"
+
+.PHONY: layout-lp layout-lp-part layout-lp-top check-floorplan-lp checks-lp signoff-lp-part signoff-lp-top
+
+layout-lp: layout-lp-part layout-lp-top
+
+layout-lp-part:
+	$(lp_make) final-part abstract-part
+
+layout-lp-top: layout-lp-part
+	$(lp_make) final-top abstract-top
+
+check-floorplan-lp:
+	$(lp_make) check-floorplan
+
+checks-lp:
+	$(lp_make) checks
+
+signoff-lp-part: layout-lp-part
+	signoff run signoff/gharial_part_lp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(LP_BUILD)/signoff/gharial_part
+
+signoff-lp-top: layout-lp-top
+	signoff run signoff/gharial_mas_lp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(LP_BUILD)/signoff/gharial_mas
+
+# The top's LEF also gives the L's footprint on a layer of type OVERLAP. A chip's
+# placer reads it: a block of the notch's size must stand in the notch without an
+# overlap, and over the L with one.
+LP_NOTCH_CHECK := $(LP_BUILD)/checks/notch
+
+.PHONY: check-notch-lp
+check-notch-lp: layout-lp-top
+	@mkdir -p $(LP_NOTCH_CHECK)
+	@set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) TOP_LEF=$(LP_BUILD)/gharial_mas/abstract/gharial_mas.lef \
+	  TOP_DEF=$(LP_BUILD)/gharial_mas/final.def CHECK_DIR=$(LP_NOTCH_CHECK) \
+	  $(PNR) -threads 2 -exit $(FLOW_DIR)/check_notch.tcl 2>&1 | tee $(LP_NOTCH_CHECK)/check_notch.log
