@@ -146,6 +146,8 @@ proc split_span {sinks span} {
   concat [split_span [lrange $sorted 0 [expr {$cut - 1}]] $span] [split_span [lrange $sorted $cut end] $span]
 }
 
+set gated_nets {}
+set treed_gates {}
 if {[info exists inferred_gate_sizes]} {
   set span [expr {round($inferred_gate_span * [$block getDefUnits])}]
   set copies 0
@@ -161,6 +163,12 @@ if {[info exists inferred_gate_sizes]} {
       if {[$iterm isInputSignal]} {
         lappend sinks [list {*}[center $iterm] $iterm]
       }
+    }
+    if {[info exists inferred_gate_tree_cell] && [llength [split_span $sinks $span]] > 1} {
+      $gate swapMaster [$db findMaster $inferred_gate_tree_cell]
+      lappend gated_nets [$gated_net getName]
+      lappend treed_gates $gate
+      continue
     }
     set index 0
     foreach group [split_span $sinks $span] {
@@ -196,7 +204,7 @@ if {[info exists inferred_gate_sizes]} {
       incr index
     }
   }
-  puts "inferred clock gates: $inferred gates, $copies copies added"
+  puts "inferred clock gates: $inferred gates, $copies copies added, [llength $treed_gates] with a tree of their own"
 }
 
 # freeze enable tree
@@ -304,8 +312,31 @@ puts "freeze enable: [llength $enable_buffers] buffers"
 detailed_placement
 
 # tree
+# The trees behind inferred gates come first, so that the main tree, which counts
+# the time behind the gates, balances them against the freeze gates' registers.
+# Each such gate then stands beside the root of its tree, so that its short output
+# wire keeps the edge sharp, and the main tree comes to the gate.
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -root_buf $inferred_tree_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size -apply_ndr none -clk_nets $gated_nets \
+    {*}[tree_bounds $clock_max_skew $clock_max_slew]
+  foreach gate $treed_gates {
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [center $iterm]
+      }
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $loads { lindex $load 0 }]] / double([llength $loads]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / double([llength $loads]))}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
+  detailed_placement
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -apply_ndr root_only -clk_nets clk {*}[tree_bounds $clock_max_skew $clock_max_slew]
+  -sink_clustering_size $clock_cluster_size -apply_ndr root_only -clk_nets clk \
+  {*}[tree_bounds $clock_max_skew $clock_max_slew]
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
 # macros onto the register tree
@@ -317,13 +348,31 @@ puts "clock tree: [expr {[clock seconds] - $start}] s"
 # slow corner's setup and the fast corner's 50 ps macro hold that is narrower
 # than the corners' delay ratio allows. The pins that check those enables are
 # therefore fed one level higher, which the 300 ps of read data slack pays for.
+set gated_cells [dict create]
+set pending {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend pending [[$inst findITerm GCLK] getNet]
+  }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      dict set gated_cells [$inst getName] 1
+      lappend pending [[$inst getFirstOutput] getNet]
+    }
+  }
+}
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
   set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] &&
+      ![dict exists $gated_cells [[$driver getInst] getName]]} {
     dict set leaves [$driver getInst] 1
   }
 }
@@ -436,6 +485,42 @@ dict for {net pins} $late {
     set group [lrange $pins $first [expr {$first + $late_clock_group - 1}]]
     set_dont_touch [insert_buffer -buffer_cell $late_clock_buffer -load_pins [get_pins $group] -buffer_name clkbuf_late -net_name clknet_late]
     puts "late inputs: [llength $group] registers of $net clocked one buffer later"
+  }
+}
+
+# clock edges behind gates
+# Behind a gate's own tree the registers of one leaf can lie far apart, so where
+# the build's settings give sizes, each late buffer and each inferred gate that
+# drives registers directly takes the next size until its edge is inside the aim.
+if {[info exists late_clock_sizes]} {
+  estimate_parasitics -placement
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_late* [$inst getName]]} {
+      set sizes $late_clock_sizes
+    } elseif {[string match ICG* $master] && ![dict exists $freeze_copies [$inst getName]] &&
+        [lsearch -exact $treed_gates $inst] < 0 && [info exists inferred_gate_sizes]} {
+      set sizes [dict values $inferred_gate_sizes]
+    } else {
+      continue
+    }
+    set size [lsearch -exact $sizes $master]
+    while {$size >= 0 && $size < [llength $sizes] - 1} {
+      set worst 0.0
+      foreach pin [get_pins -of_objects [get_nets [[[$inst getFirstOutput] getNet] getName]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $clock_slew_aim} {
+        break
+      }
+      incr size
+      set dont_touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [$db findMaster [lindex $sizes $size]]
+      $inst setDoNotTouch $dont_touch
+      estimate_parasitics -placement
+      puts "clock edges: [$inst getName] to [lindex $sizes $size], [format %.1f $worst] ps"
+    }
   }
 }
 

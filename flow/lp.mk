@@ -47,3 +47,38 @@ check-notch-lp: layout-lp-top
 	@set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) TOP_LEF=$(LP_BUILD)/gharial_mas/abstract/gharial_mas.lef \
 	  TOP_DEF=$(LP_BUILD)/gharial_mas/final.def CHECK_DIR=$(LP_NOTCH_CHECK) \
 	  $(PNR) -threads 2 -exit $(FLOW_DIR)/check_notch.tcl 2>&1 | tee $(LP_NOTCH_CHECK)/check_notch.log
+
+# spare count, area share and reach
+check-spares-lp:
+	@mkdir -p $(LP_BUILD)/checks
+	@set -o pipefail; { echo "$(LP_BUILD)/gharial_part"; \
+	  $(call check_spares,$(LP_BUILD)/gharial_part,$(PART_SPARE_DISTANCE_UM),) || exit 1; \
+	  echo "$(LP_BUILD)/gharial_mas"; \
+	  $(call check_spares,$(LP_BUILD)/gharial_mas,$(TOP_SPARE_DISTANCE_UM),$(LP_BUILD)/gharial_part/abstract/gharial_part.lef) \
+	  || exit 1; } | tee $(LP_BUILD)/checks/spares.txt
+
+# both levels to GDS and their sign-off, then the own checks; each step runs even
+# when another fails
+lp_steps := signoff-lp-part signoff-lp-top checks-lp check-spares-lp check-notch-lp
+
+.PHONY: signoff-lp handoff-lp ci-lp check-spares-lp
+signoff-lp:
+	@failed=""; \
+	for target in $(lp_steps); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff-lp:$$failed"; exit 1; fi; echo "PASS signoff-lp"
+
+# hand-off folders of both levels under build/lp/handoff/lp
+handoff-lp:
+	$(lp_make) HANDOFF_LEVELS=lp HANDOFF_MODES="b0_func b0_shift" \
+	  HANDOFF_SIGNOFF_PART=$(LP_BUILD)/signoff/gharial_part/report.json \
+	  HANDOFF_SIGNOFF_TOP=$(LP_BUILD)/signoff/gharial_mas/report.json handoff-levels
+
+# CI: the lock and design checks of both configurations
+ci: ci-lp
+ci-lp:
+	@failed=""; \
+	for config in gharial_part_lp gharial_mas_lp; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --only lock,design --out $(LP_BUILD)/signoff/ci_$$config \
+	    || failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL ci-lp:$$failed"; exit 1; fi

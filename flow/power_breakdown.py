@@ -29,6 +29,8 @@ LATCH = re.compile(r"^(DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 SRAM = re.compile(r"^fake(ram|regfile)")
+INFERRED_GATE = re.compile(r"(^|\.)clockgate[^.]*$")
+RTL_GATE = re.compile(r"^(gate_pipe\.icg|gate_lanes\.icg|u_gate_frozen\.icg|u_clk_rst\.u_gate_axil\.icg)(_\d+)?$")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 GROUPS = (
@@ -157,7 +159,6 @@ class Netlist:
         self.path = path
         self.module = None
         self.inputs = set()
-        self.outputs = set()
         self.cells = {}
         self.pins = {}
         aliases = {}
@@ -175,8 +176,9 @@ class Netlist:
             elif token == "endmodule":
                 continue
             elif token in ("input", "output", "inout"):
-                for name in self.declared(tokens):
-                    (self.inputs if token == "input" else self.outputs).add(name)
+                names = self.declared(tokens)
+                if token == "input":
+                    self.inputs.update(names)
             elif token in ("wire", "tri", "supply0", "supply1", "reg"):
                 self.skip_statement(tokens)
             elif token == "assign":
@@ -490,6 +492,7 @@ class Traces:
 
 
 def trace_clocks(netlist):
+    # drivers and clock loads
     drivers = {}
     blocks = defaultdict(list)
     tree_loads = defaultdict(list)
@@ -549,6 +552,7 @@ def trace_clocks(netlist):
         memo[start] = result
         return result
 
+    # registers and gates
     traces = Traces()
     roots = defaultdict(lambda: [0, 0])
     for name, cell in netlist.cells.items():
@@ -565,7 +569,7 @@ def trace_clocks(netlist):
         roots[root][0 if flip_flop else 1] += 1
     root_nets = {root_net for _, _, root_net in memo.values()}
 
-    # tree cells: every buffer and inverter reached from a root through buffers and gates
+    # tree cells, forward from the roots
     tree_cells = set()
     pending = list(root_nets)
     visited = set(pending)
@@ -585,7 +589,11 @@ def trace_clocks(netlist):
 
 
 def gate_kind(name):
-    return "inferred" if name.rsplit(".", 1)[-1].startswith("clockgate") else "rtl"
+    if INFERRED_GATE.search(name):
+        return "inferred"
+    if RTL_GATE.match(name):
+        return "rtl"
+    fail(f"clock gate {name} is neither inferred (clockgate...) nor one of the RTL's gates")
 
 
 def gate_base(name):
@@ -684,6 +692,10 @@ def percent(value, total):
     return f"{100.0 * value / total:.1f}" if total else "n.a."
 
 
+def signed(value, digits):
+    return f"{round(value, digits) + 0.0:+.{digits}f}"
+
+
 def duty_text(value):
     return "n.a." if value is None else f"{value:.3f}"
 
@@ -777,7 +789,7 @@ def render(args, design, result):
 
     if result["report_check"]:
         lines += ["Check against the sign-off report", "---------------------------------", ""]
-        rows = [[figure, f"{reported:.3f}", f"{ours:.3f}", f"{ours - reported:+.3f}"]
+        rows = [[figure, f"{reported:.3f}", f"{ours:.3f}", signed(ours - reported, 3)]
                 for figure, reported, ours in result["report_check"]]
         lines += rst_table(f"Sign-off figures and this breakdown, {design}, run {args.run} (mW)",
                            ["figure", "report", "breakdown", "difference"], rows)
@@ -814,6 +826,7 @@ def breakdown(args):
     if not liberty:
         fail("no TT Liberty of the sequential cells found; give --liberty")
 
+    # inputs
     rows = read_table(args.instances)
     activity, entries, code_lines = read_activity(args.activity)
     netlist = Netlist(args.netlist)
@@ -833,6 +846,7 @@ def breakdown(args):
     partition_count = groups["partitions"][0]
     partitions = partition_count * (args.partition_mw or 0.0) * 1e-3
 
+    # reconcile
     table_sums = [sum(row[i] for row in rows.values()) for i in range(1, 5)]
     level_total = table_sums[3] + sram_fixed + partitions
     group_total = sum(entry[4] for entry in groups.values())
@@ -846,6 +860,7 @@ def breakdown(args):
         if abs(grouped - table_sums[i]) * 1e3 > TOLERANCE_MW:
             fail(f"the groups' {column} power is {grouped * 1e3:.4f} mW, the table's {table_sums[i] * 1e3:.4f} mW")
 
+    # other by name
     patterns = defaultdict(lambda: [0, 0.0, (0.0, "", "")])
     for total, name, cell in unknown:
         entry = patterns[re.sub(r"\d+", "N", name)]
@@ -862,6 +877,7 @@ def breakdown(args):
         for total, name, cell in sorted(unknown, reverse=True)[:10]:
             note(f"  {name:40} {cell:26} {total * 1e3:9.4f} mW")
 
+    # sign-off report
     report_check = []
     if args.report:
         figures = report_figures(args.report)
@@ -938,7 +954,7 @@ def compare(args):
     lines = [title, "=" * len(title), ""]
 
     def change(old, new):
-        return [f"{old:.3f}", f"{new:.3f}", f"{new - old:+.3f}", f"{100.0 * (new - old) / old:+.1f}" if old else "n.a."]
+        return [f"{old:.3f}", f"{new:.3f}", signed(new - old, 3), signed(100.0 * (new - old) / old, 1) if old else "n.a."]
 
     def rows_of(table, labels):
         rows = [[label] + change(before[table].get(key, {}).get("total_mw", 0.0), after[table].get(key, {}).get("total_mw", 0.0))

@@ -4,11 +4,16 @@
 set pin_table doc/pins/gharial_part.txt
 
 # inferred clock gates
-# Synthesis gives each gate at most 16 registers. Each copy of a gate drives those
-# within a span of 20 um (half the perimeter of their box), by size as below.
+# Synthesis gives each gate at most 16 registers. A gate whose registers lie
+# within a span of 20 um (half the perimeter of their box) drives them directly,
+# by size as below. A gate whose registers lie further apart gets a tree of its
+# own, built before the main tree, which idles with the gate and which the main tree
+# balances against the rest.
 set inferred_gate_span 20
-set inferred_gate_sizes {4 ICGx1_ASAP7_75t_L 8 ICGx2_ASAP7_75t_L 12 ICGx3_ASAP7_75t_L 16 ICGx4_ASAP7_75t_L
+set inferred_gate_sizes {2 ICGx1_ASAP7_75t_L 4 ICGx2_ASAP7_75t_L 8 ICGx3_ASAP7_75t_L 12 ICGx4_ASAP7_75t_L
   1000 ICGx5_ASAP7_75t_L}
+set inferred_gate_tree_cell ICGx4_ASAP7_75t_L
+set inferred_tree_root_buffer BUFx6f_ASAP7_75t_L
 
 # repair margins
 # The constraints carry the 110 ps limit and the 10 ps hold uncertainty. The slew
@@ -31,3 +36,8 @@ set spare_tie TIELOx1_ASAP7_75t_L
 set spare_pitch 12
 set spare_dense_pitch 6
 set spare_dense_registers {u_coef.counter* u_coef.row_timeout* u_ctrl.*}
+
+# late inputs
+# A late buffer behind a gate's own tree may drive registers far apart, and takes
+# the next size while its edge is over the aim.
+set late_clock_sizes {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
