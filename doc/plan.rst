@@ -745,3 +745,163 @@ shift simulation runs on every changed layout.
 The change costs the masks of M1 to M4 and their vias at most. V4 and everything above it
 (M5 and M6 in the partition, M5 to M7 at the top) are frozen, and the sign-off of the change
 holds them to the base's layout.
+
+Release 1.3: low-power build
+----------------------------
+
+Release 1.3 is the same function at the same clock (1.35 GHz, stepping B's hold and
+transition rules), built for power from the released RTL. The outlines, pins and their
+order, macros and their places, the power grids, and the scan chains' count and ports stay
+1.0's, so the build drops into a chip in 1.0's place. Cell placement, chain order, the
+clock trees, sizing and threshold flavours are the build's own, and the spare groups of
+release 1.2's base are placed as there. The build is made by the same scripts into
+``build/lp``, with synthesis inferring clock gates and the build's settings
+(``flow/gharial_part/lp.tcl``, ``flow/gharial_mas/lp.tcl``) read over each level's own.
+Power is the sign-off command's figure at the workload (TT, functional mode, 1.35 GHz),
+and the targets are 54.0 mW a partition and 476.7 mW for the block, 90% of stepping B's.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The tables split stepping B's power at the workload (runs p10 and t7) by the sign-off
+command's per-instance table, as ``flow/power_breakdown.py`` reads it. A register's clock
+pin is estimated from the TT Liberty energy of its CLK pin at its toggle rate, and the rest
+of the register's power counts as the register's own. The SRAMs' row holds their Liberty
+power and the 2.5 mW a macro that the limits add.
+
+.. table:: Partition power by group, run p10 (mW)
+
+   ==========================================  ======  =====
+   group                                        power      %
+   ==========================================  ======  =====
+   clock tree buffers                           3.757    6.3
+   freeze gates (296 copies)                    2.445    4.1
+   register clock pins                         10.612   17.7
+   registers, other                             3.593    6.0
+   combinational logic and repair buffers       7.172   12.0
+   SRAMs (Liberty 22.380, limits 10.000)       32.380   54.0
+   total (leakage 0.553)                       59.958  100.0
+   ==========================================  ======  =====
+
+.. table:: Partition power by unit, run p10 (mW)
+
+   ==========================================  ==========  ======
+   unit                                         registers   power
+   ==========================================  ==========  ======
+   reorder (two register files)                       133  20.013
+   line buffers (two RAMs)                            180  12.820
+   correction lanes                                 2,977   5.964
+   coefficient registers and error counters         3,089   5.062
+   window                                             863   1.227
+   deframer (``link_rx``)                             306   0.572
+   seams                                              406   0.500
+   control                                            144   0.222
+   clock tree and freeze gates                          0   6.208
+   unnamed logic and repair buffers                    128   7.372
+   ==========================================  ==========  ======
+
+.. table:: Top power by group and unit, run t7 (mW)
+
+   ==========================================  ==========  =======
+   group or unit                                registers    power
+   ==========================================  ==========  =======
+   eight partitions at 59.958 mW                            479.668
+   clock tree buffers                                        13.589
+   register clock pins (all units)                           21.727
+   registers, other (all units)                               4.121
+   combinational logic and repair buffers                    10.560
+   of the top's 50.004 mW by unit:
+   gap splitter                                     7,732    13.492
+   stream packers                                   3,788     6.826
+   seam registers                                   1,280     1.912
+   link pipelines                                     868     1.647
+   configuration bus registers                        838     1.368
+   AXI4-Lite slave, lockstep, clocks and resets       321     0.452
+   clock tree, unnamed logic and repair buffers       147    24.307
+   ==========================================  ==========  =======
+
+Half the partition's power is its SRAMs, whose Liberty charges 1.345 pJ at every clock
+edge whether or not the macro is accessed, so no layout measure touches it. The clock
+network (tree, gates and register clock pins) takes 16.8 mW, over two thirds of the rest.
+Of the 8,210 flip-flops, the 2,880 coefficient bits change only on an AXI4-Lite write and
+the error counters rarely, yet each takes a clock edge in every cycle. The freeze gates
+stop the pipeline's 4,708 registers only in a freeze (21% of the workload's cycles).
+Leakage is 0.553 mW at TT, 0.516 mW of it in the SRAMs.
+
+Levers
+~~~~~~
+
+=========================================  ==========  ================================================
+lever                                      saving      status
+=========================================  ==========  ================================================
+clock gates inferred for registers that    5.7 mW      built: 220 gates over 3,426 bits in the
+share an enable, outside the freeze gates              partition, coefficient registers 5.0 mW
+trees of their own behind gates whose      1.7 mW      built: the main tree shrinks to the gates,
+registers lie apart                                    freeze gates and free registers
+gates behind the freeze gates              about 1.2   not built: a second gate in series breaks
+(1,552 bits with an enable of their own)   mW          the skew limit (run lp1)
+threshold recovery on slack                under 0.04  not built: logic leakage is 0.037 mW at TT
+                                           mW
+sizing down on slack                       not         not built in this release
+                                           measured
+SRAM clock gates in the wrappers           13.8 mW     needs RTL, later release
+operand isolation in the lanes             under 0.4   needs RTL, later release
+                                           mW
+=========================================  ==========  ================================================
+
+Synthesis turns the enables of registers into clock gates (``ICGx1`` to ``ICGx5``) where
+at least 4 bits share an enable, and gives a gate at most 16 bits. It gates only registers
+on the free-running clock: in the partition the coefficient registers (2,880 bits, one gate
+for each 16-bit coefficient), the error counters and row timeout (128), the deframer's word,
+CRC and write registers (about 300), the reorder's tags and the configuration read
+registers. Registers that load in every cycle (the lanes' multiplier pipeline, 2,675 bits)
+have no enable to gate. Sets under 4 bits (11 bits) keep their multiplexers, since a gate's
+clock pin carries 2.27 fF against 0.49 fF for a register's. The 1,552 bits behind the
+freeze gates that have an enable of their own (window operands and columns 1,015, lane
+operands 360, seam outputs 192, line-buffer words 180) are left ungated: a gate behind a
+freeze gate adds its delay to their clocks, and a build with such gates (run lp1) spread the
+register latency over 68.6 ps against the 60 ps limit and missed setup by 72 ps.
+
+A gate whose registers lie within 20 um (half the perimeter of their box) drives them
+directly and is sized by their count. The coefficient bits follow the lanes that read them
+and lie up to 100 um apart. Split into copies that each reach their registers within 20 um,
+the partition's 220 gates became 1,288, mostly driving one or two registers, and the main
+tree, which then drove 1,288 gate clock pins, drew more than before (run lpx1, 57.3 mW).
+Instead, each of the 187 spread gates gets a tree of its own, built before the main tree
+and idle while the gate is shut, and the gate stands beside its tree's root. The main tree,
+built next, counts the delay behind every gate and balances the gated trees against the
+freeze gates' registers. The partition then drew 53.9 mW (run lpx2).
+
+At the top, 634 gates over 9,592 of the 14,827 flip-flops are inferred the same way:
+6,374 of the gap splitter's 7,732 registers, 1,398 in each packer, 374 in the link
+pipelines, and a few in the AXI4-Lite slave and the lockstep unit. The seam registers and
+the configuration bus registers load in every cycle. The top's own tree builder takes
+every gate and balances the gated branches against the rest, as it balanced the freeze
+and divider gates in 1.0.
+
+The two changes of function that the layout cannot make are sized from the workload's
+activity. Each SRAM's Liberty charges its energy at every clock edge, and its enables are
+high in only part of the cycles: 0.37 for the line buffers' RAMs, 0.12 for the register
+files' reads and 0.61 for their writes. A clock gate in each macro wrapper, opened by the
+macro's enable, would save 4.6 mW on the two RAMs and 9.2 mW on the two register files,
+13.8 mW a partition. The lanes compute in 128 of the 130 slots of every pass and in every
+pass but the fill pass, so isolating their operands in idle slots saves about 3% of the
+lanes' registers (6.0 mW) and of their share of the unnamed logic (7.2 mW in all), under
+0.4 mW.
+
+Costs
+~~~~~
+
+An inferred gate's clock arrives ahead of its registers' by the gate and its tree, so its
+enable has that much less of the cycle. Synthesis keeps the multiplexer where an enable is
+clearly late, and sign-off times every gate's enable as a clock-gating check at both
+corners. A gate's registers and its tree are held to the 60 ps clock transition limit at
+every pin and corner, and the gated trees to the 60 ps skew within the partition, by the
+project's clock check. Synthesis ties each inferred gate's test enable low, and the scan
+insertion joins it to ``scan_en``, so every gate is open while the chains shift; the scan
+shift simulation shifts every chain through the gated registers. The freeze is unchanged:
+inferred gates serve only registers on the free-running clock, and the freeze gates,
+their copies and their enable tree are built as in 1.0, so every pipeline register still
+stops within two cycles of a stall. Hold is repaired to stepping B's margins as in the
+grade. The gated netlist is proved equal to the RTL by the sign-off command's equivalence
+and RTL checks, with ``scan_en`` and ``test_mode`` held low.
