@@ -800,6 +800,9 @@ power and the 2.5 mW a macro that the limits add.
    unnamed logic and repair buffers                    128   7.372
    ==========================================  ==========  ======
 
+The registers column counts the 16 lockup latches of the scan chains with the 8,210
+flip-flops.
+
 .. table:: Top power by group and unit, run t7 (mW)
 
    ==========================================  ==========  =======
@@ -820,12 +823,16 @@ power and the 2.5 mW a macro that the limits add.
    clock tree, unnamed logic and repair buffers       147    24.307
    ==========================================  ==========  =======
 
+At the top the 147 registers of the last row are the scan chains' lockup latches, beside
+the 14,827 flip-flops.
+
 Half the partition's power is its SRAMs, whose Liberty charges 1.345 pJ at every clock
 edge whether or not the macro is accessed, so no layout measure touches it. The clock
-network (tree, gates and register clock pins) takes 16.8 mW, over two thirds of the rest.
+network (tree, gates and register clock pins) takes 16.8 mW, 61% of the rest.
 Of the 8,210 flip-flops, the 2,880 coefficient bits change only on an AXI4-Lite write and
 the error counters rarely, yet each takes a clock edge in every cycle. The freeze gates
-stop the pipeline's 4,708 registers only in a freeze (21% of the workload's cycles).
+stop the pipeline's 4,708 registers only in a freeze, and are shut in 21% of the workload's
+cycles (their enable is high in 0.787 of them).
 Leakage is 0.553 mW at TT, 0.516 mW of it in the SRAMs.
 
 Levers

@@ -82,3 +82,24 @@ ci-lp:
 	    || failed="$$failed $$config"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL ci-lp:$$failed"; exit 1; fi
+
+# power by group and unit at the workload, from the sign-off command's per-instance
+# tables: stepping B's released layouts before, this build after, and the change.
+# Each level's sign-off run must have ended first; a missing table fails.
+LP_POWER := $(LP_BUILD)/power
+B0_SIGNOFF_PART ?= $(BUILD)/signoff/gharial_part_b0
+B0_SIGNOFF_TOP ?= $(BUILD)/signoff/gharial_mas_b0
+power_table = python3 flow/power_breakdown.py --level $(1) --run $(2) --instances $(3)/power/instances.tsv \
+  --activity $(3)/activity/activity.tcl --netlist $(4) --report $(3)/report.json --macro-mw 2.5 \
+  --out $(LP_POWER)/$(5).rst --json $(LP_POWER)/$(5).json --gates $(LP_POWER)/$(5)_gates.tsv
+
+.PHONY: power-lp
+power-lp:
+	@mkdir -p $(LP_POWER)
+	$(call power_table,part,b0,$(B0_SIGNOFF_PART),$(PART_B0)/final.v,part_b0)
+	$(call power_table,top,b0,$(B0_SIGNOFF_TOP),$(TOP_B0)/final.v,top_b0) --partition-report $(B0_SIGNOFF_PART)/report.json
+	$(call power_table,part,lp,$(LP_BUILD)/signoff/gharial_part,$(LP_BUILD)/gharial_part/final.v,part_lp)
+	$(call power_table,top,lp,$(LP_BUILD)/signoff/gharial_mas,$(LP_BUILD)/gharial_mas/final.v,top_lp) \
+	  --partition-report $(LP_BUILD)/signoff/gharial_part/report.json
+	python3 flow/power_breakdown.py --compare $(LP_POWER)/part_b0.json $(LP_POWER)/part_lp.json --out $(LP_POWER)/part_change.rst
+	python3 flow/power_breakdown.py --compare $(LP_POWER)/top_b0.json $(LP_POWER)/top_lp.json --out $(LP_POWER)/top_change.rst

@@ -658,6 +658,7 @@ def gating(netlist, traces, activity):
             "duty_max": max(duties) if duties else None,
             "histogram": [[low, high, sum(1 for gate in inferred if low <= duty[gate] < high),
                            sum(held[gate] for gate in inferred if low <= duty[gate] < high)] for low, high in DUTY_BINS],
+            "each": [[gate, held[gate], duty[gate]] for gate in inferred],
         },
     }
     return summary
@@ -929,6 +930,9 @@ def breakdown(args):
     write(args.out, text)
     if args.json:
         write(args.json, json.dumps(result, indent=1) + "\n")
+    if args.gates:
+        lines = ["gate\tregisters\tduty"] + [f"{gate}\t{count}\t{duty:.4f}" for gate, count, duty in result["gating"]["inferred"]["each"]]
+        write(args.gates, "\n".join(lines) + "\n")
 
 
 def write(path, text):
@@ -999,6 +1003,7 @@ def main():
     parser.add_argument("--run", default="", help="run name for the captions")
     parser.add_argument("--out", help="reStructuredText output (default: standard output)")
     parser.add_argument("--json", help="figures for a later --compare")
+    parser.add_argument("--gates", help="tab-separated table of each clock gate: name, registers held, enable duty")
     parser.add_argument("--compare", nargs=2, metavar=("BEFORE", "AFTER"), help="compare two --json files instead")
     args = parser.parse_args()
     if args.compare:
