@@ -73,6 +73,13 @@ if {[info exists repair_test_trees_on_routes] && $repair_test_trees_on_routes} {
 }
 detailed_placement
 global_route -end_incremental
+# Incremental routing moves only the nets that the repairs changed, and leaves the
+# others where the first route put them. Where the level's settings give a number of
+# rounds, all nets are routed again around the repaired placement before the
+# detailed route, with up to that many rounds against overflow.
+if {[info exists reroute_after_repair]} {
+  global_route -congestion_report_file $out/reports/congestion_final.rpt -congestion_iterations $reroute_after_repair
+}
 estimate_parasitics -global_routing
 report_wns
 report_tns

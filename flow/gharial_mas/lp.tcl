@@ -26,3 +26,20 @@ set spare_tie TIELOx1_ASAP7_75t_L
 set spare_pitch 18
 set spare_dense_pitch 9
 set spare_dense_registers {u_axil_slave.* u_lockstep.* u_clk_rst.*}
+
+# the channel between B1 and B2
+# 1.0's and 1.1's global routes overflowed where this channel meets the column
+# channel west of it. Beside the seams between the partitions, whose mirrored pins
+# face each other there, the configuration bus's row registers stood at that crossing,
+# the centre of the row's partitions, and drew B0's and B1's read and write words
+# along the channel. Held out of it, they stand by the column channels, and those
+# words go north beside B2 instead.
+set channel_keep_out {u_part_b1 u_part_b2}
+set channel_keep_out_cells {bus_* part_* owned_rdata* row_rdata* read_owner*}
+set keep_out_fanin_levels 2
+
+# global routes after repair
+# The repairs' buffers and resized cells leave the incremental route over the
+# derated capacity where the first route was full; every net is routed again, with
+# up to 200 rounds against overflow in place of the default 50.
+set reroute_after_repair 200

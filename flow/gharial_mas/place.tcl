@@ -76,7 +76,94 @@ foreach channel $channels {
 }
 puts "channels: [llength $channels], $blockages blockages at $channel_density%"
 
+# a channel kept for the wires that must cross it
+# Where a build's settings name two facing partitions, the channel between them and
+# its crossing with the column channel to the west are kept free of the named cells.
+# A full blockage there holds every cell out of the first global placement; then the
+# named cells stay where they stand, the blockage goes, and an incremental placement
+# lets the other cells, such as the seam registers whose pins face each other across
+# the channel, back in. The named cells' wires then take the other channels.
+set keep_out_box {}
+set keep_out_insts {}
+if {[info exists channel_keep_out]} {
+  set pair {}
+  foreach name $channel_keep_out {
+    set box [[$block findInst $name] getBBox]
+    lappend pair [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign [lsort -integer -index 1 $pair] lower upper
+  if {[lindex $lower 3] >= [lindex $upper 1]} {
+    error "channel_keep_out: $channel_keep_out do not face each other across a row channel"
+  }
+  set west [expr {min([lindex $lower 0], [lindex $upper 0])}]
+  set crossing [tcl::mathfunc::max {*}[lmap box $boxes { expr {[lindex $box 2] <= $west ? [lindex $box 2] : 0} }]]
+  set keep_out_box [list $crossing [lindex $lower 3] [expr {max([lindex $lower 2], [lindex $upper 2])}] [lindex $upper 1]]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $channel_keep_out_cells {
+      if {[string match $pattern $name]} {
+        lappend keep_out_insts $inst
+        break
+      }
+    }
+  }
+  if {[llength $keep_out_insts] == 0} {
+    error "channel_keep_out_cells match no cell"
+  }
+  set keep_out_named $keep_out_insts
+  # the logic that feeds only those cells, such as the read words' gates, goes with them
+  # into the first placement; the repairs may move it afterwards
+  foreach inst $keep_out_insts {
+    set held([$inst getName]) 1
+  }
+  for {set level 0} {$level < $keep_out_fanin_levels} {incr level} {
+    set added {}
+    foreach inst [$block getInsts] {
+      if {[info exists held([$inst getName])] || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      set loads 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+            if {![info exists held([[$load getInst] getName])]} {
+              incr outside
+            }
+          }
+        }
+        if {[llength [[$iterm getNet] getBTerms]]} {
+          incr outside
+        }
+      }
+      if {$loads > 0 && $outside == 0} {
+        lappend added $inst
+      }
+    }
+    foreach inst $added {
+      set held([$inst getName]) 1
+      lappend keep_out_insts $inst
+    }
+  }
+  set keep_out_blockage [create_blockage -region [lmap value $keep_out_box { expr {double($value) / $dbu} }]]
+  puts "channel kept: [lmap value $keep_out_box { expr {double($value) / $dbu} }] um, [llength $keep_out_insts] cells held out"
+}
+
 global_placement -timing_driven -density $place_density
+if {$keep_out_box ne ""} {
+  odb::dbBlockage_destroy $keep_out_blockage
+  foreach inst $keep_out_insts {
+    $inst setPlacementStatus FIRM
+  }
+  global_placement -incremental -timing_driven -density $place_density
+  foreach inst $keep_out_insts {
+    $inst setPlacementStatus PLACED
+  }
+}
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
@@ -98,6 +185,19 @@ repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
+if {$keep_out_box ne ""} {
+  lassign $keep_out_box kx0 ky0 kx1 ky1
+  set inside {}
+  foreach inst $keep_out_named {
+    set box [$inst getBBox]
+    if {[$box xMax] > $kx0 && [$box xMin] < $kx1 && [$box yMax] > $ky0 && [$box yMin] < $ky1} {
+      lappend inside [$inst getName]
+    }
+  }
+  if {[llength $inside]} {
+    error "[llength $inside] named held-out cells stand in the kept channel, such as [lindex $inside 0]"
+  }
+}
 puts "placement with repair: [expr {[clock seconds] - $start}] s"
 
 # slow corner, wires by set_wire_rc, derates from the constraints
