@@ -185,17 +185,36 @@ repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
-if {$keep_out_box ne ""} {
-  lassign $keep_out_box kx0 ky0 kx1 ky1
+# Legalization may push a named cell from the channel's edge into it; such a cell is
+# set beside the nearer end of the channel and legalized again.
+proc kept_inside {insts box} {
+  lassign $box kx0 ky0 kx1 ky1
   set inside {}
-  foreach inst $keep_out_named {
-    set box [$inst getBBox]
-    if {[$box xMax] > $kx0 && [$box xMin] < $kx1 && [$box yMax] > $ky0 && [$box yMin] < $ky1} {
-      lappend inside [$inst getName]
+  foreach inst $insts {
+    set cell [$inst getBBox]
+    if {[$cell xMax] > $kx0 && [$cell xMin] < $kx1 && [$cell yMax] > $ky0 && [$cell yMin] < $ky1} {
+      lappend inside $inst
     }
   }
+  return $inside
+}
+if {$keep_out_box ne ""} {
+  lassign $keep_out_box kx0 ky0 kx1 ky1
+  set inside [kept_inside $keep_out_named $keep_out_box]
   if {[llength $inside]} {
-    error "[llength $inside] named held-out cells stand in the kept channel, such as [lindex $inside 0]"
+    foreach inst $inside {
+      set cell [$inst getBBox]
+      set width [expr {[$cell xMax] - [$cell xMin]}]
+      set x [expr {[$cell xMin] - $kx0 < $kx1 - [$cell xMax] ? $kx0 - $width - $dbu : $kx1 + $dbu}]
+      $inst setLocation $x [$cell yMin]
+    }
+    puts "channel kept: [llength $inside] named cells set beside it again"
+    detailed_placement
+    check_placement
+    set inside [kept_inside $keep_out_named $keep_out_box]
+  }
+  if {[llength $inside]} {
+    error "[llength $inside] named held-out cells stand in the kept channel, such as [[lindex $inside 0] getName]"
   }
 }
 puts "placement with repair: [expr {[clock seconds] - $start}] s"
