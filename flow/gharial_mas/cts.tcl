@@ -45,9 +45,58 @@ repair_test_trees
 # alone, so that the repairs after it still add none.
 set_dont_touch [get_cells u_clk_rst.u_gate_axil.icg]
 unset_dont_use [get_lib_cells [concat $clock_root_buffer $clock_buffers]]
+
+# inferred clock gates
+# Where the build's settings size them, a gate that synthesis inferred and whose
+# registers lie within a span (half the perimeter of their box) drives them
+# directly, sized by their count and moved to their middle, and its output net is
+# kept from the builder, so that no buffer idles behind it. The builder still builds
+# behind the other gates, and balances all of them.
+set direct_nets {}
+if {[info exists inferred_gate_sizes]} {
+  set db [ord::get_db]
+  set span [expr {round($inferred_gate_span * [$block getDefUnits])}]
+  foreach gate [$block getInsts] {
+    if {![string match clockgate* [$gate getName]] || ![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    set count [llength $xs]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $span} {
+      continue
+    }
+    foreach {most cell} $inferred_gate_sizes {
+      if {$count <= $most} {
+        break
+      }
+    }
+    $gate swapMaster [$db findMaster $cell]
+    $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double($count))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double($count))}]
+    $gate setPlacementStatus PLACED
+    lappend direct_nets [$net getName]
+  }
+  detailed_placement
+  if {[llength $direct_nets]} {
+    set_dont_touch [get_nets $direct_nets]
+  }
+  puts "inferred clock gates: [llength $direct_nets] drive their registers directly"
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -apply_ndr root_only \
   -distance_between_buffers $clock_buffer_distance {*}[tree_bounds $clock_max_skew]
+if {[llength $direct_nets]} {
+  unset_dont_touch [get_nets $direct_nets]
+}
 set_dont_use [get_lib_cells [concat $clock_root_buffer $clock_buffers]]
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 

@@ -43,3 +43,10 @@ set keep_out_fanin_levels 2
 # derated capacity where the first route was full; every net is routed again, with
 # up to 200 rounds against overflow in place of the default 50.
 set reroute_after_repair 200
+
+# inferred clock gates
+# A gate whose registers lie within 20 um drives them directly, sized by their count,
+# as in the partition; the builder builds behind the others.
+set inferred_gate_span 20
+set inferred_gate_sizes {2 ICGx1_ASAP7_75t_L 4 ICGx2_ASAP7_75t_L 8 ICGx3_ASAP7_75t_L 12 ICGx4_ASAP7_75t_L
+  1000 ICGx5_ASAP7_75t_L}
