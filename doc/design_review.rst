@@ -143,3 +143,46 @@ only the requirements and the plan. Run names are those of ``runs/release_1_2.rs
     are not covered.                                                       that patterns are generated again after a change, and that the      checks-r12-eco``)
                                                                            scan shift simulation runs on every changed layout.
 ==  ===========================================================  ========  ==================================================================  ======================================================
+
+Release 1.3: low-power build
+----------------------------
+
+The plan's section on the low-power build was reviewed by a reviewer who had only the
+specification and the plan. Run names are those of ``runs/low_power.rst``.
+
+==  ===========================================================  ========  ==================================================================  ======================================================
+#   failing case                                                 severity  fix or reason for none                                              covered by
+==  ===========================================================  ========  ==================================================================  ======================================================
+32  The plan sized the partition's saving but not the block's.   high      The top infers its gates as the partition does (634 gates over      the top's sign-off power (run lt5) and ``make
+    With eight partitions at 54.0 mW, 476.7 mW leaves the top's            9,592 of its 14,827 flip-flops) and is held to 476.7 mW by its own  power-lp``
+    own logic 44.7 mW against its 50.0 mW in run t7, and the               sign-off run, each partition counted at its own run's figure; the
+    top's gating was not sized.                                            record gives the top's power by group before and after.
+33  The levers' savings are gross and not additive: the gates'   medium    The record gives the net change by group between stepping B's       ``make power-lp`` on runs p10, t7, lp8 and lt5
+    clock pins, the gated trees and the extra repair buffers               partition and the final one, read from the sign-off command's
+    are not taken off, and the sum leaves about 0.1 mW of                  per-instance tables. The partition's margin is 0.048 mW (53.952
+    margin at the partition.                                               mW); the two variants tried for margin (8-bit groups, power
+                                                                           recovery) drew more (runs lp6, lp7).
+34  The AXI4-Lite slave's 32 gated bits were read as behind the  medium    None needed: in the top's netlist every inferred gate's clock pin   the top's synthesized netlist; sign-off clocks and
+    divider's gate, a second gate in series.                               is on ``clk``; the slave's 32 gated bits are on the core clock,     slack of the top (run lt5)
+                                                                           and its 106 registers on the divided clock stay ungated.
+35  The enables of inferred gates are not budgeted: a gate's     medium    Sign-off times each gate's enable against the gate's clock at SS    sign-off slack at both levels (runs lp8 and lt5) and
+    clock comes ahead of its registers', and some enables start            and FF in both modes, with the ports' budgets, and the flat check   the flat check
+    at ports (``cfg_*`` with 400 ps, ``lock_freeze_i``,                    times the enables that start at the top.
+    ``link_tready``).
+36  Skew through the gated trees adds to the freeze gates' own,  medium    Each spread gate has a tree of its own that the main tree           ``make checks-lp`` (54.4 ps in the partition, run lp8)
+    and the 60 ps limit within the partition has no stated                 balances; the project's clock check measures the skew at every
+    margin for variation.                                                  register at every corner and mode, and the top's across the
+                                                                           hierarchy.
+37  A register with a synchronous reset behind a shut gate       low       The gated netlist is proved equal to the RTL, which such a          sign-off equiv, rtl and gatesim (runs lp8 and lt5)
+    misses its reset.                                                      register would fail, and the sign-off command's gate-level
+                                                                           simulation runs the benches' reset sequences on it.
+38  Equivalence of a gated netlist to the RTL needs the gate's   low       The sign-off command's equivalence check proves the gated netlist   sign-off equiv and gatesim (runs lp8 and lt5)
+    latch modelled, or a proof passes that should fail.                    with ``scan_en`` and ``test_mode`` held low, and its gate-level
+                                                                           simulation runs the benches on the same netlist.
+39  A gate of 4 bits costs about as much as it saves: its clock  low       An 8-bit minimum was built: 218 gates and 53.968 mW against 220     runs lp5 and lp7
+    pin carries 2.27 fF against four registers' 1.96 fF.                   gates and 53.952 mW (runs lp7 and lp5), so the 4-bit minimum
+                                                                           stays.
+40  Several figures of the plan did not add up (the clock        low       Corrected in the plan's text.                                       the plan's text
+    network's share, the freeze gates' shut cycles, registers
+    counted with and without lockup latches).
+==  ===========================================================  ========  ==================================================================  ======================================================

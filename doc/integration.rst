@@ -351,3 +351,43 @@ groups in each partition and 285 in the block's own logic, each of eleven gates 
 cell with every input tied low and the outputs open; the change uses 15 of the
 partition's 1,364 spare gates and 4 of the block's 3,135. The netlists list the spares,
 free and used, since they are logic cells. A later change on this base can use those left.
+
+Release 1.3
+-----------
+
+Release 1.3 is the block built again at 1.35 GHz to stepping B's rules, for power: it
+draws less at the workload than 1.0's stepping B, with the same function and speed.
+``make handoff-lp`` writes its folders to ``build/lp/handoff/lp/``, with the same files as
+1.0's and 1.1's folders; their SDC files are stepping B's, ``LEVEL.b0_func.sdc`` and
+``LEVEL.b0_shift.sdc``.
+
+What release 1.3 keeps from 1.0:
+
+- the RTL, so the logic at the ports and every register of the specification;
+- the outlines and the pins: every signal pin's layer, center and size comes from 1.0's pin
+  tables, and sign-off compares the build's rebuilt tables with them;
+- the supply pins and straps, since the power grids are 1.0's;
+- the macros and their places, and the partitions' places and orientations;
+- the scan chains' count, ports and shift: with ``scan_en`` high every clock gate is open,
+  so each chain shifts as in 1.0;
+- stepping B's clocks, budgets and timing targets (10 ps hold uncertainty, 110 ps on data
+  nets, 60 ps on clock nets).
+
+What differs:
+
+- synthesis puts clock gates on registers that share an enable (in each partition 220
+  gates over 3,426 of its 8,210 flip-flops, the 2,880 coefficient bits among them; at the
+  top those of the gap splitter, the stream packers, the link pipelines and a few of the
+  lockstep unit and the AXI4-Lite slave), so the netlists, cell placement, clock trees,
+  chain order and sizing are the build's own, and its Liberty views, netlists, DEF, SPEF
+  and GDS differ from 1.0's;
+- each level holds spare gates, placed as in release 1.2's base, so that a later change
+  can be made in metal alone;
+- the block's LEF gives the L's footprint on the layer ``OVERLAP`` as well, in the same two
+  rectangles as its obstructions. A chip's placer that reads it finds the notch free: a
+  block of the notch's size stands in it with no overlap reported, and over the L with one
+  (``make check-notch-lp``). The SIZE is still the bounding box;
+- the power at the workload, in the release record.
+
+The block's configuration bus keeps its row registers out of the channel between B1 and B2,
+so its read and write words take the column channels; this changes no timing at the ports.

@@ -785,43 +785,43 @@ power and the 2.5 mW a macro that the limits add.
 
 .. table:: Partition power by unit, run p10 (mW)
 
-   ==========================================  ==========  ======
-   unit                                         registers   power
-   ==========================================  ==========  ======
-   reorder (two register files)                       133  20.013
-   line buffers (two RAMs)                            180  12.820
-   correction lanes                                 2,977   5.964
-   coefficient registers and error counters         3,089   5.062
-   window                                             863   1.227
-   deframer (``link_rx``)                             306   0.572
-   seams                                              406   0.500
-   control                                            144   0.222
-   clock tree and freeze gates                          0   6.208
-   unnamed logic and repair buffers                    128   7.372
-   ==========================================  ==========  ======
+   ========================================  ==========  =======
+   unit                                       registers    power
+   ========================================  ==========  =======
+   reorder (two register files)                     133   20.013
+   line buffers (two RAMs)                          180   12.820
+   correction lanes                               2,977    5.964
+   coefficient registers and error counters       3,089    5.062
+   window                                           863    1.227
+   deframer (``link_rx``)                           306    0.572
+   seams                                            406    0.500
+   control                                          144    0.222
+   clock tree and freeze gates                        0    6.208
+   unnamed logic and repair buffers                 128    7.372
+   ========================================  ==========  =======
 
 The registers column counts the 16 lockup latches of the scan chains with the 8,210
 flip-flops.
 
 .. table:: Top power by group and unit, run t7 (mW)
 
-   ==========================================  ==========  =======
-   group or unit                                registers    power
-   ==========================================  ==========  =======
-   eight partitions at 59.958 mW                            479.668
-   clock tree buffers                                        13.589
-   register clock pins (all units)                           21.727
-   registers, other (all units)                               4.121
-   combinational logic and repair buffers                    10.560
+   ============================================  ==========  =======
+   group or unit                                  registers    power
+   ============================================  ==========  =======
+   eight partitions at 59.958 mW                             479.668
+   clock tree buffers                                         13.589
+   register clock pins (all units)                            21.727
+   registers, other (all units)                                4.121
+   combinational logic and repair buffers                     10.560
    of the top's 50.004 mW by unit:
-   gap splitter                                     7,732    13.492
-   stream packers                                   3,788     6.826
-   seam registers                                   1,280     1.912
-   link pipelines                                     868     1.647
-   configuration bus registers                        838     1.368
-   AXI4-Lite slave, lockstep, clocks and resets       321     0.452
-   clock tree, unnamed logic and repair buffers       147    24.307
-   ==========================================  ==========  =======
+   gap splitter                                       7,732   13.492
+   stream packers                                     3,788    6.826
+   seam registers                                     1,280    1.912
+   link pipelines                                       868    1.647
+   configuration bus registers                          838    1.368
+   AXI4-Lite slave, lockstep, clocks and resets         321    0.452
+   clock tree, unnamed logic and repair buffers         147   24.307
+   ============================================  ==========  =======
 
 At the top the 147 registers of the last row are the scan chains' lockup latches, beside
 the 14,827 flip-flops.
@@ -882,9 +882,12 @@ freeze gates' registers. The partition then drew 53.9 mW (run lpx2).
 At the top, 634 gates over 9,592 of the 14,827 flip-flops are inferred the same way:
 6,374 of the gap splitter's 7,732 registers, 1,398 in each packer, 374 in the link
 pipelines, and a few in the AXI4-Lite slave and the lockstep unit. The seam registers and
-the configuration bus registers load in every cycle. The top's own tree builder takes
-every gate and balances the gated branches against the rest, as it balanced the freeze
-and divider gates in 1.0.
+the configuration bus registers load in every cycle. A gate whose registers lie within
+20 um drives them directly, sized by their count, as in the partition, and its output
+net is kept from the tree builder; the builder builds behind the other gates and
+balances all of them against the rest, as it balanced the freeze and divider gates in
+1.0. Built apart, as in the partition, the gated trees spread the top's registers over
+the partitions' by 146.5 ps across the hierarchy (run lt5).
 
 The two changes of function that the layout cannot make are sized from the workload's
 activity. Each SRAM's Liberty charges its energy at every clock edge, and its enables are

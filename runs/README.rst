@@ -58,6 +58,16 @@ e1a    gharial_part  ECO          n/a        n/a         n/a       n/a       0  
 e1b    gharial_part  ECO          n/a        n/a         n/a       n/a       0    8,682       ``release_1_2.rst``
 e1     gharial_part  sign-off     +9.3       0.0         +11.1     n/a       0    8,682       ``release_1_2.rst``
 e2     gharial_mas   sign-off     +19.6      0.0         +10.8     n/a       0    116,300     ``release_1_2.rst``
+lp5    gharial_part  routing      met        0.0         +10.9     n/a       0    n/a         ``low_power.rst``
+lp6    gharial_part  routing      -1.6       n/a         n/a       n/a       0    n/a         ``low_power.rst``
+lp7    gharial_part  routing      -0.9       n/a         +11.4     n/a       0    n/a         ``low_power.rst``
+lp8    gharial_part  sign-off     +4.6       0.0         +10.2     n/a       0    8,392       ``low_power.rst``
+lt2    gharial_mas   routing      n/a        n/a         n/a       1,505     0    n/a         ``low_power.rst``
+lt3    gharial_mas   routing      n/a        n/a         n/a       28        0    n/a         ``low_power.rst``
+lt4    gharial_mas   routing      met        0.0         +14.3     1         0    115,808     ``low_power.rst``
+lt5    gharial_mas   own checks   n/a        n/a         n/a       2         0    n/a         ``low_power.rst``
+lt6    gharial_mas   routing      met        0.0         +15.0     7         0    116,092     ``low_power.rst``
+lt7    gharial_mas   own checks   +7.0       0.0         +6.3      3         0    115,624     ``low_power.rst``
 =====  ============  ===========  =========  ==========  ========  ========  ===  ==========  ===============================
 
 Area is the placed cell and macro area from the router's report; at the top it includes the
@@ -76,7 +86,10 @@ margins.
 Runs g1 to g17 build the 1.45 GHz grade (``g145_closure.rst``), at 689.6 ps with 22 ps setup
 and 10 ps hold uncertainty; a routing row gives the router's figures on its extraction, and
 run g13's sign-off failed on scan-enable slew. ``release_1_1.rst`` records release 1.1.
-Runs s1 to s5 build release 1.2's base with spare cells and e1a to e2 make its
+Runs lp1 to lp8 build release 1.3's partition and lt1 to lt7 its top
+(``low_power.rst``); "met" stands where the router's report gives no negative slack and no
+figure, lp8's row is its sign-off, lt7's the project's flat check, and lt5's own checks
+failed on skew and hold buffers. Runs s1 to s5 build release 1.2's base with spare cells and e1a to e2 make its
 metal-only change (``release_1_2.rst``); an own-checks row gives the flat figures of the
 top with its partitions, at 689.6 ps and 10 ps hold uncertainty, and runs e1a and e1b
 failed on data-net slew.
