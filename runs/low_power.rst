@@ -75,24 +75,49 @@ global routes (``repair_timing -recover_power``, 15 ps of setup kept) on top of 
 followed added 555 hold buffers, and setup ended 1.6 ps short. Both were dropped, and lp5's
 settings stand; run lp8 built them again from a fresh clone with the same figures.
 
-Run lp8's power by group, against stepping B's partition (run p10), from the sign-off
-command's per-instance tables (``make power-lp``):
+Run lp8's power by group and unit, against stepping B's partition (run p10, the released
+layout signed off again in this session), as ``make power-lp`` writes them from the sign-off
+command's per-instance tables (``flow/power_breakdown.py --compare``):
 
-.. table:: Partition power by group, runs p10 and lp8 (mW)
+.. table:: Power by group (mW), run p10 against run lp8
 
-   ==========================================  ======  ======  ======
-   group                                          p10     lp8  change
-   ==========================================  ======  ======  ======
-   clock tree buffers and inverters             3.757   2.040  -1.717
-   clock gates (freeze gates, inferred gates)   2.445   2.636  +0.191
-   register clock pins, estimate               10.612   5.844  -4.768
-   registers, other power                       3.593   2.905  -0.688
-   combinational logic, hold and repair         7.172   8.148  +0.976
-   SRAMs (power table and 4 x 2.5 mW)          32.380  32.379  -0.001
-   total                                       59.958  53.952  -6.006
-   ==========================================  ======  ======  ======
+   ============================================  ======  ======  ======  ========
+   group                                            p10     lp8  change  change %
+   ============================================  ======  ======  ======  ========
+   clock tree buffers and inverters               3.757   2.040  -1.717     -45.7
+   clock gates (ICG)                              2.445   2.636  +0.191      +7.8
+   register clock pins, estimate                 10.612   5.844  -4.768     -44.9
+   registers, other power                         3.593   2.905  -0.688     -19.1
+   combinational logic, hold and repair buffers   7.172   8.148  +0.977     +13.6
+   SRAMs, power table                            22.380  22.379  -0.001      +0.0
+   SRAMs, configured figure                      10.000  10.000  +0.000      +0.0
+   fillers, decaps, taps                          0.000   0.000  +0.000      n.a.
+   total                                         59.958  53.952  -6.006     -10.0
+   ============================================  ======  ======  ======  ========
 
-The register clock pins fell by 4.77 mW: 3,426 of the 8,210 flip-flops (41.7%) stand
+.. table:: Power by unit (mW), run p10 against run lp8
+
+   =====================================  ======  ======  ======  ========
+   unit                                      p10     lp8  change  change %
+   =====================================  ======  ======  ======  ========
+   reorder buffers (u_reorder)            20.013  19.953  -0.060      -0.3
+   line buffers (u_line)                  12.820  12.821  +0.001      +0.0
+   other                                   7.184   8.182  +0.998     +13.9
+   correction lanes (u_lanes)              5.964   5.873  -0.092      -1.5
+   coefficients, error counters (u_coef)   5.062   0.110  -4.952     -97.8
+   clock tree                              3.757   2.040  -1.717     -45.7
+   freeze gates                            2.451   2.452  +0.001      +0.0
+   window (u_window)                       1.227   1.231  +0.004      +0.3
+   link receiver (u_link)                  0.572   0.361  -0.212     -37.0
+   seams (u_seam)                          0.500   0.516  +0.016      +3.3
+   control (u_ctrl)                        0.222   0.221  +0.000      -0.1
+   pixel bus, straps, saturation count     0.188   0.194  +0.006      +3.1
+   physical cells                          0.000   0.000  +0.000      n.a.
+   total                                  59.958  53.952  -6.006     -10.0
+   =====================================  ======  ======  ======  ========
+
+By unit, the coefficient registers and error counters fell from 5.06 to 0.11 mW, and the
+link receiver by 0.21 mW. The register clock pins fell by 4.77 mW: 3,426 of the 8,210 flip-flops (41.7%) stand
 behind an inferred gate, and the gates' clocks run in 3.3% of the cycles on average,
 weighted by the registers they hold (200 of the 220 gates below 10%). The tree shrank by
 1.72 mW, since the gated trees idle with their gates. The combinational row grew by
@@ -204,3 +229,29 @@ the hold repair at the tree 4,277 against 4,967. The top drew 42.156 mW of its o
 Its global routes read 2 tracks over at the first route, 7 after the repairs, 3 after the
 second full route and 14 after the router's repair of the detailed routes. lt7's flow is
 the release's.
+
+Releases 1.0 to 1.2
+-------------------
+
+1.0's stepping-B configurations now include stepping B's own locked limits
+(``signoff/gharial_part_b0.limits.toml``, ``signoff/gharial_mas_b0.limits.toml``), which
+hold 10 ps of hold uncertainty and 110 ps on data nets. The released stepping-B layouts,
+rebuilt byte for byte in a clone of 0d033c6, were signed off again under them. The
+partition passed with the figures of run p10, its record check writing the same figures
+again (``--record``)::
+
+   SIGNOFF PASS gharial_part-b0: 30 passed; not applicable: antenna, levels, faults, record
+   figures: ... power_mw=59.958 period_ns=0.7407 setup_slack_ns=0.007015 hold_slack_ns=0.011864 ... eco_changed_pct=0.65525
+
+Release 1.2's base top, ``gharial_mas_g145-spares``, had been signed off only with its
+record check writing. It was run again, on the base rebuilt in the clone of 0d033c6, with
+the check comparing its figures to the recorded ones (setup +19.6 ps, hold +11.1 ps,
+575.417 mW, 25,714 frame cycles)::
+
+   SIGNOFF PASS gharial_mas_g145-spares: 31 passed; not applicable: frozen, antenna, faults
+
+The ten routed DEFs of releases 1.0, 1.1 and 1.2 were built again in a clone of 0d033c6
+and in a fresh clone of 7220282 (``make eco``, ``make layout-g145``, ``make eco1-r12``),
+and compared with the table of ``release_1_2.rst`` (bytes and SHA-256): all twenty equal
+it. 7220282 holds every change of the layout scripts that release 1.3 made; they add only
+code that runs where a build's settings name it, which only release 1.3's do.

@@ -9,8 +9,9 @@ An AXI4-Lite slave loads the 180 coefficients of each chip and reads its error c
 
 It is built in the ASAP7 kit for 1.35 GHz at the slow corner as eight identical hardened
 partitions (`gharial_part`, one per chip) under an L-shaped top (`gharial_mas`), in a
-1.45 GHz grade of the same block (release 1.1), and in release 1.2, that grade with spare
-cells and a change of function made on them in metal alone.
+1.45 GHz grade of the same block (release 1.1), in release 1.2, that grade with spare
+cells and a change of function made on them in metal alone, and in release 1.3, the
+1.35 GHz block built again for power at the workload.
 
 ![routed top: eight partitions in the L outline, M7 straps and wires](runs/img/gharial_mas_final.png)
 
@@ -244,8 +245,9 @@ Release 1.2 is signed off at its four configurations. Open points and caveats:
   `build/`, ended `PASS signoff`, with SIGNOFF PASS at its four configurations, the
   record check comparing, and the own checks passing.
   At 073379b the partition's two 1.2 configurations and the top's change passed again with
-  their record check comparing. The top's base configuration was not run again, so its
-  record check has only recorded.
+  their record check comparing. The top's base configuration was run again at 0d033c6 on
+  the same DEFs, and passed with its record check comparing (SIGNOFF PASS
+  `gharial_mas_g145-spares`: 31 passed; `runs/low_power.rst`, section Releases 1.0 to 1.2).
 - The change's LEF files list the supply pins ahead of the signal pins, so they are not the
   same bytes as 1.1's, though they hold the same lines; the base's are the same bytes
   (`doc/integration.rst`, section Release 1.2).
@@ -260,6 +262,69 @@ Release 1.2 is signed off at its four configurations. Open points and caveats:
 - CI passed from a fresh clone of 073379b with an empty HOME in 36 min, over its 30-minute
   aim, on 7 of the machine's 15 cores beside 1.0's `make signoff`. Release 1.1's CI took
   23.5 min alone.
+
+## Release 1.3: the low-power build
+
+Release 1.3 is the 1.35 GHz block built again from the released RTL to stepping B's rules
+(10 ps hold uncertainty, 110 ps on data nets), for power at the workload. Synthesis puts
+clock gates on registers that share an enable; each partition gate whose registers lie
+apart gets a clock tree of its own, which idles with the gate; and the top keeps its
+configuration bus out of the channel between B1 and B2, where 1.0's and 1.1's global routes
+overflowed. It keeps 1.0's outlines, pins and pin orders, macros and their places, power
+grids and scan chains' count and ports, and holds spare gates placed as in release 1.2's
+base (`doc/integration.rst`, section Release 1.3). `make signoff-lp` builds it into
+`build/lp`, runs the sign-off command on `gharial_part_lp` and `gharial_mas_lp` and the
+project's own checks, the spare check and the notch check; `make handoff-lp` writes its
+hand-off, and `make power-lp` breaks the power down by group and unit against stepping B's.
+The plan's section Release 1.3: low-power build gives the method, and
+`runs/low_power.rst` records the runs (lp1 to lp8 for the partition, lt1 to lt7 for the
+top).
+
+Release 1.3's figures come from its release run: a fresh clone of commit d4cda38 with an
+empty `build/` and HOME built the partition from its RTL and signed it off (run lp8); the
+clone was then moved to commit a6ebcad, which differs from d4cda38 only in the top's
+placement and clock-tree scripts and settings and in the tools' README, and built and
+signed off the top (run lt7), both with `--record`, and ran the own checks. Both routed
+DEFs equal the work tree's builds byte for byte.
+
+| target, release 1.3 | limit | `gharial_part_lp` (lp8) | `gharial_mas_lp` (lt7) |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | TOP_VERDICT |
+| power at the workload, TT, 1.35 GHz | 54.0 mW, 476.7 mW | 53.952 mW (59.958 in p10) | TOP_POWER |
+| setup at SS, 22 ps uncertainty | >= 0 | +4.6 ps | TOP_SETUP; flat +7.0 ps, own check |
+| hold at SS and FF, 10 ps uncertainty | >= 0 | +10.2 ps at FF | TOP_HOLD; flat +6.3 ps at FF |
+| transition on data nets | 110 ps | 90.5 ps | TOP_SLEW |
+| transition on clock nets, every tree pin, SS | 60 ps | 50.1 ps, own check | 54.8 ps (flat), own check |
+| skew within a partition | 60 ps | 46.8 ps sign-off, 54.4 ps own check at SS | |
+| skew across the hierarchy | 120 ps | | TOP_SKEW sign-off, 67.6 ps own check at SS |
+| SLVT share of cells | 25% | 2.3% | 1.2% |
+| hold buffers, share of cell area | 7% | 2.26% | 6.38% |
+| static IR drop, each level's share | 1.5% | 0.40% | TOP_IR |
+| frame time, back-to-back frames | 26,000 cycles | | TOP_FRAME |
+| flip-flops behind an inferred clock gate, share | | 3,426 of 8,210, 41.7% | TOP_GATED |
+| inferred gates' enable duty, mean by registers held | | 0.033 (200 of 220 gates under 0.1) | TOP_DUTY |
+| global routes over the router's derated capacity | 0 | | 3 tracks before detailed routing, 14 after the router's repair of the detailed routes (1,505 in lt2) |
+| spare gates, share of cell area | 3% | SPARE_PART | SPARE_TOP |
+| outline and pins | 1.0's | 12,994.9 um2, pin table equal | TOP_OUTLINE |
+| notch: a block of its size in the notch, and over the L | no overlap, overlap | | NOTCH |
+| router DRC, LVS, DRC deck | 0 | 0, pass, pass | TOP_DRC |
+| equivalence to the RTL, gate-level simulation | pass | pass, pass | TOP_EQUIV |
+
+Open points and known weaknesses of release 1.3:
+
+- The top's global routes do not end without overflow: 3 tracks over the router's derated
+  capacity at the last global route before detailed routing, and 14 after the router's own
+  repair of the detailed routes, one or two tracks on each of 13 gcell edges, in the
+  B1-B2 channel's west end, the L by the notch and the margins. Holding the configuration bus out of the B1-B2 channel
+  took the overflow from 1,505 tracks to 28, routing every net again after the repairs
+  to 1 to 7, and more rounds or a placement that looks at congestion did not remove the
+  last tracks (`runs/low_power.rst`). Detailed routing ends with 0 violations. The
+  sign-off command's pending list, which the lock holds, admits only rows of the tool's
+  own faults, so this miss is listed here.
+- The partition's power is 0.048 mW under its target; the two variants tried for margin
+  drew more (runs lp6 and lp7).
+- The top's hold buffers take 6.38% of its cell area against the 7% limit.
+
 
 ## Documents
 
@@ -301,6 +366,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result.
 | `make signoff-g145` | the grade's layouts, the sign-off command on both levels, then the own checks on the grade |
 | `make handoff-g145` | the grade's hand-off folders under `build/g145/handoff/g145` |
 | `make port-usage` | what the top uses of each partition port's cycle, timed flat (also with `BUILD=build/g145 CHECK_MODE_PREFIX=g145_`) |
+| `make layout-lp` | both levels of release 1.3, the low-power build, in `build/lp`, to GDS and views |
+| `make signoff-lp` | release 1.3's layouts, the sign-off command on both levels, the own checks, the spare check and the notch check |
+| `make handoff-lp` | release 1.3's hand-off folders under `build/lp/handoff/lp` |
+| `make power-lp` | power by group and unit of stepping B's released layouts and of release 1.3, and their change, from the sign-off runs' per-instance tables |
 | `make correlate` | the flow's slew and slack against sign-off's on the routed levels, outside CI and `make signoff` |
 | `make ci` | what CI runs |
 
