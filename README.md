@@ -285,30 +285,31 @@ empty `build/` and HOME built the partition from its RTL and signed it off (run 
 clone was then moved to commit a6ebcad, which differs from d4cda38 only in the top's
 placement and clock-tree scripts and settings and in the tools' README, and built and
 signed off the top (run lt7), both with `--record`, and ran the own checks. Both routed
-DEFs equal the work tree's builds byte for byte.
+DEFs equal the work tree's builds byte for byte. The top's sign-off had not ended when this
+was written; the top's column gives the work tree's own checks of lt7 until it does.
 
 | target, release 1.3 | limit | `gharial_part_lp` (lp8) | `gharial_mas_lp` (lt7) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | TOP_VERDICT |
-| power at the workload, TT, 1.35 GHz | 54.0 mW, 476.7 mW | 53.952 mW (59.958 in p10) | TOP_POWER |
-| setup at SS, 22 ps uncertainty | >= 0 | +4.6 ps | TOP_SETUP; flat +7.0 ps, own check |
-| hold at SS and FF, 10 ps uncertainty | >= 0 | +10.2 ps at FF | TOP_HOLD; flat +6.3 ps at FF |
-| transition on data nets | 110 ps | 90.5 ps | TOP_SLEW |
+| sign-off verdict | SIGNOFF PASS | PASS | not yet measured |
+| power at the workload, TT, 1.35 GHz | 54.0 mW, 476.7 mW | 53.952 mW (59.958 in p10) | not yet measured |
+| setup at SS, 22 ps uncertainty | >= 0 | +4.6 ps | not yet measured; flat +7.0 ps, own check |
+| hold at SS and FF, 10 ps uncertainty | >= 0 | +10.2 ps at FF | not yet measured; flat +6.3 ps at FF |
+| transition on data nets | 110 ps | 90.5 ps | not yet measured |
 | transition on clock nets, every tree pin, SS | 60 ps | 50.1 ps, own check | 54.8 ps (flat), own check |
 | skew within a partition | 60 ps | 46.8 ps sign-off, 54.4 ps own check at SS | |
-| skew across the hierarchy | 120 ps | | TOP_SKEW sign-off, 67.6 ps own check at SS |
+| skew across the hierarchy | 120 ps | | not yet measured sign-off, 67.6 ps own check at SS |
 | SLVT share of cells | 25% | 2.3% | 1.2% |
 | hold buffers, share of cell area | 7% | 2.26% | 6.38% |
-| static IR drop, each level's share | 1.5% | 0.40% | TOP_IR |
-| frame time, back-to-back frames | 26,000 cycles | | TOP_FRAME |
-| flip-flops behind an inferred clock gate, share | | 3,426 of 8,210, 41.7% | TOP_GATED |
-| inferred gates' enable duty, mean by registers held | | 0.033 (200 of 220 gates under 0.1) | TOP_DUTY |
+| static IR drop, each level's share | 1.5% | 0.40% | not yet measured |
+| frame time, back-to-back frames | 26,000 cycles | | not yet measured |
+| flip-flops behind an inferred clock gate, share | | 3,426 of 8,210, 41.7% | not yet measured |
+| inferred gates' enable duty, mean by registers held | | 0.033 (200 of 220 gates under 0.1) | not yet measured |
 | global routes over the router's derated capacity | 0 | | 3 tracks before detailed routing, 14 after the router's repair of the detailed routes (1,505 in lt2) |
-| spare gates, share of cell area | 3% | SPARE_PART | SPARE_TOP |
-| outline and pins | 1.0's | 12,994.9 um2, pin table equal | TOP_OUTLINE |
-| notch: a block of its size in the notch, and over the L | no overlap, overlap | | NOTCH |
-| router DRC, LVS, DRC deck | 0 | 0, pass, pass | TOP_DRC |
-| equivalence to the RTL, gate-level simulation | pass | pass, pass | TOP_EQUIV |
+| spare gates, share of cell area | 3% | not yet measured | not yet measured |
+| outline and pins | 1.0's | 12,994.9 um2, pin table equal | not yet measured |
+| notch: a block of its size in the notch, and over the L | no overlap, overlap | | not yet measured |
+| router DRC, LVS, DRC deck | 0 | 0, pass, pass | not yet measured |
+| equivalence to the RTL, gate-level simulation | pass | pass, pass | not yet measured |
 
 Open points and known weaknesses of release 1.3:
 
