@@ -217,9 +217,9 @@ router's own repair of the detailed routes.
 Run lt7 keeps lt4's single tree but takes lt5's gates: each inferred gate whose registers
 lie within 20 um is sized by their count, moved to their middle and drives them directly,
 and its output net is kept from the builder (``set_dont_touch`` while the tree is built),
-which builds behind the other gates as before and balances all of them. 519 of the 631
-gates drive their registers directly; the tree took 965 buffers against lt6's 1,520, and
-the hold repair at the tree 4,277 against 4,967. The top drew 42.156 mW of its own,
+which builds behind the other gates as before and balances all of them. 519 of the 634
+gates drive their registers directly; the tree took 965 buffers against lt6's 1,624, and
+the hold repair at the tree 4,277 against 5,916. The top drew 42.156 mW of its own,
 473.772 mW with its partitions, and the own checks passed::
 
    PASS clocks gharial_mas: transition 54.8 ps at clkbuf_0__017280_/A (ss func, limit 60), skew 54.4 ps (limit 60), across the hierarchy 67.6 ps (limit 120)
@@ -229,6 +229,85 @@ the hold repair at the tree 4,277 against 4,967. The top drew 42.156 mW of its o
 Its global routes read 2 tracks over at the first route, 7 after the repairs, 3 after the
 second full route and 14 after the router's repair of the detailed routes. lt7's flow is
 the release's.
+
+The release run
+---------------
+
+A fresh clone of d4cda38 with an empty ``build/`` and HOME ran ``make signoff-lp
+SIGNOFF_FLAGS=--record``. Its partition (run lp8) equals the work tree's build byte for
+byte and passed::
+
+   SIGNOFF PASS gharial_part_lp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: bench_cycles=67197 synth_cells=32510 die_area_um2=12995 core_area_um2=12219 cell_area_um2=7058.2 wire_length_um=2.655e+05 power_mw=53.952 period_ns=0.7407 setup_slack_ns=0.004564 hold_slack_ns=0.010204 timed_endpoints=26986 exceptions=4 excepted_endpoints=8226
+
+Its worst setup path is the freeze enable into a lane gate's copy (``lock_freeze_i`` to
+``gate_lanes.icg_94/ENA``, +4.6 ps at SS), its worst data transition an inferred gate's
+enable (``clockgate$_5/ENA``, 90.5 ps), and its clock skew 46.8 ps. The top of that clone,
+built on lt4's flow, would have stopped on the placement's own check and drawn 477.184 mW
+(lt6), so the run was stopped after the partition, the clone moved to a6ebcad, which
+changes only the top's placement and clock-tree scripts and settings and the tools'
+README, and the top's steps were run: its layout equals lt7's byte for byte. The sign-off
+command's checks of the top passed as they ended, all but ``drc`` and ``mutants`` within
+115 minutes; the DRC deck runs the top's 388 windows at four cores, about two a minute,
+which puts its end beyond this record. The work tree started a second sign-off of the same
+files at eleven cores. The own checks of lt7, the spare check and the notch check::
+
+   PASS clocks gharial_mas: transition 54.8 ps at clkbuf_0__017280_/A (ss func, limit 60), skew 54.4 ps (limit 60), across the hierarchy 67.6 ps (limit 120)
+   PASS cells gharial_mas: SLVT 1.2% of 81499 cells (limit 25%), hold buffers 6.38% of 11261 um2 (limit 7%)
+   PASS flat gharial_mas: setup +7.0 ps (ss func) at u_part_b3/u_lanes.corner_q[68]$_DFFE_PP_/D, hold +6.3 ps (ff func) at g_link[7].u_link_pipe.g_stage[0].skid_data[11]$_DFFE_PP_/D
+   PASS xprop gharial_mas: control outputs known 0 cycles after rst_n and 0 after both resets (limit 16), 0 unknown samples in 1108 checked cycles
+   spare area: 112.6 um2 of 7058.2 um2 of cells, 1.60% (limit 3.0%)
+   spare area: 263.7 um2 of 11260.8 um2 of cells, 2.34% (limit 3.0%)
+   PASS check_notch build/lp/gharial_mas/abstract/gharial_mas.lef: the notch is free and the L is occupied
+
+The scan shift passed through all 16 chains at both levels. The top's power by group and
+unit, from the release run's per-instance table (``flow/power_breakdown.py``, with each
+partition at lp8's 53.952 mW):
+
+.. table:: Power by group, gharial_mas, run lt7 (mW, share of the level in %)
+
+   ============================================  ======  ========  =========  =======  =======  =====
+   group                                          cells  internal  switching  leakage    total      %
+   ============================================  ======  ========  =========  =======  =======  =====
+   clock tree buffers and inverters                 965     6.561      6.019    0.035   12.615    2.7
+   clock gates (ICG)                                636     0.933      1.332    0.002    2.268    0.5
+   register clock pins, estimate                           13.174      0.000    0.000   13.174    2.8
+   registers, other power                         14971     3.733      0.631    0.005    4.370    0.9
+   combinational logic, hold and repair buffers   64927     3.680      6.037    0.013    9.730    2.1
+   partitions, 8 x 53.952 mW                          8                                431.616   91.1
+   fillers, decaps, taps                         226514     0.000      0.000    0.000    0.000    0.0
+   total                                         308021    28.082     14.019    0.055  473.772  100.0
+   ============================================  ======  ========  =========  =======  =======  =====
+
+.. table:: Power by unit, gharial_mas, run lt7 (mW, share of the level in %)
+
+   ================================  ======  =========  ========  =========  =======  =======  =====
+   unit                               cells  registers  internal  switching  leakage    total      %
+   ================================  ======  =========  ========  =========  =======  =======  =====
+   partitions                             8          0     0.000      0.000    0.000  431.616   91.1
+   clock tree                           965          0     6.561      6.019    0.035   12.615    2.7
+   gap split (u_gap_split)             8213       7732     8.953      1.272    0.004   10.229    2.2
+   other                              65013        144     3.851      6.124    0.013    9.988    2.1
+   stream packer 0 (u_stream_pack0)    1986       1894     1.856      0.230    0.001    2.086    0.4
+   stream packer 1 (u_stream_pack1)    1983       1894     1.832      0.232    0.001    2.065    0.4
+   seam registers (u_seam_route)       1280       1280     1.909      0.001    0.000    1.910    0.4
+   link pipelines (g_link)              895        868     1.375      0.136    0.001    1.511    0.3
+   configuration bus registers          838        838     1.369      0.000    0.000    1.370    0.3
+   AXI4-Lite slave (u_axil_slave)       226        224     0.228      0.000    0.000    0.228    0.0
+   lockstep (u_lockstep)                 65         64     0.080      0.000    0.000    0.080    0.0
+   clocks and resets (u_clk_rst)         34         33     0.067      0.002    0.001    0.069    0.0
+   freeze gate (u_gate_frozen)            1          0     0.002      0.002    0.000    0.003    0.0
+   physical cells                    226514          0     0.000      0.000    0.000    0.000    0.0
+   total                             308021      14971                                473.772  100.0
+   ================================  ======  =========  ========  =========  =======  =======  =====
+
+Against stepping B's top (run t7, the plan's table), the top's own logic fell from 50.004
+to 42.156 mW: the register clock pins from 21.727 to 13.174 mW, the tree from 13.589 to
+12.615 mW and the logic and repair buffers from 10.560 to 9.730 mW, while the 634 gates
+drew 2.268 mW. 9,592 of the top's 14,827 flip-flops (64.7%) stand behind an inferred gate,
+whose clocks run in 39.4% of the cycles on average, weighted by their registers, since the
+gap splitter's and the packers' registers load in most cycles of a frame. With its
+partitions the block draws 473.772 mW against stepping B's 529.672 mW.
 
 Releases 1.0 to 1.2
 -------------------
