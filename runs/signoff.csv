@@ -146,3 +146,16 @@ gharial_part_g145-spares,setup_slack_ns,0.009684
 gharial_part_g145-spares,synth_cells,39927
 gharial_part_g145-spares,timed_endpoints,26546
 gharial_part_g145-spares,wire_length_um,280237
+gharial_part_lp,bench_cycles,67197
+gharial_part_lp,cell_area_um2,7058.24
+gharial_part_lp,core_area_um2,12218.6
+gharial_part_lp,die_area_um2,12994.9
+gharial_part_lp,excepted_endpoints,8226
+gharial_part_lp,exceptions,4
+gharial_part_lp,hold_slack_ns,0.010204
+gharial_part_lp,period_ns,0.7407
+gharial_part_lp,power_mw,53.9524
+gharial_part_lp,setup_slack_ns,0.004564
+gharial_part_lp,synth_cells,32510
+gharial_part_lp,timed_endpoints,26986
+gharial_part_lp,wire_length_um,265501
