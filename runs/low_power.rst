@@ -248,9 +248,18 @@ built on lt4's flow, would have stopped on the placement's own check and drawn 4
 changes only the top's placement and clock-tree scripts and settings and the tools'
 README, and the top's steps were run: its layout equals lt7's byte for byte. The sign-off
 command's checks of the top passed as they ended, all but ``drc`` and ``mutants`` within
-115 minutes; the DRC deck runs the top's 388 windows at four cores, about two a minute,
-which puts its end beyond this record. The work tree started a second sign-off of the same
-files at eleven cores. The own checks of lt7, the spare check and the notch check::
+115 minutes; the DRC deck ran the top's 388 windows at four cores, about two a minute, and
+had done 148 of them when the run was stopped, since it could not end within the session.
+The work tree signed off the same files (the same bytes of DEF, GDS, netlists and views, and
+the release run's partition report) at eleven cores, with ``--record``::
+
+   SIGNOFF PASS gharial_mas_lp: 30 passed; not applicable: frozen, antenna, faults, record
+   figures: bench_frame_cycles=25714 bench_cycles=1.2211e+05 synth_cells=45015 die_area_um2=1.9077e+05 core_area_um2=1.8888e+05 cell_area_um2=11261 wire_length_um=6.7233e+05 power_mw=473.78 period_ns=0.7407 setup_slack_ns=0.017997 hold_slack_ns=0.006731 timed_endpoints=50508 exceptions=7 excepted_endpoints=15052 max_delays_ns=21.481
+
+Its worst setup path runs from ``link3_tdata[0]`` into the link pipeline's skid register
+(+18.0 ps), its worst data transition is an inferred gate's test enable
+(``clockgate$_1/SE``, 90.2 ps), the skew across the hierarchy is 72.0 ps and the top's
+IR drop 1.02%. The own checks of lt7, the spare check and the notch check::
 
    PASS clocks gharial_mas: transition 54.8 ps at clkbuf_0__017280_/A (ss func, limit 60), skew 54.4 ps (limit 60), across the hierarchy 67.6 ps (limit 120)
    PASS cells gharial_mas: SLVT 1.2% of 81499 cells (limit 25%), hold buffers 6.38% of 11261 um2 (limit 7%)

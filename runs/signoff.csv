@@ -79,6 +79,21 @@ gharial_mas_g145-spares,setup_slack_ns,0.019584
 gharial_mas_g145-spares,synth_cells,55464
 gharial_mas_g145-spares,timed_endpoints,49382
 gharial_mas_g145-spares,wire_length_um,695041
+gharial_mas_lp,bench_cycles,122112
+gharial_mas_lp,bench_frame_cycles,25714
+gharial_mas_lp,cell_area_um2,11260.8
+gharial_mas_lp,core_area_um2,188884
+gharial_mas_lp,die_area_um2,190767
+gharial_mas_lp,excepted_endpoints,15052
+gharial_mas_lp,exceptions,7
+gharial_mas_lp,hold_slack_ns,0.006731
+gharial_mas_lp,max_delays_ns,21.4814
+gharial_mas_lp,period_ns,0.7407
+gharial_mas_lp,power_mw,473.775
+gharial_mas_lp,setup_slack_ns,0.017997
+gharial_mas_lp,synth_cells,45015
+gharial_mas_lp,timed_endpoints,50508
+gharial_mas_lp,wire_length_um,672334
 gharial_part,bench_cycles,67197
 gharial_part,cell_area_um2,6820.83
 gharial_part,core_area_um2,12218.6

@@ -285,34 +285,35 @@ empty `build/` and HOME built the partition from its RTL and signed it off (run 
 clone was then moved to commit a6ebcad, which differs from d4cda38 only in the top's
 placement and clock-tree scripts and settings and in the tools' README, and built and
 signed off the top (run lt7), both with `--record`, and ran the own checks. Both routed
-DEFs equal the work tree's builds byte for byte. The top's sign-off had not ended when this
-was written: in the release run every check but `drc` and `mutants` had passed, and the work
-tree started a second sign-off of the same files (the same bytes of DEF, GDS, netlists, views
-and the partition's report) at more cores. The top's column gives the own checks of lt7,
-the power from the release run's per-instance table, and the checks that had passed.
+DEFs equal the work tree's builds byte for byte. In the release run the top's sign-off passed every check
+that ended, but its DRC deck, at four cores, could not end within the session and was
+stopped; the work tree signed off the same files (the same bytes of DEF, GDS, netlists and
+views, and the release run's partition report) at eleven cores, and its figures are the
+top's below. `make signoff-lp` has therefore not yet run as one command from one commit.
 
 | target, release 1.3 | limit | `gharial_part_lp` (lp8) | `gharial_mas_lp` (lt7) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | not yet given: 28 checks passed, `drc` and `mutants` running |
-| power at the workload, TT, 1.35 GHz | 54.0 mW, 476.7 mW | 53.952 mW (59.958 in p10) | 473.772 mW, 42.156 mW of its own (529.672 and 50.004 in t7) |
-| setup at SS, 22 ps uncertainty | >= 0 | +4.6 ps | sign-off `slack` passed; flat +7.0 ps, own check |
-| hold at SS and FF, 10 ps uncertainty | >= 0 | +10.2 ps at FF | sign-off `slack` passed; flat +6.3 ps at FF |
-| transition on data nets | 110 ps | 90.5 ps | sign-off `electrical` passed |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS |
+| power at the workload, TT, 1.35 GHz | 54.0 mW, 476.7 mW | 53.952 mW (59.958 in p10) | 473.78 mW, 42.156 mW of its own (529.672 and 50.004 in t7) |
+| setup at SS, 22 ps uncertainty | >= 0 | +4.6 ps | +18.0 ps; flat +7.0 ps, own check |
+| hold at SS and FF, 10 ps uncertainty | >= 0 | +10.2 ps at FF | +6.7 ps at FF; flat +6.3 ps at FF |
+| transition on data nets | 110 ps | 90.5 ps | 90.2 ps |
 | transition on clock nets, every tree pin, SS | 60 ps | 50.1 ps, own check | 54.8 ps (flat), own check |
 | skew within a partition | 60 ps | 46.8 ps sign-off, 54.4 ps own check at SS | |
-| skew across the hierarchy | 120 ps | | sign-off `clocks` passed, 67.6 ps own check at SS |
+| skew across the hierarchy | 120 ps | | 72.0 ps sign-off, 67.6 ps own check at SS |
 | SLVT share of cells | 25% | 2.3% | 1.2% |
 | hold buffers, share of cell area | 7% | 2.26% | 6.38% |
-| static IR drop, each level's share | 1.5% | 0.40% | sign-off `ir` passed |
-| frame time, back-to-back frames | 26,000 cycles | | sign-off `bench` passed |
+| static IR drop, each level's share | 1.5% | 0.40% | 1.02% |
+| frame time, back-to-back frames | 26,000 cycles | | 25,714 (bench workload) |
 | flip-flops behind an inferred clock gate, share | | 3,426 of 8,210, 41.7% | 9,592 of 14,827, 64.7% |
 | inferred gates' enable duty, mean by registers held | | 0.033 (200 of 220 gates under 0.1) | 0.394 (274 of 634 gates under 0.1) |
 | global routes over the router's derated capacity | 0 | | 3 tracks before detailed routing, 14 after the router's repair of the detailed routes (1,505 in lt2) |
 | spare gates, share of cell area | 3% | 1,287, 1.60%, largest distance 12.8 um (limit 18) | 3,014, 2.34%, largest distance 19.6 um (limit 27) |
-| outline and pins | 1.0's | 12,994.9 um2, pin table equal | 190,766.6 um2, sign-off `rebuilt` passed (pin table equal) |
+| outline and pins | 1.0's | 12,994.9 um2, pin table equal | 190,766.6 um2, pin table equal |
 | notch: a block of its size in the notch, and over the L | no overlap, overlap | | no overlap, overlap (`make check-notch-lp`) |
-| router DRC, LVS, DRC deck | 0 | 0, pass, pass | sign-off `routing` and `lvs` passed, `drc` running |
+| router DRC, LVS, DRC deck | 0 | 0, pass, pass | 0, pass, pass |
 | equivalence to the RTL, gate-level simulation | pass | pass, pass | pass, pass |
+| line and branch coverage; mutants, all and control | 90%; 85%, 70% | 99.4%, 97.7%; 96.7%, 85% | 99.7%, 98.5%; 100%, 90% |
 
 Open points and known weaknesses of release 1.3:
 
