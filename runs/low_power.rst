@@ -331,6 +331,15 @@ again (``--record``)::
    SIGNOFF PASS gharial_part-b0: 30 passed; not applicable: antenna, levels, faults, record
    figures: ... power_mw=59.958 period_ns=0.7407 setup_slack_ns=0.007015 hold_slack_ns=0.011864 ... eco_changed_pct=0.65525
 
+The top, ``gharial_mas-b0``, was run three times under the new limits. Two whole runs,
+each beside another top's sign-off, were stopped by the machine's memory limit (the
+out-of-memory killer, 10:00 and 12:15 UTC), and a third, started too late to end within the
+session, was stopped. The checks that ended in those runs passed: lock, rebuilt, design,
+size, structure, placement, crossings, grid, rtl, lvs, electrical, parasitics, slack,
+corners, equiv, frozen, macros, bench and coverage; the sdc, clocks, constrained,
+exceptions, ir, power, routing, gatesim, mutants, drc and goals checks of the top under
+stepping B's limits were not run to their end.
+
 Release 1.2's base top, ``gharial_mas_g145-spares``, had been signed off only with its
 record check writing. It was run again, on the base rebuilt in the clone of 0d033c6, with
 the check comparing its figures to the recorded ones (setup +19.6 ps, hold +11.1 ps,

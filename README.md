@@ -94,9 +94,16 @@ Open points and known weaknesses, each with the run that measured it:
   (`runs/correlation.rst`). Sign-off's worst pins read 103.9 ps (p10) and 97.9 ps (t7).
 - The top's stepping-B ECO changes 3.67% of the instances (t7) against the 4% limit,
   most of it hold buffers for the 14 ps margin that the correlation derived.
-- The stepping-B targets (10 ps hold uncertainty, 110 ps) are set by the stepping-B SDC;
-  the locked limits hold stepping A's, so the sign-off command's sdc check does not itself
-  require them.
+- The stepping-B targets (10 ps hold uncertainty, 110 ps) are set by the stepping-B SDC.
+  The stepping-B configurations first included stepping A's limits, so the sign-off
+  command's sdc check did not itself require them; they now include stepping B's locked
+  limits. On the released stepping-B layouts, rebuilt byte for byte, `gharial_part-b0`
+  passed again under them (SIGNOFF PASS, 30 passed, p10's figures). The whole run of
+  `gharial_mas-b0` did not end in this session: two runs beside other top sign-offs were
+  stopped by the machine's memory limit, and the checks that ended under stepping B's
+  limits (slack, electrical, corners, parasitics, lvs, equiv, frozen, crossings, bench,
+  coverage, design, grid, macros, placement, size, structure, rtl, rebuilt, lock) passed
+  (`runs/low_power.rst`, section Releases 1.0 to 1.2).
 - The AXI4-Lite slave's five handshake registers take the raw resets through the port
   gating, which its bench requires. That crossing is listed in the top's sign-off
   configuration with its reason, so the sign-off command takes it as not verified.
@@ -262,6 +269,9 @@ Release 1.2 is signed off at its four configurations. Open points and caveats:
 - CI passed from a fresh clone of 073379b with an empty HOME in 36 min, over its 30-minute
   aim, on 7 of the machine's 15 cores beside 1.0's `make signoff`. Release 1.1's CI took
   23.5 min alone.
+- CI now also runs the lock and design checks of release 1.3's two configurations
+  (`make ci-lp`). It was not timed alone in release 1.3's session, since the machine was
+  never free of sign-off runs; its time with those checks is still to be measured.
 
 ## Release 1.3: the low-power build
 
