@@ -269,7 +269,10 @@ IR drop 1.02%. The own checks of lt7, the spare check and the notch check::
    spare area: 263.7 um2 of 11260.8 um2 of cells, 2.34% (limit 3.0%)
    PASS check_notch build/lp/gharial_mas/abstract/gharial_mas.lef: the notch is free and the L is occupied
 
-The scan shift passed through all 16 chains at both levels. The top's power by group and
+The scan shift passed through all 16 chains at both levels. ``make handoff-lp`` then wrote
+both levels' hand-off folders from these files and sign-off reports; the manifest of the
+top lists its DEF with the SHA-256 beginning 8d88584e, and both pin tables are the same
+bytes as 1.0's. The top's power by group and
 unit, from the release run's per-instance table (``flow/power_breakdown.py``, with each
 partition at lp8's 53.952 mW):
 

@@ -299,7 +299,11 @@ DEFs equal the work tree's builds byte for byte. In the release run the top's si
 that ended, but its DRC deck, at four cores, could not end within the session and was
 stopped; the work tree signed off the same files (the same bytes of DEF, GDS, netlists and
 views, and the release run's partition report) at eleven cores, and its figures are the
-top's below. `make signoff-lp` has therefore not yet run as one command from one commit.
+top's below. `make signoff-lp` has therefore not yet run as one command from one commit. `make
+handoff-lp` then wrote the hand-off of both levels in the work tree from these files, with the
+views of 1.1's folders (GDS, database, DEF, LEF with the `OVERLAP` footprint, Liberty and SPEF
+at SS, TT and FF, netlists, the SDC of both modes, scan chains, pin table and manifest);
+its pin tables are the same bytes as 1.0's.
 
 | target, release 1.3 | limit | `gharial_part_lp` (lp8) | `gharial_mas_lp` (lt7) |
 |---|---|---|---|
