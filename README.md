@@ -270,8 +270,11 @@ Release 1.2 is signed off at its four configurations. Open points and caveats:
   aim, on 7 of the machine's 15 cores beside 1.0's `make signoff`. Release 1.1's CI took
   23.5 min alone.
 - CI now also runs the lock and design checks of release 1.3's two configurations
-  (`make ci-lp`). It was not timed alone in release 1.3's session, since the machine was
-  never free of sign-off runs; its time with those checks is still to be measured.
+  (`make ci-lp`). Run alone from a fresh clone of 5fb8664 with an empty HOME and an empty
+  `build/`, it had passed its checks up to 1.0's routed top and its early check after
+  31 min, and was still in the stepping-B ECO and the equivalence proofs, so it takes over
+  its 30-minute aim; most of the time goes to building 1.0's partition and top from the
+  RTL to routed layouts. Its end was not reached within the session.
 
 ## Release 1.3: the low-power build
 
