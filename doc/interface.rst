@@ -182,16 +182,19 @@ A rejected packet is counted once: a framing error is found as its word arrives,
 CRC is compared only for a packet whose framing was good. Words without tuser while no
 packet is open are dropped without counting.
 
-Before the first ``frame_sync`` pulse after reset every packet is accepted and dropped,
-without counting, so that all chips start on the same frame.
+After reset the links are closed until the first ``frame_sync`` pulse. A packet is used only
+when its header is taken at a clock edge after the edge at which ``frame_sync`` is first
+sampled high. A packet whose header is taken at that edge or before is accepted and dropped
+whole, without counting, alike on every link, so that all chips start on the same exposure.
 
 Row handling
 ------------
 
 Each chip's rows are used in frame order. The block expects row r of frame f. A frame
-begins with row 0, and the first frame after the first ``frame_sync`` takes its number from
-the first packet accepted. The next frame's number is f + 1 (modulo 65536). Frame numbers
-compare in serial arithmetic: g is newer than f when (g - f) mod 65536 lies in 1 to 32767.
+begins with row 0. The first frame after reset takes each chip's number from that chip's first
+packet used, so the eight chips' numbers need not be equal. Frame numbers count modulo 65536
+and compare in serial arithmetic: g is newer than f when (g - f) mod 65536 lies in 1 to 32767,
+and g is older than f when it is neither f nor newer, 32768 frames away included.
 
 When the pipeline needs row r, it takes the oldest good packet received and compares its
 tag (g, s):
@@ -203,16 +206,24 @@ case                                              action
 same frame and s > r, or g newer than f           row r is missing: it is processed as zeros,
                                                   counted as missing, and the packet is kept
 same frame and s < r, or g older than f           the packet is late: dropped and counted
-r = 0 and any packet of a newer frame             the frame number is taken from the packet
 no good packet, r > 0, for ROW_TIMEOUT cycles     row r is processed as zeros and counted as a
                                                   timeout
 no good packet, r = 0                             the block waits (frames may have gaps)
 ================================================  ===========================================
 
-For row 0 the frame number is taken first and the row then compared, so a newer frame's
-row 0 is used at once and a newer frame's later row makes row 0 missing. A row that was
-given as zeros after a timeout and arrives later is late. A damaged or lost row therefore
-costs only that row, and later rows and frames keep their positions.
+Row 0 of every frame after the first is decided for the eight chips together. A chip whose
+frame was f expects frame f + 1, and drops late packets as above until its oldest good
+packet (g, s) is of that frame or newer. Its step is then (g - f - 1) mod 65536. Once every
+chip holds such a packet, the module steps by the smallest of the eight steps, and every chip
+expects frame f + 1 plus that step, for which the table applies from row 0 on. Where every
+chip steps alike (frames with gaps), the module steps with them. A chip that has lost whole
+frames while the others have not processes the frames that it lacks as zeros, each row
+counted as missing, and keeps its newer packets for the frame that they belong to.
+
+The block waits at row 0 without freezing, so ``STALL`` does not count that wait. A row that
+was given as zeros after a timeout and arrives later is late. A damaged or lost row
+therefore costs only that row, a lost frame only that frame, and later rows and frames keep
+their positions.
 
 Row timeout
 ~~~~~~~~~~~

@@ -41,9 +41,15 @@ pix_data_o                        out  PIX_W   corrected pixel, PIX_W bits a cyc
 pix_valid_o                       out  1       first cycle of a pixel
 lock_stall_o                      out  1       stall request, registered
 lock_freeze_i                     in   1       freeze, from the top's freeze register
-lock_row0_ready_o                 out  1       next frame's row 0 can be taken, registered
-lock_fill_i                       in   1       the AND of all eight row0_ready, from the top
-lock_run_i                        in   1       set after the first frame_sync pulse
+lock_row0_ready_o                 out  1       next frame's row 0 can be decided, registered
+lock_row0_expected_o              out  1       with row0_ready: the oldest packet is of the
+                                               expected frame, registered
+lock_fill_i                       in   1       all eight row0_ready and any row0_expected, from
+                                               the top
+lock_skip_i                       in   1       all eight row0_ready and no row0_expected, from
+                                               the top
+lock_run_i                        in   1       run tag of the word on link_tdata, from the top's
+                                               link pipeline
 cfg_sel_i                         in   1       this partition is addressed
 cfg_we_i                          in   2       write strobe for bits 15:0 and 31:16
 cfg_re_i                          in   1       read strobe
@@ -108,9 +114,12 @@ schedule. When it is high, every partition fills the next frame's row 0 into its
 during the gap pass, and the next frame starts with pass 1. When it is low, every partition
 waits after the gap pass and starts a separate fill pass once ``lock_fill_i`` is high.
 
-``lock_row0_ready_o`` is high when the partition can take the next frame's first row, that is
-when the oldest good packet that it holds belongs to the frame after the current one or to a
-newer frame (normally it is that frame's row 0). The partition looks for such a packet from
+``lock_row0_ready_o`` is high when the partition can decide the next frame's first row, that
+is when the oldest good packet that it holds belongs to the expected frame or to a newer one
+(normally it is the expected frame's row 0). The expected frame is the one after the current
+frame, and after reset, before any frame has been taken, any packet's frame.
+``lock_row0_expected_o`` is high with it when that packet belongs to the expected frame, and
+its value is meaningless while ``lock_row0_ready_o`` is low. The partition looks for such a packet from
 the last cycles of the pass of center row 62 on, through a gap pass that does not fill and in
 the wait, and after reset. In every other pass the output stays low. A cycle in which
 ``lock_freeze_i`` is low is called an advancing cycle here. The output rises in the later of
@@ -128,7 +137,25 @@ end of the pass of center row 62     the cycle after the 19th advancing cycle be
 
 The second bound applies only where a frame precedes the packet. A late packet that is held
 ahead of it is dropped first, and the output then rises later. Once it has risen,
-``lock_row0_ready_o`` does not fall until the row is taken.
+``lock_row0_ready_o`` does not fall until the row is taken or a skip acts.
+
+The top registers the AND of the eight ``lock_row0_ready_o`` with the OR of the eight
+``lock_row0_expected_o`` and drives it to ``lock_fill_i``, and the AND with none expected to
+``lock_skip_i``, each through a second register with equal latency. The partition registers
+both inputs once more. A skip acts at the first advancing edge at which the registered
+``lock_skip_i`` and ``lock_row0_ready_o`` are high and no skip has acted at the three edges
+before: the expected frame advances by one, and ``lock_row0_ready_o`` falls at that edge.
+The partition ignores ``lock_skip_i`` at the next three edges, since it still carries the
+decision of the readiness before the skip. It then looks at its oldest packet against the
+new expected frame, so after s - 1 skips the module steps by s frames (interface
+specification, section Row handling). A partition that takes a frame whose oldest packet is
+newer than the expected frame, or of that frame but a later row, processes row 0 as
+missing.
+
+``lock_run_i`` is sampled with every word that ``link_tready`` takes. The top's link pipeline
+carries it beside each word from the port, high when the word was taken at the top's port
+after the edge at which ``frame_sync`` was first sampled high. A header whose tag is low
+starts no packet: the packet is dropped whole, without counting.
 
 Row wait
 --------
