@@ -3,7 +3,7 @@
 import numpy as np
 
 from correction import class_map, correct, operands, padded_window
-from links import COLUMNS, PLANES, ROWS, LinkReceiver, RowSource
+from links import COLUMNS, PLANES, ROWS, LinkReceiver, RowSource, start_frames
 from registers import EARLIER_RELEASE, ModuleRegisters, PartitionRegisters
 from streams import frame_beats
 
@@ -78,18 +78,19 @@ class Module:
     def frame_sync(self):
         self.registers.frame_sync += 1
 
-    def run(self, links, frames, timeouts=None):
+    def run(self, links, frames, timeouts=None, closed=0):
         """Expected beats of both streams for `frames` frames of link entries.
 
         timeouts maps a chip to the (frame, row) pairs, counted from the first frame of the
-        run, whose row is to be taken as timed out.
+        run, whose row is to be taken as timed out. The first `closed` entries of every link
+        are taken at or before the edge that samples the first frame_sync pulse.
         """
         timeouts = timeouts or {}
         receivers = []
         sources = []
         for chip, entries in enumerate(links):
             receiver = LinkReceiver()
-            receiver.receive(entries)
+            receiver.receive(entries, closed)
             receivers.append(receiver)
             sources.append(RowSource(receiver.packets, timeouts.get(chip, ())))
 
@@ -97,6 +98,7 @@ class Module:
         saturated_total = [0] * len(CHIPS)
         streams = ([], [])
         for _ in range(frames):
+            start_frames(sources)
             counts = np.stack([source.frame_counts() for source in sources])
             corrected, saturated = correct_module(counts, coefficients)
             for chip in range(len(CHIPS)):
@@ -140,6 +142,7 @@ class Partition:
         saturated_total = 0
         pixels = []
         for _ in range(frames):
+            start_frames([source])
             corrected, saturated = correct_alone(source.frame_counts(), coefficients,
                                                  self.first_seam, self.last_seam)
             saturated_total += int(saturated.sum())

@@ -94,9 +94,12 @@ class LinkReceiver:
         self.packets = []
         self.words = None
 
-    def receive(self, entries):
-        for entry in entries:
-            if entry & IDLE_FLAG:
+    def receive(self, entries, closed=0):
+        """Takes link entries in order. The first `closed` entries are taken at or before the
+        edge that samples the first frame_sync pulse, so a header among them starts no packet,
+        and the rest of its packet is dropped as words with no packet open."""
+        for index, entry in enumerate(entries):
+            if entry & IDLE_FLAG or index < closed:
                 continue
             self.push(entry & 0xFFFFFFFF, (entry >> 33) & 1, (entry >> 32) & 1)
 
@@ -162,6 +165,31 @@ class RowSource:
         self.late = 0
         self.timeouts = 0
 
+    def expected_frame(self):
+        """The frame that row 0 looks for, or None after reset, when any frame will do."""
+        if self.frame is None:
+            return None
+        return (self.frame + 1) % FRAME_MODULUS
+
+    def step(self):
+        """Frames that the oldest good packet lies beyond the expected one, after late packets
+        are dropped, or None while no packet is held and row 0 would wait."""
+        expected = self.expected_frame()
+        while self.queue:
+            frame = self.queue[0].frame
+            if expected is None or frame == expected or frame_newer(frame, expected):
+                return 0 if expected is None else (frame - expected) % FRAME_MODULUS
+            self.late += 1
+            self.queue.popleft()
+        return None
+
+    def start_frame(self, step):
+        """Takes the next frame, `step` frames beyond the expected one."""
+        if self.frame is None:
+            self.frame = self.queue[0].frame
+        else:
+            self.frame = (self.frame + 1 + step) % FRAME_MODULUS
+
     def take(self, row):
         """Counters for row `row` of the current frame, or None when it is processed as zeros."""
         if (self.frame_index, row) in self.timeouts_forced:
@@ -174,10 +202,6 @@ class RowSource:
                 self.timeouts += 1
                 return None
             packet = self.queue[0]
-            if self.frame is None:
-                self.frame = packet.frame
-            if row == 0 and frame_newer(packet.frame, self.frame):
-                self.frame = packet.frame
             if packet.frame == self.frame and packet.row == row:
                 self.queue.popleft()
                 return packet.counts
@@ -187,10 +211,6 @@ class RowSource:
             self.late += 1
             self.queue.popleft()
 
-    def end_frame(self):
-        self.frame = (self.frame + 1) % FRAME_MODULUS
-        self.frame_index += 1
-
     def frame_counts(self):
         """Decoded counters of every row of the current frame, planes x rows x columns."""
         counts = np.zeros((PLANES, ROWS, COLUMNS), dtype=np.int64)
@@ -198,8 +218,21 @@ class RowSource:
             taken = self.take(row)
             if taken is not None:
                 counts[:, row, :] = taken
-        self.end_frame()
+        self.frame_index += 1
         return counts
+
+
+def start_frames(sources):
+    """Row 0 of the next frame, decided for every chip together: the module steps by the
+    smallest of the chips' steps, and each chip takes its own frame that many beyond the one
+    that it expects."""
+    steps = [source.step() for source in sources]
+    if None in steps:
+        raise RuntimeError("a chip holds no packet for row 0: the block would wait forever")
+    step = min(steps)
+    for source in sources:
+        source.start_frame(step)
+    return step
 
 
 # row timeout of a partition, in clk cycles

@@ -11,7 +11,7 @@ from correction import class_map, correct, identity_coefficients
 from gharial import Module, Partition, correct_alone, correct_module
 from links import (READY_DELAY, READY_LEAD, LinkReceiver, Packet, RowSource, gray_decode,
                    gray_encode, idle_entry, packet_entries, packet_words, row0_ready_cycle,
-                   row_wait, word_entry)
+                   row_wait, start_frames, word_entry)
 from registers import (ERR_LINK, ERR_PIPE, ERR_ROW, ERR_SEAM, ERROR_FIELDS, OKAY, RELEASES,
                        SLVERR, ModuleRegisters, PartitionRegisters, coefficient_index,
                        counter_step, pack_coefficients, unpack_coefficients)
@@ -114,15 +114,25 @@ def packet(frame, row):
     return Packet(frame, row, np.full((5, 128), row + 1))
 
 
+def frame_of(frame, rows=range(64)):
+    return [packet(frame, row) for row in rows]
+
+
+def started(*packets, timeouts=()):
+    source = RowSource(list(packets), timeouts)
+    start_frames([source])
+    return source
+
+
 def test_row_in_order_is_used():
-    source = RowSource([packet(5, 0), packet(5, 1)])
+    source = started(packet(5, 0), packet(5, 1))
     assert source.take(0)[0, 0] == 1
     assert source.take(1)[0, 0] == 2
     assert (source.missing, source.late, source.timeouts) == (0, 0, 0)
 
 
 def test_later_row_or_newer_frame_makes_row_missing_and_is_kept():
-    source = RowSource([packet(5, 0), packet(5, 2), packet(6, 0)])
+    source = started(packet(5, 0), packet(5, 2), packet(6, 0))
     source.take(0)
     assert source.take(1) is None
     assert source.take(2)[0, 0] == 3
@@ -132,14 +142,14 @@ def test_later_row_or_newer_frame_makes_row_missing_and_is_kept():
 
 
 def test_earlier_row_or_older_frame_is_late_and_dropped():
-    source = RowSource([packet(5, 0), packet(5, 0), packet(4, 30), packet(5, 1)])
+    source = started(packet(5, 0), packet(5, 0), packet(4, 30), packet(5, 1))
     source.take(0)
     assert source.take(1)[0, 0] == 2
     assert (source.missing, source.late) == (0, 2)
 
 
 def test_frame_numbers_wrap_in_serial_arithmetic():
-    source = RowSource([packet(0xFFFF, 0), packet(0x0000, 1), packet(0xFFFF, 2)])
+    source = started(packet(0xFFFF, 0), packet(0x0000, 1), packet(0xFFFF, 2))
     source.take(0)
     assert source.take(1) is None
     assert source.missing == 1
@@ -149,15 +159,89 @@ def test_frame_numbers_wrap_in_serial_arithmetic():
     assert source.late == 1
 
 
-def test_row_zero_takes_the_frame_number_of_a_newer_packet():
+def test_a_frame_32768_away_is_older():
+    source = started(packet(100, 0), packet(100 + 32768, 1))
+    source.take(0)
+    assert source.take(1) is None
+    assert (source.late, source.timeouts) == (1, 1)
+
+
+def test_first_frame_takes_each_chips_own_number():
+    sources = [RowSource([packet(7, 0)]), RowSource([packet(0x9000, 2)])]
+    assert start_frames(sources) == 0
+    assert [source.frame for source in sources] == [7, 0x9000]
+    assert sources[1].take(0) is None and sources[1].missing == 1
+
+
+def test_a_chip_alone_steps_to_its_newer_frame():
     source = RowSource([packet(9, 0)])
     source.frame = 3
+    assert start_frames([source]) == 5
     assert source.take(0)[0, 0] == 1
     assert source.frame == 9 and source.missing == 0
 
 
+def test_late_packets_are_dropped_before_the_step():
+    source = RowSource([packet(3, 63), packet(2, 5), packet(4, 0)])
+    source.frame = 3
+    assert source.step() == 0
+    assert source.late == 2 and len(source.queue) == 1
+
+
+def test_module_steps_by_the_smallest_step():
+    # chip 1 lost frame 6 and holds frame 7 when row 0 of the module's second frame is decided
+    sources = [RowSource(frame_of(5) + frame_of(6) + frame_of(7)),
+               RowSource(frame_of(5) + frame_of(7)),
+               RowSource(frame_of(5) + frame_of(6) + frame_of(7))]
+    frames = []
+    for _ in range(3):
+        assert start_frames(sources) == 0
+        frames.append([source.frame_counts()[0, :, 0].sum() for source in sources])
+    assert [source.frame for source in sources] == [7, 7, 7]
+    assert frames[1][1] == 0 and frames[1][0] == frames[1][2] == sum(range(1, 65))
+    assert frames[2] == [sum(range(1, 65))] * 3
+    assert [source.missing for source in sources] == [0, 64, 0]
+    assert [source.late for source in sources] == [0, 0, 0]
+    assert all(not source.queue for source in sources)
+
+
+def test_module_steps_with_chips_that_step_alike():
+    sources = [RowSource(frame_of(0xFFFE + 0) + frame_of(0x0000) + frame_of(0x0001))
+               for _ in range(8)]
+    steps = []
+    for _ in range(3):
+        steps.append(start_frames(sources))
+        for source in sources:
+            source.frame_counts()
+    assert steps == [0, 1, 0]
+    assert all((source.frame, source.missing, source.late) == (1, 0, 0) for source in sources)
+
+
+def test_chip_that_skips_more_keeps_its_newer_packets():
+    # every chip skips frame 11, chip 0 skips 12 as well, and the chips number their frames apart
+    sources = [RowSource(frame_of(10) + frame_of(13)),
+               RowSource(frame_of(500) + frame_of(502) + frame_of(503))]
+    assert start_frames(sources) == 0
+    for source in sources:
+        source.frame_counts()
+    assert start_frames(sources) == 1
+    assert [source.frame for source in sources] == [12, 502]
+    assert sources[0].take(0) is None and len(sources[0].queue) == 64
+    assert start_frames(sources) == 0
+    assert [source.frame for source in sources] == [13, 503]
+
+
+def test_row_zero_waits_until_every_chip_holds_a_packet():
+    sources = [RowSource(frame_of(5) + frame_of(6)), RowSource(frame_of(5))]
+    start_frames(sources)
+    for source in sources:
+        source.frame_counts()
+    with pytest.raises(RuntimeError):
+        start_frames(sources)
+
+
 def test_forced_timeout_gives_zeros_and_the_row_is_late_later():
-    source = RowSource([packet(5, 0), packet(5, 1), packet(5, 2)], timeouts=[(0, 1)])
+    source = started(packet(5, 0), packet(5, 1), packet(5, 2), timeouts=[(0, 1)])
     source.take(0)
     assert source.take(1) is None
     assert source.take(2)[0, 0] == 3
@@ -166,7 +250,44 @@ def test_forced_timeout_gives_zeros_and_the_row_is_late_later():
 
 def test_row_zero_with_no_packet_waits():
     with pytest.raises(RuntimeError):
-        RowSource([]).take(0)
+        start_frames([RowSource([])])
+
+
+# link boundary at the first frame_sync pulse
+
+def test_header_before_the_boundary_drops_its_packet_without_counting():
+    early = packet_entries(packet_words(0x40, 63, random_row(63)))
+    # the header alone, or the header and two payload words, before the boundary
+    for closed in (1, 3):
+        receiver = LinkReceiver()
+        receiver.receive(early + good(0) + good(1), closed)
+        assert (receiver.crc_errors, receiver.framing_errors) == (0, 0)
+        assert [(packet.frame, packet.row) for packet in receiver.packets] == [(1, 0), (1, 1)]
+
+
+def test_header_after_the_boundary_is_used():
+    receiver = LinkReceiver()
+    receiver.receive([idle_entry(5)] + good(0) + good(1), 1)
+    assert [packet.row for packet in receiver.packets] == [0, 1]
+
+
+def test_module_drops_the_packets_before_the_boundary_on_every_link():
+    rng = np.random.RandomState(11)
+    chips = rng.randint(0, 4096, size=(8, 5, 64, 128))
+    links = []
+    for chip in range(8):
+        entries = packet_entries(packet_words(0x1233, 63, chips[chip, :, 5, :]))
+        for row in range(64):
+            entries += packet_entries(packet_words(0x1234, row, chips[chip, :, row, :]))
+        links.append(entries)
+    closed = Module()
+    stream0, stream1 = closed.run(links, 1, closed=242)
+    assert not any(closed.leftover)
+    for partition in range(8):
+        for word in (ERR_LINK, ERR_ROW, ERR_PIPE):
+            assert closed.read(0x0400 * partition + 4 * word) == (0, OKAY)
+    plain = Module()
+    assert (stream0, stream1) == plain.run([entries[242:] for entries in links], 1)
 
 
 # row timeout
