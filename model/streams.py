@@ -8,6 +8,15 @@ ROW_PIXELS = 4 * COLUMNS + 3 * 3
 MODULE_ROWS = 2 * (ROWS - 1) + 5
 
 
+def packet_length(pixels):
+    return -(-pixels * PIXEL_BYTES // BEAT_BYTES)
+
+
+# a frame's beats on stream 0 and stream 1, whose gap-row packets carry three and two rows
+FRAME_BEATS = tuple((ROWS - 1) * packet_length(ROW_PIXELS) + packet_length(copies * ROW_PIXELS)
+                    for copies in (3, 2))
+
+
 def quotient(values):
     return (2 * values) // 5
 

@@ -15,7 +15,7 @@ from links import (READY_DELAY, READY_LEAD, LinkReceiver, Packet, RowSource, gra
 from registers import (ERR_LINK, ERR_PIPE, ERR_ROW, ERR_SEAM, ERROR_FIELDS, OKAY, RELEASES,
                        SLVERR, ModuleRegisters, PartitionRegisters, coefficient_index,
                        counter_step, pack_coefficients, unpack_coefficients)
-from streams import MODULE_ROWS, ROW_PIXELS, frame_beats, gap_rows, module_row, packet_beats
+from streams import FRAME_BEATS, MODULE_ROWS, ROW_PIXELS, frame_beats, gap_rows, module_row, packet_beats
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
@@ -341,6 +341,62 @@ def test_row_timeout_cases_straddle_the_timeout():
     assert dict(module.reads)[4 * 98] & 0xFFFF == len(module.waits)
 
 
+@pytest.fixture(scope="module")
+def frame_steps():
+    return make_cases.case_frame_steps()
+
+
+def played_reads(case, index):
+    _, _, first, count = case.plays[index]
+    return dict(case.reads[first:first + count])
+
+
+def test_frame_steps_plays_count_the_lost_frame_in_its_partition_only(frame_steps):
+    for link in range(8):
+        play, blocks, _, _ = frame_steps.plays[link]
+        reads = played_reads(frame_steps, link)
+        assert play.lost == {link: {1}}
+        assert len(blocks) == 4 and reads[0x3008] == 4
+        for partition in range(8):
+            missing = 64 if partition == link else 0
+            assert reads[0x0400 * partition + 4 * ERR_ROW] == missing
+            for word in (ERR_LINK, ERR_PIPE, ERR_SEAM):
+                assert reads[0x0400 * partition + 4 * word] == 0
+    # frames 0, 2 and 3 are the same whichever link loses frame 1, and frame 1 differs
+    assert len({tuple(blocks[i] for i in (0, 2, 3)) for _, blocks, _, _ in frame_steps.plays[:8]}) == 1
+    assert len({blocks[1] for _, blocks, _, _ in frame_steps.plays[:8]}) == 8
+
+
+def test_frame_steps_play_with_a_gap_in_every_chip_has_nothing_missing(frame_steps):
+    play, blocks, _, _ = frame_steps.plays[8]
+    reads = played_reads(frame_steps, 8)
+    assert all(frames == {1} for frames in play.lost.values()) and len(play.lost) == 8
+    assert blocks == [frame_steps.plays[0][1][i] for i in (0, 2, 3)]
+    assert all(reads[0x0400 * partition + 4 * ERR_ROW] == 0 for partition in range(8))
+
+
+def test_frame_steps_mixed_step_keeps_the_newer_packets(frame_steps):
+    play, blocks, _, _ = frame_steps.plays[9]
+    reads = played_reads(frame_steps, 9)
+    link = make_cases.MIXED_STEP_LINK
+    assert play.lost[link] == {1, 2}
+    assert len(blocks) == 3 and blocks[0] == frame_steps.plays[0][1][0]
+    assert blocks[2] == frame_steps.plays[0][1][3]
+    assert blocks[1] not in [block for _, played, _, _ in frame_steps.plays[:9] for block in played]
+    for partition in range(8):
+        assert reads[0x0400 * partition + 4 * ERR_ROW] == (64 if partition == link else 0)
+
+
+def test_presync_case_drops_the_first_packet_of_every_link():
+    case = make_cases.case_presync()
+    assert case.closed == 242 and case.frames == 2
+    assert all(entries[0] >> 33 & 1 and (entries[0] & 0xFFFF) == 0x1FFF for entries in case.links)
+    reads = dict(case.reads)
+    for partition in range(8):
+        for word in (ERR_LINK, ERR_ROW, ERR_PIPE, ERR_SEAM):
+            assert reads[0x0400 * partition + 4 * word] == 0
+
+
 # lock_row0_ready_o
 
 def test_ready_six_cycles_after_the_crc_word_after_reset_and_in_a_wait():
@@ -555,8 +611,8 @@ def test_beat_layout():
 
 def test_beats_per_frame_and_flags():
     stream0, stream1 = frame_beats(np.zeros((8, 5, 64, 128), dtype=np.int64))
-    assert len(stream0) == 63 * 326 + 977
-    assert len(stream1) == 63 * 326 + 652
+    assert len(stream0) == 63 * 326 + 977 == FRAME_BEATS[0]
+    assert len(stream1) == 63 * 326 + 652 == FRAME_BEATS[1]
     for beats, gap in ((stream0, 977), (stream1, 652)):
         lasts = [index for index, beat in enumerate(beats) if beat[1]]
         ends = [326 * (row + 1) - 1 for row in range(63)] + [63 * 326 + gap - 1]
