@@ -7,6 +7,7 @@ module gharial_mas_tb;
   localparam int STREAM_DEPTH = 1 << 18;
   localparam int TABLE_DEPTH = 4096;
   localparam int WAIT_DEPTH = 16;
+  localparam int PLAY_DEPTH = 16;
   localparam int FRAME_CYCLES_GOAL = 26000;
 
   localparam logic [13:0] ID_ADDRESS = 14'h3000;
@@ -89,6 +90,8 @@ module gharial_mas_tb;
   logic [31:0] sizes [16];
   logic [LINKS-1:0] link_hold = 0;
   int unsigned link_hold_row = 0;
+  logic [7:0] link_lost [LINKS] = '{default: 0};
+  int unsigned link_lost_packets [LINKS];
 
   for (genvar k = 0; k < LINKS; k++) begin : gen_link
     link_source #(
@@ -109,13 +112,15 @@ module gharial_mas_tb;
       .toggle(counter_toggle),
       .damaged_row(extra_packets ? 22 + k : -1),
       .repeated_row(extra_packets ? 33 + k : -1),
+      .lost_frames(link_lost[k]),
       .tdata(link_tdata[k]),
       .tvalid(link_tvalid[k]),
       .tready(link_tready[k]),
       .tlast(link_tlast[k]),
       .tuser(link_tuser[k]),
       .done(link_done[k]),
-      .words_sent(link_words[k])
+      .words_sent(link_words[k]),
+      .lost_packets(link_lost_packets[k])
     );
 
     axis_rule_check #(
@@ -161,6 +166,8 @@ module gharial_mas_tb;
   logic [1:0] sink_complete;
   logic [1:0] sink_in_gap;
   int unsigned sink_frames [2];
+  int unsigned play_frames = 0;
+  logic [63:0] play_blocks = 0;
 
   stream_sink #(
     .INDEX(0),
@@ -172,6 +179,8 @@ module gharial_mas_tb;
     .restart(sink_restart),
     .check(sink_check),
     .size(sizes[9]),
+    .play_frames,
+    .play_blocks,
     .toggle(counter_toggle),
     .ready_permille(ready_permille[0]),
     .hold(sink_hold[0]),
@@ -197,6 +206,8 @@ module gharial_mas_tb;
     .restart(sink_restart),
     .check(sink_check),
     .size(sizes[10]),
+    .play_frames,
+    .play_blocks,
     .toggle(counter_toggle),
     .ready_permille(ready_permille[1]),
     .hold(sink_hold[1]),
@@ -437,7 +448,7 @@ module gharial_mas_tb;
     string text;
     text = "link words taken";
     for (int k = 0; k < LINKS; k++)
-      text = {text, $sformatf(" %0d/%0d", link_words[k], sizes[k])};
+      text = {text, $sformatf(" %0d/%0d", link_words[k], sizes[k] - PACKET_WORDS * link_lost_packets[k])};
     return text;
   endfunction
 
@@ -678,12 +689,27 @@ module gharial_mas_tb;
   logic [47:0] cfg_table [TABLE_DEPTH];
   logic [47:0] regs_table [TABLE_DEPTH];
   logic [75:0] waits_table [WAIT_DEPTH];
+  logic [167:0] plays_table [PLAY_DEPTH];
+  int unsigned regs_first = 0;
+  int unsigned regs_count = 0;
+  int unsigned case_frames = 0;
+
+  // a case with plays is played one way, which leaves out the frames play_lost[k] on link k
+  bit play_wanted = 0;
+  logic [7:0] play_lost [LINKS] = '{default: 0};
+
+  function automatic string lost_text(logic [7:0] lost [LINKS]);
+    string text = "";
+    for (int k = 0; k < LINKS; k++)
+      text = {text, $sformatf(" %02h", lost[k])};
+    return text;
+  endfunction
 
   task automatic load_case(string name);
     case_dir = {"tests/cases/", name};
     for (int i = 0; i < 16; i++)
       sizes[i] = 0;
-    $readmemh({case_dir, "/sizes.mem"}, sizes, 0, 13);
+    $readmemh({case_dir, "/sizes.mem"}, sizes, 0, 15);
     if (sizes[8] > TABLE_DEPTH || sizes[11] > TABLE_DEPTH) begin
       fail($sformatf("%s: cfg.mem or regs.mem is longer than %0d entries", case_dir, TABLE_DEPTH));
       finish_run();
@@ -702,6 +728,13 @@ module gharial_mas_tb;
     end
     if (sizes[13] > 0)
       $readmemh({case_dir, "/waits.mem"}, waits_table, 0, sizes[13] - 1);
+    regs_first = 0;
+    regs_count = sizes[11];
+    case_frames = sizes[12];
+    play_frames = 0;
+    link_lost = '{default: 0};
+    if (sizes[15] > 0 || play_wanted)
+      select_play();
     next_cycle();
     link_load <= 1;
     sink_load <= 1;
@@ -709,7 +742,40 @@ module gharial_mas_tb;
     link_load <= 0;
     sink_load <= 0;
     next_cycle();
-    cycle_limit = cycle + 300000 + 60000 * sizes[12];
+    cycle_limit = cycle + 300000 + 60000 * case_frames;
+  endtask
+
+  task automatic select_play();
+    int found;
+    if (sizes[15] == 0 || sizes[15] > PLAY_DEPTH || !play_wanted) begin
+      fail($sformatf("%s: %0d plays, and the run %s one", case_dir, sizes[15], play_wanted ? "needs" : "names no"));
+      finish_run();
+    end
+    $readmemh({case_dir, "/plays.mem"}, plays_table, 0, sizes[15] - 1);
+    found = -1;
+    for (int i = 0; i < sizes[15] && found < 0; i++) begin
+      bit same = 1;
+      for (int k = 0; k < LINKS; k++)
+        same &= plays_table[i][104 + 8 * k +: 8] == play_lost[k];
+      if (same)
+        found = i;
+    end
+    if (found < 0) begin
+      fail($sformatf("%s has no play in which links 0 to 7 leave out frames%s", case_dir, lost_text(play_lost)));
+      finish_run();
+    end
+    link_lost = play_lost;
+    play_frames = plays_table[found][103:96];
+    play_blocks = plays_table[found][95:32];
+    regs_first = plays_table[found][31:16];
+    regs_count = plays_table[found][15:0];
+    case_frames = play_frames;
+    if (play_frames == 0 || play_frames > 8 || regs_first + regs_count > sizes[11]) begin
+      fail($sformatf("%s: play %0d does not fit the case", case_dir, found));
+      finish_run();
+    end
+    $display("play %0d of %s: links 0 to 7 leave out frames%s, %0d frames out", found, case_dir,
+             lost_text(play_lost), play_frames);
   endtask
 
   // a point inside the current clk cycle, away from the edges
@@ -801,7 +867,7 @@ module gharial_mas_tb;
   endfunction
 
   task automatic check_registers();
-    for (int unsigned i = 0; i < sizes[11]; i++) begin
+    for (int unsigned i = regs_first; i < regs_first + regs_count; i++) begin
       logic [13:0] address;
       logic [31:0] expected;
       address = regs_table[i][45:32];
@@ -1675,6 +1741,176 @@ module gharial_mas_tb;
                      short_waits));
   endtask
 
+  // frame numbering
+  // Every link carries frames f to f + 3 of the frame_steps case, and a play leaves some of
+  // them out. The counters of every partition are read, and a partition's missing rows are
+  // 64 for each frame that the module takes while its chip lacks it.
+  int unsigned play_link = 0;
+
+  task automatic check_play_counts(int unsigned frames_missing [LINKS]);
+    for (int unsigned partition = 0; partition < LINKS; partition++) begin
+      for (int unsigned word = ERR_LINK; word <= ERR_SEAM; word++) begin
+        logic [13:0] address;
+        logic [31:0] expected;
+        bit listed;
+        address = register_address(partition, word);
+        expected = word == ERR_ROW ? 64 * frames_missing[partition] : 0;
+        listed = 0;
+        for (int unsigned i = regs_first; i < regs_first + regs_count; i++)
+          if (regs_table[i][45:32] == address) begin
+            listed = 1;
+            if (regs_table[i][31:0] !== expected)
+              fail($sformatf("%s: regs.mem expects %h at %h, the specification gives %h", case_dir,
+                             regs_table[i][31:0], address, expected));
+          end
+        if (!listed)
+          fail($sformatf("%s: the play reads no %h", case_dir, address));
+      end
+    end
+  endtask
+
+  task automatic run_play(int unsigned frames_missing [LINKS]);
+    play_wanted = 1;
+    load_case("frame_steps");
+    check_play_counts(frames_missing);
+    for (int k = 0; k < LINKS; k++)
+      if (link_lost_packets[k] != 64 * $countones(link_lost[k]))
+        fail($sformatf("link %0d: %0d packets left out, expected 64 for each of frames %b", k,
+                       link_lost_packets[k], link_lost[k]));
+    reset_all(16);
+    wait_ready();
+    configure();
+    pulse_frame_sync();
+    link_run <= '1;
+    wait_streams();
+    check_registers();
+    if (sink_frames[0] != play_frames || sink_frames[1] != play_frames)
+      fail($sformatf("%0d and %0d start-of-frame beats on strm0 and strm1, the play has %0d frames",
+                     sink_frames[0], sink_frames[1], play_frames));
+  endtask
+
+  function automatic int unsigned link_choice();
+    if (!$value$plusargs("link=%d", play_link) || play_link >= LINKS) begin
+      fail("the run needs +link=K with K from 0 to 7");
+      return 0;
+    end
+    return play_link;
+  endfunction
+
+  // link k loses frame f + 1, and the module takes it with chip k's rows missing
+  task automatic test_lost_frame();
+    int unsigned missing [LINKS] = '{default: 0};
+    int unsigned link;
+    link = link_choice();
+    if (error_count > 0)
+      return;
+    play_lost[link] = 8'b0000_0010;
+    missing[link] = 1;
+    run_play(missing);
+  endtask
+
+  // every chip skips frame number f + 1, and the module steps with them
+  task automatic test_frame_gap();
+    int unsigned missing [LINKS] = '{default: 0};
+    play_lost = '{default: 8'b0000_0010};
+    run_play(missing);
+  endtask
+
+  // every chip skips f + 1 and chip k skips f + 2 too: the module steps to f + 2, which chip k
+  // lacks, and chip k keeps its packets of f + 3
+  task automatic test_mixed_step();
+    int unsigned missing [LINKS] = '{default: 0};
+    int unsigned link;
+    link = link_choice();
+    if (error_count > 0)
+      return;
+    play_lost = '{default: 8'b0000_0010};
+    play_lost[link] = 8'b0000_0110;
+    missing[link] = 1;
+    run_play(missing);
+  endtask
+
+  // packets before the first frame_sync
+  // Every link's first packet has its header taken at the edge that samples the pulse or a
+  // few edges before, and must be dropped on every link. The monitor below finds both edges
+  // at the ports.
+  logic sync_sampled = 0;
+  longint unsigned sync_edge = 0;
+  logic [LINKS-1:0] header_sampled = 0;
+  longint unsigned header_edge [LINKS];
+  logic [31:0] header_word [LINKS];
+  logic [35:0] case_first_entry [LINKS];
+
+  for (genvar k = 0; k < LINKS; k++) begin : gen_first_entry
+    assign case_first_entry[k] = gen_link[k].u_source.entries[0];
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sync_sampled <= 0;
+      header_sampled <= 0;
+    end else begin
+      if (frame_sync && !sync_sampled) begin
+        sync_sampled <= 1;
+        sync_edge <= cycle;
+      end
+      for (int k = 0; k < LINKS; k++)
+        if (link_tvalid[k] && link_tready[k] && link_tuser[k] && !header_sampled[k]) begin
+          header_sampled[k] <= 1;
+          header_edge[k] <= cycle;
+          header_word[k] <= link_tdata[k];
+        end
+    end
+  end
+
+  task automatic test_presync();
+    int edges;
+    if (!$value$plusargs("before=%d", edges) || edges < 0 || edges > 3) begin
+      fail("presync needs +before=D with D from 0 to 3");
+      return;
+    end
+    load_case("presync");
+    if (sizes[14] != PACKET_WORDS) begin
+      fail($sformatf("%s: %0d entries before the pulse, expected one packet", case_dir, sizes[14]));
+      return;
+    end
+    reset_all(16);
+    wait_ready();
+    configure();
+
+    // the headers are on the ports from the cycle after the links start, and the idle ports
+    // take them at its end
+    repeat (16)
+      next_cycle();
+    link_run <= '1;
+    next_cycle();
+    if (link_tvalid !== '1 || link_tuser !== '1 || link_tready !== '1)
+      fail($sformatf("the first headers are not all offered to ready ports: tvalid %b tuser %b tready %b",
+                     link_tvalid, link_tuser, link_tready));
+    repeat (edges)
+      next_cycle();
+    frame_sync <= 1;
+    next_cycle();
+    frame_sync <= 0;
+    next_cycle();
+
+    // placement at the ports
+    if (!sync_sampled)
+      fail("frame_sync was never sampled high");
+    for (int k = 0; k < LINKS; k++) begin
+      if (!header_sampled[k])
+        fail($sformatf("link %0d: no header taken before the pulse", k));
+      else if (sync_edge - header_edge[k] != longint'(edges) || header_word[k] !== case_first_entry[k][31:0])
+        fail($sformatf("link %0d: header %h taken at edge n - %0d, where edge n samples frame_sync, expected %h at n - %0d",
+                       k, header_word[k], longint'(sync_edge) - longint'(header_edge[k]), case_first_entry[k][31:0],
+                       edges));
+    end
+    if (error_count == 0)
+      $display("every link's first header taken at edge n - %0d, where edge n samples frame_sync", edges);
+    wait_streams();
+    check_registers();
+  endtask
+
   string test_name;
   int unsigned seed;
 
@@ -1698,6 +1934,10 @@ module gharial_mas_tb;
       "reset_axil": test_reset_axil();
       "reset_min": test_reset_min();
       "row_timeout": test_row_timeout();
+      "lost_frame": test_lost_frame();
+      "frame_gap": test_frame_gap();
+      "mixed_step": test_mixed_step();
+      "presync": test_presync();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

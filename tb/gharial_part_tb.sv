@@ -79,13 +79,15 @@ module gharial_part_tb;
     .toggle(60'h0),
     .damaged_row(-1),
     .repeated_row(-1),
+    .lost_frames(8'h0),
     .tdata(link_tdata),
     .tvalid(link_tvalid),
     .tready(link_tready),
     .tlast(link_tlast),
     .tuser(link_tuser),
     .done(link_done),
-    .words_sent(link_words)
+    .words_sent(link_words),
+    .lost_packets()
   );
 
   axis_rule_check #(

@@ -17,13 +17,15 @@ module link_source #(
   input  logic [59:0] toggle,
   input  int          damaged_row,
   input  int          repeated_row,
+  input  logic [7:0]  lost_frames,
   output logic [31:0] tdata,
   output logic        tvalid,
   input  logic        tready,
   output logic        tlast,
   output logic        tuser,
   output logic        done,
-  output int unsigned words_sent
+  output int unsigned words_sent,
+  output int unsigned lost_packets
 );
   import gharial_tb_pkg::*;
 
@@ -44,6 +46,7 @@ module link_source #(
     position = 0;
     idle_left = 0;
     words_sent = 0;
+    lost_packets = 0;
     header_sent = 0;
     paused_at = DEPTH;
   end
@@ -120,6 +123,34 @@ module link_source #(
     count += PACKET_WORDS;
   endfunction
 
+  // whole packets of the frames in lost_frames left out, frame i being the one i after the
+  // first header's
+  function automatic void leave_out_frames(string path);
+    logic [15:0] first_frame;
+    bit first_seen = 0;
+    bit leaving = 0;
+    int unsigned kept = 0;
+    for (int unsigned i = 0; i < count; i++) begin
+      if (!entries[i][35] && entries[i][33]) begin
+        logic [15:0] frame;
+        if (!first_seen)
+          first_frame = entries[i][15:0];
+        first_seen = 1;
+        frame = entries[i][15:0] - first_frame;
+        leaving = frame < 8 && lost_frames[frame[2:0]];
+        if (leaving)
+          lost_packets++;
+      end
+      if (entries[i][35] || !leaving) begin
+        entries[kept] = entries[i];
+        kept++;
+      end
+    end
+    count = kept;
+    if (lost_packets == 0)
+      fail($sformatf("%s: no packet of frames %b to leave out", path, lost_frames));
+  endfunction
+
   // a header older than the one before it
   function automatic bit older_header(logic [31:0] header, logic [31:0] previous);
     logic [15:0] distance;
@@ -150,6 +181,9 @@ module link_source #(
           copy_packet(path, damaged_row, 1);
         if (repeated_row >= 0)
           copy_packet(path, repeated_row, 0);
+        lost_packets = 0;
+        if (lost_frames != 0)
+          leave_out_frames(path);
       end
     end
   end

@@ -9,6 +9,8 @@ module stream_sink #(
   input  logic            restart,
   input  logic            check,
   input  int unsigned     size,
+  input  int unsigned     play_frames,
+  input  logic [63:0]     play_blocks,
   input  logic [59:0]     toggle,
   input  int unsigned     ready_permille,
   input  logic            hold,
@@ -29,6 +31,7 @@ module stream_sink #(
   localparam int MAX_FRAMES = 256;
 
   logic [129:0] expected [DEPTH];
+  logic [129:0] file_beats [DEPTH];
   int unsigned count;
   longint unsigned sof_cycles [MAX_FRAMES];
 
@@ -97,6 +100,24 @@ module stream_sink #(
     end
   endfunction
 
+  // a play's frames, each a block of FRAME_BEATS beats of the file
+  function automatic void play(string path);
+    if (size > 0)
+      $readmemh(path, file_beats, 0, size - 1);
+    count = 0;
+    for (int unsigned frame = 0; frame < play_frames; frame++) begin
+      int unsigned block;
+      block = play_blocks[8 * frame +: 8];
+      if ((block + 1) * FRAME_BEATS > size || (frame + 1) * FRAME_BEATS > DEPTH) begin
+        fail($sformatf("%s: no room for block %0d as frame %0d", path, block, frame));
+        return;
+      end
+      for (int unsigned beat = 0; beat < FRAME_BEATS; beat++)
+        expected[count + beat] = file_beats[block * FRAME_BEATS + beat];
+      count += FRAME_BEATS;
+    end
+  endfunction
+
   always @(posedge clk) begin
     if (load) begin
       string path;
@@ -105,9 +126,13 @@ module stream_sink #(
         fail($sformatf("%s has %0d entries, the bench holds %0d", path, size, DEPTH));
         count = 0;
       end else begin
-        if (size > 0)
-          $readmemh(path, expected, 0, size - 1);
-        count = size;
+        if (play_frames == 0) begin
+          if (size > 0)
+            $readmemh(path, expected, 0, size - 1);
+          count = size;
+        end else begin
+          play(path);
+        end
         if (toggle != 0)
           toggle_pixels();
       end
