@@ -81,7 +81,9 @@ Every pixel has a position class, from its local coordinates and the chip's side
 class  name         pixels
 =====  ===========  ===========================================================================
 0      interior     all others
-1      next to gap  not a gap pixel, and in row 62 or in the column next to a seam column (1 or 126)
+1      next to gap  not a gap pixel, and in row 62 or in the column next to a seam column
+                    (column 1 where the first side is a seam, column 126 where the last side
+                    is a seam)
 2      gap          in a seam column or in row 63, not both
 3      corner gap   in a seam column and in row 63
 =====  ===========  ===========================================================================
@@ -158,7 +160,7 @@ word       content
 1 to 240   payload: plane 0's 128 counters, then planes 1 to 4. Each plane's counters are
            packed LSB first, column 0 first, counter n in bits 12n+11:12n of the plane's
            1536-bit string, which fills 48 words (word w holds bits 32w+31:32w)
-241        CRC, with tlast = 1
+241        the CRC in bits 31:0, as zlib returns it, with tlast = 1
 =========  ===================================================================================
 
 The CRC is CRC-32 as in IEEE 802.3 and zlib (polynomial 0x04C11DB7 reflected, initial value
@@ -296,10 +298,14 @@ Throughput
 ----------
 
 A pass over one row has 130 slots (128 columns and one halo slot at each end) of P cycles,
-with P = ceil(45 / LANES). At the chosen LANES of 15 or 16, P = 3 and a row takes 390 cycles.
-A frame takes 63 such passes and the gap pass, which is paced by stream 0's 977 beats. With
-back-to-back frames and both streams always ready, a frame takes at most 26,000 cycles
-between start-of-frame beats (51,900 frames/s at 1.35 GHz).
+with P = ceil(45 / LANES). At the chosen LANES of 15 or 16, P = 3 and the slots take 390
+cycles. The gap splitter's store holds the freeze for two more cycles in every pass before
+the gap pass (counted in ``STALL``), after the long slots of columns 0 and 127 (7 and 10
+pixels), so a row takes 392 cycles. A frame takes 63 such passes and the gap pass, which is
+paced by stream 0's 977 beats. With back-to-back frames and both streams always ready, a
+frame takes at most 26,000 cycles between start-of-frame beats (51,900 frames/s at 1.35 GHz).
+
+A separate fill pass takes 136 cycles and needs row 1 from its last four cycles on.
 
 AXI4-Lite slave (``axil_``)
 ---------------------------
@@ -335,8 +341,8 @@ It is launched and timed on ``clk``, not on ``axil_clk``.
 
 The slave takes one write and one read at a time. A write is accepted when both its address
 and its data have arrived, in either order, and its response follows once the register is
-written. The address and data bits [1:0] of the address are ignored. Registers are 32 bits,
-made of two 16-bit halves; a half is written only when both of its byte strobes are set.
+written. Bits 1:0 of awaddr and araddr are ignored. Registers are 32 bits, made of two
+16-bit halves; a half is written only when both of its byte strobes are set.
 
 If a write and a read arrive together, the write is done first. A read of an address that a
 write is changing returns the new value when the write's response has already been given,
@@ -367,9 +373,9 @@ word         name         access  content
 97           ERR_ROW      RW1C    missing rows in 15:0, late packets in 31:16
 98           ERR_PIPE     RW1C    row timeouts in 15:0, saturated pixels in 31:16
 99           ERR_SEAM     RW1C    seam parity errors in 15:0; bits 31:16 read 0
-100          ROW_TIMEOUT  RW      row timeout in cycles, bits 15:0 (reset 4095; 0 waits forever),
-                                  see Row timeout
-other        (none)               SLVERR
+100          ROW_TIMEOUT  RW      row timeout in cycles in 15:0 (reset 4095, 0 waits forever, see
+                                  Row timeout); bits 31:16 read 0
+other        (none)               SLVERR, no write, read data 0
 ===========  ===========  ======  ==================================================================
 
 Error counters are 16 bits and stop at 65535. Writing a half of an error register clears
@@ -379,19 +385,20 @@ timing gives the cycles in which counts and clears take effect.
 
 Top registers:
 
-=====  ============  ======  ======================================================
+=====  ============  ======  ==========================================================================
 word   name          access  content
-=====  ============  ======  ======================================================
+=====  ============  ======  ==========================================================================
 0      ID            RO      identifies the release, see Releases
-1      FRAME_SYNC    RO      frame_sync pulses since reset, 16 bits, wrapping
-2      FRAMES_OUT    RO      start-of-frame beats sent on stream 0, 16 bits, wrapping
-3      STALL         RW1C    cycles with the freeze active, 16 bits, saturating
-=====  ============  ======  ======================================================
+1      FRAME_SYNC    RO      frame_sync pulses since reset in 15:0, wrapping; bits 31:16 read 0
+2      FRAMES_OUT    RO      start-of-frame beats sent on stream 0 in 15:0, wrapping; bits 31:16 read 0
+3      STALL         RW1C    cycles with the freeze active in 15:0, saturating; bits 31:16 read 0
+=====  ============  ======  ==========================================================================
 
-A write of bits 15:0 of STALL clears it in the same way as an error counter.
+A write of bits 15:0 of STALL clears it in the same way as an error counter. A write to ID,
+FRAME_SYNC or FRAMES_OUT is answered OKAY and changes nothing.
 
-A coefficient write takes effect at the next pixel that the partition starts, so a write
-during a frame changes the correction from an unspecified pixel on. Software writes
+A coefficient write takes effect for each coefficient in the pixel in progress or the next
+one, so the two coefficients of one word can change in different pixels. Software writes
 coefficients between frames.
 
 Counter timing
@@ -402,8 +409,9 @@ with edge n, and a count and a clear meet when both take effect at the end of th
 At the partition, a cycle in which ``lock_freeze_i`` is low is an advancing cycle.
 
 A clear takes effect at the end of the cycle given below. At the top, ``bvalid`` of the write
-rises at the end of cycle b. When the slave is idle and the later of the write's AW and W
-handshakes completes at the end of cycle h, b is h + 8.
+rises at the end of cycle b. When the slave is idle (no other read or write lies between the
+end of its handshakes and the rise of its response's valid) and the later of the write's AW
+and W handshakes completes at the end of cycle h, b is h + 8.
 
 ========================================  ===================
 write                                     clear at the end of
@@ -413,6 +421,9 @@ bus (``cfg_``) in cycle w
 top, error counter                        cycle b - 1
 top, STALL                                cycle b - 4
 ========================================  ===================
+
+A write from the top is strobed at its partition in cycle b - 2, so a ROW_TIMEOUT write is
+in force from cycle b.
 
 At the partition, a count changes its counter at the end of the cycle given below. CRC and
 framing errors follow the link port. The other kinds come from the pipeline: each of them is
@@ -469,8 +480,9 @@ every P-th cycle.
 Frame sync
 ----------
 
-``frame_sync`` is a one-cycle pulse on ``clk``. The first pulse after reset releases the
-links (see Link input). Every pulse is counted in FRAME_SYNC.
+``frame_sync`` is a one-cycle pulse on ``clk``. A pulse in the first six ``clk`` cycles with
+``rst_n`` high after a reset is ignored. The first pulse taken after reset releases the links
+(see Link input), and every pulse taken is counted in FRAME_SYNC.
 
 Clocks and resets
 -----------------
