@@ -14,8 +14,8 @@ First review
 ==  ===========================================================  ========  ==================================================================  ======================================================
 1   The gap-pass rows, sent as separate packets, must be held    high      The gap rows go out as one packet per stream, interleaved by slot,  workload (``FIGURE frame_cycles``, 977- and 652-beat
     with no SRAM at the top, and the output stall then freezes             and the next frame's row 0 is filled inside the gap pass. The       packets), gap
-    the partitions before the first row ends: deadlock. The                frame limit is restated as 26,000 cycles against an estimate of
-    frame goal had no room for the gap pass.                               about 25,600.
+    the partitions before the first row ends: deadlock. The                frame limit is restated as 26,000 cycles against 25,714 on the
+    frame goal had no room for the gap pass.                               bench (63 passes of 392 cycles and the gap pass).
 2   The freeze stopped at the partition boundary, so seam words  high      The same aligned freeze gates the top's seam registers, the pixel   stalls, part_workload (random freeze), and the
     were lost or repeated and a frozen pixel was split again on            registers and the gap splitter's input.                             partition bench's freeze check that outputs hold at
     every frozen cycle.                                                                                                                        every frozen edge

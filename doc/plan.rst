@@ -56,10 +56,12 @@ whichever comes nearest the partition's estimate of 36,000 cells. The choice and
 counts are kept in the run records.
 
 A row pass has 130 slots: one for each of the 128 columns and a halo slot at each end,
-which brings in the facing chip's edge column. At P = 3 a pass takes 390 cycles. The
-reorder's two writes a cycle fill a row of 640 counters in 320 cycles, and the link, held
-to three words in four cycles, delivers a packet of 242 words in about 323 cycles, so both
-stay ahead of the pass.
+which brings in the facing chip's edge column. At P = 3 the slots take 390 cycles, and in
+every normal pass the gap splitter's store holds the freeze for two more after the long
+slots of columns 0 and 127 (counted in ``STALL``), so a pass takes 392 cycles. The reorder's
+two writes a cycle fill a row of 640 counters in 320 cycles, and the link, held to three
+words in four cycles, delivers a packet of 242 words in about 323 cycles, so both stay ahead
+of the pass.
 
 A frame is a fill pass (row 0 into the line buffers), 63 normal passes for center rows 0 to
 62, and the gap pass for row 63. In the gap pass each partition sends its row 63 across the
@@ -337,9 +339,9 @@ item                budget
 cells               38,350 a partition and 54,702 at the top, synthesized (estimates
                     36,000 and 25,000), against about 110,000 that sign-off fits in one
                     level
-throughput          63 passes of 390 cycles plus the gap pass, paced by stream 0's 977
-                    beats, and its lead-in: about 25,600 cycles a frame against a limit
-                    of 26,000 (51,900 frames/s)
+throughput          63 passes of 392 cycles plus the gap pass, paced by stream 0's 977
+                    beats, and its lead-in: 25,714 cycles a frame on the bench against a
+                    limit of 26,000 (51,900 frames/s)
 stall to freeze     two cycles: the stall OR and the freeze broadcast, one register each;
                     the broadcast to the farthest clock gate (about 440 um with the
                     fanout inside the partition) is a known critical path
@@ -355,7 +357,7 @@ B0 headroom         the A0 flow repairs slew toward 112 ps and keeps hold margin
                     the release's runs p10 and t7, most of it hold buffers at the top)
 ==================  ==================================================================
 
-The frame time follows from the pass structure: 63 x 390 = 24,570 cycles for the normal
+The frame time follows from the pass structure: 63 x 392 = 24,696 cycles for the normal
 passes, and the gap pass is limited by stream 0, which sends three virtual rows of 521
 pixels, 1,563 x 80 / 128 = 977 beats, plus a lead-in of a few slots for the two-hop corner
 words. The pixels alone would take 64 x 128 x 3 = 24,576 cycles.
