@@ -35,9 +35,10 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # link
 # The top's last link register stands within about 100 um of the south edge,
 # the same reach as a link port of the top, so the top's 330 ps hold here too.
-# That leaves link_tready, which the reset gates, 190 ps from rst_n.
-set_input_delay {*}$outside -max $budget(link) [get_ports {link_tdata* link_tvalid link_tlast link_tuser}]
-set_input_delay {*}$outside -min 0 [get_ports {link_tdata* link_tvalid link_tlast link_tuser}]
+# That leaves link_tready, which the reset gates, 190 ps from rst_n. The run tag
+# leaves the same register as the word that it belongs to.
+set_input_delay {*}$outside -max $budget(link) [get_ports {link_tdata* link_tvalid link_tlast link_tuser lock_run_i}]
+set_input_delay {*}$outside -min 0 [get_ports {link_tdata* link_tvalid link_tlast link_tuser lock_run_i}]
 set_output_delay {*}$outside -max $budget(link) [get_ports link_tready]
 set_output_delay {*}$outside -min 0 [get_ports link_tready]
 
@@ -66,11 +67,11 @@ set_output_delay {*}$outside -min 0 [get_ports pix_*]
 # registers' clock-to-output and the 40 um or more to the nearest partition take
 # at least 30 ps, which the SRAM enables' 50 ps hold needs, since with 0 ps their
 # window between the slow corner's setup and the fast corner's hold was 10 ps.
-set_input_delay {*}$outside -max $budget(lockstep_in) [get_ports {lock_freeze_i lock_run_i}]
-set_input_delay {*}$outside -max $budget(fill_in) [get_ports lock_fill_i]
-set_input_delay {*}$outside -min 30 [get_ports {lock_freeze_i lock_fill_i lock_run_i}]
-set_output_delay {*}$outside -max $budget(lockstep_out) [get_ports {lock_stall_o lock_row0_ready_o}]
-set_output_delay {*}$outside -min 0 [get_ports {lock_stall_o lock_row0_ready_o}]
+set_input_delay {*}$outside -max $budget(lockstep_in) [get_ports lock_freeze_i]
+set_input_delay {*}$outside -max $budget(fill_in) [get_ports {lock_fill_i lock_skip_i}]
+set_input_delay {*}$outside -min 30 [get_ports {lock_freeze_i lock_fill_i lock_skip_i}]
+set_output_delay {*}$outside -max $budget(lockstep_out) [get_ports {lock_stall_o lock_row0_ready_o lock_row0_expected_o}]
+set_output_delay {*}$outside -min 0 [get_ports {lock_stall_o lock_row0_ready_o lock_row0_expected_o}]
 
 # configuration bus
 # The slave's bus registers sit by the north edge, up to 400 um away. Inputs get

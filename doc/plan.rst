@@ -69,7 +69,11 @@ horizontal gap and takes the facing chip's row 63 as its row 64. When every part
 already holds the next frame's row 0 at the start of the gap pass, row 0 is written into
 the line buffers during the gap pass and the next frame needs no fill pass. The choice is
 made once at the top (the AND of the eight ``lock_row0_ready_o``) so that all partitions
-take the same branch even when the links are not aligned.
+take the same branch even when the links are not aligned. The same decision sets the next
+frame's number: the top also ORs the eight ``lock_row0_expected_o``, and when no partition
+holds the expected frame it tells all of them to skip one frame number and look again, so
+the module steps by the smallest step of the eight chips and a chip that lost a frame is
+not joined with another exposure of the others.
 
 Seam exchange
 ~~~~~~~~~~~~~
@@ -347,7 +351,7 @@ stall to freeze     two cycles: the stall OR and the freeze broadcast, one regis
                     fanout inside the partition) is a known critical path
 seam path           four cycles from window register to window register, each hop under
                     300 um
-lockstep hold       ``lock_freeze_i``, ``lock_fill_i`` and ``lock_run_i`` change at least
+lockstep hold       ``lock_freeze_i``, ``lock_fill_i`` and ``lock_skip_i`` change at least
                     30 ps after the partition's mean clock at FF (the top registers'
                     clock-to-output and at least 40 um of route), which the SRAM
                     enables' 50 ps hold needs
@@ -499,14 +503,15 @@ link inputs            330 ps     431           307 ps        327           383 
 seam inputs            480 ps     477           447 ps        405           243 ps
 seam outputs           480 ps     566           447 ps        453           243 ps
 pixel outputs          480 ps     483           447 ps        425           243 ps
-``lock_freeze_i``,     460 ps     336           320 ps        299           370 ps
-``lock_run_i``
+``lock_freeze_i``      460 ps     336           320 ps        299           370 ps
 ``lock_fill_i``        460 ps     319           390 ps        311           300 ps
 lockstep outputs       460 ps     536           480 ps        464           210 ps
 config inputs          400 ps     267           372 ps        287           318 ps
 ``cfg_rdata_o``        460 ps     452           428 ps        418           262 ps
 =====================  =========  ============  ============  ============  ==============
 
+``lock_run_i`` took the freeze input's budget in these runs. It now leaves the link
+pipeline's last register with the link word that it tags, and takes the link inputs' budget.
 The budgets keep 1.0's share of the cycle (0.931 of 1.0's figure) except on the lockstep
 ports. The freeze and run inputs were given 460 ps for a freeze register that could stand
 440 um away. At the grade's clock the freeze broadcast inside the partition, from the pin

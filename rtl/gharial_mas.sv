@@ -141,8 +141,10 @@ module gharial_mas (
   logic [7:0]  part_stall;
   logic [7:0]  part_freeze;
   logic [7:0]  row0_ready;
+  logic [7:0]  row0_expected;
   logic [7:0]  part_fill;
-  logic [7:0]  part_run;
+  logic [7:0]  part_skip;
+  logic        link_run;
   logic        top_stall;
   logic [3:0]  top_advance;
   logic        stall_clear;
@@ -158,9 +160,11 @@ module gharial_mas (
     .part_freeze      (part_freeze),
     .top_advance      (top_advance),
     .row0_ready       (row0_ready),
+    .row0_expected    (row0_expected),
     .part_fill        (part_fill),
+    .part_skip        (part_skip),
     .frame_sync       (frame_sync),
-    .part_run         (part_run),
+    .link_run         (link_run),
     .stall_clear      (stall_clear),
     .frame_sync_count (frame_sync_count),
     .stall_count      (stall_count)
@@ -188,6 +192,7 @@ module gharial_mas (
   logic [7:0]       part_link_tready;
   logic [7:0]       part_link_tlast;
   logic [7:0]       part_link_tuser;
+  logic [7:0]       part_link_run;
 
   assign port_tdata[0] = link0_tdata;
   assign port_tvalid[0] = link0_tvalid;
@@ -249,11 +254,13 @@ module gharial_mas (
       .s_tready  (port_tready[k]),
       .s_tlast   (port_tlast[k]),
       .s_tuser   (port_tuser[k]),
+      .s_run     (link_run),
       .m_tdata   (part_link_tdata[k]),
       .m_tvalid  (part_link_tvalid[k]),
       .m_tready  (part_link_tready[k]),
       .m_tlast   (part_link_tlast[k]),
-      .m_tuser   (part_link_tuser[k])
+      .m_tuser   (part_link_tuser[k]),
+      .m_run     (part_link_run[k])
     );
   end
 
@@ -303,8 +310,10 @@ module gharial_mas (
     .lock_stall_o       (part_stall[0]),
     .lock_freeze_i      (part_freeze[0]),
     .lock_row0_ready_o  (row0_ready[0]),
+    .lock_row0_expected_o (row0_expected[0]),
     .lock_fill_i        (part_fill[0]),
-    .lock_run_i         (part_run[0]),
+    .lock_skip_i        (part_skip[0]),
+    .lock_run_i         (part_link_run[0]),
     .cfg_sel_i          (part_sel[0]),
     .cfg_we_i           (part_we[0]),
     .cfg_re_i           (part_re[0]),
@@ -338,8 +347,10 @@ module gharial_mas (
     .lock_stall_o       (part_stall[1]),
     .lock_freeze_i      (part_freeze[1]),
     .lock_row0_ready_o  (row0_ready[1]),
+    .lock_row0_expected_o (row0_expected[1]),
     .lock_fill_i        (part_fill[1]),
-    .lock_run_i         (part_run[1]),
+    .lock_skip_i        (part_skip[1]),
+    .lock_run_i         (part_link_run[1]),
     .cfg_sel_i          (part_sel[1]),
     .cfg_we_i           (part_we[1]),
     .cfg_re_i           (part_re[1]),
@@ -373,8 +384,10 @@ module gharial_mas (
     .lock_stall_o       (part_stall[2]),
     .lock_freeze_i      (part_freeze[2]),
     .lock_row0_ready_o  (row0_ready[2]),
+    .lock_row0_expected_o (row0_expected[2]),
     .lock_fill_i        (part_fill[2]),
-    .lock_run_i         (part_run[2]),
+    .lock_skip_i        (part_skip[2]),
+    .lock_run_i         (part_link_run[2]),
     .cfg_sel_i          (part_sel[2]),
     .cfg_we_i           (part_we[2]),
     .cfg_re_i           (part_re[2]),
@@ -408,8 +421,10 @@ module gharial_mas (
     .lock_stall_o       (part_stall[3]),
     .lock_freeze_i      (part_freeze[3]),
     .lock_row0_ready_o  (row0_ready[3]),
+    .lock_row0_expected_o (row0_expected[3]),
     .lock_fill_i        (part_fill[3]),
-    .lock_run_i         (part_run[3]),
+    .lock_skip_i        (part_skip[3]),
+    .lock_run_i         (part_link_run[3]),
     .cfg_sel_i          (part_sel[3]),
     .cfg_we_i           (part_we[3]),
     .cfg_re_i           (part_re[3]),
@@ -443,8 +458,10 @@ module gharial_mas (
     .lock_stall_o       (part_stall[4]),
     .lock_freeze_i      (part_freeze[4]),
     .lock_row0_ready_o  (row0_ready[4]),
+    .lock_row0_expected_o (row0_expected[4]),
     .lock_fill_i        (part_fill[4]),
-    .lock_run_i         (part_run[4]),
+    .lock_skip_i        (part_skip[4]),
+    .lock_run_i         (part_link_run[4]),
     .cfg_sel_i          (part_sel[4]),
     .cfg_we_i           (part_we[4]),
     .cfg_re_i           (part_re[4]),
@@ -478,8 +495,10 @@ module gharial_mas (
     .lock_stall_o       (part_stall[5]),
     .lock_freeze_i      (part_freeze[5]),
     .lock_row0_ready_o  (row0_ready[5]),
+    .lock_row0_expected_o (row0_expected[5]),
     .lock_fill_i        (part_fill[5]),
-    .lock_run_i         (part_run[5]),
+    .lock_skip_i        (part_skip[5]),
+    .lock_run_i         (part_link_run[5]),
     .cfg_sel_i          (part_sel[5]),
     .cfg_we_i           (part_we[5]),
     .cfg_re_i           (part_re[5]),
@@ -513,8 +532,10 @@ module gharial_mas (
     .lock_stall_o       (part_stall[6]),
     .lock_freeze_i      (part_freeze[6]),
     .lock_row0_ready_o  (row0_ready[6]),
+    .lock_row0_expected_o (row0_expected[6]),
     .lock_fill_i        (part_fill[6]),
-    .lock_run_i         (part_run[6]),
+    .lock_skip_i        (part_skip[6]),
+    .lock_run_i         (part_link_run[6]),
     .cfg_sel_i          (part_sel[6]),
     .cfg_we_i           (part_we[6]),
     .cfg_re_i           (part_re[6]),
@@ -548,8 +569,10 @@ module gharial_mas (
     .lock_stall_o       (part_stall[7]),
     .lock_freeze_i      (part_freeze[7]),
     .lock_row0_ready_o  (row0_ready[7]),
+    .lock_row0_expected_o (row0_expected[7]),
     .lock_fill_i        (part_fill[7]),
-    .lock_run_i         (part_run[7]),
+    .lock_skip_i        (part_skip[7]),
+    .lock_run_i         (part_link_run[7]),
     .cfg_sel_i          (part_sel[7]),
     .cfg_we_i           (part_we[7]),
     .cfg_re_i           (part_re[7]),

@@ -10,17 +10,19 @@ module link_pipe #(
   output logic        s_tready,
   input  logic        s_tlast,
   input  logic        s_tuser,
+  input  logic        s_run,
 
   output logic [31:0] m_tdata,
   output logic        m_tvalid,
   input  logic        m_tready,
   output logic        m_tlast,
-  output logic        m_tuser
+  output logic        m_tuser,
+  output logic        m_run
 );
 
   // stage k takes from node k and drives node k + 1
 
-  logic [STAGES:0][33:0] node_data;
+  logic [STAGES:0][34:0] node_data;
   logic [STAGES:0]       node_valid;
   logic [STAGES:0]       node_ready;
 
@@ -28,11 +30,11 @@ module link_pipe #(
   // behind it sees the raw valid, so no register takes the asynchronous reset,
   // and a word that it takes in the cycles before its synchronized reset
   // arrives is cleared by that reset, while the sender saw no transfer.
-  assign node_data[0] = {s_tuser, s_tlast, s_tdata};
+  assign node_data[0] = {s_run, s_tuser, s_tlast, s_tdata};
   assign node_valid[0] = s_tvalid;
   assign s_tready = node_ready[0] & port_open;
 
-  assign {m_tuser, m_tlast, m_tdata} = node_data[STAGES];
+  assign {m_run, m_tuser, m_tlast, m_tdata} = node_data[STAGES];
   assign m_tvalid = node_valid[STAGES];
   assign node_ready[STAGES] = m_tready;
 
@@ -55,8 +57,8 @@ module link_pipe #(
 
     // skid buffer with a registered ready
 
-    logic [33:0] main_data;
-    logic [33:0] skid_data;
+    logic [34:0] main_data;
+    logic [34:0] skid_data;
     logic        main_valid;
     logic        skid_valid;
     logic        ready;

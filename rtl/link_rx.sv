@@ -55,17 +55,23 @@ module link_rx (
   logic [31:0] word_data;
   logic        word_last;
   logic        word_user;
+  logic        word_run;
 
   assign link_tready = tready_q & rst_n;
   assign accept = link_tvalid & link_tready;
 
+  // the run tag travels with each word from the top's port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept_history <= '0;
       word_valid <= 1'b0;
+      word_run <= 1'b0;
     end else begin
       accept_history <= {accept_history[0], accept};
       word_valid <= accept;
+      if (accept) begin
+        word_run <= lock_run;
+      end
     end
   end
 
@@ -103,8 +109,8 @@ module link_rx (
   assign header = word_valid & word_user;
   assign header_good = (word_data[31:22] == '0) & ~word_last;
   assign cut_short = header & (mode == OPEN);
-  assign start_packet = header & lock_run & header_good;
-  assign bad_header = header & lock_run & ~header_good;
+  assign start_packet = header & word_run & header_good;
+  assign bad_header = header & word_run & ~header_good;
 
   assign in_packet = word_valid & ~word_user & (mode == OPEN);
   assign expect_crc = (plane == 3'd5);
@@ -186,7 +192,7 @@ module link_rx (
     if (header) begin
       if (start_packet) begin
         mode_next = OPEN;
-      end else if (lock_run) begin
+      end else if (word_run) begin
         mode_next = DROP;
       end else begin
         mode_next = SKIP;

@@ -8,10 +8,12 @@ module lockstep (
   output logic [3:0]  top_advance,
 
   input  logic [7:0]  row0_ready,
+  input  logic [7:0]  row0_expected,
   output logic [7:0]  part_fill,
+  output logic [7:0]  part_skip,
 
   input  logic        frame_sync,
-  output logic [7:0]  part_run,
+  output logic        link_run,
 
   input  logic        stall_clear,
   output logic [15:0] frame_sync_count,
@@ -38,34 +40,45 @@ module lockstep (
   end
 
   // next frame's row 0 in every partition
+  // Once all eight are ready, the frame is taken if any partition holds the expected
+  // frame, and otherwise every partition skips one frame number and looks again, so the
+  // module steps by the smallest step of the eight chips.
 
   logic fill_all;
+  logic skip_all;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_all <= 1'b0;
+      skip_all <= 1'b0;
       part_fill <= '0;
+      part_skip <= '0;
     end else begin
-      fill_all <= &row0_ready;
+      fill_all <= (&row0_ready) & (|row0_expected);
+      skip_all <= (&row0_ready) & ~(|row0_expected);
       part_fill <= {8{fill_all}};
+      part_skip <= {8{skip_all}};
     end
   end
 
   // frame sync and the run flag
+  // The run flag tags each link word as the port takes it, so every link opens at the
+  // same port edge however many stages its pipeline has. A header taken at the edge
+  // after the one that samples the first pulse is the first one used.
 
   logic sync_seen;
   logic run;
+
+  assign link_run = sync_seen | run;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sync_seen <= 1'b0;
       run <= 1'b0;
-      part_run <= '0;
       frame_sync_count <= '0;
     end else begin
       sync_seen <= frame_sync;
       run <= run | sync_seen;
-      part_run <= {8{run}};
       frame_sync_count <= frame_sync_count + 16'(sync_seen);
     end
   end

@@ -56,7 +56,7 @@ input_ns = [0.0, 0.200]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["link_*", "strap_*"]
+name = ["link_*", "strap_*", "lock_run_i"]
 modes = ["func"]
 input_ns = [0.0, 0.330]
 output_ns = [0.0, 0.330]
@@ -72,13 +72,13 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["lock_freeze_i", "lock_fill_i", "lock_run_i"]
+name = ["lock_freeze_i", "lock_fill_i", "lock_skip_i"]
 modes = ["func", "shift"]
 input_ns = [0.030, 0.460]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["lock_stall_o", "lock_row0_ready_o"]
+name = ["lock_stall_o", "lock_row0_ready_o", "lock_row0_expected_o"]
 modes = ["func"]
 output_ns = [0.0, 0.460]
 load_ff = 4

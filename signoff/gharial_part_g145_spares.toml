@@ -43,7 +43,7 @@ input_ns = [0.0, 0.186]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["link_*", "strap_*"]
+name = ["link_*", "strap_*", "lock_run_i"]
 modes = ["func"]
 input_ns = [0.0, 0.307]
 output_ns = [0.0, 0.307]
@@ -59,19 +59,19 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["lock_freeze_i", "lock_run_i"]
+name = ["lock_freeze_i"]
 modes = ["func", "shift"]
 input_ns = [0.030, 0.320]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["lock_fill_i"]
+name = ["lock_fill_i", "lock_skip_i"]
 modes = ["func", "shift"]
 input_ns = [0.030, 0.390]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["lock_stall_o", "lock_row0_ready_o"]
+name = ["lock_stall_o", "lock_row0_ready_o", "lock_row0_expected_o"]
 modes = ["func"]
 output_ns = [0.0, 0.480]
 load_ff = 4

@@ -115,8 +115,11 @@ module gharial_part_tb;
   logic lock_row0_ready_o;
   logic stall_seen = 0;
   logic lock_freeze_i = 0;
+  logic lock_row0_expected_o;
   logic fill_seen = 0;
+  logic skip_seen = 0;
   logic lock_fill_i = 0;
+  logic lock_skip_i = 0;
   logic extra_freeze = 0;
 
   always @(posedge clk) begin
@@ -124,12 +127,16 @@ module gharial_part_tb;
       stall_seen <= 0;
       lock_freeze_i <= 0;
       fill_seen <= 0;
+      skip_seen <= 0;
       lock_fill_i <= 0;
+      lock_skip_i <= 0;
     end else begin
       stall_seen <= lock_stall_o | extra_freeze;
       lock_freeze_i <= stall_seen;
-      fill_seen <= lock_row0_ready_o;
+      fill_seen <= lock_row0_ready_o & lock_row0_expected_o;
+      skip_seen <= lock_row0_ready_o & ~lock_row0_expected_o;
       lock_fill_i <= fill_seen;
+      lock_skip_i <= skip_seen;
     end
   end
 
@@ -248,7 +255,9 @@ module gharial_part_tb;
     .lock_stall_o,
     .lock_freeze_i,
     .lock_row0_ready_o,
+    .lock_row0_expected_o,
     .lock_fill_i,
+    .lock_skip_i,
     .lock_run_i(1'b1),
     .cfg_sel_i,
     .cfg_we_i,
