@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Judge clock-net transition and register clock skew from the router's clock reports."""
+"""Judge clock-net transition and clock skew from the router's clock reports."""
 
 import argparse
 import sys
@@ -29,37 +29,44 @@ def spread(arrivals):
 
 
 def skews(report):
-    """Worst arrival spread of the registers on one clock: within each block, and over the whole hierarchy."""
+    """Worst arrival spread on one clock: within each block, and over the whole hierarchy.
+
+    Every sink counts, the SRAM clock pins with the registers. The spread of the
+    registers alone is returned as well, for comparison with earlier runs.
+    """
     within = (0.0, "", "")
     across = (0.0, "")
-    with_macros = 0.0
+    registers_within = 0.0
     by_clock = defaultdict(list)
     for kind, clocks, name, arrival in report["sinks"]:
         for clock in clocks:
             by_clock[clock].append((kind, name, arrival))
     for clock, sinks in sorted(by_clock.items()):
-        registers = [(name, arrival) for kind, name, arrival in sinks if kind == "register"]
-        groups = {block: [a for n, a in registers if n.startswith(block + "/")] for block in report["blocks"]}
-        if not report["blocks"]:
-            groups = {report["level"]: [a for _, a in registers]}
+        timed = [(kind, name, arrival) for kind, name, arrival in sinks if arrival is not None]
+        if report["blocks"]:
+            groups = {block: [(k, a) for k, n, a in timed if n.startswith(block + "/")] for block in report["blocks"]}
+        else:
+            groups = {report["level"]: [(k, a) for k, _, a in timed]}
         for block, arrivals in groups.items():
-            value = spread(arrivals)
+            value = spread([a for _, a in arrivals])
             if value is not None and value >= within[0]:
                 within = (value, block, clock)
+            value = spread([a for k, a in arrivals if k == "register"])
+            if value is not None:
+                registers_within = max(registers_within, value)
         if report["blocks"]:
-            value = spread([a for _, a in registers])
+            value = spread([a for _, _, a in timed])
             if value is not None and value >= across[0]:
                 across = (value, clock)
-        with_macros = max(with_macros, spread([a for _, _, a in sinks]) or 0.0)
-    return within, across, with_macros
+    return within, across, registers_within
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+", help="one report for each corner and mode")
     parser.add_argument("--transition-limit", type=float, default=60.0, help="ps, every pin of the clock tree")
-    parser.add_argument("--skew-limit", type=float, default=60.0, help="ps, registers of one level or block")
-    parser.add_argument("--hierarchy-limit", type=float, default=120.0, help="ps, registers of a level and its blocks")
+    parser.add_argument("--skew-limit", type=float, default=60.0, help="ps, every clock sink of one level or block")
+    parser.add_argument("--hierarchy-limit", type=float, default=120.0, help="ps, every clock sink of a level and its blocks")
     parser.add_argument("--show", type=int, default=10, help="pins over the limit to list")
     args = parser.parse_args()
 
@@ -69,6 +76,7 @@ def main():
     worst_transition = (-1.0, "", "")
     worst_within = (-1.0, "", "", "")
     worst_across = (-1.0, "", "")
+    worst_registers = 0.0
     level = None
     for path in args.reports:
         if not Path(path).is_file():
@@ -93,18 +101,19 @@ def main():
         if slew > worst_transition[0]:
             worst_transition = (slew, pin, where)
 
-        within, across, with_macros = skews(report)
+        within, across, registers_within = skews(report)
+        worst_registers = max(worst_registers, registers_within)
         if within[0] > worst_within[0]:
             worst_within = (*within, where)
         if across[1] and across[0] > worst_across[0]:
             worst_across = (*across, where)
         rows.append((where, len(report["pins"]), slew, len(pins_over), within[0],
-                     across[0] if report["blocks"] else None, with_macros))
+                     across[0] if report["blocks"] else None, registers_within))
 
-    print(f"{'corner mode':12} {'pins':>7} {'worst slew':>11} {'over':>5} {'skew':>6} {'hierarchy':>10} {'with macros':>12}")
-    for where, count, slew, count_over, within, across, with_macros in rows:
+    print(f"{'corner mode':12} {'pins':>7} {'worst slew':>11} {'over':>5} {'skew':>6} {'hierarchy':>10} {'registers':>10}")
+    for where, count, slew, count_over, within, across, registers_within in rows:
         across_text = f"{across:10.1f}" if across is not None else f"{'':>10}"
-        print(f"{where:12} {count:7d} {slew:11.1f} {count_over:5d} {within:6.1f} {across_text} {with_macros:12.1f}")
+        print(f"{where:12} {count:7d} {slew:11.1f} {count_over:5d} {within:6.1f} {across_text} {registers_within:10.1f}")
     pins_over = defaultdict(list)
     for slew, name, where in over:
         pins_over[name].append((slew, where))
@@ -127,7 +136,8 @@ def main():
         print(f"  fault: {problem}")
 
     figures = (f"transition {worst_transition[0]:.1f} ps at {worst_transition[1]} ({worst_transition[2]}, "
-               f"limit {args.transition_limit:.0f}), skew {worst_within[0]:.1f} ps (limit {args.skew_limit:.0f})")
+               f"limit {args.transition_limit:.0f}), skew {worst_within[0]:.1f} ps with the SRAM clock pins "
+               f"(limit {args.skew_limit:.0f}), {worst_registers:.1f} ps of the registers alone")
     if worst_across[1]:
         figures += f", across the hierarchy {worst_across[0]:.1f} ps (limit {args.hierarchy_limit:.0f})"
     verdict = "FAIL" if problems or not rows else "PASS"

@@ -152,6 +152,11 @@ Setup uncertainty is 22 ps and hold uncertainty 5 ps. Every cell and net carries
 early and late derate, and the SRAMs, whose views are typical only, 10%. SRAM outputs are
 registered before any logic for the same reason.
 
+The partition's tree feeds the clock pins of its four SRAMs from one level above their
+nearest leaf, about 15 ps ahead of the registers, for the hold of the SRAM enables at FF.
+Skew is judged over every clock sink, those SRAM clock pins included: 60 ps within a
+partition and 120 ps across the hierarchy, at every corner and mode (``make checks``).
+
 Resets
 ~~~~~~
 

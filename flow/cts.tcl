@@ -465,20 +465,25 @@ proc worst_slack {args} {
   set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
   expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}
 }
+# Only a build whose settings ask for it does this. The selection reads the
+# placement's estimate, so a port net that repair has not buffered yet can
+# make registers look late that end with hundreds of ps to spare.
 set late [dict create]
-foreach path [find_timing_paths -path_delay max -from [all_inputs] -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $late_clock_margin] {
-  set end [get_property $path endpoint]
-  if {[catch {get_property [get_lib_cells -of_objects [get_cells -of_objects $end]] name} master] ||
-      ![string match SDF* $master]} {
-    continue
+if {[info exists late_clock_margin]} {
+  foreach path [find_timing_paths -path_delay max -from [all_inputs] -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $late_clock_margin] {
+    set end [get_property $path endpoint]
+    if {[catch {get_property [get_lib_cells -of_objects [get_cells -of_objects $end]] name} master] ||
+        ![string match SDF* $master]} {
+      continue
+    }
+    set cell [get_cells -of_objects $end]
+    if {[worst_slack -path_delay max -from $cell] < $late_clock_room} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+    dict lappend late [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
   }
-  set cell [get_cells -of_objects $end]
-  if {[worst_slack -path_delay max -from $cell] < $late_clock_room} {
-    continue
-  }
-  set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
-  dict lappend late [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
 }
 dict for {net pins} $late {
   for {set first 0} {$first < [llength $pins]} {incr first $late_clock_group} {

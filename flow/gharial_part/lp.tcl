@@ -38,6 +38,13 @@ set spare_dense_pitch 6
 set spare_dense_registers {u_coef.counter* u_coef.row_timeout* u_ctrl.*}
 
 # late inputs
-# A late buffer behind a gate's own tree may drive registers far apart, and takes
-# the next size while its edge is over the aim.
+# Registers that take a port's signal late are clocked one buffer later. A late
+# buffer drives at most eight registers: twenty behind one BUFx2 came 43 ps after
+# the port registers' mean arrival at SS, over the 37 ps that the port budgets
+# allow. A late buffer behind a gate's own tree may drive registers far apart, and
+# takes the next size while its edge is over the aim.
+set late_clock_buffer BUFx2_ASAP7_75t_L
+set late_clock_room 40
+set late_clock_margin 15
+set late_clock_group 8
 set late_clock_sizes {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}

@@ -45,13 +45,6 @@ set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set clock_slew_aim 50
 set clock_sizes {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set macro_early_clocks {fakeram7_128x64/clk fakeregfile_128x64/rclk}
-set late_clock_buffer BUFx2_ASAP7_75t_L
-set late_clock_room 40
-set late_clock_margin 15
-# A late buffer drives at most this many registers. Twenty behind one BUFx2 came
-# 43 ps after the port registers' mean arrival at SS, over the 37 ps that the port
-# budgets allow, where eight had stayed inside it.
-set late_clock_group 8
 
 # freeze gates
 # 16 registers keep an ICGx5 edge under 50 ps. SLVT gates and enable buffers
