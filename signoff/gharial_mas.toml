@@ -60,8 +60,9 @@ reason = "both resets may fall at any time and are released through a two-stage 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "rst_axil_n"]
+to = ["u_clk_rst.u_sync_core.meta", "u_clk_rst.u_sync_axil.meta", "u_axil_slave.aw_full", "u_axil_slave.w_full", "u_axil_slave.ar_full", "u_axil_slave.bvalid", "u_axil_slave.rvalid"]
 modes = ["shift"]
-reason = "the resets are held inactive while the chains shift, and the synchronizer flops are ordinary chain members then"
+reason = "the resets are held inactive while the chains shift; they reach only registers that are in no chain, the first stages of the two reset synchronizers and the AXI4-Lite slave's five handshake registers, and every register that these feed takes its scan input while scan_en is high, so nothing that they capture enters a chain"
 
 [[timing.port]]
 name = ["div_phase"]
