@@ -1,7 +1,9 @@
 # Every signal pin where a committed pin table puts it, so that a rebuilt layout
 # keeps the pins that chip integration was given. The table gives each pin's
-# center, its width along the edge and its depth into the die.
-proc place_pins_from_table {table} {
+# center, its width along the edge and its depth into the die. Ports named in
+# added may be missing from the table; those that are, are returned for the
+# caller to place.
+proc place_pins_from_table {table {added {}}} {
   set file [open $table]
   set section ""
   set placed {}
@@ -29,13 +31,21 @@ proc place_pins_from_table {table} {
 
   # a port that the table leaves out would be placed by no one
   set missing {}
+  set left {}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
-      lappend missing [$bterm getName]
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND} || $name in $placed} {
+      continue
+    }
+    if {$name in $added} {
+      lappend left $name
+    } else {
+      lappend missing $name
     }
   }
   if {[llength $missing]} {
     error "$table places no pin for [llength $missing] ports, such as [lindex $missing 0]"
   }
-  puts "pins: [llength $placed] from $table"
+  puts "pins: [llength $placed] from $table, [llength $left] left to place"
+  return $left
 }

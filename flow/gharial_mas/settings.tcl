@@ -22,6 +22,8 @@ set signal_layers M2-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set supply_pin_layer M7
+# rebuilt layouts keep the pins that chip integration was given
+set pin_table doc/pins/gharial_mas.txt
 set stream_pin_pitch 0.192
 
 set place_density 0.78

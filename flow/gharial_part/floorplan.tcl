@@ -82,10 +82,14 @@ foreach name [concat $regfiles $rams] {
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins by side in R0, or where a grade's pin table puts them
+# pins where the pin table puts them, or by side in R0
 if {[info exists pin_table]} {
   source $::env(FLOW_DIR)/pins_from_table.tcl
-  place_pins_from_table $pin_table
+  set left [place_pins_from_table $pin_table [expr {[info exists pin_table_added] ? $pin_table_added : {}}]]
+  if {[llength $left]} {
+    set_io_pin_constraint -pin_names [get_ports $left] -region "bottom:*"
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+  }
 } else {
   set ram_top [expr {$core_y0 + $ram_pitch + $ram_height + $macro_halo}]
   set_io_pin_constraint -pin_names [get_ports seam_first_*] -region "left:[expr {$ram_top + 1}]-$die_height"

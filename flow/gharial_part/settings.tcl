@@ -14,6 +14,12 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set supply_pin_layer M6
 
+# pins
+# Rebuilt layouts keep the committed pin table. The lockstep ports added with the
+# module-wide row-0 decision are placed on the south edge where the table leaves room.
+set pin_table doc/pins/gharial_part.txt
+set pin_table_added {lock_row0_expected_o lock_skip_i}
+
 set place_density 0.70
 
 # straps sized for the 1.5% static drop budget at an input activity of 0.1 and 2.5 mW a SRAM,
