@@ -184,10 +184,11 @@ A rejected packet is counted once: a framing error is found as its word arrives,
 CRC is compared only for a packet whose framing was good. Words without tuser while no
 packet is open are dropped without counting.
 
-After reset the links are closed until the first ``frame_sync`` pulse. A packet is used only
-when its header is taken at a clock edge after the edge at which ``frame_sync`` is first
-sampled high. A packet whose header is taken at that edge or before is accepted and dropped
-whole, without counting, alike on every link, so that all chips start on the same exposure.
+After reset no packet is used until the first ``frame_sync`` pulse that the block takes
+(section Frame sync), while ``tready`` behaves as usual. A packet is used only when its header
+is taken at a clock edge after the edge at which that pulse is sampled high. A packet whose
+header is taken at that edge or before is accepted and dropped whole, without counting,
+alike on every link, so that all chips start on the same exposure.
 
 Row handling
 ------------
@@ -213,11 +214,12 @@ no good packet, r > 0, for ROW_TIMEOUT cycles     row r is processed as zeros an
 no good packet, r = 0                             the block waits (frames may have gaps)
 ================================================  ===========================================
 
-Row 0 of every frame after the first is decided for the eight chips together. A chip whose
-frame was f expects frame f + 1, and drops late packets as above until its oldest good
-packet (g, s) is of that frame or newer. Its step is then (g - f - 1) mod 65536. Once every
-chip holds such a packet, the module steps by the smallest of the eight steps, and every chip
-expects frame f + 1 plus that step, for which the table applies from row 0 on. Where every
+Row 0 of every frame, the first included, is decided for the eight chips together, once
+every chip holds a good packet for it. For the first frame that is any packet. For a later
+frame, a chip whose frame was f expects frame f + 1, and drops late packets as above until
+its oldest good packet (g, s) is of that frame or newer. The chip's step is then
+(g - f - 1) mod 65536, 0 for the expected frame. Every chip then expects frame f + 1 plus the
+smallest of the eight steps, for which the table applies from row 0 on. Where every
 chip steps alike (frames with gaps), the module steps with them. A chip that has lost whole
 frames while the others have not processes the frames that it lacks as zeros, each row
 counted as missing, and keeps its newer packets for the frame that they belong to.

@@ -147,8 +147,9 @@ both inputs once more. A skip acts at the first advancing edge at which the regi
 before: the expected frame advances by one, and ``lock_row0_ready_o`` falls at that edge.
 The partition ignores ``lock_skip_i`` at the next three edges, since it still carries the
 decision of the readiness before the skip. It then looks at its oldest packet against the
-new expected frame, so after s - 1 skips the module steps by s frames (interface
-specification, section Row handling). A partition that takes a frame whose oldest packet is
+new expected frame. The partitions therefore skip as many times as the smallest of the
+eight chips' steps and then fill (interface specification, section Row handling). A skip
+counts nothing. A partition that takes a frame whose oldest packet is
 newer than the expected frame, or of that frame but a later row, processes row 0 as
 missing.
 
