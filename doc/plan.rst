@@ -56,10 +56,12 @@ whichever comes nearest the partition's estimate of 36,000 cells. The choice and
 counts are kept in the run records.
 
 A row pass has 130 slots: one for each of the 128 columns and a halo slot at each end,
-which brings in the facing chip's edge column. At P = 3 a pass takes 390 cycles. The
-reorder's two writes a cycle fill a row of 640 counters in 320 cycles, and the link, held
-to three words in four cycles, delivers a packet of 242 words in about 323 cycles, so both
-stay ahead of the pass.
+which brings in the facing chip's edge column. At P = 3 the slots take 390 cycles, and in
+every normal pass the gap splitter's store holds the freeze for two more after the long
+slots of columns 0 and 127 (counted in ``STALL``), so a pass takes 392 cycles. The reorder's
+two writes a cycle fill a row of 640 counters in 320 cycles, and the link, held to three
+words in four cycles, delivers a packet of 242 words in about 323 cycles, so both stay ahead
+of the pass.
 
 A frame is a fill pass (row 0 into the line buffers), 63 normal passes for center rows 0 to
 62, and the gap pass for row 63. In the gap pass each partition sends its row 63 across the
@@ -67,7 +69,11 @@ horizontal gap and takes the facing chip's row 63 as its row 64. When every part
 already holds the next frame's row 0 at the start of the gap pass, row 0 is written into
 the line buffers during the gap pass and the next frame needs no fill pass. The choice is
 made once at the top (the AND of the eight ``lock_row0_ready_o``) so that all partitions
-take the same branch even when the links are not aligned.
+take the same branch even when the links are not aligned. The same decision sets the next
+frame's number: the top also ORs the eight ``lock_row0_expected_o``, and when no partition
+holds the expected frame it tells all of them to skip one frame number and look again, so
+the module steps by the smallest step of the eight chips and a chip that lost a frame is
+not joined with another exposure of the others.
 
 Seam exchange
 ~~~~~~~~~~~~~
@@ -145,6 +151,11 @@ clock.
 Setup uncertainty is 22 ps and hold uncertainty 5 ps. Every cell and net carries a 5%
 early and late derate, and the SRAMs, whose views are typical only, 10%. SRAM outputs are
 registered before any logic for the same reason.
+
+The partition's tree feeds the clock pins of its four SRAMs from one level above their
+nearest leaf, about 15 ps ahead of the registers, for the hold of the SRAM enables at FF.
+Skew is judged over every clock sink, those SRAM clock pins included: 60 ps within a
+partition and 120 ps across the hierarchy, at every corner and mode (``make checks``).
 
 Resets
 ~~~~~~
@@ -337,15 +348,15 @@ item                budget
 cells               38,350 a partition and 54,702 at the top, synthesized (estimates
                     36,000 and 25,000), against about 110,000 that sign-off fits in one
                     level
-throughput          63 passes of 390 cycles plus the gap pass, paced by stream 0's 977
-                    beats, and its lead-in: about 25,600 cycles a frame against a limit
-                    of 26,000 (51,900 frames/s)
+throughput          63 passes of 392 cycles plus the gap pass, paced by stream 0's 977
+                    beats, and its lead-in: 25,714 cycles a frame on the bench against a
+                    limit of 26,000 (51,900 frames/s)
 stall to freeze     two cycles: the stall OR and the freeze broadcast, one register each;
                     the broadcast to the farthest clock gate (about 440 um with the
                     fanout inside the partition) is a known critical path
 seam path           four cycles from window register to window register, each hop under
                     300 um
-lockstep hold       ``lock_freeze_i``, ``lock_fill_i`` and ``lock_run_i`` change at least
+lockstep hold       ``lock_freeze_i``, ``lock_fill_i`` and ``lock_skip_i`` change at least
                     30 ps after the partition's mean clock at FF (the top registers'
                     clock-to-output and at least 40 um of route), which the SRAM
                     enables' 50 ps hold needs
@@ -355,7 +366,7 @@ B0 headroom         the A0 flow repairs slew toward 112 ps and keeps hold margin
                     the release's runs p10 and t7, most of it hold buffers at the top)
 ==================  ==================================================================
 
-The frame time follows from the pass structure: 63 x 390 = 24,570 cycles for the normal
+The frame time follows from the pass structure: 63 x 392 = 24,696 cycles for the normal
 passes, and the gap pass is limited by stream 0, which sends three virtual rows of 521
 pixels, 1,563 x 80 / 128 = 977 beats, plus a lead-in of a few slots for the two-hop corner
 words. The pixels alone would take 64 x 128 x 3 = 24,576 cycles.
@@ -497,14 +508,15 @@ link inputs            330 ps     431           307 ps        327           383 
 seam inputs            480 ps     477           447 ps        405           243 ps
 seam outputs           480 ps     566           447 ps        453           243 ps
 pixel outputs          480 ps     483           447 ps        425           243 ps
-``lock_freeze_i``,     460 ps     336           320 ps        299           370 ps
-``lock_run_i``
+``lock_freeze_i``      460 ps     336           320 ps        299           370 ps
 ``lock_fill_i``        460 ps     319           390 ps        311           300 ps
 lockstep outputs       460 ps     536           480 ps        464           210 ps
 config inputs          400 ps     267           372 ps        287           318 ps
 ``cfg_rdata_o``        460 ps     452           428 ps        418           262 ps
 =====================  =========  ============  ============  ============  ==============
 
+``lock_run_i`` took the freeze input's budget in these runs. It now leaves the link
+pipeline's last register with the link word that it tags, and takes the link inputs' budget.
 The budgets keep 1.0's share of the cycle (0.931 of 1.0's figure) except on the lockstep
 ports. The freeze and run inputs were given 460 ps for a freeze register that could stand
 440 um away. At the grade's clock the freeze broadcast inside the partition, from the pin

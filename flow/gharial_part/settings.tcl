@@ -14,6 +14,12 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set supply_pin_layer M6
 
+# pins
+# Rebuilt layouts keep the committed pin table. The lockstep ports added with the
+# module-wide row-0 decision are placed on the south edge where the table leaves room.
+set pin_table doc/pins/gharial_part.txt
+set pin_table_added {lock_row0_expected_o lock_skip_i}
+
 set place_density 0.70
 
 # straps sized for the 1.5% static drop budget at an input activity of 0.1 and 2.5 mW a SRAM,
@@ -45,13 +51,6 @@ set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set clock_slew_aim 50
 set clock_sizes {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set macro_early_clocks {fakeram7_128x64/clk fakeregfile_128x64/rclk}
-set late_clock_buffer BUFx2_ASAP7_75t_L
-set late_clock_room 40
-set late_clock_margin 15
-# A late buffer drives at most this many registers. Twenty behind one BUFx2 came
-# 43 ps after the port registers' mean arrival at SS, over the 37 ps that the port
-# budgets allow, where eight had stayed inside it.
-set late_clock_group 8
 
 # freeze gates
 # 16 registers keep an ICGx5 edge under 50 ps. SLVT gates and enable buffers
