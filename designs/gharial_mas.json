@@ -74,20 +74,7 @@
       "+test=reset_axil",
       "+test=reset_min",
       "+test=row_timeout",
-      "+test=lost_frame +link=0",
-      "+test=lost_frame +link=1",
-      "+test=lost_frame +link=2",
-      "+test=lost_frame +link=3",
-      "+test=lost_frame +link=4",
-      "+test=lost_frame +link=5",
-      "+test=lost_frame +link=6",
-      "+test=lost_frame +link=7",
-      "+test=frame_gap",
-      "+test=mixed_step +link=4",
-      "+test=presync +before=1",
-      "+test=presync +before=2",
-      "+test=presync +before=3",
-      "+test=presync +before=0"
+      "+test=frame_alignment"
     ]
   },
   "spec": "doc/interface.rst",

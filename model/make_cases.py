@@ -17,6 +17,7 @@ clears a counter while it counts.
 
 import argparse
 import os
+from collections import namedtuple
 
 import numpy as np
 
@@ -309,20 +310,16 @@ def beat_lines(beats):
 
 
 class ModuleCase:
-    """closed gives the entries at the start of every link that the bench sends with their
-    header taken at or before the edge that samples the first frame_sync pulse."""
-
-    def __init__(self, name, links, frames, writes=(), waits=(), closed=0):
+    def __init__(self, name, links, frames, writes=(), waits=()):
         self.name = name
         self.links = links
         self.frames = frames
         self.writes = list(writes)
         self.waits = list(waits)
-        self.closed = closed
         timeouts = {}
         for wait in self.waits:
             timeouts.setdefault(wait.chip, []).append((0, wait.row))
-        self.strm0, self.strm1, self.reads = module_run(name, links, frames, self.writes, timeouts, closed)
+        self.strm0, self.strm1, self.reads = module_run(name, links, frames, self.writes, timeouts)
 
     def files(self):
         files = {}
@@ -336,74 +333,92 @@ class ModuleCase:
             files["waits.mem"] = [wait.entry() for wait in self.waits]
         order = ["link%d.mem" % chip for chip in range(len(CHIPS))]
         order += ["cfg.mem", "strm0.mem", "strm1.mem", "regs.mem"]
-        sizes = [len(files[name]) for name in order] + [self.frames, len(self.waits), self.closed, 0]
+        sizes = [len(files[name]) for name in order] + [self.frames, len(self.waits), 0, 0]
         files["sizes.mem"] = ["%08x" % size for size in sizes]
         return files
 
 
-PLAY_FRAMES = 8
+# a frame of a segmented case: why it is there, the links that lack it and the rows that each
+# of them misses in it
+NOTE_PLAIN, NOTE_LOST, NOTE_MIXED, NOTE_GAP, NOTE_DROPPED, NOTE_USED = range(6)
+Send = namedtuple("Send", "pool first_row number")
+Frame = namedtuple("Frame", "note lacking missing")
 
 
-class Play:
-    """One way to play a case's links: link k leaves out the frames lost[k], counted from
-    its first frame."""
+class Segment:
+    """One run of the block from reset. sends[k] lists what link k sends in order: rows
+    first_row to 63 of a pool frame under a frame number. The first header of every link is
+    taken `edges` edges before the edge that samples the first frame_sync pulse, at that edge
+    for 0 and at the edge after it for -1."""
 
-    def __init__(self, lost):
-        self.lost = {link: frozenset(frames) for link, frames in lost.items() if frames}
+    def __init__(self, sends, frames, edges):
+        self.sends = sends
+        self.frames = frames
+        self.edges = edges
 
-    def mask(self, link):
-        return sum(1 << frame for frame in self.lost.get(link, ()))
 
+class SegmentedCase:
+    """Segments played one after the other, each from reset, with every link sending packets
+    of its pool frames renumbered. Each distinct output frame is kept once in the stream files,
+    as a block."""
 
-class PlayedCase:
-    """Links of whole frames played in several ways, each leaving out whole frames on some
-    links. Each distinct output frame is kept once in the stream files, as a block, and
-    each play lists its frames' blocks and its register reads."""
-
-    def __init__(self, name, first_frame, counts, plays):
+    def __init__(self, name, pool, segments):
         self.name = name
-        self.links = [chip_link(first_frame, counts, chip) for chip in range(len(CHIPS))]
-        self.plays = []
+        self.pool = pool
+        self.segments = segments
         self.blocks = []
         self.reads = []
-        for play in plays:
-            links = []
-            for chip in range(len(CHIPS)):
-                edits = {(frame, row): [lost] for frame in play.lost.get(chip, ()) for row in range(ROWS)}
-                links.append(chip_link(first_frame, counts, chip, edits=edits))
-            # a frame left out on every link is no frame of the module
-            frames = sum(1 for frame in range(len(counts))
-                         if not all(frame in play.lost.get(chip, ()) for chip in range(len(CHIPS))))
-            if frames > PLAY_FRAMES:
-                raise ValueError("%s: a play has more than %d frames" % (name, PLAY_FRAMES))
-            strm0, strm1, reads = module_run(name, links, frames, reads=counter_reads())
+        self.played = []
+        for segment in segments:
+            links = [self.link_entries(chip, sends) for chip, sends in enumerate(segment.sends)]
+            closed = 1 if segment.edges >= 0 else 0
+            strm0, strm1, reads = module_run(name, links, len(segment.frames), closed=closed,
+                                             reads=counter_reads())
             blocks = []
-            for frame in range(frames):
+            for frame in range(len(segment.frames)):
                 block = (tuple(strm0[FRAME_BEATS[0] * frame:FRAME_BEATS[0] * (frame + 1)]),
                          tuple(strm1[FRAME_BEATS[1] * frame:FRAME_BEATS[1] * (frame + 1)]))
                 if block not in self.blocks:
                     self.blocks.append(block)
                 blocks.append(self.blocks.index(block))
-            self.plays.append((play, blocks, len(self.reads), len(reads)))
+            self.played.append((blocks, len(self.reads), len(reads)))
             self.reads += reads
+
+    def link_entries(self, chip, sends):
+        entries = []
+        for send in sends:
+            for row in range(send.first_row, ROWS):
+                entries += row_packet(send.number, row, self.pool[send.pool, chip, :, row, :])
+        return entries
 
     def files(self):
         files = {}
-        for chip, entries in enumerate(self.links):
+        for chip in range(len(CHIPS)):
+            entries = []
+            for pool in range(len(self.pool)):
+                entries += self.link_entries(chip, [Send(pool, 0, pool)])
             files["link%d.mem" % chip] = ["%09x" % entry for entry in entries]
         files["cfg.mem"] = []
         files["strm0.mem"] = beat_lines([beat for block in self.blocks for beat in block[0]])
         files["strm1.mem"] = beat_lines([beat for block in self.blocks for beat in block[1]])
         files["regs.mem"] = ["%012x" % ((address << 32) | data) for address, data in self.reads]
-        lines = []
-        for play, blocks, first_read, reads in self.plays:
-            masks = sum(play.mask(chip) << (8 * chip) for chip in range(len(CHIPS)))
-            order = sum(block << (8 * index) for index, block in enumerate(blocks))
-            lines.append("%016x%02x%016x%04x%04x" % (masks, len(blocks), order, first_read, reads))
-        files["plays.mem"] = lines
+        files["segments.mem"] = []
+        files["sends.mem"] = []
+        files["frames.mem"] = []
+        for index, segment in enumerate(self.segments):
+            blocks, first_read, reads = self.played[index]
+            files["segments.mem"].append("%02x%04x%04x" % (segment.edges & 0xFF, first_read, reads))
+            for chip, sends in enumerate(segment.sends):
+                for send in sends:
+                    files["sends.mem"].append("%02x%x%x%02x%04x" % (index, chip, send.pool, send.first_row,
+                                                                   send.number))
+            for frame, block in zip(segment.frames, blocks):
+                lacking = sum(1 << chip for chip in frame.lacking)
+                files["frames.mem"].append("%02x%x%02x%02x%02x" % (index, frame.note, block, lacking,
+                                                                  frame.missing))
         order = ["link%d.mem" % chip for chip in range(len(CHIPS))]
-        order += ["cfg.mem", "strm0.mem", "strm1.mem", "regs.mem"]
-        sizes = [len(files[name]) for name in order] + [len(self.blocks), 0, 0, len(self.plays)]
+        order += ["cfg.mem", "strm0.mem", "strm1.mem", "regs.mem", "frames.mem"]
+        sizes = [len(files[name]) for name in order] + [0, len(files["sends.mem"]), len(self.segments)]
         files["sizes.mem"] = ["%08x" % size for size in sizes]
         return files
 
@@ -553,37 +568,45 @@ def case_row_timeout():
     return ModuleCase("row_timeout", plain_links(0x0600, counts), 1, waits=waits)
 
 
-# frame numbering
-# Frames 0xFFFE to 0x0001 on every link, played with link k losing frame 0xFFFF, with every
-# chip skipping that number, and with every chip skipping it and the mixed-step link skipping
-# 0x0000 as well.
+# frame alignment
+# Every chip has two pool frames, and output frame i carries pool frame i % 2 of every chip
+# that sends it, so a chip one frame out of step shows in every frame.
+ALIGNMENT_FLUX = 40.0
 MIXED_STEP_LINK = 4
+DROPPED_EDGES = (3, 2, 1, 0)
 
 
-def frame_steps_plays():
+def dropped_segment(edges):
+    """Row 63 of frame 0x1FFF on every link, its header taken `edges` edges before the edge
+    that samples the first frame_sync pulse or at that edge, then frames 0x2000 and 0x2001."""
+    sends = [[Send(1, ROWS - 1, 0x1FFF), Send(0, 0, 0x2000), Send(1, 0, 0x2001)] for _ in CHIPS]
+    return Segment(sends, [Frame(NOTE_DROPPED, (), 0), Frame(NOTE_PLAIN, (), 0)], edges)
+
+
+def stream_segment():
+    """Row 63 of frame f on every link, its header taken at the edge after the one that samples
+    the first frame_sync pulse, so the first frame has rows 0 to 62 missing on every chip. Link k
+    then loses frame f + k + 1. Two frames follow the last loss: for the first every chip skips
+    f + 9 and the mixed-step link skips f + 10 as well, and for the second every chip skips
+    f + 11. Chip k numbers its frames from f = 0xFFFE - k, so the frame that it loses is 0xFFFF
+    and the chips' numbers differ."""
     chips = range(len(CHIPS))
-    plays = [Play({lost: {1}}) for lost in chips]
-    plays.append(Play({chip: {1} for chip in chips}))
-    plays.append(Play({chip: {1, 2} if chip == MIXED_STEP_LINK else {1} for chip in chips}))
-    return plays
+    plan = [(0, Frame(NOTE_USED, tuple(chips), ROWS - 1))]
+    plan += [(step, Frame(NOTE_LOST, (step - 1,), ROWS)) for step in range(1, 9)]
+    plan += [(10, Frame(NOTE_MIXED, (MIXED_STEP_LINK,), ROWS)), (12, Frame(NOTE_GAP, (), 0))]
+    sends = [[Send(0, ROWS - 1, 0xFFFE - chip)] for chip in chips]
+    for index, (step, frame) in enumerate(plan[1:], 1):
+        for chip in chips:
+            if chip not in frame.lacking:
+                sends[chip].append(Send(index % 2, 0, (0xFFFE - chip + step) % 65536))
+    return Segment(sends, [frame for _, frame in plan], -1)
 
 
-def case_frame_steps():
+def case_frame_alignment():
     rng = np.random.RandomState(1414)
-    counts = module_frames(rng, 4)
-    return PlayedCase("frame_steps", 0xFFFE, counts, frame_steps_plays())
-
-
-def case_presync():
-    """One packet of the frame before on every link, sent so that its header is taken at or
-    before the edge that samples the first frame_sync pulse, then two frames."""
-    rng = np.random.RandomState(1515)
-    counts = module_frames(rng, 3)
-    links = []
-    for chip in range(len(CHIPS)):
-        entries = row_packet(0x1FFF, ROWS - 1, counts[0, chip, :, ROWS - 1, :])
-        links.append(entries + chip_link(0x2000, counts[1:], chip))
-    return ModuleCase("presync", links, 2, closed=PACKET_WORDS)
+    pool = module_frames(rng, 2, flux=ALIGNMENT_FLUX)
+    segments = [dropped_segment(edges) for edges in DROPPED_EDGES] + [stream_segment()]
+    return SegmentedCase("frame_alignment", pool, segments)
 
 
 def partition_writes(rng):
@@ -668,8 +691,7 @@ CASES = {
     "saturate": case_saturate,
     "identity": case_identity,
     "row_timeout": case_row_timeout,
-    "frame_steps": case_frame_steps,
-    "presync": case_presync,
+    "frame_alignment": case_frame_alignment,
     "part_workload": case_part_workload,
     "part_seams": case_part_seams,
     "part_errors": case_part_errors,

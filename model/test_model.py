@@ -342,59 +342,76 @@ def test_row_timeout_cases_straddle_the_timeout():
 
 
 @pytest.fixture(scope="module")
-def frame_steps():
-    return make_cases.case_frame_steps()
+def alignment():
+    return make_cases.case_frame_alignment()
 
 
-def played_reads(case, index):
-    _, _, first, count = case.plays[index]
+def segment_reads(case, index):
+    _, first, count = case.played[index]
     return dict(case.reads[first:first + count])
 
 
-def test_frame_steps_plays_count_the_lost_frame_in_its_partition_only(frame_steps):
-    for link in range(8):
-        play, blocks, _, _ = frame_steps.plays[link]
-        reads = played_reads(frame_steps, link)
-        assert play.lost == {link: {1}}
-        assert len(blocks) == 4 and reads[0x3008] == 4
+def counters(reads, partition):
+    return [reads[0x0400 * partition + 4 * word] for word in (ERR_LINK, ERR_ROW, ERR_PIPE, ERR_SEAM)]
+
+
+def test_alignment_header_up_to_the_pulse_is_dropped_on_every_link(alignment):
+    plain = alignment.played[0][0]
+    for index, edges in enumerate(make_cases.DROPPED_EDGES):
+        segment = alignment.segments[index]
+        assert segment.edges == edges and edges >= 0
+        assert all(sends[0] == make_cases.Send(1, 63, 0x1FFF) for sends in segment.sends)
+        assert alignment.played[index][0] == plain and len(plain) == 2
+        reads = segment_reads(alignment, index)
+        assert all(counters(reads, partition) == [0, 0, 0, 0] for partition in range(8))
+
+
+def test_alignment_header_after_the_pulse_starts_the_first_frame(alignment):
+    segment = alignment.segments[-1]
+    blocks = alignment.played[-1][0]
+    assert segment.edges == -1
+    assert all(sends[0].first_row == 63 for sends in segment.sends)
+    assert blocks[0] not in blocks[1:] + alignment.played[0][0]
+    # rows 0 to 62 are zeros, so only the gap packets carry counts
+    first = alignment.blocks[blocks[0]]
+    assert all(beat[2] == 0 for beat in first[0][:63 * 326] + first[1][:63 * 326])
+    assert any(beat[2] != 0 for beat in first[0][63 * 326:])
+
+
+def test_alignment_stream_counts_each_lost_frame_in_its_partition_only(alignment):
+    segment = alignment.segments[-1]
+    blocks = alignment.played[-1][0]
+    reads = segment_reads(alignment, len(alignment.segments) - 1)
+    mixed = make_cases.MIXED_STEP_LINK
+    assert reads[0x3008] == len(segment.frames) == 11
+    for partition in range(8):
+        missing = 63 + (128 if partition == mixed else 64)
+        assert counters(reads, partition) == [0, missing, 0, 0]
+    # every link loses a frame of its own, and each of them is a block of its own
+    lost = [frame.lacking for frame in segment.frames[1:9]]
+    assert lost == [(link,) for link in range(8)]
+    whole = alignment.played[0][0]
+    assert len(set(blocks[1:9])) == 8 and not set(blocks[1:9]) & set(whole)
+    # the mixed step lacks what link 4 lost, and the frame after the gap is whole
+    assert blocks[9] == blocks[1 + mixed] and blocks[10] == whole[0]
+
+
+def test_alignment_stream_numbers_step_as_planned(alignment):
+    segment = alignment.segments[-1]
+    for link, sends in enumerate(segment.sends):
+        numbers = [send.number for send in sends]
+        assert 0xFFFF not in numbers and numbers[0] == 0xFFFE - link
+        skipped = [(number - numbers[0]) % 65536 for number in numbers]
+        lost = {link + 1} | ({10} if link == make_cases.MIXED_STEP_LINK else set())
+        assert skipped == [step for step in range(13) if step not in lost | {9, 11}]
+
+
+def test_alignment_missing_rows_follow_the_frames(alignment):
+    for index, segment in enumerate(alignment.segments):
+        reads = segment_reads(alignment, index)
         for partition in range(8):
-            missing = 64 if partition == link else 0
+            missing = sum(frame.missing for frame in segment.frames if partition in frame.lacking)
             assert reads[0x0400 * partition + 4 * ERR_ROW] == missing
-            for word in (ERR_LINK, ERR_PIPE, ERR_SEAM):
-                assert reads[0x0400 * partition + 4 * word] == 0
-    # frames 0, 2 and 3 are the same whichever link loses frame 1, and frame 1 differs
-    assert len({tuple(blocks[i] for i in (0, 2, 3)) for _, blocks, _, _ in frame_steps.plays[:8]}) == 1
-    assert len({blocks[1] for _, blocks, _, _ in frame_steps.plays[:8]}) == 8
-
-
-def test_frame_steps_play_with_a_gap_in_every_chip_has_nothing_missing(frame_steps):
-    play, blocks, _, _ = frame_steps.plays[8]
-    reads = played_reads(frame_steps, 8)
-    assert all(frames == {1} for frames in play.lost.values()) and len(play.lost) == 8
-    assert blocks == [frame_steps.plays[0][1][i] for i in (0, 2, 3)]
-    assert all(reads[0x0400 * partition + 4 * ERR_ROW] == 0 for partition in range(8))
-
-
-def test_frame_steps_mixed_step_keeps_the_newer_packets(frame_steps):
-    play, blocks, _, _ = frame_steps.plays[9]
-    reads = played_reads(frame_steps, 9)
-    link = make_cases.MIXED_STEP_LINK
-    assert play.lost[link] == {1, 2}
-    assert len(blocks) == 3 and blocks[0] == frame_steps.plays[0][1][0]
-    assert blocks[2] == frame_steps.plays[0][1][3]
-    assert blocks[1] not in [block for _, played, _, _ in frame_steps.plays[:9] for block in played]
-    for partition in range(8):
-        assert reads[0x0400 * partition + 4 * ERR_ROW] == (64 if partition == link else 0)
-
-
-def test_presync_case_drops_the_first_packet_of_every_link():
-    case = make_cases.case_presync()
-    assert case.closed == 242 and case.frames == 2
-    assert all(entries[0] >> 33 & 1 and (entries[0] & 0xFFFF) == 0x1FFF for entries in case.links)
-    reads = dict(case.reads)
-    for partition in range(8):
-        for word in (ERR_LINK, ERR_ROW, ERR_PIPE, ERR_SEAM):
-            assert reads[0x0400 * partition + 4 * word] == 0
 
 
 # lock_row0_ready_o

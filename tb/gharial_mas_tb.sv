@@ -3,11 +3,12 @@ module gharial_mas_tb;
   import gharial_tb_pkg::*;
 
   localparam int LINKS = 8;
-  localparam int LINK_DEPTH = 1 << 17;
-  localparam int STREAM_DEPTH = 1 << 18;
+  localparam int LINK_DEPTH = 1 << 18;
+  localparam int STREAM_DEPTH = 1 << 19;
   localparam int TABLE_DEPTH = 4096;
   localparam int WAIT_DEPTH = 16;
-  localparam int PLAY_DEPTH = 16;
+  localparam int SEGMENT_DEPTH = 16;
+  localparam int FRAME_DEPTH = 256;
   localparam int FRAME_CYCLES_GOAL = 26000;
 
   localparam logic [13:0] ID_ADDRESS = 14'h3000;
@@ -90,8 +91,9 @@ module gharial_mas_tb;
   logic [31:0] sizes [16];
   logic [LINKS-1:0] link_hold = 0;
   int unsigned link_hold_row = 0;
-  logic [7:0] link_lost [LINKS] = '{default: 0};
-  int unsigned link_lost_packets [LINKS];
+  logic segment_arrange = 0;
+  int unsigned segment_index = 0;
+  int unsigned link_queued [LINKS];
 
   for (genvar k = 0; k < LINKS; k++) begin : gen_link
     link_source #(
@@ -112,7 +114,9 @@ module gharial_mas_tb;
       .toggle(counter_toggle),
       .damaged_row(extra_packets ? 22 + k : -1),
       .repeated_row(extra_packets ? 33 + k : -1),
-      .lost_frames(link_lost[k]),
+      .sends(sizes[14]),
+      .arrange(segment_arrange),
+      .segment(segment_index),
       .tdata(link_tdata[k]),
       .tvalid(link_tvalid[k]),
       .tready(link_tready[k]),
@@ -120,7 +124,7 @@ module gharial_mas_tb;
       .tuser(link_tuser[k]),
       .done(link_done[k]),
       .words_sent(link_words[k]),
-      .lost_packets(link_lost_packets[k])
+      .queued(link_queued[k])
     );
 
     axis_rule_check #(
@@ -166,8 +170,6 @@ module gharial_mas_tb;
   logic [1:0] sink_complete;
   logic [1:0] sink_in_gap;
   int unsigned sink_frames [2];
-  int unsigned play_frames = 0;
-  logic [63:0] play_blocks = 0;
 
   stream_sink #(
     .INDEX(0),
@@ -179,8 +181,9 @@ module gharial_mas_tb;
     .restart(sink_restart),
     .check(sink_check),
     .size(sizes[9]),
-    .play_frames,
-    .play_blocks,
+    .frame_lines(sizes[15] > 0 ? sizes[12] : 0),
+    .arrange(segment_arrange),
+    .segment(segment_index),
     .toggle(counter_toggle),
     .ready_permille(ready_permille[0]),
     .hold(sink_hold[0]),
@@ -206,8 +209,9 @@ module gharial_mas_tb;
     .restart(sink_restart),
     .check(sink_check),
     .size(sizes[10]),
-    .play_frames,
-    .play_blocks,
+    .frame_lines(sizes[15] > 0 ? sizes[12] : 0),
+    .arrange(segment_arrange),
+    .segment(segment_index),
     .toggle(counter_toggle),
     .ready_permille(ready_permille[1]),
     .hold(sink_hold[1]),
@@ -448,8 +452,15 @@ module gharial_mas_tb;
     string text;
     text = "link words taken";
     for (int k = 0; k < LINKS; k++)
-      text = {text, $sformatf(" %0d/%0d", link_words[k], sizes[k] - PACKET_WORDS * link_lost_packets[k])};
+      text = {text, $sformatf(" %0d/%0d", link_words[k], link_queued[k])};
     return text;
+  endfunction
+
+  // the part of a run that its messages name, where a run has several
+  string run_part = "";
+
+  function automatic string part_prefix();
+    return run_part == "" ? "" : {run_part, ": "};
   endfunction
 
   longint unsigned progress_cycle = 0;
@@ -461,13 +472,13 @@ module gharial_mas_tb;
         || (div_phase && ((axil_bvalid && axil_bready) || (axil_rvalid && axil_rready))))
       progress_cycle <= cycle;
     if (cycle > progress_cycle + idle_limit) begin
-      fail($sformatf("watchdog: no transfer on any port for %0d cycles (strm0 %0d beats, strm1 %0d beats, %s)",
-                     idle_limit, sink_beats[0], sink_beats[1], link_progress()));
+      fail($sformatf("watchdog: no transfer on any port for %0d cycles (%sstrm0 %0d beats, strm1 %0d beats, %s)",
+                     idle_limit, part_prefix(), sink_beats[0], sink_beats[1], link_progress()));
       finish_run();
     end
     if (cycle > cycle_limit) begin
-      fail($sformatf("watchdog: run passed %0d cycles (strm0 %0d beats, strm1 %0d beats, %s)",
-                     cycle_limit, sink_beats[0], sink_beats[1], link_progress()));
+      fail($sformatf("watchdog: run passed %0d cycles (%sstrm0 %0d beats, strm1 %0d beats, %s)",
+                     cycle_limit, part_prefix(), sink_beats[0], sink_beats[1], link_progress()));
       finish_run();
     end
     if (too_many_errors()) begin
@@ -689,21 +700,10 @@ module gharial_mas_tb;
   logic [47:0] cfg_table [TABLE_DEPTH];
   logic [47:0] regs_table [TABLE_DEPTH];
   logic [75:0] waits_table [WAIT_DEPTH];
-  logic [167:0] plays_table [PLAY_DEPTH];
+  logic [39:0] segments_table [SEGMENT_DEPTH];
+  logic [35:0] frames_table [FRAME_DEPTH];
   int unsigned regs_first = 0;
   int unsigned regs_count = 0;
-  int unsigned case_frames = 0;
-
-  // a case with plays is played one way, which leaves out the frames play_lost[k] on link k
-  bit play_wanted = 0;
-  logic [7:0] play_lost [LINKS] = '{default: 0};
-
-  function automatic string lost_text(logic [7:0] lost [LINKS]);
-    string text = "";
-    for (int k = 0; k < LINKS; k++)
-      text = {text, $sformatf(" %02h", lost[k])};
-    return text;
-  endfunction
 
   task automatic load_case(string name);
     case_dir = {"tests/cases/", name};
@@ -728,13 +728,18 @@ module gharial_mas_tb;
     end
     if (sizes[13] > 0)
       $readmemh({case_dir, "/waits.mem"}, waits_table, 0, sizes[13] - 1);
+    if (sizes[15] > SEGMENT_DEPTH || (sizes[15] > 0 && sizes[12] > FRAME_DEPTH)) begin
+      fail($sformatf("%s: more segments or frames than the bench holds", case_dir));
+      finish_run();
+    end
+    if (sizes[15] > 0) begin
+      $readmemh({case_dir, "/segments.mem"}, segments_table, 0, sizes[15] - 1);
+      $readmemh({case_dir, "/frames.mem"}, frames_table, 0, sizes[12] - 1);
+    end
     regs_first = 0;
     regs_count = sizes[11];
-    case_frames = sizes[12];
-    play_frames = 0;
-    link_lost = '{default: 0};
-    if (sizes[15] > 0 || play_wanted)
-      select_play();
+    for (int i = 0; i < FRAME_DEPTH; i++)
+      frame_labels[i] = "";
     next_cycle();
     link_load <= 1;
     sink_load <= 1;
@@ -742,40 +747,7 @@ module gharial_mas_tb;
     link_load <= 0;
     sink_load <= 0;
     next_cycle();
-    cycle_limit = cycle + 300000 + 60000 * case_frames;
-  endtask
-
-  task automatic select_play();
-    int found;
-    if (sizes[15] == 0 || sizes[15] > PLAY_DEPTH || !play_wanted) begin
-      fail($sformatf("%s: %0d plays, and the run %s one", case_dir, sizes[15], play_wanted ? "needs" : "names no"));
-      finish_run();
-    end
-    $readmemh({case_dir, "/plays.mem"}, plays_table, 0, sizes[15] - 1);
-    found = -1;
-    for (int i = 0; i < sizes[15] && found < 0; i++) begin
-      bit same = 1;
-      for (int k = 0; k < LINKS; k++)
-        same &= plays_table[i][104 + 8 * k +: 8] == play_lost[k];
-      if (same)
-        found = i;
-    end
-    if (found < 0) begin
-      fail($sformatf("%s has no play in which links 0 to 7 leave out frames%s", case_dir, lost_text(play_lost)));
-      finish_run();
-    end
-    link_lost = play_lost;
-    play_frames = plays_table[found][103:96];
-    play_blocks = plays_table[found][95:32];
-    regs_first = plays_table[found][31:16];
-    regs_count = plays_table[found][15:0];
-    case_frames = play_frames;
-    if (play_frames == 0 || play_frames > 8 || regs_first + regs_count > sizes[11]) begin
-      fail($sformatf("%s: play %0d does not fit the case", case_dir, found));
-      finish_run();
-    end
-    $display("play %0d of %s: links 0 to 7 leave out frames%s, %0d frames out", found, case_dir,
-             lost_text(play_lost), play_frames);
+    cycle_limit = cycle + 300000 + 60000 * sizes[12];
   endtask
 
   // a point inside the current clk cycle, away from the edges
@@ -848,7 +820,7 @@ module gharial_mas_tb;
     repeat (2000)
       @(posedge clk);
     if (link_done != '1)
-      fail($sformatf("links %b still hold words after the last expected beat", ~link_done));
+      fail($sformatf("%slinks %b still hold words after the last expected beat", part_prefix(), ~link_done));
   endtask
 
   // FRAME_SYNC is checked for a range where the bench sent several pulses
@@ -879,7 +851,8 @@ module gharial_mas_tb;
           fail($sformatf("FRAME_SYNC reads %0d after %0d pulses", count, frame_sync_pulses));
         continue;
       end
-      read_check(address, expected, 32'hFFFF_FFFF, register_mapped(address) ? OKAY : SLVERR, "from regs.mem");
+      read_check(address, expected, 32'hFFFF_FFFF, register_mapped(address) ? OKAY : SLVERR,
+                 run_part == "" ? "from regs.mem" : {"from regs.mem in ", run_part});
     end
   endtask
 
@@ -1741,99 +1714,71 @@ module gharial_mas_tb;
                      short_waits));
   endtask
 
-  // frame numbering
-  // Every link carries frames f to f + 3 of the frame_steps case, and a play leaves some of
-  // them out. The counters of every partition are read, and a partition's missing rows are
-  // 64 for each frame that the module takes while its chip lacks it.
-  int unsigned play_link = 0;
+  // frame alignment
+  // Each segment of the case starts from reset, takes every link's first header at its own edge
+  // around the first frame_sync pulse and then sends its own packets.
+  string note_names [6] = '{"frame", "lost frame", "mixed step", "first frame after a number that every chip skipped",
+                            "first frame, the header before it dropped", "first frame, from the header after the pulse"};
 
-  task automatic check_play_counts(int unsigned frames_missing [LINKS]);
+  // an edge counted back from edge n, which samples the first frame_sync pulse
+  function automatic string edge_name(longint edges);
+    if (edges < 0)
+      return $sformatf("edge n + %0d", -edges);
+    if (edges == 0)
+      return "edge n";
+    return $sformatf("edge n - %0d", edges);
+  endfunction
+
+  function automatic string segment_name(int unsigned segment);
+    return $sformatf("segment %0d, first headers at %s", segment,
+                     edge_name(int'($signed(segments_table[segment][39:32]))));
+  endfunction
+
+  function automatic string frame_label(int unsigned segment, int unsigned frame, logic [35:0] line);
+    string text;
+    text = $sformatf("%s, frame %0d: %s", segment_name(segment), frame, note_names[line[27:24]]);
+    if (line[15:8] != 0) begin
+      text = {text, $sformatf(", %0d rows missing on link", line[7:0])};
+      if ($countones(line[15:8]) > 1)
+        text = {text, "s"};
+      for (int k = 0; k < LINKS; k++)
+        if (line[8 + k])
+          text = {text, $sformatf(" %0d", k)};
+    end
+    return text;
+  endfunction
+
+  // the case's counters against the specification: a link that lacks a frame misses the rows
+  // given in frames.mem, and nothing else counts
+  task automatic check_segment_counts(int unsigned segment);
     for (int unsigned partition = 0; partition < LINKS; partition++) begin
+      logic [31:0] missing;
+      missing = 0;
+      for (int unsigned i = 0; i < sizes[12]; i++)
+        if (frames_table[i][35:28] == segment && frames_table[i][8 + partition])
+          missing += frames_table[i][7:0];
       for (int unsigned word = ERR_LINK; word <= ERR_SEAM; word++) begin
         logic [13:0] address;
         logic [31:0] expected;
         bit listed;
         address = register_address(partition, word);
-        expected = word == ERR_ROW ? 64 * frames_missing[partition] : 0;
+        expected = word == ERR_ROW ? missing : 0;
         listed = 0;
         for (int unsigned i = regs_first; i < regs_first + regs_count; i++)
           if (regs_table[i][45:32] == address) begin
             listed = 1;
             if (regs_table[i][31:0] !== expected)
-              fail($sformatf("%s: regs.mem expects %h at %h, the specification gives %h", case_dir,
+              fail($sformatf("%s: regs.mem expects %h at %h, the specification gives %h", segment_name(segment),
                              regs_table[i][31:0], address, expected));
           end
         if (!listed)
-          fail($sformatf("%s: the play reads no %h", case_dir, address));
+          fail($sformatf("%s reads no %h", segment_name(segment), address));
       end
     end
   endtask
 
-  task automatic run_play(int unsigned frames_missing [LINKS]);
-    play_wanted = 1;
-    load_case("frame_steps");
-    check_play_counts(frames_missing);
-    for (int k = 0; k < LINKS; k++)
-      if (link_lost_packets[k] != 64 * $countones(link_lost[k]))
-        fail($sformatf("link %0d: %0d packets left out, expected 64 for each of frames %b", k,
-                       link_lost_packets[k], link_lost[k]));
-    reset_all(16);
-    wait_ready();
-    configure();
-    pulse_frame_sync();
-    link_run <= '1;
-    wait_streams();
-    check_registers();
-    if (sink_frames[0] != play_frames || sink_frames[1] != play_frames)
-      fail($sformatf("%0d and %0d start-of-frame beats on strm0 and strm1, the play has %0d frames",
-                     sink_frames[0], sink_frames[1], play_frames));
-  endtask
-
-  function automatic int unsigned link_choice();
-    if (!$value$plusargs("link=%d", play_link) || play_link >= LINKS) begin
-      fail("the run needs +link=K with K from 0 to 7");
-      return 0;
-    end
-    return play_link;
-  endfunction
-
-  // link k loses frame f + 1, and the module takes it with chip k's rows missing
-  task automatic test_lost_frame();
-    int unsigned missing [LINKS] = '{default: 0};
-    int unsigned link;
-    link = link_choice();
-    if (error_count > 0)
-      return;
-    play_lost[link] = 8'b0000_0010;
-    missing[link] = 1;
-    run_play(missing);
-  endtask
-
-  // every chip skips frame number f + 1, and the module steps with them
-  task automatic test_frame_gap();
-    int unsigned missing [LINKS] = '{default: 0};
-    play_lost = '{default: 8'b0000_0010};
-    run_play(missing);
-  endtask
-
-  // every chip skips f + 1 and chip k skips f + 2 too: the module steps to f + 2, which chip k
-  // lacks, and chip k keeps its packets of f + 3
-  task automatic test_mixed_step();
-    int unsigned missing [LINKS] = '{default: 0};
-    int unsigned link;
-    link = link_choice();
-    if (error_count > 0)
-      return;
-    play_lost = '{default: 8'b0000_0010};
-    play_lost[link] = 8'b0000_0110;
-    missing[link] = 1;
-    run_play(missing);
-  endtask
-
-  // packets before the first frame_sync
-  // Every link's first packet has its header taken at the edge that samples the pulse or a
-  // few edges before, and must be dropped on every link. The monitor below finds both edges
-  // at the ports.
+  // the first header of every link taken at edge n - edges, where edge n samples the first
+  // frame_sync pulse, and a monitor at the ports finds both edges
   logic sync_sampled = 0;
   longint unsigned sync_edge = 0;
   logic [LINKS-1:0] header_sampled = 0;
@@ -1863,52 +1808,98 @@ module gharial_mas_tb;
     end
   end
 
-  task automatic test_presync();
-    int edges;
-    if (!$value$plusargs("before=%d", edges) || edges < 0 || edges > 3) begin
-      fail("presync needs +before=D with D from 0 to 3");
-      return;
-    end
-    load_case("presync");
-    if (sizes[14] != PACKET_WORDS) begin
-      fail($sformatf("%s: %0d entries before the pulse, expected one packet", case_dir, sizes[14]));
-      return;
-    end
-    reset_all(16);
-    wait_ready();
-    configure();
-
+  task automatic place_first_headers(int edges);
     // the headers are on the ports from the cycle after the links start, and the idle ports
     // take them at its end
     repeat (16)
       next_cycle();
     link_run <= '1;
+    frame_sync <= edges < 0;
     next_cycle();
+    frame_sync <= 0;
     if (link_tvalid !== '1 || link_tuser !== '1 || link_tready !== '1)
       fail($sformatf("the first headers are not all offered to ready ports: tvalid %b tuser %b tready %b",
                      link_tvalid, link_tuser, link_tready));
-    repeat (edges)
+    if (edges >= 0) begin
+      repeat (edges)
+        next_cycle();
+      frame_sync <= 1;
       next_cycle();
-    frame_sync <= 1;
-    next_cycle();
-    frame_sync <= 0;
-    next_cycle();
+      frame_sync <= 0;
+    end
+    repeat (2)
+      next_cycle();
 
     // placement at the ports
     if (!sync_sampled)
       fail("frame_sync was never sampled high");
     for (int k = 0; k < LINKS; k++) begin
+      longint distance;
+      distance = longint'(sync_edge) - longint'(header_edge[k]);
       if (!header_sampled[k])
-        fail($sformatf("link %0d: no header taken before the pulse", k));
-      else if (sync_edge - header_edge[k] != longint'(edges) || header_word[k] !== case_first_entry[k][31:0])
-        fail($sformatf("link %0d: header %h taken at edge n - %0d, where edge n samples frame_sync, expected %h at n - %0d",
-                       k, header_word[k], longint'(sync_edge) - longint'(header_edge[k]), case_first_entry[k][31:0],
-                       edges));
+        fail($sformatf("link %0d: no first header taken", k));
+      else if (distance != longint'(edges) || header_word[k] !== case_first_entry[k][31:0])
+        fail($sformatf("link %0d: header %h taken at %s, where edge n samples frame_sync, expected %h at %s", k,
+                       header_word[k], edge_name(distance), case_first_entry[k][31:0], edge_name(edges)));
     end
-    if (error_count == 0)
-      $display("every link's first header taken at edge n - %0d, where edge n samples frame_sync", edges);
+  endtask
+
+  task automatic play_segment(int unsigned segment);
+    logic [39:0] line;
+    int unsigned frames;
+    line = segments_table[segment];
+    regs_first = line[31:16];
+    regs_count = line[15:0];
+    frames = 0;
+    for (int i = 0; i < FRAME_DEPTH; i++)
+      frame_labels[i] = "";
+    for (int unsigned i = 0; i < sizes[12]; i++)
+      if (frames_table[i][35:28] == segment) begin
+        frame_labels[frames] = frame_label(segment, frames, frames_table[i]);
+        frames++;
+      end
+    if (frames == 0 || regs_first + regs_count > sizes[11]) begin
+      fail($sformatf("%s does not fit the case", segment_name(segment)));
+      return;
+    end
+    check_segment_counts(segment);
+    $display("%s: %0d frames", segment_name(segment), frames);
+    run_part = segment_name(segment);
+
+    segment_index = segment;
+    next_cycle();
+    segment_arrange <= 1;
+    next_cycle();
+    segment_arrange <= 0;
+    reset_all(16);
+    cycle_limit = cycle + 300000 + 60000 * frames;
+    wait_ready();
+    configure();
+    place_first_headers(int'($signed(line[39:32])));
     wait_streams();
+    if (sink_frames[0] != frames || sink_frames[1] != frames)
+      fail($sformatf("%s: %0d and %0d start-of-frame beats on strm0 and strm1, expected %0d", segment_name(segment),
+                     sink_frames[0], sink_frames[1], frames));
     check_registers();
+  endtask
+
+  // +segment=N plays that segment alone
+  task automatic test_frame_alignment();
+    int unsigned only;
+    bit alone;
+    load_case("frame_alignment");
+    if (sizes[15] == 0 || sizes[14] == 0) begin
+      fail($sformatf("%s has no segments or sends", case_dir));
+      return;
+    end
+    alone = $value$plusargs("segment=%d", only);
+    if (alone && only >= sizes[15]) begin
+      fail($sformatf("+segment=%0d, and the case has %0d segments", only, sizes[15]));
+      return;
+    end
+    for (int unsigned segment = 0; segment < sizes[15]; segment++)
+      if (!alone || segment == only)
+        play_segment(segment);
   endtask
 
   string test_name;
@@ -1934,10 +1925,7 @@ module gharial_mas_tb;
       "reset_axil": test_reset_axil();
       "reset_min": test_reset_min();
       "row_timeout": test_row_timeout();
-      "lost_frame": test_lost_frame();
-      "frame_gap": test_frame_gap();
-      "mixed_step": test_mixed_step();
-      "presync": test_presync();
+      "frame_alignment": test_frame_alignment();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

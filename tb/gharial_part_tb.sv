@@ -79,7 +79,9 @@ module gharial_part_tb;
     .toggle(60'h0),
     .damaged_row(-1),
     .repeated_row(-1),
-    .lost_frames(8'h0),
+    .sends(0),
+    .arrange(1'b0),
+    .segment(0),
     .tdata(link_tdata),
     .tvalid(link_tvalid),
     .tready(link_tready),
@@ -87,7 +89,7 @@ module gharial_part_tb;
     .tuser(link_tuser),
     .done(link_done),
     .words_sent(link_words),
-    .lost_packets()
+    .queued()
   );
 
   axis_rule_check #(

@@ -10,6 +10,8 @@ package gharial_tb_pkg;
   localparam int PACKET_WORDS = 242;
 
   string case_dir = "tests/cases/identity";
+  // what each expected frame of a run stands for, for the scoreboard's messages
+  string frame_labels [256];
   int unsigned error_count;
   int unsigned error_limit = 20;
   longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;

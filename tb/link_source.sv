@@ -17,7 +17,9 @@ module link_source #(
   input  logic [59:0] toggle,
   input  int          damaged_row,
   input  int          repeated_row,
-  input  logic [7:0]  lost_frames,
+  input  int unsigned sends,
+  input  logic        arrange,
+  input  int unsigned segment,
   output logic [31:0] tdata,
   output logic        tvalid,
   input  logic        tready,
@@ -25,12 +27,17 @@ module link_source #(
   output logic        tuser,
   output logic        done,
   output int unsigned words_sent,
-  output int unsigned lost_packets
+  output int unsigned queued
 );
   import gharial_tb_pkg::*;
 
+  localparam int SEND_DEPTH = 1024;
+
   logic [35:0] entries [DEPTH];
   int unsigned count;
+  logic [35:0] pool [DEPTH];
+  int unsigned pool_count;
+  logic [39:0] send_table [SEND_DEPTH];
   int unsigned position;
   int unsigned idle_left;
   logic [31:0] last_header;
@@ -46,7 +53,7 @@ module link_source #(
     position = 0;
     idle_left = 0;
     words_sent = 0;
-    lost_packets = 0;
+    pool_count = 0;
     header_sent = 0;
     paused_at = DEPTH;
   end
@@ -123,32 +130,51 @@ module link_source #(
     count += PACKET_WORDS;
   endfunction
 
-  // whole packets of the frames in lost_frames left out, frame i being the one i after the
-  // first header's
-  function automatic void leave_out_frames(string path);
-    logic [15:0] first_frame;
-    bit first_seen = 0;
-    bit leaving = 0;
-    int unsigned kept = 0;
-    for (int unsigned i = 0; i < count; i++) begin
-      if (!entries[i][35] && entries[i][33]) begin
-        logic [15:0] frame;
-        if (!first_seen)
-          first_frame = entries[i][15:0];
-        first_seen = 1;
-        frame = entries[i][15:0] - first_frame;
-        leaving = frame < 8 && lost_frames[frame[2:0]];
-        if (leaving)
-          lost_packets++;
+  // The CRC is linear in the packet's bits, so changing the header by `change` changes the CRC
+  // word by the CRC register of that change followed by 240 zero words, started from zero.
+  function automatic logic [31:0] header_crc_change(logic [31:0] change);
+    logic [31:0] crc;
+    crc = crc32_word(32'h0, change);
+    for (int unsigned i = 1; i < PACKET_WORDS - 1; i++)
+      crc = crc32_word(crc, 32'h0);
+    return crc;
+  endfunction
+
+  // a segment's sends on this link: rows first_row to 63 of a pool frame, renumbered
+  function automatic void arrange_sends(string path);
+    count = 0;
+    for (int unsigned i = 0; i < sends; i++) begin
+      logic [39:0] send;
+      int unsigned pool_frame;
+      int unsigned sent;
+      logic [31:0] crc_change;
+      send = send_table[i];
+      if (send[39:32] != segment || send[31:28] != 4'(INDEX))
+        continue;
+      pool_frame = send[27:24];
+      sent = count;
+      crc_change = header_crc_change({16'h0, send[15:0] ^ 16'(pool_frame)});
+      for (int unsigned row = send[23:16]; row < CHIP_ROWS; row++) begin
+        int unsigned first;
+        first = (pool_frame * CHIP_ROWS + row) * PACKET_WORDS;
+        if (first + PACKET_WORDS > pool_count || count + PACKET_WORDS > DEPTH) begin
+          fail($sformatf("%s: no room for row %0d of pool frame %0d in segment %0d", path, row, pool_frame,
+                         segment));
+          return;
+        end
+        if (pool[first][35:0] !== {4'h2, 10'h0, 6'(row), 16'(pool_frame)})
+          fail($sformatf("%s: entry %0d is no header of row %0d of pool frame %0d", path, first, row, pool_frame));
+        for (int unsigned word = 0; word < PACKET_WORDS; word++)
+          entries[count + word] = pool[first + word];
+        entries[count][15:0] = send[15:0];
+        entries[count + PACKET_WORDS - 1][31:0] ^= crc_change;
+        count += PACKET_WORDS;
       end
-      if (entries[i][35] || !leaving) begin
-        entries[kept] = entries[i];
-        kept++;
-      end
+      if (count == sent || packet_crc(sent) != entries[sent + PACKET_WORDS - 1][31:0])
+        fail($sformatf("%s: send %0d of segment %0d gives no packet with a good CRC", path, i, segment));
     end
-    count = kept;
-    if (lost_packets == 0)
-      fail($sformatf("%s: no packet of frames %b to leave out", path, lost_frames));
+    if (count == 0)
+      fail($sformatf("%s: nothing to send in segment %0d", path, segment));
   endfunction
 
   // a header older than the one before it
@@ -168,8 +194,16 @@ module link_source #(
         path = {case_dir, "/link.mem"};
       else
         path = $sformatf("%s/link%0d.mem", case_dir, INDEX);
-      if (size > DEPTH) begin
-        fail($sformatf("%s has %0d entries, the bench holds %0d", path, size, DEPTH));
+      if (size > DEPTH || sends > SEND_DEPTH) begin
+        fail($sformatf("%s has %0d entries and %0d sends, the bench holds %0d and %0d", path, size, sends, DEPTH,
+                       SEND_DEPTH));
+        count = 0;
+      end else if (sends > 0) begin
+        // a case with sends holds pool frames, and each segment arranges its own packets
+        if (size > 0)
+          $readmemh(path, pool, 0, size - 1);
+        pool_count = size;
+        $readmemh({case_dir, "/sends.mem"}, send_table, 0, sends - 1);
         count = 0;
       end else begin
         if (size > 0)
@@ -181,10 +215,9 @@ module link_source #(
           copy_packet(path, damaged_row, 1);
         if (repeated_row >= 0)
           copy_packet(path, repeated_row, 0);
-        lost_packets = 0;
-        if (lost_frames != 0)
-          leave_out_frames(path);
       end
+    end else if (arrange) begin
+      arrange_sends($sformatf("%s/link%0d.mem", case_dir, INDEX));
     end
   end
 
@@ -192,7 +225,7 @@ module link_source #(
   always @(posedge clk) begin
     int unsigned next;
     int unsigned idle;
-    if (restart || load) begin
+    if (restart || load || arrange) begin
       position <= 0;
       idle_left <= 0;
       tvalid <= 0;
@@ -246,5 +279,6 @@ module link_source #(
   end
 
   assign done = position >= count && !tvalid;
+  assign queued = count;
 
 endmodule

@@ -9,8 +9,9 @@ module stream_sink #(
   input  logic            restart,
   input  logic            check,
   input  int unsigned     size,
-  input  int unsigned     play_frames,
-  input  logic [63:0]     play_blocks,
+  input  int unsigned     frame_lines,
+  input  logic            arrange,
+  input  int unsigned     segment,
   input  logic [59:0]     toggle,
   input  int unsigned     ready_permille,
   input  logic            hold,
@@ -32,6 +33,7 @@ module stream_sink #(
 
   logic [129:0] expected [DEPTH];
   logic [129:0] file_beats [DEPTH];
+  logic [35:0] frame_table [MAX_FRAMES];
   int unsigned count;
   longint unsigned sof_cycles [MAX_FRAMES];
 
@@ -54,6 +56,27 @@ module stream_sink #(
     return COLUMNS;
   endfunction
 
+  // links whose chips make a pixel of a row packet: slot 0 sends A0, q(A1) twice, r(A1) + r(A2),
+  // q(A2) twice and A3, slot 127 the split pixels of all four, and the others one pixel a chip
+  function automatic string pixel_links(int unsigned pixel);
+    logic [6:0][3:0] first_slot = {4'b1000, 4'b0100, 4'b0100, 4'b0110, 4'b0010, 4'b0010, 4'b0001};
+    logic [9:0][3:0] last_slot = {4'b1000, 4'b1000, 4'b1100, 4'b0100, 4'b0100, 4'b0010, 4'b0010, 4'b0011,
+                                  4'b0001, 4'b0001};
+    logic [3:0] chips;
+    string text;
+    if (pixel < 7)
+      chips = first_slot[pixel];
+    else if (pixel < 7 + 4 * (COLUMNS - 2))
+      chips = 4'b0001 << ((pixel - 7) % 4);
+    else
+      chips = last_slot[pixel - 7 - 4 * (COLUMNS - 2)];
+    text = $countones(chips) > 1 ? "links" : "link";
+    for (int unsigned chip = 0; chip < 4; chip++)
+      if (chips[chip])
+        text = {text, $sformatf(" %0d", 4 * INDEX + chip)};
+    return text;
+  endfunction
+
   function automatic string describe(int unsigned beat, logic [127:0] difference);
     int unsigned frame = beat / FRAME_BEATS;
     int unsigned offset = beat % FRAME_BEATS;
@@ -67,16 +90,22 @@ module stream_sink #(
       packet_beat = offset - ROWS_PER_PACKET_FRAME * ROW_BEATS;
       copies = (INDEX == 0) ? 3 : 2;
     end
+    text = $sformatf("frame %0d", frame);
+    if (frame < MAX_FRAMES && frame_labels[frame] != "")
+      text = {text, " (", frame_labels[frame], ")"};
     if (packet < ROWS_PER_PACKET_FRAME)
-      text = $sformatf("frame %0d row %0d beat %0d", frame, packet, packet_beat);
+      text = {text, $sformatf(" row %0d beat %0d", packet, packet_beat)};
     else
-      text = $sformatf("frame %0d gap packet beat %0d", frame, packet_beat);
+      text = {text, $sformatf(" gap packet beat %0d", packet_beat)};
     if (difference != 0) begin
       while (!difference[bit_index])
         bit_index++;
       bit_index += 128 * packet_beat;
-      text = {text, $sformatf(", first wrong bit in pixel %0d (slot %0d) plane %0d",
-                              bit_index / 80, slot_of_pixel(bit_index / 80, copies), (bit_index % 80) / 16)};
+      text = {text, $sformatf(", first wrong bit in pixel %0d (slot %0d", bit_index / 80,
+                              slot_of_pixel(bit_index / 80, copies))};
+      if (copies == 1)
+        text = {text, ", ", pixel_links(bit_index / 80)};
+      text = {text, $sformatf(") plane %0d", (bit_index % 80) / 16)};
     end
     return text;
   endfunction
@@ -100,48 +129,55 @@ module stream_sink #(
     end
   endfunction
 
-  // a play's frames, each a block of FRAME_BEATS beats of the file
-  function automatic void play(string path);
-    if (size > 0)
-      $readmemh(path, file_beats, 0, size - 1);
+  // a segment's frames, each a block of FRAME_BEATS beats of the file
+  function automatic void arrange_frames(string path);
     count = 0;
-    for (int unsigned frame = 0; frame < play_frames; frame++) begin
+    for (int unsigned line = 0; line < frame_lines; line++) begin
       int unsigned block;
-      block = play_blocks[8 * frame +: 8];
-      if ((block + 1) * FRAME_BEATS > size || (frame + 1) * FRAME_BEATS > DEPTH) begin
-        fail($sformatf("%s: no room for block %0d as frame %0d", path, block, frame));
+      if (frame_table[line][35:28] != segment)
+        continue;
+      block = frame_table[line][23:16];
+      if ((block + 1) * FRAME_BEATS > size || count + FRAME_BEATS > DEPTH) begin
+        fail($sformatf("%s: no room for block %0d in segment %0d", path, block, segment));
         return;
       end
       for (int unsigned beat = 0; beat < FRAME_BEATS; beat++)
         expected[count + beat] = file_beats[block * FRAME_BEATS + beat];
       count += FRAME_BEATS;
     end
+    if (count == 0)
+      fail($sformatf("%s: no frame in segment %0d", path, segment));
   endfunction
 
   always @(posedge clk) begin
     if (load) begin
       string path;
       path = $sformatf("%s/strm%0d.mem", case_dir, INDEX);
-      if (size > DEPTH) begin
-        fail($sformatf("%s has %0d entries, the bench holds %0d", path, size, DEPTH));
+      if (size > DEPTH || frame_lines > MAX_FRAMES) begin
+        fail($sformatf("%s has %0d entries and %0d frames, the bench holds %0d and %0d", path, size, frame_lines,
+                       DEPTH, MAX_FRAMES));
+        count = 0;
+      end else if (frame_lines > 0) begin
+        // a case with segments holds blocks, and each segment arranges its own frames
+        if (size > 0)
+          $readmemh(path, file_beats, 0, size - 1);
+        $readmemh({case_dir, "/frames.mem"}, frame_table, 0, frame_lines - 1);
         count = 0;
       end else begin
-        if (play_frames == 0) begin
-          if (size > 0)
-            $readmemh(path, expected, 0, size - 1);
-          count = size;
-        end else begin
-          play(path);
-        end
+        if (size > 0)
+          $readmemh(path, expected, 0, size - 1);
+        count = size;
         if (toggle != 0)
           toggle_pixels();
       end
+    end else if (arrange) begin
+      arrange_frames($sformatf("%s/strm%0d.mem", case_dir, INDEX));
     end
   end
 
   // beat check
   always @(posedge clk) begin
-    if (load || restart) begin
+    if (load || restart || arrange) begin
       beats <= 0;
       sof_count <= 0;
     end else if (tvalid && tready && check) begin
