@@ -114,6 +114,7 @@ module gharial_mas_tb;
       .toggle(counter_toggle),
       .damaged_row(extra_packets ? 22 + k : -1),
       .repeated_row(extra_packets ? 33 + k : -1),
+      .early_row(-1),
       .sends(sizes[14]),
       .arrange(segment_arrange),
       .segment(segment_index),

@@ -59,6 +59,7 @@ module gharial_part_tb;
   logic link_hold = 0;
   int unsigned link_hold_row = 0;
   int unsigned link_words;
+  int link_early_row = -1;
   logic [31:0] sizes [8];
 
   link_source #(
@@ -79,6 +80,7 @@ module gharial_part_tb;
     .toggle(60'h0),
     .damaged_row(-1),
     .repeated_row(-1),
+    .early_row(link_early_row),
     .sends(0),
     .arrange(1'b0),
     .segment(0),
@@ -115,6 +117,9 @@ module gharial_part_tb;
   );
 
   // lockstep as the top builds it, with extra freeze from the bench
+  // The run tag is high as if the first frame_sync pulse had been taken before the link opened,
+  // except where a run sends a packet first with the tag low.
+  logic run_tag = 1;
   logic lock_stall_o;
   logic lock_row0_ready_o;
   logic stall_seen = 0;
@@ -262,7 +267,7 @@ module gharial_part_tb;
     .lock_row0_expected_o,
     .lock_fill_i,
     .lock_skip_i,
-    .lock_run_i(1'b1),
+    .lock_run_i(run_tag),
     .cfg_sel_i,
     .cfg_we_i,
     .cfg_re_i,
@@ -835,7 +840,9 @@ module gharial_part_tb;
     cfg_write(ROW_TIMEOUT, ROW_TIMEOUT_RESET);
   endtask
 
+  // a copy of row 5 goes first with the run tag low, and must be dropped without counting
   task automatic test_identity();
+    link_early_row = 5;
     load_case("part_identity");
     reset_partition(8);
     register_access();
@@ -843,7 +850,10 @@ module gharial_part_tb;
     link_gap_permille = 5;
     link_gap_max = 16;
     configure();
+    run_tag <= 0;
     link_run <= 1;
+    wait (link_words >= PACKET_WORDS);
+    run_tag <= 1;
     wait_pixels();
     freeze_injection = 0;
     check_registers();

@@ -17,6 +17,7 @@ module link_source #(
   input  logic [59:0] toggle,
   input  int          damaged_row,
   input  int          repeated_row,
+  input  int          early_row,
   input  int unsigned sends,
   input  logic        arrange,
   input  int unsigned segment,
@@ -130,6 +131,27 @@ module link_source #(
     count += PACKET_WORDS;
   endfunction
 
+  // the first whole packet of the row, copied to the front and followed by an idle gap, so that
+  // the bench can send it before the link opens
+  function automatic void lead_with_packet(string path, int unsigned row, int unsigned gap);
+    logic [35:0] packet [PACKET_WORDS];
+    int unsigned first = 0;
+    while (first < count && !(whole_packet(first) && entries[first][21:16] == row))
+      first++;
+    if (first == count || count + PACKET_WORDS + 1 > DEPTH) begin
+      fail($sformatf("%s: no room or no whole packet of row %0d to send first", path, row));
+      return;
+    end
+    for (int unsigned i = 0; i < PACKET_WORDS; i++)
+      packet[i] = entries[first + i];
+    for (int unsigned i = count; i > 0; i--)
+      entries[i - 1 + PACKET_WORDS + 1] = entries[i - 1];
+    for (int unsigned i = 0; i < PACKET_WORDS; i++)
+      entries[i] = packet[i];
+    entries[PACKET_WORDS] = {4'h8, 32'(gap)};
+    count += PACKET_WORDS + 1;
+  endfunction
+
   // The CRC is linear in the packet's bits, so changing the header by `change` changes the CRC
   // word by the CRC register of that change followed by 240 zero words, started from zero.
   function automatic logic [31:0] header_crc_change(logic [31:0] change);
@@ -215,6 +237,8 @@ module link_source #(
           copy_packet(path, damaged_row, 1);
         if (repeated_row >= 0)
           copy_packet(path, repeated_row, 0);
+        if (early_row >= 0)
+          lead_with_packet(path, early_row, 64);
       end
     end else if (arrange) begin
       arrange_sends($sformatf("%s/link%0d.mem", case_dir, INDEX));
