@@ -96,6 +96,6 @@ failed on data-net slew.
 ``joint_inputs.rst`` reads the seam parity paths under the router's joint-input timing and
 gives them room in the partition's flow. ``release_1_0.rst`` records release 1.0, built and
 signed off from a clean clone (runs p9, t6, p10 and t7), and the runs r1 to r4 from clean
-clones that led to it. ``frame_alignment.rst`` gives the top bench's runs of a lost frame,
-of frame-number steps and of packets taken before the first ``frame_sync``, and how the
-current RTL fails them.
+clones that led to it. ``frame_alignment.rst`` gives the top bench's run of lost frames,
+frame-number steps and headers taken around the first ``frame_sync`` pulse, which the RTL
+fails before its mend and passes after it.

@@ -1,109 +1,114 @@
-Lost frames and packets before the first frame_sync
-===================================================
+Frame alignment
+===============
 
-The interface specification now decides row 0 of every frame for the eight chips together,
-stepping by the smallest of their steps (section Row handling), and uses a packet only when
-its header is taken at the top's port after the edge that samples the first ``frame_sync``
-pulse (section Link input). The reference model follows both rules. Its unit tests of the
-module step and of the boundary fail on the earlier model, and every case that it wrote
-before is unchanged. Fourteen top-level runs were added for the two rules, and the RTL of
-commit ac9faac, which predates them and is unchanged since, fails eleven of them.
+The interface specification decides row 0 of every frame for the eight chips together, by the
+smallest of their frame steps (section Row handling), and uses a packet only when its header is
+taken at the top's port after the edge that samples the first ``frame_sync`` pulse (section Link
+input). The RTL of commit ac9faac predates both rules. A chip that lost a whole frame took the
+next frame's number on its own, so the module joined that chip's rows with another exposure of
+the others, and the run flag reached every partition with equal latency while the link words
+came through one to three register stages, so the boundary moved with each link's stages.
+Commit 0b325a2 mends both. Every partition reports whether its oldest packet is of the expected
+frame, the top fills when any does and otherwise has every partition skip one frame number, and
+the top's link pipeline carries the run tag beside each word from the port. Commit 8b289b2
+merges it.
+
+The top bench checks both rules in one run, ``frame_alignment``, whose five segments each start
+from reset (Testbenches, section Top-level runs). It replaces fourteen runs, so the top bench
+has twelve, the design check's limit. Its case takes 4.4 MB in git, where the two cases before
+it took 12.2 MB.
 
 What was run
 ------------
 
-The runs are those of the top bench at commit c850653, in the simulator (``make bench-top``)
-and in Verilator (``signoff run signoff/gharial_mas.toml --only design,bench``). Both gave the
-same verdicts and the same first errors. ``make bench-part`` and ``make unit`` pass, and so do
-the eleven earlier top runs.
+Both sides ran the bench and cases of commit 8db021f in Verilator, the whole run and each
+segment alone (``+segment=N``), also with ``+error_limit=1000000``. Before is a copy of that tree
+with ``rtl/`` taken from commit ac9faac, and after is that commit itself, whose RTL is that of
+commit 0b325a2.
 
-=========================  ======  ==========================================================
-run                        result  first error, and the run without the error limit
-=========================  ======  ==========================================================
-``lost_frame +link=0``     fail    strm0 beat 21515, frame 1 row 0, pixel 0 (A0). 25,434 beat
-                                   errors over frames 1 and 2, then no frame 3
-``lost_frame +link=1``     fail    strm0 beat 21515, pixel 1 (A1). 25,720, no frame 3
-``lost_frame +link=2``     fail    strm0 beat 21516, pixel 3 (A2). 25,730, no frame 3
-``lost_frame +link=3``     fail    strm0 beat 21518, pixel 6 (A3). 25,595, no frame 3
-``lost_frame +link=4``     fail    strm1 beat 21190, pixel 0 (B0). 25,386, no frame 3
-``lost_frame +link=5``     fail    strm1 beat 21190, pixel 1 (B1). 25,707, no frame 3
-``lost_frame +link=6``     fail    strm1 beat 21191, pixel 3 (B2). 25,728, no frame 3
-``lost_frame +link=7``     fail    strm1 beat 21193, pixel 6 (B3). 25,596, no frame 3
-``frame_gap``              pass
-``mixed_step +link=4``     fail    strm1 beat 21190, frame 1 row 0, pixel 0 (B0). 12,738 beat
-                                   errors in frame 1, then no frame 2
-``presync +before=1``      fail    strm1 beat 0, frame 0 row 0, pixel 0 (B0). 25,416 beat
-                                   errors, partition 4 counts 63 missing rows
-``presync +before=2``      pass
-``presync +before=3``      pass
-``presync +before=0``      fail    strm1 beat 0, pixel 0. 42,900 beat errors, partitions 4, 5
-                                   and 6 count 63 missing rows
-=========================  ======  ==========================================================
+===================================  ==================================  ====================
+segment                              ac9faac                             8db021f
+===================================  ==================================  ====================
+0, header at n - 3                   pass                                pass
+1, header at n - 2                   pass                                pass
+2, header at n - 1                   fail, link 4 uses the packet        pass
+3, header at n                       fail, links 4, 5 and 6 use it       pass
+4, header at n + 1, then the stream  fail from frame 1, stops after 9    pass
+whole run                            fail, 20 errors in segment 2        pass, 507,408 cycles
+===================================  ==================================  ====================
 
-A lost frame
-------------
+Segments 0 to 3 send frames 0x2000 and 0x2001 after the header, and segment 4 has eleven
+frames: the first from the header, eight that each lack one link, the mixed step and one after
+a number that every chip skips.
 
-Where link k leaves out frame 0xFFFF, the block takes chip k's frame 0x0000 for the module's
-second frame, beside the other chips' 0xFFFF. The expected beat has chip k's pixels as zeros,
-and the pixels received are those of chip k in the case's frame 0x0000::
+Before the mend
+---------------
 
-   play 0 of tests/cases/frame_steps: links 0 to 7 leave out frames 02 00 00 00 00 00 00 00, 4 frames out
-   ERROR at 19578.550 ns: strm0 beat 21515 (frame 1 row 0 beat 0, first wrong bit in pixel 0 (slot 0) plane 0):
-     expected tuser 1 tlast 0 tdata 00a4013201cf00000000000000000000, got tuser 1 tlast 0 tdata 00a4013201cf0632004200b3014901f7
-   stopping after 20 errors
-   BENCH FAIL: 20 errors
+With the header one edge before the pulse, the block uses the packet on link 4, which has three
+register stages, and with the header at the pulse's edge on links 4, 5 and 6. The row 63 packet
+of frame 0x1FFF then starts that chip's first frame, so its rows 0 to 62 come out as zeros::
 
-With ``+error_limit=1000000`` the third frame joins chip k's 0x0001 with the others' 0x0000,
-and the block then waits at row 0 with every other link still holding frame 0x0001::
+   ERROR at 800.310 ns: strm1 beat 0 (frame 0 (segment 2, first headers at edge n - 1, frame 0:
+     first frame, the header before it dropped) row 0 beat 0, first wrong bit in pixel 0 (slot 0,
+     link 4) plane 0): expected tuser 1 tlast 0 tdata 00100018002500130002000300060009, got tuser
+     1 tlast 0 tdata 00100018002500000000000000000000
 
-   ERROR at 131634.530 ns: watchdog: no transfer on any port for 100000 cycles (strm0 64545 beats, strm1 63570 beats,
-     link words taken 46464/46464 46950/61952 46950/61952 46950/61952 46954/61952 46952/61952 46952/61952 46950/61952)
+   ERROR at 799.570 ns: strm1 beat 0 (frame 0 (segment 3, first headers at edge n, frame 0: first
+     frame, the header before it dropped) row 0 beat 0, first wrong bit in pixel 0 (slot 0, link 4)
+     plane 0): expected tuser 1 tlast 0 tdata 00100018002500130002000300060009, got tuser 1 tlast 0
+     tdata 00000000000000000000000000000000
 
-``mixed_step`` fails in the same way: B0, which skips 0xFFFF and 0x0000, brings 0x0001 to the
-module's second frame, and the block stops after two frames. ``frame_gap``, where every chip
-skips 0xFFFF, passes, since each chip then steps alike.
+Without the error limit these segments end with 25,066 and 42,899 errors, the links that used
+the packet still hold words after the last expected beat, and ``ERR_ROW`` of their partitions
+reads 63 missing rows. In segment 4 the header after the pulse starts the first frame as it must, and the first
+lost frame then brings link 0's next frame into the module's second::
 
-Packets before the first frame_sync
------------------------------------
+   ERROR at 19451.270 ns: strm0 beat 21515 (frame 1 (segment 4, first headers at edge n + 1,
+     frame 1: lost frame, 64 rows missing on link 0) row 0 beat 0, first wrong bit in pixel 0
+     (slot 0, link 0) plane 0): expected tuser 1 tlast 0 tdata 000d001a002a00000000000000000000,
+     got tuser 1 tlast 0 tdata 000d001a002a009900070010001f002d
 
-The bench starts all eight links in one cycle, so that every first header is offered to a ready
-port and taken at edge n - D, and raises ``frame_sync`` for the cycle that ends with edge n. A
-monitor at the ports finds both edges and the header word, and the run fails if they are not
-where the run puts them. With D = 1 the block uses the packet on link 4 (B0), which has three
-register stages. With D = 0 it uses it on links 4, 5 and 6, the links with more than one
-stage. The row 63 packet of frame 0x1FFF then starts that chip's first frame, so its rows 0
-to 62 come out as zeros and count as missing::
+Frames 1 to 8 are then wrong on ``strm0``, and frames 5 to 8 on ``strm1`` as well. After nine of
+the eleven frames the block waits at row 0 and no port moves again::
 
-   every link's first header taken at edge n - 1, where edge n samples frame_sync
-   ERROR at 798.830 ns: strm1 beat 0 (frame 0 row 0 beat 0, first wrong bit in pixel 0 (slot 0) plane 0):
-     expected tuser 1 tlast 0 tdata 00b10148020305d8003c00a2013101e0, got tuser 1 tlast 0 tdata 00b10148020300000000000000000000
+   ERROR at 245677.410 ns: watchdog: no transfer on any port for 100000 cycles (segment 4, first
+     headers at edge n + 1: strm0 193635 beats, strm1 190710 beats, link words taken
+     124632/139634 124632/139634 124632/139634 124632/139634 124146/124146 124634/139634
+     124634/139634 124632/139634)
 
-   every link's first header taken at edge n - 0, where edge n samples frame_sync
-   ERROR at 798.090 ns: strm1 beat 0 (frame 0 row 0 beat 0, first wrong bit in pixel 0 (slot 0) plane 0):
-     expected tuser 1 tlast 0 tdata 00b10148020305d8003c00a2013101e0, got tuser 1 tlast 0 tdata 00000000000000000000000000000000
+After the mend
+--------------
 
-Without the error limit, the run with D = 0 ends with::
+``frame_alignment`` passes in Verilator and in the simulator, and so do the eleven other top
+runs (``make bench-top``), the eight partition runs (``make bench-part``), the six unit benches
+(``make unit``) and the model's 76 tests. ``part_identity`` now also sends a packet with
+``lock_run_i`` low first, which the merged RTL drops without counting, and which a copy of the RTL
+whose receiver ignores the tag uses. The sign-off command's design, bench, coverage and mutant
+checks give::
 
-   ERROR at 40332.590 ns: links 01110000 still hold words after the last expected beat
-   ERROR at 46619.778 ns: read of 1184 from regs.mem: 0000003f, expected 00000000 (mask ffffffff)
-   ERROR at 47885.178 ns: read of 1584 from regs.mem: 0000003f, expected 00000000 (mask ffffffff)
-   ERROR at 49150.578 ns: read of 1984 from regs.mem: 0000003f, expected 00000000 (mask ffffffff)
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  coverage     3 of 3 items passed, 145 s
+   PASS  bench        15 of 15 items passed, 186 s
+   PASS  mutants      2 of 2 items passed, 1006 s
+   SIGNOFF PARTIAL gharial_mas (not signed off): 4 passed; not run: lock, gatesim, ...
 
-The runs with D = 2 and D = 3 pass on this RTL and hold the boundary from then on.
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        11 of 11 items passed, 36 s
+   PASS  coverage     3 of 3 items passed, 37 s
+   PASS  mutants      2 of 2 items passed, 199 s
+   SIGNOFF PARTIAL gharial_part (not signed off): 4 passed; not run: lock, gatesim, ...
 
-Open items and limits
----------------------
+The top's mutants are caught 30 of 30 and 18 of 20 in control logic, the partition's 29 of 30
+and 17 of 20. The top's two survivors (``compute`` inverted for ``east_pair_q`` in B0's window,
+and the write buffer of A3's receiver loaded in every cycle) and the partition's four are the
+equivalent mutants that the testbench README lists (section Surviving mutants), at lines that
+the mend moved. The twelve top runs took 35.9 s together in that bench check, 12.3 s of them in
+``frame_alignment``.
 
-The eleven failing runs are listed in ``tb/pending`` until the RTL follows the two rules. While
-they fail, the sign-off command neither measures coverage nor draws mutants for the top, and
-its design check counts 25 bench runs against its limit of 12. With those items listed too,
-it reads them as open::
+Not checked
+-----------
 
-   OPEN  design       13 of 14 items passed, 7 s
-           fail bench/runs: 25 runs (at most 12) [open: 25 runs against at most 12, ...]
-   OPEN  bench        17 of 28 items passed, 59 s
-   OPEN  coverage     1 of 2 items passed, 155 s
-   OPEN  mutants      0 of 1 items passed, 180 s
-
-The gate-level runs were not made, and no run takes a header at edge n + 1, the first edge at
-which the specification uses it.
+The gate-level runs were not made. No partition run raises ``lock_skip_i``, since no partition
+case has a frame that every chip skips, so the partition's skip path is covered only by
+``frame_alignment`` at the top. On the RTL of commit ac9faac the stream of segment 4 leaves step
+at link 0's loss, so the later losses are not seen there on their own.

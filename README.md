@@ -143,9 +143,9 @@ check passing, and the project's own checks passed; `make handoff-g145` wrote th
 hand-off (`runs/release_1_1.rst`). Every figure below comes from that run. In a fresh
 clone of commit d4e0b59, `make signoff` still ended `PASS signoff` for release 1.0 with its
 four routed DEFs equal to the release manifest's. CI passed on commit c066198 in 23 min
-34 s from a fresh clone with an empty HOME. `tb/pending` now lists the eleven top bench
-runs that the RTL fails under the interface specification's rules for row 0 and for the link
-boundary, and the sign-off items that they hold up (`runs/frame_alignment.rst`).
+34 s from a fresh clone with an empty HOME. `tb/pending` is empty: the top bench's run of
+the interface specification's rules for row 0 and for the link boundary passes on the mended
+RTL (`runs/frame_alignment.rst`).
 
 | target, 1.45 GHz grade | limit | `gharial_part_g145` (g15) | `gharial_mas_g145` (g17) |
 |---|---|---|---|
