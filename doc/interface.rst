@@ -532,13 +532,29 @@ while frozen. The links keep receiving.
 Releases
 --------
 
-Releases 1.0 and 1.1 share one function. Release 1.2 differs from them in two points only:
+Releases 1.0, 1.1 and 1.3 share one function, as this specification gives it. Release 1.2
+differs from them in two points only:
 
 ===================================  =========================  ===========================
-point                                releases 1.0 and 1.1       release 1.2
+point                                releases 1.0, 1.1, 1.3     release 1.2
 ===================================  =========================  ===========================
 ``ID``                               0x47A5_0001                0x47A5_0002
 a count that meets a clear of its    the clear wins and the     the count is kept and the
 counter (the seven error counters    counter is 0               counter restarts at 1, also
 of each partition and STALL)                                    from 65535
 ===================================  =========================  ===========================
+
+The layouts of releases 1.1, 1.2 and 1.3 were built before the row-0 decision and the link
+boundary took their present form, and differ from this specification in both:
+
+===================================  ======================================================
+point                                layouts of releases 1.1, 1.2 and 1.3
+===================================  ======================================================
+row 0 of a later frame (Row          each chip takes the frame of its own oldest packet
+handling)                            that is not late, so a chip that loses a whole frame
+                                     stays one frame off the others until the next reset
+packets before the first             a header is used on link k when taken at the top's
+``frame_sync`` (Link input)          port at edge n + 2 - S or later, where the pulse is
+                                     sampled at edge n and S is the link's register
+                                     stages (section Counter timing)
+===================================  ======================================================

@@ -101,11 +101,11 @@ handoff-r12: eco1-r12
 	  HANDOFF_SIGNOFF_TOP=$(R12_BUILD)/signoff/gharial_mas_eco1/report.json \
 	  $(foreach level,gharial_part gharial_mas,$(R12_BUILD)/handoff/r12/$(level)/manifest.txt)
 
-# CI: the patched copy, the lock and design checks of the four configurations,
-# and the patched unit benches
+# the patched copy, the lock and design checks of the four configurations, and the
+# patched unit benches; release 1.2's layouts predate the frame-alignment mend, so
+# CI leaves this out
 r12_configs := gharial_part_g145_spares gharial_mas_g145_spares gharial_part_g145_eco1 gharial_mas_g145_eco1
 
-ci: ci-r12
 ci-r12:
 	$(r12_make) eco1-src
 	@failed=""; \
