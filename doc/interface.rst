@@ -188,7 +188,8 @@ After reset no packet is used until the first ``frame_sync`` pulse that the bloc
 (section Frame sync), while ``tready`` behaves as usual. A packet is used only when its header
 is taken at a clock edge after the edge at which that pulse is sampled high. A packet whose
 header is taken at that edge or before is accepted and dropped whole, without counting,
-alike on every link, so that all chips start on the same exposure.
+alike on every link, so that all chips start on the same exposure. Its later words, faults
+included, are dropped with it and count nothing.
 
 Row handling
 ------------
@@ -215,14 +216,17 @@ no good packet, r = 0                             the block waits (frames may ha
 ================================================  ===========================================
 
 Row 0 of every frame, the first included, is decided for the eight chips together, once
-every chip holds a good packet for it. For the first frame that is any packet. For a later
-frame, a chip whose frame was f expects frame f + 1, and drops late packets as above until
-its oldest good packet (g, s) is of that frame or newer. The chip's step is then
-(g - f - 1) mod 65536, 0 for the expected frame. Every chip then expects frame f + 1 plus the
-smallest of the eight steps, for which the table applies from row 0 on. Where every
-chip steps alike (frames with gaps), the module steps with them. A chip that has lost whole
-frames while the others have not processes the frames that it lacks as zeros, each row
-counted as missing, and keeps its newer packets for the frame that they belong to.
+every chip holds a good packet for it. For the first frame that is any packet, and a first
+packet of row r > 0 makes that chip's rows 0 to r - 1 missing. For a later frame, a chip
+whose frame was f expects frame f + 1, and drops late packets as above until its oldest
+good packet (g, s) is of that frame or newer. The chip's step is then (g - f - 1) mod 65536,
+0 for the expected frame. Every chip then expects frame f + 1 plus the smallest of the eight
+steps, for which the table applies from row 0 on. Where every chip steps alike (frames with
+gaps), the module steps with them. A chip that has lost whole frames while the others have
+not processes the frames that it lacks as zeros, each row counted as missing, and keeps its
+newer packets for the frame that they belong to. The block steps over frame numbers one at
+a time, a few cycles each (partition interface, section Lockstep), so a large step lengthens
+the wait at row 0.
 
 The block waits at row 0 without freezing, so ``STALL`` does not count that wait. A row that
 was given as zeros after a timeout and arrives later is late. A damaged or lost row
@@ -483,8 +487,8 @@ Frame sync
 ----------
 
 ``frame_sync`` is a one-cycle pulse on ``clk``. A pulse in the first six ``clk`` cycles with
-``rst_n`` high after a reset is ignored. The first pulse taken after reset releases the links
-(see Link input), and every pulse taken is counted in FRAME_SYNC.
+``rst_n`` high after a reset is ignored. The first pulse taken after reset sets the edge from
+which link packets are used (see Link input), and every pulse taken is counted in FRAME_SYNC.
 
 Clocks and resets
 -----------------
