@@ -186,3 +186,38 @@ specification and the plan. Run names are those of ``runs/low_power.rst``.
     network's share, the freeze gates' shut cycles, registers
     counted with and without lockup latches).
 ==  ===========================================================  ========  ==================================================================  ======================================================
+
+Frame alignment at the link input
+---------------------------------
+
+The module-wide row-0 decision and the run tag on the link words were reviewed by a reviewer
+who had only the requirements, the plan, the specification and the partition interface.
+
+==  ===========================================================  ========  ==================================================================  ======================================================
+#   failing case                                                 severity  fix or reason for none                                              covered by
+==  ===========================================================  ========  ==================================================================  ======================================================
+41  A freeze in the three edges after a skip would let the       high      They run on ``clk``, which the freeze does not stop, so the stale   the RTL of ``part_ctrl`` (read); no bench run places a
+    stale skip act again and discard a frame that every chip               decisions fall in the three ignored edges whatever the freeze       freeze inside the three edges
+    sent, if the input registers and the count stopped with the            does. The partition interface now says so.
+    freeze.
+42  The run tag is one cycle from the frame-sync register to     medium    Timed as a path inside the top. On the rebuilt top the router's     sign-off slack of the top (run t8)
+    the first stage of all eight link pipelines, at the south              timer gives the worst of the sixteen tag registers +60.8 ps at SS
+    and west edges, with no budget.                                        (``u_lockstep.sync_seen`` to link 0's first stage), and sign-off's
+                                                                           slack check passes.
+43  A cut at one port edge does not start every chip on the      medium    None in the RTL, which keeps to the specified cut. The integration  the integration notes' text; frame_alignment checks
+    same exposure when the links are skewed: a row 63 header               notes now ask for the pulse between every link's last packet of     the cut on every link alike
+    taken at the sampling edge on one link and one edge later              one exposure and any link's first header of the next.
+    on another starts those chips one frame apart, for good.
+44  The throughput statement did not allow for a frame that      medium    The specification states the 26,000 cycles for frames of            workload (25,714 cycles a frame)
+    needs a skip, which can miss the fill inside the gap pass              consecutive numbers, and that a frame decided late takes a
+    and then takes a separate fill pass, over 26,000 cycles.               separate fill pass, at least five cycles a skip.
+45  There is no timeout and no step limit at row 0: a chip that  medium    None: a recovery would be a new feature. The specification states   the specification's text
+    stops sending, or whose numbers restart, holds the module              the behaviour.
+    at row 0 until a reset.
+46  The documents did not say which releases carry the change.   medium    The specification's section Releases and the README give the        the specification's and the README's text
+                                                                           layouts of 1.1, 1.2 and 1.3 as built before it.
+47  ``lock_skip_i`` had no budget, and the lockstep hold row     low       ``lock_skip_i`` takes ``lock_fill_i``'s budget, and the             sign-off constrained and slack checks of the partition
+    was out of date.                                                       constraints give both the same input delays.                        (run p11)
+48  The count of a missing row 0 had no cycle when               low       Counted from the first cycle of the wait in which ``lock_fill_i``   the specification's text
+    ``lock_fill_i`` was already high as the wait began.                    is high.
+==  ===========================================================  ========  ==================================================================  ======================================================

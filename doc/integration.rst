@@ -135,7 +135,7 @@ near the southwest corner. Each stream leaves in the order ``tlast``, ``tready``
 ``tuser``, ``tvalid`` and then ``tdata`` from bit 127 down to bit 0, west to east on the
 notch floor and south to north on its west side.
 
-Pins of the partition (``gharial_part``, 566 signal pins, in R0):
+Pins of the partition (``gharial_part``, 568 signal pins, in R0):
 
 ===============  =====  ====  =====  =========  ==================
 interface        edge   pins  layer  pitch, um  span, um
@@ -144,7 +144,7 @@ interface        edge   pins  layer  pitch, um  span, um
 ``seam_last_``   east   128   M4     0.096      46.092 to 67.308
 ``seam_first_``  west   128   M4     0.096      52.908 to 77.100
 ``pix_``         south  28    M5     0.096      54.156 to 58.284
-``lock_``        south  5     M5     0.288      32.076 to 41.484
+``lock_``        south  7     M5     0.096      32.076 to 41.484
 ``cfg_``         south  75    M5     0.096      89.964 to 107.244
 ``strap_``       south  2     M5     8.832      23.148 to 31.980
 ``link_``        south  36    M5     0.096      28.044 to 37.836
@@ -216,7 +216,11 @@ reset           minimum length                     clears
 The lengths count cycles of a running ``clk``. Readies and valids at the ports fall as soon
 as their reset falls. After ``rst_n`` rises, the links and the AXI4-Lite slave start to
 accept transfers a few cycles later, once every partition has left reset. Issue one
-``frame_sync`` pulse to start processing.
+``frame_sync`` pulse to start processing: a packet is used when its header is taken after
+the edge at which the pulse is sampled, on every link alike. Each chip takes the number of its
+own first packet used, so issue the pulse after every link's last packet of one exposure has
+been taken and before any link's first header of the next: a pulse while some links are still
+inside a frame starts those chips one exposure apart, for good.
 
 Power
 -----

@@ -225,8 +225,9 @@ steps, for which the table applies from row 0 on. Where every chip steps alike (
 gaps), the module steps with them. A chip that has lost whole frames while the others have
 not processes the frames that it lacks as zeros, each row counted as missing, and keeps its
 newer packets for the frame that they belong to. The block steps over frame numbers one at
-a time, a few cycles each (partition interface, section Lockstep), so a large step lengthens
-the wait at row 0.
+a time, at least five cycles each (partition interface, section Lockstep), so a large step
+lengthens the wait at row 0. A chip that sends no packet, or only packets older than its
+expected frame, holds the module at row 0 until it sends one or a reset.
 
 The block waits at row 0 without freezing, so ``STALL`` does not count that wait. A row that
 was given as zeros after a timeout and arrives later is late. A damaged or lost row
@@ -308,10 +309,13 @@ with P = ceil(45 / LANES). At the chosen LANES of 15 or 16, P = 3 and the slots 
 cycles. The gap splitter's store holds the freeze for two more cycles in every pass before
 the gap pass (counted in ``STALL``), after the long slots of columns 0 and 127 (7 and 10
 pixels), so a row takes 392 cycles. A frame takes 63 such passes and the gap pass, which is
-paced by stream 0's 977 beats. With back-to-back frames and both streams always ready, a
-frame takes at most 26,000 cycles between start-of-frame beats (51,900 frames/s at 1.35 GHz).
+paced by stream 0's 977 beats. With back-to-back frames of consecutive numbers and both
+streams always ready, a frame takes at most 26,000 cycles between start-of-frame beats
+(51,900 frames/s at 1.35 GHz).
 
-A separate fill pass takes 136 cycles and needs row 1 from its last four cycles on.
+A separate fill pass takes 136 cycles and needs row 1 from its last four cycles on. A frame
+whose row 0 is not decided by the start of the gap pass, because a packet arrives late or
+the module steps over frame numbers, takes such a pass after the gap pass.
 
 AXI4-Lite slave (``axil_``)
 ---------------------------
@@ -450,8 +454,8 @@ seam parity error      the cycle after the second advancing cycle after the one 
 missing row r or       the cycle after the 21st advancing cycle before ``pix_valid_o`` rises for
 timeout of row r,      the first pixel of row r - 1, counting the cycle at whose end it rises
 r > 0                  as the first
-missing row 0          in a wait in which ``lock_fill_i`` rises, the cycle after the second
-                       advancing cycle after the first one in which ``lock_fill_i`` is high.
+missing row 0          in a wait, the cycle after the second advancing cycle after the first
+                       cycle of the wait in which ``lock_fill_i`` is high.
                        When the gap pass fills the next frame's row 0, the cycle after the 23rd
                        advancing cycle before ``pix_valid_o`` rises for the first pixel of row
                        63, counted in the same way

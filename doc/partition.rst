@@ -142,21 +142,21 @@ ahead of it is dropped first, and the output then rises later. Once it has risen
 The top registers the AND of the eight ``lock_row0_ready_o`` with the OR of the eight
 ``lock_row0_expected_o`` and drives it to ``lock_fill_i``, and the AND with none expected to
 ``lock_skip_i``, each through a second register with equal latency. The partition registers
-both inputs once more. A skip acts at the first advancing edge at which the registered
-``lock_skip_i`` and ``lock_row0_ready_o`` are high and no skip has acted at the three edges
-before: the expected frame advances by one, and ``lock_row0_ready_o`` falls at that edge.
-The partition ignores ``lock_skip_i`` at the next three edges, since it still carries the
-decision of the readiness before the skip. It then looks at its oldest packet against the
-new expected frame. The partitions therefore skip as many times as the smallest of the
-eight chips' steps and then fill (interface specification, section Row handling). A skip
-counts nothing. A partition that takes a frame whose oldest packet is
-newer than the expected frame, or of that frame but a later row, processes row 0 as
-missing.
+both inputs once more on ``clk``, which the freeze does not stop. A skip acts at the first
+advancing edge at which the registered ``lock_skip_i`` and ``lock_row0_ready_o`` are high and
+no skip has acted at the three ``clk`` edges before: the expected frame advances by one, and
+``lock_row0_ready_o`` falls at that edge. For those three edges, frozen or not, the registered
+``lock_skip_i`` still carries the decision on the readiness before the skip, so it is
+ignored. The partition then looks at its oldest packet against the new expected frame. The
+partitions therefore skip as many times as the smallest of the eight chips' steps and then
+fill (interface specification, section Row handling), at least five cycles a skip. A skip
+counts nothing. A partition that takes a frame whose oldest packet is newer than the
+expected frame, or of that frame but a later row, processes row 0 as missing.
 
 ``lock_run_i`` is sampled with every word that ``link_tready`` takes. The top's link pipeline
 carries it beside each word from the port, high when the word was taken at the top's port
-after the edge at which ``frame_sync`` was first sampled high. A header whose tag is low
-starts no packet: the packet is dropped whole, without counting.
+after the edge at which the first ``frame_sync`` pulse that the top takes was sampled. A
+header whose tag is low starts no packet: the packet is dropped whole, without counting.
 
 Row wait
 --------

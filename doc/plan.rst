@@ -117,9 +117,10 @@ Top
 unit              function
 ================  ===================================================================
 link_pipe         register slices for each link near the south and west edges, with one
-                  more stage for the links of inner partitions
+                  more stage for the links of inner partitions (B1, B2) and two more for
+                  B0's, which runs past A0; each slice carries the run tag beside the word
 seam_route        the ten seam connections, one frozen register each way, placed midway
-lockstep          stall OR and freeze broadcast, fill choice, frame sync and run flag
+lockstep          stall OR and freeze broadcast, fill and skip choice, frame sync and run flag
 gap_split         a store of four slots of the chips' pixels, written with the freeze and
                   read freely, and the virtual pixels of the gap pixels, in x for every
                   row and in y in the gap pass, in slot order; it asks for a stall when
@@ -515,6 +516,7 @@ config inputs          400 ps     267           372 ps        287           318 
 ``cfg_rdata_o``        460 ps     452           428 ps        418           262 ps
 =====================  =========  ============  ============  ============  ==============
 
+``lock_skip_i``, added with the module-wide row-0 decision, takes ``lock_fill_i``'s budget.
 ``lock_run_i`` took the freeze input's budget in these runs. It now leaves the link
 pipeline's last register with the link word that it tags, and takes the link inputs' budget.
 The budgets keep 1.0's share of the cycle (0.931 of 1.0's figure) except on the lockstep
