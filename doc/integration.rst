@@ -233,11 +233,11 @@ ideal:
 ========  ================  ==========================  ===============  ===============  ===
 stepping  level             power (mW)                  drop, VDD        drop, VSS        run
 ========  ================  ==========================  ===============  ===============  ===
-A         ``gharial_part``  59.9                        2.82 mV (0.40%)  2.75 mV (0.39%)  p9
-A         ``gharial_mas``   529.5, 479.6 of it in the   7.93 mV (1.13%)  7.59 mV (1.08%)  t6
+A         ``gharial_part``  60.2                        2.82 mV (0.40%)  2.75 mV (0.39%)  p11
+A         ``gharial_mas``   534.2, 481.8 of it in the   7.97 mV (1.14%)  7.63 mV (1.09%)  t8
                             eight partitions
-B         ``gharial_part``  60.0                        2.82 mV (0.40%)  2.75 mV (0.39%)  p10
-B         ``gharial_mas``   529.7                       7.94 mV (1.13%)  7.59 mV (1.08%)  t7
+B         ``gharial_part``  60.2                        2.82 mV (0.40%)  2.75 mV (0.39%)  p12
+B         ``gharial_mas``   534.4                       7.97 mV (1.14%)  7.63 mV (1.09%)  t9
 ========  ================  ==========================  ===============  ===============  ===
 
 These figures are estimates, because the SRAMs have no power model beyond their typical
@@ -311,9 +311,9 @@ Liberty timing              1.0's layouts                   the grade's layouts:
                                                             arcs, checks and clock
                                                             latencies
 netlists, DEF, SPEF, GDS    1.0's layouts                   the grade's layouts
-power at the workload, TT   59.9 mW, 529.5 mW (runs p9,     64.7 mW, 574.5 mW (runs g15,
-(partition, block)          t6)                             g17)
-static drop on VDD          0.40%, 1.13%                    0.42%, 1.22%
+power at the workload, TT   60.2 mW, 534.2 mW (runs p11,    64.7 mW, 574.5 mW (runs g15,
+(partition, block)          t8)                             g17)
+static drop on VDD          0.40%, 1.14%                    0.42%, 1.22%
 ==========================  ==============================  ==============================
 
 The block's port budgets are the same absolute figures as 1.0's, which the grade's clock

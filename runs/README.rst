@@ -31,6 +31,13 @@ p9     gharial_part  sign-off     +8.2       0.0         +14.8     15        0  
 t6     gharial_mas   sign-off     +16.9      0.0         +9.8      3,548     0    114,979     ``release_1_0.rst``
 p10    gharial_part  B0 sign-off  +7.0       0.0         +11.9     n/a       0    8,120       ``release_1_0.rst``
 t7     gharial_mas   B0 sign-off  +14.4      0.0         +16.8     n/a       0    115,157     ``release_1_0.rst``
+m1     both          own checks   +3.0       0.0         +10.3     3,250     0    n/a         ``mended_rebuild.rst``
+m2     both          own checks   +0.4       0.0         +12.9     1,769     0    n/a         ``mended_rebuild.rst``
+m3     both          own checks   +7.2       0.0         +11.5     1,683     0    n/a         ``mended_rebuild.rst``
+p11    gharial_part  sign-off     +8.8       0.0         +13.9     n/a       0    8,084       ``mended_rebuild.rst``
+t8     gharial_mas   sign-off     +19.4      0.0         +10.7     1,683     0    115,041     ``mended_rebuild.rst``
+p12    gharial_part  B0 sign-off  +8.3       0.0         +8.9      n/a       0    8,106       ``mended_rebuild.rst``
+t9     gharial_mas   B0 sign-off  +11.1      0.0         +10.9     n/a       0    115,222     ``mended_rebuild.rst``
 g1     gharial_part  routing      -7.6       n/a         +11.7     n/a       n/a  8,575       ``g145_closure.rst``
 g2     gharial_part  routing      0.0        0.0         +11.6     n/a       n/a  n/a         ``g145_closure.rst``
 g3     gharial_part  sign-off     +7.8       0.0         +11.3     n/a       0    8,543       ``g145_closure.rst``
@@ -96,6 +103,8 @@ failed on data-net slew.
 ``joint_inputs.rst`` reads the seam parity paths under the router's joint-input timing and
 gives them room in the partition's flow. ``release_1_0.rst`` records release 1.0, built and
 signed off from a clean clone (runs p9, t6, p10 and t7), and the runs r1 to r4 from clean
-clones that led to it. ``frame_alignment.rst`` gives the top bench's run of lost frames,
+clones that led to it. ``mended_rebuild.rst`` records release 1.0 rebuilt from the mended RTL: the trial layouts m1
+to m3 (slack from the flow's last report, the partition's setup and the top's hold, overflow
+when the top's repairs begin) and the release run (runs p11, t8, p12 and t9). ``frame_alignment.rst`` gives the top bench's run of lost frames,
 frame-number steps and headers taken around the first ``frame_sync`` pulse, which the RTL
 fails before its mend and passes after it.

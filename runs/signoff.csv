@@ -1,35 +1,35 @@
 name,figure,value
 gharial_mas,bench_cycles,122112
 gharial_mas,bench_frame_cycles,25714
-gharial_mas,cell_area_um2,11020
+gharial_mas,cell_area_um2,11081.8
 gharial_mas,core_area_um2,188884
 gharial_mas,die_area_um2,190767
-gharial_mas,excepted_endpoints,15052
+gharial_mas,excepted_endpoints,15077
 gharial_mas,exceptions,7
-gharial_mas,hold_slack_ns,0.009773
+gharial_mas,hold_slack_ns,0.010713
 gharial_mas,max_delays_ns,21.4814
 gharial_mas,period_ns,0.7407
-gharial_mas,power_mw,529.458
-gharial_mas,setup_slack_ns,0.016901
-gharial_mas,synth_cells,54730
-gharial_mas,timed_endpoints,49386
-gharial_mas,wire_length_um,696592
+gharial_mas,power_mw,534.176
+gharial_mas,setup_slack_ns,0.019365
+gharial_mas,synth_cells,55447
+gharial_mas,timed_endpoints,49467
+gharial_mas,wire_length_um,696375
 gharial_mas-b0,bench_cycles,122112
 gharial_mas-b0,bench_frame_cycles,25714
-gharial_mas-b0,cell_area_um2,11197.7
+gharial_mas-b0,cell_area_um2,11262.1
 gharial_mas-b0,core_area_um2,188884
 gharial_mas-b0,die_area_um2,190767
-gharial_mas-b0,eco_changed_pct,3.67181
-gharial_mas-b0,excepted_endpoints,15052
+gharial_mas-b0,eco_changed_pct,3.69552
+gharial_mas-b0,excepted_endpoints,15077
 gharial_mas-b0,exceptions,7
-gharial_mas-b0,hold_slack_ns,0.016815
+gharial_mas-b0,hold_slack_ns,0.010877
 gharial_mas-b0,max_delays_ns,21.4814
 gharial_mas-b0,period_ns,0.7407
-gharial_mas-b0,power_mw,529.672
-gharial_mas-b0,setup_slack_ns,0.014395
-gharial_mas-b0,synth_cells,54730
-gharial_mas-b0,timed_endpoints,49386
-gharial_mas-b0,wire_length_um,699233
+gharial_mas-b0,power_mw,534.419
+gharial_mas-b0,setup_slack_ns,0.011129
+gharial_mas-b0,synth_cells,55447
+gharial_mas-b0,timed_endpoints,49467
+gharial_mas-b0,wire_length_um,699016
 gharial_mas_g145,bench_cycles,122112
 gharial_mas_g145,bench_frame_cycles,25714
 gharial_mas_g145,cell_area_um2,11673.6
@@ -95,32 +95,32 @@ gharial_mas_lp,synth_cells,45015
 gharial_mas_lp,timed_endpoints,50508
 gharial_mas_lp,wire_length_um,672334
 gharial_part,bench_cycles,67197
-gharial_part,cell_area_um2,6820.83
+gharial_part,cell_area_um2,6799.57
 gharial_part,core_area_um2,12218.6
 gharial_part,die_area_um2,12994.9
-gharial_part,excepted_endpoints,8226
+gharial_part,excepted_endpoints,8231
 gharial_part,exceptions,4
-gharial_part,hold_slack_ns,0.014785
+gharial_part,hold_slack_ns,0.01389
 gharial_part,period_ns,0.7407
-gharial_part,power_mw,59.9475
-gharial_part,setup_slack_ns,0.008213
-gharial_part,synth_cells,38810
-gharial_part,timed_endpoints,26546
-gharial_part,wire_length_um,270738
+gharial_part,power_mw,60.2244
+gharial_part,setup_slack_ns,0.008788
+gharial_part,synth_cells,38432
+gharial_part,timed_endpoints,26563
+gharial_part,wire_length_um,274074
 gharial_part-b0,bench_cycles,67197
-gharial_part-b0,cell_area_um2,6836.1
+gharial_part-b0,cell_area_um2,6822.1
 gharial_part-b0,core_area_um2,12218.6
 gharial_part-b0,die_area_um2,12994.9
-gharial_part-b0,eco_changed_pct,0.655247
-gharial_part-b0,excepted_endpoints,8226
+gharial_part-b0,eco_changed_pct,0.914105
+gharial_part-b0,excepted_endpoints,8231
 gharial_part-b0,exceptions,4
-gharial_part-b0,hold_slack_ns,0.011864
+gharial_part-b0,hold_slack_ns,0.008894
 gharial_part-b0,period_ns,0.7407
-gharial_part-b0,power_mw,59.9585
-gharial_part-b0,setup_slack_ns,0.007015
-gharial_part-b0,synth_cells,38810
-gharial_part-b0,timed_endpoints,26546
-gharial_part-b0,wire_length_um,270910
+gharial_part-b0,power_mw,60.2391
+gharial_part-b0,setup_slack_ns,0.008274
+gharial_part-b0,synth_cells,38432
+gharial_part-b0,timed_endpoints,26563
+gharial_part-b0,wire_length_um,274339
 gharial_part_g145,bench_cycles,67197
 gharial_part_g145,cell_area_um2,7309.19
 gharial_part_g145,core_area_um2,12218.6

@@ -17,68 +17,79 @@ cells and a change of function made on them in metal alone, and in release 1.3, 
 
 ## Status
 
-Release 1.0 is signed off at both levels in both steppings. From a fresh clone of commit
-88ba02f, one `make signoff` rebuilt both levels from their RTL to GDS (runs p9 and t6), ran
-the stepping-B ECO on them (runs p10 and t7), and gave SIGNOFF PASS at all four sign-off
-configurations; the project's own checks passed on both steppings, and `make handoff`
-wrote the hand-off (`runs/release_1_0.rst`). The list of open items, then
-`signoff/pending` and now `tb/pending`, was empty. Every figure below
-comes from that run, on the layouts that the release commit rebuilds byte for byte.
+Release 1.0 is rebuilt from the RTL with the frame-alignment mend: row 0 of every frame is
+decided for the eight chips together, so a chip that loses a whole frame is no longer joined
+with another exposure of the others, and every link opens at the same port edge after the
+first `frame_sync` pulse (`runs/frame_alignment.rst`). From a fresh clone of commit d409b0b
+with an empty `build/` and HOME, one `make signoff` built both levels from their RTL to GDS
+(runs p11 and t8), ran the stepping-B ECO on them (runs p12 and t9), and gave SIGNOFF PASS at
+all four sign-off configurations; `make handoff` wrote the hand-off (`runs/mended_rebuild.rst`).
+Stepping A is signed off: the project's own checks passed on it. Stepping B is not: its own
+checks passed except the flat timing of the top with its partitions, which misses setup at SS
+by up to 3.6 ps at 15 first-stage registers of the link pipelines (-15.3 ps in all), the worst
+behind two hold buffers that the stepping-B ECO put there, so `make signoff` ended `FAIL
+signoff: checks-b0`. That miss stands in `tb/pending`. Every figure below
+comes from that run. CI, which builds release 1.0's levels to routed layouts and runs the lock
+and design checks of releases 1.1 and 1.3's configurations, passed on commit addcbb3 in 28 min
+24 s from a fresh clone with an empty HOME, on a machine shared with the release run.
 
-| target, stepping A | limit | `gharial_part` (p9) | `gharial_mas` (t6) |
+| target, stepping A | limit | `gharial_part` (p11) | `gharial_mas` (t8) |
 |---|---|---|---|
-| setup at SS, 1.35 GHz, 22 ps uncertainty | >= 0 | +8.2 ps, sign-off | +16.9 ps, sign-off; flat +8.0 ps, own check |
-| hold at SS and FF, 5 ps uncertainty | >= 0 | +14.8 ps at FF, sign-off | +9.8 ps at FF, sign-off; flat +11.5 ps, own check |
-| transition on data nets | 160 ps | 132.0 ps, sign-off | 133.5 ps, sign-off |
-| transition on clock nets, every tree pin, SS | 60 ps | 48.9 ps, own check | 49.8 ps (flat), own check |
-| skew within a partition | 60 ps | 39.6 ps sign-off, 44.2 ps own check at SS | |
-| skew across the hierarchy | 120 ps | | 103.6 ps sign-off, 106.3 ps own check at SS |
-| SLVT share of cells | 25% | 2.4% | 1.3% |
-| hold buffers, share of cell area | 7% | 0.91% | 3.54% |
-| static IR drop, each level's share | 1.5% | 0.40%, sign-off | 1.13%, sign-off |
+| setup at SS, 1.35 GHz, 22 ps uncertainty | >= 0 | +8.8 ps, sign-off | +19.4 ps, sign-off; flat +6.0 ps, own check |
+| hold at SS and FF, 5 ps uncertainty | >= 0 | +13.9 ps at FF, sign-off | +10.7 ps at FF, sign-off; flat +15.1 ps, own check |
+| transition on data nets | 160 ps | 133.6 ps, sign-off | 139.1 ps, sign-off |
+| transition on clock nets, every tree pin, SS | 60 ps | 49.1 ps, own check | 51.5 ps (flat), own check |
+| skew within a partition, every clock sink | 60 ps | 53.2 ps own check at SS with the SRAM clock pins, 18.7 ps over the registers; 19.5 ps sign-off (registers) | |
+| skew across the hierarchy, every clock sink | 120 ps | | 88.7 ps own check at SS, 85.3 ps over the registers; 77.4 ps sign-off (registers) |
+| SLVT share of cells | 25% | 2.5% | 1.3% |
+| hold buffers, share of cell area | 7% | 0.82% | 3.37% |
+| static IR drop, each level's share | 1.5% | 0.40%, sign-off | 1.14%, sign-off |
 | frame time, back-to-back frames | 26,000 cycles | | 25,714 (bench workload) |
-| cells, synthesized (setting) | 1.5 x setting | 38,810 (72,000) | 54,730 (50,000) |
+| cells, synthesized (setting) | 1.5 x setting | 38,432 (72,000) | 55,447 (50,000) |
 | die area, frozen outline | 12,995 / 190,767 um2 | 12,994.9 um2 | 190,766.6 um2 |
 | router DRC, LVS, DRC deck | 0 | 0, pass, pass | 0, pass, pass |
-| line and branch coverage | 90% | 99.4%, 97.7% | 99.7%, 98.5% |
+| line and branch coverage | 90% | 98.9%, 97.1% | 99.7%, 98.5% |
 | mutants, all and control | 85%, 70% | 96.7%, 85% | 100%, 90% |
 
-| target, stepping B | limit | `gharial_part` (p10) | `gharial_mas` (t7) |
+| target, stepping B | limit | `gharial_part` (p12) | `gharial_mas` (t9) |
 |---|---|---|---|
-| setup at SS | >= 0 | +7.0 ps, sign-off | +14.4 ps, sign-off; flat +8.0 ps, own check |
-| hold at SS and FF, 10 ps uncertainty | >= 0 | +11.9 ps at FF, sign-off | +16.8 ps at FF, sign-off; flat +11.9 ps, own check |
-| transition on data nets | 110 ps | 103.9 ps, sign-off | 97.9 ps, sign-off |
-| clock nets, skew, SLVT, IR drop | as stepping A | unchanged tree, 2.4% SLVT, 0.40% | unchanged tree, 1.3% SLVT, 1.13% |
-| added and moved instances | 4% | 199 added, 99 moved (0.66%) | 2,890 added, 39 moved (3.67%) |
-| hold buffers, share of cell area | 7% | 1.02% | 4.38% |
+| setup at SS | >= 0 | +8.3 ps, sign-off | +11.1 ps, sign-off; flat **-3.6 ps, missed**, own check |
+| hold at SS and FF, 10 ps uncertainty | >= 0 | +8.9 ps at FF, sign-off | +10.9 ps at FF, sign-off; flat +10.1 ps, own check |
+| transition on data nets | 110 ps | 101.3 ps, sign-off | 93.4 ps, sign-off |
+| clock nets, skew, SLVT, IR drop | as stepping A | unchanged tree, 2.5% SLVT, 0.40% | unchanged tree, 1.3% SLVT, 1.14% |
+| added and moved instances | 4% | 320 added, 96 moved (0.91%) | 2,922 added, 39 moved (3.70%) |
+| hold buffers, share of cell area | 7% | 1.00% | 4.24% |
 | RTL, clock tree, ports, pins, outline | unchanged | frozen check passes, netlist proved equal to the RTL | frozen check passes, netlist proved equal to the RTL |
 
 Slack figures of paths through the SRAMs rest on their typical-only views and are
 estimates. The flat figures are the project's own check of the top with its eight
 partitions, timed with each gate input taken alone as sign-off does; with the router's
-default joint-input model the flat top reads +7.5 ps at SS on the same layout
-(`runs/joint_inputs.rst`).
+default joint-input model the flat top of release 1.0's earlier layout (run t6) read +7.5 ps
+at SS (`runs/joint_inputs.rst`).
 
-RTL freeze is declared at commit b071f9e. Since then the RTL changed once in logic, at
+RTL freeze is declared at commit b071f9e. Since then the RTL changed twice in logic: at
 613bbae, after a bench run showed that a `ROW_TIMEOUT` write could withdraw a timeout
-that the freeze had already acted on (`runs/lockstep_and_gaps.rst`), and the top gained an
-assertion that the eight partitions stay in lockstep. The outlines that the freeze fixes,
-which the partition's floorplan now takes as given:
+that the freeze had already acted on (`runs/lockstep_and_gaps.rst`), and at 0b325a2, the
+frame-alignment mend, which added the partition ports `lock_row0_expected_o` and
+`lock_skip_i` (`runs/frame_alignment.rst`). The top also gained an assertion that the eight
+partitions stay in lockstep. The outlines that the freeze fixes, which the partition's
+floorplan takes as given:
 
 | level | die | core | start utilization | final utilization |
 |---|---|---|---|---|
-| `gharial_part` | 112.968 x 115.032 um (12,994.9 um2) | 110.376 x 110.7 um (12,218.6 um2) | 62.0% | 66.7% (p9) |
-| `gharial_mas` | 433.728 x 439.83 um, less the 133.056 x 135 um notch at the northeast | 431.568 x 437.67 um | | 61.1% of the core, partitions included (t6) |
+| `gharial_part` | 112.968 x 115.032 um (12,994.9 um2) | 110.376 x 110.7 um (12,218.6 um2) | 62.0% | 66.6% (p11) |
+| `gharial_mas` | 433.728 x 439.83 um, less the 133.056 x 135 um notch at the northeast | 431.568 x 437.67 um | | 61.1% of the core, partitions included (t8) |
 
 ## Release 1.0
 
-Signed off: `gharial_part` and `gharial_mas` in stepping A, and both after the stepping-B
-ECO, each with SIGNOFF PASS from the sign-off command in the release run above, with the
-project's own checks (clock-net transition and skew, SLVT and hold-buffer share,
-utilization, flat timing, scan shift through all 16 chains, four-state run) passing on
-both steppings. The run recorded its figures (`--record`), so the sign-off command's
-record check was not applicable in it; `runs/signoff.csv` holds those figures, and later
-runs are held to them.
+Signed off: `gharial_part` and `gharial_mas` in stepping A, each with SIGNOFF PASS from the
+sign-off command in the release run above and the project's own checks (clock-net
+transition and skew, SLVT and hold-buffer share, utilization, flat timing, scan shift through
+all 16 chains, four-state run) passing. After the stepping-B ECO both levels have SIGNOFF
+PASS, under stepping B's locked limits, and every own check passes but the top's flat
+timing (open points below). The run recorded its figures (`--record`), so the sign-off
+command's record check was not applicable in it; `runs/signoff.csv` holds those figures, and
+later runs are held to them.
 
 The hand-off is built by `make handoff` after `make signoff`: one folder per stepping and
 level under `build/handoff/` with the GDS, routed database and DEF, LEF, Liberty at SS, TT
@@ -87,36 +98,49 @@ scan chains, the pin table and a manifest of sizes, SHA-256 and the building com
 `doc/integration.rst` says what each file is for, and `doc/pins/` holds the pin orders,
 which sign-off compares with every rebuilt layout.
 
+The rebuilt layouts keep release 1.0's outlines, macros and their places, power grids,
+scan chains' ports and the top's pins: the top's pin table is unchanged, and the partition's
+adds `lock_row0_expected_o` and `lock_skip_i` on the south edge beside the lockstep group,
+every other pin where it was. The layouts built before the mend, at commit d4a4b30 and
+earlier, carry both faults that it removes (`doc/interface.rst`, section Releases).
+
 Open points and known weaknesses, each with the run that measured it:
 
+- Stepping B's top misses flat setup: -3.6 ps at SS at
+  `g_link[4].u_link_pipe.g_stage[0].skid_data[5]`, 15 first-stage registers of the link
+  pipelines in all (-15.3 ps), the worst behind two hold buffers that the ECO put on its path
+  from `link4_tvalid`. The ECO judges these paths by the top's own clock reference, as
+  sign-off does (+11.1 ps), while the flat check counts the input delays from the mean arrival
+  of every register of the hierarchy, about 100 ps later at SS. Stepping A's worst flat setup
+  was +6.0 ps, on a link input too. The ECO was not run again with a margin for the flat
+  reference.
 - The stepping-B ECO's last slew repair, on the extracted routes, acts only on nets over
   110 ps and takes no margin, where the correlation with sign-off derives 6% and 13%
-  (`runs/correlation.rst`). Sign-off's worst pins read 103.9 ps (p10) and 97.9 ps (t7).
-- The top's stepping-B ECO changes 3.67% of the instances (t7) against the 4% limit,
+  (`runs/correlation.rst`). Sign-off's worst pins read 101.3 ps (p12) and 93.4 ps (t9).
+- The top's stepping-B ECO changes 3.70% of the instances (t9) against the 4% limit,
   most of it hold buffers for the 14 ps margin that the correlation derived.
-- The stepping-B targets (10 ps hold uncertainty, 110 ps) are set by the stepping-B SDC.
-  The stepping-B configurations first included stepping A's limits, so the sign-off
-  command's sdc check did not itself require them; they now include stepping B's locked
-  limits. On the released stepping-B layouts, rebuilt byte for byte, `gharial_part-b0`
-  passed again under them (SIGNOFF PASS, 30 passed, p10's figures). The whole run of
-  `gharial_mas-b0` did not end in this session: two runs beside other top sign-offs were
-  stopped by the machine's memory limit, and the checks that ended under stepping B's
-  limits (slack, electrical, corners, parasitics, lvs, equiv, frozen, crossings, bench,
-  coverage, design, grid, macros, placement, size, structure, rtl, rebuilt, lock) passed
-  (`runs/low_power.rst`, section Releases 1.0 to 1.2).
 - The AXI4-Lite slave's five handshake registers take the raw resets through the port
   gating, which its bench requires. That crossing is listed in the top's sign-off
-  configuration with its reason, so the sign-off command takes it as not verified.
-- The top's global routes overflow the router's derated gcell capacity, by 3,686 tracks in
-  run t6; in run t4 that overflow lay where the middle row and column channels cross
-  (`runs/top_route.rst`). Detailed routing ends with 0 violations.
-- Top placement slack moves with small netlist changes: the row-timeout fix took the top's
-  setup slack at SS from +11.3 ps (t4) to +16.9 ps (t6) and its hold at FF from +12.4 to
-  +9.8 ps.
+  configuration with its reason, so the sign-off command takes it as not verified. The
+  shift-mode entry for both resets names the seven registers in no chain that they reach.
+- The top's global routes overflow the router's derated gcell capacity, by 1,683 tracks in
+  run t8 when its repairs begin, where the middle row and column channels cross (`runs/top_route.rst`). Release
+  1.3's channel keep-out stopped at the placement's own check on this netlist
+  (`runs/mended_rebuild.rst`). Detailed routing ends with 0 violations.
+- Top placement slack moves with small netlist changes: the frame-alignment mend took the
+  top's setup slack at SS from +16.9 ps (t6) to +19.4 ps (t8) and its hold at FF from +9.8
+  to +10.7 ps.
 - Six surviving mutants are argued equivalent in `tb/README.rst` (four in the partition,
   two at the top), each for a reason the specification gives.
 - The top's `row_timeout` run times its `ROW_TIMEOUT` writes by a cycle offset that was
   measured; a change of the pipeline's latency makes it fail with a message saying so.
+- The top bench's twelve runs take about 26 s in Verilator on an idle machine and over 40 s
+  on a loaded one, which the sign-off command notes as slowing its gate-level and mutant
+  runs.
+- The first frame of each chip is the exposure of its first packet after `frame_sync`, so
+  the pulse must fall between the chips' exposures (`doc/integration.rst`); a chip that sends
+  nothing, or only older frames, holds the module at row 0 until a reset (design review,
+  rows 43 and 45).
 - The project's own flat check times the layouts with the router's extraction, which reads
   about 10% more wire capacitance than sign-off's and no via resistance. With sign-off's
   parasitics the flat top of run t4 read +9.1 ps setup and +9.7 ps hold, against +4.2 and
@@ -143,9 +167,15 @@ check passing, and the project's own checks passed; `make handoff-g145` wrote th
 hand-off (`runs/release_1_1.rst`). Every figure below comes from that run. In a fresh
 clone of commit d4e0b59, `make signoff` still ended `PASS signoff` for release 1.0 with its
 four routed DEFs equal to the release manifest's. CI passed on commit c066198 in 23 min
-34 s from a fresh clone with an empty HOME. `tb/pending` is empty: the top bench's run of
-the interface specification's rules for row 0 and for the link boundary passes on the mended
-RTL (`runs/frame_alignment.rst`).
+34 s from a fresh clone with an empty HOME.
+
+Release 1.1 was built before the frame-alignment mend, and its layouts carry both faults
+that the mend removes: a chip that loses a whole frame stays one frame off the others until
+the next reset, and a packet whose header is taken just before the first `frame_sync` pulse
+is used on links 4 to 6 only (`doc/interface.rst`, section Releases). At the current commit
+`make signoff-g145` would build the grade from the mended RTL; that build has not been run.
+The skew rows of every clock sink were measured by the current clock check on the grade's
+layouts as commit d4a4b30 rebuilds them, whose register skew equals the release's.
 
 | target, 1.45 GHz grade | limit | `gharial_part_g145` (g15) | `gharial_mas_g145` (g17) |
 |---|---|---|---|
@@ -153,8 +183,8 @@ RTL (`runs/frame_alignment.rst`).
 | hold at SS and FF, 10 ps uncertainty | >= 0 | +11.6 ps at FF, sign-off | +11.6 ps at FF, sign-off; flat +11.6 ps, own check |
 | transition on data nets | 110 ps | 97.7 ps, sign-off | 77.3 ps, sign-off |
 | transition on clock nets, every tree pin, SS | 60 ps | 47.9 ps, own check | 47.9 ps (flat), own check |
-| skew within a partition | 60 ps | 18.0 ps sign-off, 23.0 ps own check at SS | |
-| skew across the hierarchy | 120 ps | | 56.8 ps sign-off, 52.7 ps own check at SS |
+| skew within a partition, every clock sink | 60 ps | 42.2 ps own check at SS with the SRAM clock pins, 23.0 ps over the registers; 18.0 ps sign-off (registers) | |
+| skew across the hierarchy, every clock sink | 120 ps | | 71.9 ps own check at SS, 52.7 ps over the registers; 56.8 ps sign-off (registers) |
 | SLVT share of cells | 25% | 9.6% | 5.0% |
 | hold buffers, share of cell area | 7% | 1.24% | 3.80% |
 | static IR drop, each level's share | 1.5% | 0.42%, sign-off | 1.22%, sign-off |
@@ -219,8 +249,8 @@ byte for byte, gave the same sign-off figures and ended `PASS signoff-r12`
 | hold at SS and FF, 10 ps uncertainty | >= 0 | +11.1 ps at FF | +11.1 ps at FF; flat +8.9 ps | +11.1 ps at FF | +10.8 ps at FF; flat +8.8 ps |
 | transition on data nets | 110 ps | 93.1 ps | 104.4 ps | 93.1 ps | 104.4 ps |
 | transition on clock nets, every tree pin, SS | 60 ps | 47.6 ps, own check | 54.7 ps (flat), own check | 47.6 ps | 54.7 ps |
-| skew within a partition | 60 ps | 18.7 ps sign-off, 19.9 ps own check at SS | | 18.7 ps, 19.9 ps | |
-| skew across the hierarchy | 120 ps | | 61.8 ps sign-off, 50.8 ps own check at SS | | 61.8 ps, 50.8 ps |
+| skew within a partition, every clock sink | 60 ps | 43.1 ps own check at SS with the SRAM clock pins, 19.9 ps over the registers; 18.7 ps sign-off (registers) | | 43.1 ps, 19.9 ps; 18.7 ps | |
+| skew across the hierarchy, every clock sink | 120 ps | | 74.0 ps own check at SS, 50.8 ps over the registers; 61.8 ps sign-off (registers) | | 74.0 ps, 50.8 ps; 61.8 ps |
 | SLVT share of cells | 25% | 18.6% | 4.9% | 18.6% | 4.9% |
 | hold buffers, share of cell area | 7% | 1.18% | 4.05% | 1.18% | 4.05% |
 | static IR drop, each level's share | 1.5% | 0.42% | 1.22% | 0.42% | 1.22% |
@@ -238,7 +268,14 @@ checks-r12-base`, `make checks-r12-eco`); the spare figures are `make check-spar
 The changed partition's bench runs one more run, `part_counters`, and the top's one more,
 `counters`, from the patch.
 
-Release 1.2 is signed off at its four configurations. Open points and caveats:
+Release 1.2 is signed off at its four configurations. It was built before the
+frame-alignment mend, and its layouts carry both faults that the mend removes, as 1.1's do
+(`doc/interface.rst`, section Releases). The change's scripts and patches (`eco/r12/`,
+`eco/r12.mk`, `flow/r12.mk`) stay in the tree for the release's layouts and run at commit
+d4a4b30, where `make eco1-r12` built the base and the change again for the skew rows below;
+CI no longer runs them. The skew rows
+of every clock sink were measured by the current clock check on the base and the change as
+commit d4a4b30 rebuilds them. Open points and caveats:
 
 - From a fresh clone of commit 371715d, `make signoff-r12` ended `PASS signoff-r12` in
   287 min and `make handoff-r12` wrote the hand-off. It ran with `--record`, since the
@@ -268,13 +305,9 @@ Release 1.2 is signed off at its four configurations. Open points and caveats:
   needs new state needs new base layers (review rows 27 and 29).
 - The changed registers lost 20 to 60 ps of setup slack; the least is +45.3 ps at
   `u_coef.counter[3][0]` (run e1).
-- CI passed from a fresh clone of 073379b with an empty HOME in 36 min, over its 30-minute
-  aim, on 7 of the machine's 15 cores beside 1.0's `make signoff`. Release 1.1's CI took
-  23.5 min alone.
-- CI now also runs the lock and design checks of release 1.3's two configurations
-  (`make ci-lp`). Run alone from a fresh clone of 5fb8664 with an empty HOME and an empty
-  `build/`, it passed in 37.6 min, over its 30-minute aim; most of the time goes to building
-  1.0's partition and top from the RTL to routed layouts and their stepping-B ECO.
+- CI, which ran this release's patched copy while the release was current, passed from a
+  fresh clone of 073379b with an empty HOME in 36 min, over its 30-minute aim, on 7 of the
+  machine's 15 cores beside 1.0's `make signoff`.
 
 ## Release 1.3: the low-power build
 
@@ -293,20 +326,28 @@ The plan's section Release 1.3: low-power build gives the method, and
 `runs/low_power.rst` records the runs (lp1 to lp8 for the partition, lt1 to lt7 for the
 top).
 
-Release 1.3's figures come from its release run: a fresh clone of commit d4cda38 with an
-empty `build/` and HOME built the partition from its RTL and signed it off (run lp8); the
-clone was then moved to commit a6ebcad, which differs from d4cda38 only in the top's
-placement and clock-tree scripts and settings and in the tools' README, and built and
-signed off the top (run lt7), both with `--record`, and ran the own checks. Both routed
-DEFs equal the work tree's builds byte for byte. In the release run the top's sign-off passed every check
-that ended, but its DRC deck, at four cores, could not end within the session and was
-stopped; the work tree signed off the same files (the same bytes of DEF, GDS, netlists and
-views, and the release run's partition report) at eleven cores, and its figures are the
-top's below. `make signoff-lp` has therefore not yet run as one command from one commit. `make
-handoff-lp` then wrote the hand-off of both levels in the work tree from these files, with the
-views of 1.1's folders (GDS, database, DEF, LEF with the `OVERLAP` footprint, Liberty and SPEF
-at SS, TT and FF, netlists, the SDC of both modes, scan chains, pin table and manifest);
-its pin tables are the same bytes as 1.0's.
+Release 1.3 was built before the frame-alignment mend, and its layouts carry both faults
+that the mend removes: a chip that loses a whole frame stays one frame off the others until
+the next reset, and a packet whose header is taken just before the first `frame_sync` pulse
+is used on links 4 to 6 only (`doc/interface.rst`, section Releases). Its figures come from
+its release run at commit d4a4b30: a fresh clone with an empty `build/` and HOME ran `make
+signoff-lp SIGNOFF_CORES=6` as one command, which built both levels from their RTL (runs lp8
+and lt7), ran the sign-off command on both with the record check comparing, the own checks,
+the spare check and the notch check, and ended `PASS signoff-lp` after 116 min. Its top DEF
+is the one that the hand-off's manifest lists (SHA-256 8d88584e...); `make handoff-lp` had
+written the hand-off from the same layouts, with the views of 1.1's folders (GDS, database,
+DEF, LEF with the `OVERLAP` footprint, Liberty and SPEF at SS, TT and FF, netlists, the SDC of
+both modes, scan chains, pin table and manifest), and its pin tables are the same bytes as
+1.0's. At the current commit `make signoff-lp` would build release 1.3 from the mended RTL,
+with the partition's two added lockstep ports; that build has not been run.
+
+The skew rows were measured afterwards by the current clock check, which judges every clock
+sink, on the reports of that run. Within the partition the SRAM clock pins, fed one tree level
+early (190 ps at SS), and 58 registers clocked one buffer later as late inputs of the
+partition's ports (up to 261 ps, the configuration bus's read data) spread 71.1 ps at SS, a
+miss against 60 ps; over the registers alone the spread is 54.4 ps.
+Release 1.3's settings keep those late clocks, and `make checks-lp` at the current commit
+fails on this figure.
 
 | target, release 1.3 | limit | `gharial_part_lp` (lp8) | `gharial_mas_lp` (lt7) |
 |---|---|---|---|
@@ -316,8 +357,8 @@ its pin tables are the same bytes as 1.0's.
 | hold at SS and FF, 10 ps uncertainty | >= 0 | +10.2 ps at FF | +6.7 ps at FF; flat +6.3 ps at FF |
 | transition on data nets | 110 ps | 90.5 ps | 90.2 ps |
 | transition on clock nets, every tree pin, SS | 60 ps | 50.1 ps, own check | 54.8 ps (flat), own check |
-| skew within a partition | 60 ps | 46.8 ps sign-off, 54.4 ps own check at SS | |
-| skew across the hierarchy | 120 ps | | 72.0 ps sign-off, 67.6 ps own check at SS |
+| skew within a partition, every clock sink | 60 ps | **71.1 ps, missed**, own check at SS with the SRAM clock pins; 54.4 ps over the registers; 46.8 ps sign-off (registers) | |
+| skew across the hierarchy, every clock sink | 120 ps | | 82.5 ps own check at SS, 67.6 ps over the registers; 72.0 ps sign-off (registers) |
 | SLVT share of cells | 25% | 2.3% | 1.2% |
 | hold buffers, share of cell area | 7% | 2.26% | 6.38% |
 | static IR drop, each level's share | 1.5% | 0.40% | 1.02% |
