@@ -157,6 +157,9 @@ The partition's tree feeds the clock pins of its four SRAMs from one level above
 nearest leaf, about 15 ps ahead of the registers, for the hold of the SRAM enables at FF.
 Skew is judged over every clock sink, those SRAM clock pins included: 60 ps within a
 partition and 120 ps across the hierarchy, at every corner and mode (``make checks``).
+Release 1.0's partition reads 53.2 ps so (run p11). Release 1.3's reads 71.1 ps, a miss:
+its settings clock 58 registers one buffer later as late inputs, up to 261 ps at SS, while
+the SRAM clock pins stand at 190 ps.
 
 Resets
 ~~~~~~
