@@ -128,6 +128,10 @@ Against release 1.0's earlier run (p9, t6, p10, t7), setup moved from +8.2, +16.
 +14.4 ps, hold from +14.8, +9.8, +11.9 and +16.8 ps, and the top's stepping-B ECO from
 3.67% to 3.70% of the instances.
 
+``make handoff`` then wrote the four folders, 17 files each and 2.7 GB in all, with their
+manifests; the routed DEFs' SHA-256 begin 9483c069 (p11), 7f48f234 (t8), 4a657db7 (p12) and
+4efd44b4 (t9), and both levels' pin tables equal the committed ones.
+
 The mutant checks left six mutants alive, the six that ``tb/README.rst`` argues equivalent.
 The top bench's twelve runs took 36 to 41 s in the sign-off runs on the shared machine, over
 the 40 s that the sign-off command advises (it notes that gate-level and mutant runs are then
