@@ -366,8 +366,8 @@ lockstep hold       ``lock_freeze_i``, ``lock_fill_i`` and ``lock_skip_i`` chang
                     enables' 50 ps hold needs
 SRAM outputs        registered before any logic (typical-only views, 10% derate)
 B0 headroom         the A0 flow repairs slew toward 112 ps and keeps hold margin and free
-                    area, so the B0 ECO stays under 4% of instances (0.66% and 3.67% in
-                    the release's runs p10 and t7, most of it hold buffers at the top)
+                    area, so the B0 ECO stays under 4% of instances (0.91% and 3.70% in
+                    the release's runs p12 and t9, most of it hold buffers at the top)
 ==================  ==================================================================
 
 The frame time follows from the pass structure: 63 x 392 = 24,696 cycles for the normal
