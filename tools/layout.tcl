@@ -26,9 +26,11 @@ proc extract_for_timing {rules} {
   extract_parasitics -ext_model_file $rules -for_timing
 }
 
-# setup and hold repair on the detailed routes, extracted again after each round
-proc repair_on_routes {setup_margin hold_margin rules} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+# setup and hold repair on the detailed routes, extracted again after each round;
+# with hold 0, setup repair alone
+proc repair_on_routes {setup_margin hold_margin rules {hold 1}} {
+  set options [expr {$hold ? {} : {-skip_hold}}]
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$options \
     -repair_args "-skip_pin_swap -skip_vt_swap" -extract_args "-ext_model_file $rules"
 }
 
