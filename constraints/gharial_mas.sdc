@@ -18,18 +18,27 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set axil_outside [at_mean_arrival $axil_clock]
 
+# The block timed flat counts its ports from the mean clock arrival over every
+# register, the eight partitions' too, which comes later than this level's
+# registers alone. A repair that must hold the flat timing as well sets
+# input_lag to that difference (ps), and each clk input then reaches its setup
+# checks that much later; sign-off and every other reader leave it at 0.
+if {![info exists input_lag]} {
+    set input_lag 0
+}
+
 # links, from the deserializers at the die edge
-set_input_delay {*}$outside -max 330 [get_ports -filter "direction == input" link*]
+set_input_delay {*}$outside -max [expr {330 + $input_lag}] [get_ports -filter "direction == input" link*]
 set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" link*]
 set_output_delay {*}$outside -max 330 [get_ports link*_tready]
 set_output_delay {*}$outside -min 0 [get_ports link*_tready]
 
 # frame sync
-set_input_delay {*}$outside -max 370 [get_ports frame_sync]
+set_input_delay {*}$outside -max [expr {370 + $input_lag}] [get_ports frame_sync]
 set_input_delay {*}$outside -min 0 [get_ports frame_sync]
 
 # streams, to the serializer beside the notch
-set_input_delay {*}$outside -max 260 [get_ports strm*_tready]
+set_input_delay {*}$outside -max [expr {260 + $input_lag}] [get_ports strm*_tready]
 set_input_delay {*}$outside -min 0 [get_ports strm*_tready]
 set_output_delay {*}$outside -max 260 [get_ports -filter "direction == output" strm*]
 set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" strm*]
@@ -45,7 +54,7 @@ set_output_delay {*}$outside -max 260 [get_ports div_phase]
 set_output_delay {*}$outside -min 0 [get_ports div_phase]
 
 # scan
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$outside -max [expr {$scan_budget + $input_lag}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -53,10 +53,22 @@ $(TOP_B0)/scan_chains.txt: $(TOP_OUT)/scan_chains.txt
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(TOP_B0)/final.odb: $(TOP_OUT)/final.odb $(PART_B0_VIEWS) $(ECO_DIR)/stepping_b.tcl $(ECO_DIR)/gharial_mas.tcl \
-    constraints/stepping_b.sdc constraints/gharial_mas.b0_func.sdc
+# The block's mean clock arrival timed flat, from the stepping-A top and the
+# stepping-B partition, against which the top's repairs time its inputs. The
+# ECO leaves the clock trees as they are.
+$(TOP_B0)/flat_reference.txt: $(TOP_OUT)/final.v $(TOP_OUT)/final.spef $(PART_B0)/final.v $(PART_B0)/final.spef \
+    $(ECO_DIR)/flat_reference.tcl checks/load.tcl constraints/gharial_mas.sdc constraints/stepping_b.sdc \
+    constraints/gharial_mas.b0_func.sdc
+	$(call run_stage,FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  TIMER_SETTINGS=$(TIMER_SETTINGS) DESIGN=gharial_mas OUT_DIR=$(TOP_B0) BLOCK_LEFS= BLOCK_LIBS= \
+	  NETLISTS="$(PART_B0)/final.v $(TOP_OUT)/final.v" SPEF=$(TOP_OUT)/final.spef BLOCK=gharial_part \
+	  BLOCK_SPEF=$(PART_B0)/final.spef CORNER=ss MODE=func SDC=constraints/gharial_mas.b0_func.sdc REPORT=$@,$(ECO_DIR)/flat_reference.tcl)
+
+$(TOP_B0)/final.odb: $(TOP_OUT)/final.odb $(PART_B0_VIEWS) $(TOP_B0)/flat_reference.txt $(ECO_DIR)/stepping_b.tcl $(LAYOUT_HOOKS) \
+    $(ECO_DIR)/gharial_mas.tcl constraints/stepping_b.sdc constraints/gharial_mas.b0_func.sdc constraints/gharial_mas.sdc
 	@mkdir -p $(TOP_B0)/reports
-	$(call run_stage,$(eco_top_env) START_DB=$(TOP_OUT)/final.odb CORNER="ss ff",$(ECO_DIR)/stepping_b.tcl)
+	$(call run_stage,$(eco_top_env) START_DB=$(TOP_OUT)/final.odb CORNER="ss ff" \
+	  FLAT_REFERENCE=$(TOP_B0)/flat_reference.txt,$(ECO_DIR)/stepping_b.tcl)
 
 $(TOP_B0)/final.gds: $(TOP_B0)/final.odb $(PART_B0)/final.gds $(FLOW_DIR)/gds.py
 	@echo "gds.py -> $@"

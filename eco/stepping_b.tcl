@@ -19,6 +19,29 @@ foreach inst [$block getInsts] {
 extract_for_timing $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+
+# the block's flat clock reference
+# Where the level holds the partitions, the block timed flat counts its inputs
+# from the mean clock arrival over every register (FLAT_REFERENCE), which comes
+# later than this level's own, so each clk input has that much less setup slack
+# flat than here. Hold buffers on an input's path spend that slack, so hold
+# repair times each clk input's setup that much later again, and the setup
+# margin on top: padding then leaves every input the margin in the flat timing
+# too, or stops at the hold slack that the level already has. Setup repair
+# and sign-off keep this level's reference.
+set hold_lag 0
+if {[info exists ::env(FLAT_REFERENCE)] && $::env(FLAT_REFERENCE) ne ""} {
+  set reference [open $::env(FLAT_REFERENCE)]
+  set flat_mean [dict get [string map {\t " "} [read $reference]] mean_clock_arrival_ps]
+  close $reference
+  set level_mean [mean_clock_arrival clk [string tolower $corner]]
+  if {$level_mean <= 0} {
+    error "no clock arrival at the registers of $design"
+  }
+  set hold_lag [expr {max(0.0, $flat_mean - $level_mean) + $eco_setup_margin}]
+  puts [format "flat clock reference %.1f ps, this level's %.1f ps: hold repair times clk inputs %.1f ps later" \
+    $flat_mean $level_mean $hold_lag]
+}
 report_wns
 report_tns
 report_worst_slack -min
@@ -65,33 +88,59 @@ remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin
+set ::input_lag $hold_lag
 read_sdc $::env(SDC)
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
+set ::input_lag 0
+read_sdc $::env(SDC)
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 
 # legalize what changed
 # Cells that kept their master and place are locked, so that only new and
 # resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name] && [[$inst getMaster] getName] eq [lindex [dict get $start_cells $name] 0] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_changed {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [[$inst getMaster] getName] eq [lindex [dict get $before $name] 0] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed $block $start_cells
 global_route -end_incremental
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
 
 # repair on the extracted routes
 # Buffers put in for slew on estimated wires can land on detours once routed,
-# which cost one top path 14 ps of setup.
-repair_on_routes $eco_setup_margin $eco_hold_margin $platform/rcx_patterns.rules
+# which cost one top path 14 ps of setup. Where hold repair times the inputs
+# later, setup is repaired on the routes first and hold after it, each against
+# its own reference.
+if {$hold_lag == 0} {
+  repair_on_routes $eco_setup_margin $eco_hold_margin $platform/rcx_patterns.rules
+} else {
+  repair_on_routes $eco_setup_margin $eco_hold_margin $platform/rcx_patterns.rules 0
+  set routed_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set ::input_lag $hold_lag
+  read_sdc $::env(SDC)
+  extract_for_timing $platform/rcx_patterns.rules
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
+  legalize_changed $block $routed_cells
+  global_route -end_incremental
+  detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+  set ::input_lag 0
+  read_sdc $::env(SDC)
+}
 puts "stepping B repairs and routing: [expr {[clock seconds] - $start}] s"
 
 # fill
