@@ -21,7 +21,7 @@ abstract-b0-top: $(TOP_B0)/abstract/gharial_mas.lef $(foreach corner,ss tt ff,$(
 eco-part: $(PART_B0)/final.odb $(PART_B0)/scan_chains.txt $(PART_B0)/final.gds $(PART_B0)/reports/final_ss.rpt $(PART_B0)/reports/final_ff.rpt \
   $(PART_B0_VIEWS) $(PART_B0)/pins.txt
 eco-top: $(TOP_B0)/final.odb $(TOP_B0)/scan_chains.txt $(TOP_B0)/final.gds $(TOP_B0)/reports/final_ss.rpt $(TOP_B0)/reports/final_ff.rpt \
-  $(TOP_B0)/pins.txt
+  $(TOP_B0)/pins.txt $(TOP_B0)/final.png
 
 # partition
 # The ECO leaves the scan chains as they are.
@@ -75,6 +75,9 @@ $(TOP_B0)/final.gds: $(TOP_B0)/final.odb $(PART_B0)/final.gds $(FLOW_DIR)/gds.py
 	@$(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $(TOP_B0)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(KIT_LEFS) $(PART_B0_LEF)) $(addprefix --gds ,$(KIT_GDS) $(PART_B0)/final.gds) \
 	  --out $@ > $(TOP_B0)/logs/final_gds.log 2>&1 || { tail -20 $(TOP_B0)/logs/final_gds.log; exit 1; }
+
+$(TOP_B0)/final.png: $(TOP_B0)/final.odb $(FLOW_DIR)/image.tcl
+	$(call draw,$(TOP_B0)/final.def,M1 M2 M7,0.2,$(PART_B0_LEF))
 
 $(TOP_B0)/reports/final_%.rpt: $(TOP_B0)/final.odb $(FLOW_DIR)/report.tcl
 	$(call run_stage,$(eco_top_env) STAGE=final CORNER=$*,$(FLOW_DIR)/report.tcl)
