@@ -237,7 +237,7 @@ A         ``gharial_part``  60.2                        2.82 mV (0.40%)  2.75 mV
 A         ``gharial_mas``   534.2, 481.8 of it in the   7.97 mV (1.14%)  7.63 mV (1.09%)  t8
                             eight partitions
 B         ``gharial_part``  60.2                        2.82 mV (0.40%)  2.75 mV (0.39%)  p12
-B         ``gharial_mas``   534.4                       7.97 mV (1.14%)  7.63 mV (1.09%)  t9
+B         ``gharial_mas``   534.4                       7.97 mV (1.14%)  7.63 mV (1.09%)  t10
 ========  ================  ==========================  ===============  ===============  ===
 
 These figures are estimates, because the SRAMs have no power model beyond their typical

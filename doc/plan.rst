@@ -366,8 +366,8 @@ lockstep hold       ``lock_freeze_i``, ``lock_fill_i`` and ``lock_skip_i`` chang
                     enables' 50 ps hold needs
 SRAM outputs        registered before any logic (typical-only views, 10% derate)
 B0 headroom         the A0 flow repairs slew toward 112 ps and keeps hold margin and free
-                    area, so the B0 ECO stays under 4% of instances (0.91% and 3.70% in
-                    the release's runs p12 and t9, most of it hold buffers at the top)
+                    area, so the B0 ECO stays under 4% of instances (0.91% and 3.61% in
+                    the release's runs p12 and t10, most of it hold buffers at the top)
 ==================  ==================================================================
 
 The frame time follows from the pass structure: 63 x 392 = 24,696 cycles for the normal
@@ -468,6 +468,20 @@ case analysis lifted. After the repairs of slew, hold and setup, only new and re
 are legalized, the changed nets are routed incrementally and repaired again on their
 extracted routes, and the fill goes back in. Added and moved cells must stay under 4% of a
 level's cells. The partition's ECO comes first, and the top's reads its stepping-B views.
+
+The top's ECO also keeps the block's flat timing. Timed flat, the top's port budgets count
+from the mean clock arrival over every register, the partitions' included, which lies later
+than over the top's registers alone (535.5 against 520.4 ps at SS on release 1.0's layouts),
+so each clk input has that much less setup slack flat. Hold padding on an input's path
+spends it. A stage ahead of the ECO (``eco/flat_reference.tcl``) times the stepping-A top
+with the stepping-B partitions flat and writes that mean, and the top's hold repair, on the
+estimates and on the extracted routes, times each clk input's late arrival that much later
+plus the 15 ps setup margin (``input_lag`` in the top's constraints), so that padding stops
+where an input would keep less than the margin flat. Setup repair and sign-off use the
+level's own reference: with the inputs delayed in setup repair too, its margin asked the
+flat timing for 15 ps on every input path and took the ECO over 4% (``runs/stepping_b_flat.rst``).
+The top's stepping-B layout keeps +6.1 ps of flat setup at SS (run t10), as stepping A's
++6.0 ps.
 
 The stepping-A flow leaves room for this: slew is repaired toward 112 ps (a 30% margin on
 160 ps) and hold to 10 ps in the partition and 14 ps at the top, and the partitions were

@@ -38,6 +38,9 @@ p11    gharial_part  sign-off     +8.8       0.0         +13.9     n/a       0  
 t8     gharial_mas   sign-off     +19.4      0.0         +10.7     1,683     0    115,041     ``mended_rebuild.rst``
 p12    gharial_part  B0 sign-off  +8.3       0.0         +8.9      n/a       0    8,106       ``mended_rebuild.rst``
 t9     gharial_mas   B0 sign-off  +11.1      0.0         +10.9     n/a       0    115,222     ``mended_rebuild.rst``
+f1     gharial_mas   B0 ECO       met        0.0         +15.9     n/a       n/a  n/a         ``stepping_b_flat.rst``
+f2     gharial_mas   own checks   +6.1       0.0         +10.1     n/a       n/a  n/a         ``stepping_b_flat.rst``
+t10    gharial_mas   B0 sign-off  +19.2      0.0         +10.9     n/a       0    115,217     ``stepping_b_flat.rst``
 g1     gharial_part  routing      -7.6       n/a         +11.7     n/a       n/a  8,575       ``g145_closure.rst``
 g2     gharial_part  routing      0.0        0.0         +11.6     n/a       n/a  n/a         ``g145_closure.rst``
 g3     gharial_part  sign-off     +7.8       0.0         +11.3     n/a       0    8,543       ``g145_closure.rst``
@@ -108,3 +111,7 @@ to m3 (slack from the flow's last report, the partition's setup and the top's ho
 when the top's repairs begin) and the release run (runs p11, t8, p12 and t9). ``frame_alignment.rst`` gives the top bench's run of lost frames,
 frame-number steps and headers taken around the first ``frame_sync`` pulse, which the RTL
 fails before its mend and passes after it.
+``stepping_b_flat.rst`` records the stepping-B ECO of the top that keeps the block's flat
+timing: f1 and f2 are trial ECOs on run t8's top (f1's row is the router's report, f1 went
+over the 4% limit; f2's row is the project's flat check), and t10 is the top's stepping-B
+sign-off in the release run that followed, with runs p11, t8 and p12 built again byte for byte.

@@ -108,8 +108,9 @@ register's own clock arrives at 472.2 ps. The stepping-B ECO put two hold buffer
 (``hold28264``, ``hold28604``, 62.7 ps) on it, because the top's own timing, which the ECO and
 the sign-off command use, counts the input delay from the top's clock reference and there
 gave hold a 10 ps uncertainty with little room. Fifteen first-stage registers of the link pipelines fail, by up
-to 3.6 ps and -15.3 ps in all, the five worst on links 2, 3 and 4. The ECO was not run again with a margin for the flat reference, so stepping B is not
-signed off; the miss stands in ``tb/pending``.
+to 3.6 ps and -15.3 ps in all, the five worst on links 2, 3 and 4. In this run stepping B was therefore not signed off. The ECO's hold repair then learned
+the flat reference, and the release run at c73c267 signed stepping B off
+(``stepping_b_flat.rst``, run t10).
 
 =================================  ===========  ===========  ===========  ===========
 figure                             p11          t8           p12 (B0)     t9 (B0)

@@ -16,20 +16,20 @@ gharial_mas,timed_endpoints,49467
 gharial_mas,wire_length_um,696375
 gharial_mas-b0,bench_cycles,122112
 gharial_mas-b0,bench_frame_cycles,25714
-gharial_mas-b0,cell_area_um2,11262.1
+gharial_mas-b0,cell_area_um2,11257.5
 gharial_mas-b0,core_area_um2,188884
 gharial_mas-b0,die_area_um2,190767
-gharial_mas-b0,eco_changed_pct,3.69552
+gharial_mas-b0,eco_changed_pct,3.61207
 gharial_mas-b0,excepted_endpoints,15077
 gharial_mas-b0,exceptions,7
-gharial_mas-b0,hold_slack_ns,0.010877
+gharial_mas-b0,hold_slack_ns,0.010929
 gharial_mas-b0,max_delays_ns,21.4814
 gharial_mas-b0,period_ns,0.7407
-gharial_mas-b0,power_mw,534.419
-gharial_mas-b0,setup_slack_ns,0.011129
+gharial_mas-b0,power_mw,534.403
+gharial_mas-b0,setup_slack_ns,0.019229
 gharial_mas-b0,synth_cells,55447
 gharial_mas-b0,timed_endpoints,49467
-gharial_mas-b0,wire_length_um,699016
+gharial_mas-b0,wire_length_um,698839
 gharial_mas_g145,bench_cycles,122112
 gharial_mas_g145,bench_frame_cycles,25714
 gharial_mas_g145,cell_area_um2,11673.6

@@ -20,16 +20,17 @@ cells and a change of function made on them in metal alone, and in release 1.3, 
 Release 1.0 is rebuilt from the RTL with the frame-alignment mend: row 0 of every frame is
 decided for the eight chips together, so a chip that loses a whole frame is no longer joined
 with another exposure of the others, and every link opens at the same port edge after the
-first `frame_sync` pulse (`runs/frame_alignment.rst`). From a fresh clone of commit d409b0b
+first `frame_sync` pulse (`runs/frame_alignment.rst`). From a fresh clone of commit c73c267
 with an empty `build/` and HOME, one `make signoff` built both levels from their RTL to GDS
-(runs p11 and t8), ran the stepping-B ECO on them (runs p12 and t9), and gave SIGNOFF PASS at
-all four sign-off configurations; `make handoff` wrote the hand-off (`runs/mended_rebuild.rst`).
-Stepping A is signed off: the project's own checks passed on it. Stepping B is not: its own
-checks passed except the flat timing of the top with its partitions, which misses setup at SS
-by up to 3.6 ps at 15 first-stage registers of the link pipelines (-15.3 ps in all), the worst
-behind two hold buffers that the stepping-B ECO put there, so `make signoff` ended `FAIL
-signoff: checks-b0`. That miss stands in `tb/pending`, with release 1.3's two. Every figure below
-comes from that run. CI, which builds release 1.0's levels to routed layouts and runs the lock
+(runs p11 and t8), ran the stepping-B ECO on them (runs p12 and t10), gave SIGNOFF PASS at
+all four sign-off configurations, passed the project's own checks on both steppings and
+ended `PASS signoff`; `make handoff` wrote the hand-off (`runs/stepping_b_flat.rst`). Both
+steppings of release 1.0 are signed off. The top's stepping-B ECO pads hold on its inputs
+only as far as the block's flat timing allows, which the flat check of the earlier release
+run (t9, commit d409b0b) had missed by 3.6 ps. Every figure below comes from the run at
+c73c267; the stepping-A layouts and the partition's stepping-B layout are byte for byte those
+of the run at d409b0b (`runs/mended_rebuild.rst`). `tb/pending` lists release 1.3's two misses.
+CI, which builds release 1.0's levels to routed layouts and runs the lock
 and design checks of releases 1.1 and 1.3's configurations, passed on commit addcbb3 in 28 min
 24 s from a fresh clone with an empty HOME, on a machine shared with the release run.
 
@@ -51,14 +52,14 @@ and design checks of releases 1.1 and 1.3's configurations, passed on commit add
 | line and branch coverage | 90% | 98.9%, 97.1% | 99.7%, 98.5% |
 | mutants, all and control | 85%, 70% | 96.7%, 85% | 100%, 90% |
 
-| target, stepping B | limit | `gharial_part` (p12) | `gharial_mas` (t9) |
+| target, stepping B | limit | `gharial_part` (p12) | `gharial_mas` (t10) |
 |---|---|---|---|
-| setup at SS | >= 0 | +8.3 ps, sign-off | +11.1 ps, sign-off; flat **-3.6 ps, missed**, own check |
+| setup at SS | >= 0 | +8.3 ps, sign-off | +19.2 ps, sign-off; flat +6.1 ps, own check |
 | hold at SS and FF, 10 ps uncertainty | >= 0 | +8.9 ps at FF, sign-off | +10.9 ps at FF, sign-off; flat +10.1 ps, own check |
-| transition on data nets | 110 ps | 101.3 ps, sign-off | 93.4 ps, sign-off |
+| transition on data nets | 110 ps | 101.3 ps, sign-off | 95.4 ps, sign-off |
 | clock nets, skew, SLVT, IR drop | as stepping A | unchanged tree, 2.5% SLVT, 0.40% | unchanged tree, 1.3% SLVT, 1.14% |
-| added and moved instances | 4% | 320 added, 96 moved (0.91%) | 2,922 added, 39 moved (3.70%) |
-| hold buffers, share of cell area | 7% | 1.00% | 4.24% |
+| added and moved instances | 4% | 320 added, 96 moved (0.91%) | 2,863 added, 29 moved (3.61%) |
+| hold buffers, share of cell area | 7% | 1.00% | 4.21% |
 | RTL, clock tree, ports, pins, outline | unchanged | frozen check passes, netlist proved equal to the RTL | frozen check passes, netlist proved equal to the RTL |
 
 Slack figures of paths through the SRAMs rest on their typical-only views and are
@@ -82,12 +83,11 @@ floorplan takes as given:
 
 ## Release 1.0
 
-Signed off: `gharial_part` and `gharial_mas` in stepping A, each with SIGNOFF PASS from the
-sign-off command in the release run above and the project's own checks (clock-net
-transition and skew, SLVT and hold-buffer share, utilization, flat timing, scan shift through
-all 16 chains, four-state run) passing. After the stepping-B ECO both levels have SIGNOFF
-PASS, under stepping B's locked limits, and every own check passes but the top's flat
-timing (open points below). The run recorded its figures (`--record`), so the sign-off
+Signed off: `gharial_part` and `gharial_mas` in steppings A and B, each with SIGNOFF PASS
+from the sign-off command in the release run above, stepping B under its locked limits, and
+the project's own checks (clock-net transition and skew, SLVT and hold-buffer share,
+utilization, flat timing, scan shift through all 16 chains, four-state run) passing. The run
+recorded its figures (`--record`), so the sign-off
 command's record check was not applicable in it; `runs/signoff.csv` holds those figures, and
 later runs are held to them.
 
@@ -106,18 +106,15 @@ earlier, carry both faults that it removes (`doc/interface.rst`, section Release
 
 Open points and known weaknesses, each with the run that measured it:
 
-- Stepping B's top misses flat setup: -3.6 ps at SS at
-  `g_link[4].u_link_pipe.g_stage[0].skid_data[5]`, 15 first-stage registers of the link
-  pipelines in all (-15.3 ps), the worst behind two hold buffers that the ECO put on its path
-  from `link4_tvalid`. The ECO judges these paths by the top's own clock reference, as
-  sign-off does (+11.1 ps), while the flat check counts the input delays from the mean arrival
-  of every register of the hierarchy, about 100 ps later at SS. Stepping A's worst flat setup
-  was +6.0 ps, on a link input too. The ECO was not run again with a margin for the flat
-  reference.
+- The top's inputs keep only +6.0 ps (stepping A) and +6.1 ps (stepping B) of setup at SS in
+  the block's flat timing, where the port budgets count from the mean clock arrival over every
+  register, 15 ps later than over the top's own. Stepping B's ECO keeps hold padding within
+  that (`runs/stepping_b_flat.rst`); release 1.0's stepping-A flow, unlike the 1.45 GHz
+  grade's, gives these paths no room of their own.
 - The stepping-B ECO's last slew repair, on the extracted routes, acts only on nets over
   110 ps and takes no margin, where the correlation with sign-off derives 6% and 13%
-  (`runs/correlation.rst`). Sign-off's worst pins read 101.3 ps (p12) and 93.4 ps (t9).
-- The top's stepping-B ECO changes 3.70% of the instances (t9) against the 4% limit,
+  (`runs/correlation.rst`). Sign-off's worst pins read 101.3 ps (p12) and 95.4 ps (t10).
+- The top's stepping-B ECO changes 3.61% of the instances (t10) against the 4% limit,
   most of it hold buffers for the 14 ps margin that the correlation derived.
 - The AXI4-Lite slave's five handshake registers take the raw resets through the port
   gating, which its bench requires. That crossing is listed in the top's sign-off
