@@ -149,5 +149,7 @@ small to show at this scale.
 
 Not checked in this run: the layouts of releases 1.1, 1.2 and 1.3, which keep their earlier
 builds (README), and a flat timing run with sign-off's own parasitics. The project's own
-equivalence proof of t10's netlist (``make equiv-b0-top``) is not part of ``make signoff``;
-the sign-off command's equivalence checks passed in it.
+equivalence proof (``make equiv-b0-top``) is not part of ``make signoff``; CI ran it on
+commit f3ecc0f from a fresh clone, whose stepping-B top came out byte for byte as t10 (DEF
+SHA-256 dd27603b), and it ended ``EQUIVALENT (exit 0)`` at both levels. CI passed in
+33 min 12 s.

@@ -26,13 +26,14 @@ with an empty `build/` and HOME, one `make signoff` built both levels from their
 all four sign-off configurations, passed the project's own checks on both steppings and
 ended `PASS signoff`; `make handoff` wrote the hand-off (`runs/stepping_b_flat.rst`). Both
 steppings of release 1.0 are signed off. The top's stepping-B ECO pads hold on its inputs
-only as far as the block's flat timing allows, which the flat check of the earlier release
-run (t9, commit d409b0b) had missed by 3.6 ps. Every figure below comes from the run at
+only as far as the block's flat timing allows; without that, the earlier release run (t9,
+commit d409b0b) missed flat setup by 3.6 ps. Every figure below comes from the run at
 c73c267; the stepping-A layouts and the partition's stepping-B layout are byte for byte those
 of the run at d409b0b (`runs/mended_rebuild.rst`). `tb/pending` lists release 1.3's two misses.
-CI, which builds release 1.0's levels to routed layouts and runs the lock
-and design checks of releases 1.1 and 1.3's configurations, passed on commit addcbb3 in 28 min
-24 s from a fresh clone with an empty HOME, on a machine shared with the release run.
+CI, which builds release 1.0's levels to routed layouts, proves the stepping-B netlists equal
+to the RTL and runs the lock and design checks of releases 1.1 and 1.3's configurations,
+passed on commit f3ecc0f in 33 min 12 s from a fresh clone with an empty HOME; its
+stepping-B layouts are byte for byte those of runs p12 and t10.
 
 | target, stepping A | limit | `gharial_part` (p11) | `gharial_mas` (t8) |
 |---|---|---|---|
