@@ -68,10 +68,10 @@ set_output_delay {*}$outside -min 0 [get_ports pix_*]
 # at least 30 ps, which the SRAM enables' 50 ps hold needs, since with 0 ps their
 # window between the slow corner's setup and the fast corner's hold was 10 ps.
 set_input_delay {*}$outside -max $budget(lockstep_in) [get_ports lock_freeze_i]
-set_input_delay {*}$outside -max $budget(fill_in) [get_ports {lock_fill_i lock_skip_i}]
-set_input_delay {*}$outside -min 30 [get_ports {lock_freeze_i lock_fill_i lock_skip_i}]
-set_output_delay {*}$outside -max $budget(lockstep_out) [get_ports {lock_stall_o lock_row0_ready_o lock_row0_expected_o}]
-set_output_delay {*}$outside -min 0 [get_ports {lock_stall_o lock_row0_ready_o lock_row0_expected_o}]
+set_input_delay {*}$outside -max $budget(fill_in) [get_ports {lock_fill_i lock_step_i*}]
+set_input_delay {*}$outside -min 30 [get_ports {lock_freeze_i lock_fill_i lock_step_i*}]
+set_output_delay {*}$outside -max $budget(lockstep_out) [get_ports {lock_stall_o lock_row0_ready_o lock_row0_step_o*}]
+set_output_delay {*}$outside -min 0 [get_ports {lock_stall_o lock_row0_ready_o lock_row0_step_o*}]
 
 # configuration bus
 # The slave's bus registers sit by the north edge, up to 400 um away. Inputs get

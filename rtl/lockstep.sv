@@ -7,10 +7,10 @@ module lockstep (
   output logic [7:0]  part_freeze,
   output logic [3:0]  top_advance,
 
-  input  logic [7:0]  row0_ready,
-  input  logic [7:0]  row0_expected,
-  output logic [7:0]  part_fill,
-  output logic [7:0]  part_skip,
+  input  logic [7:0]        row0_ready,
+  input  logic [7:0][14:0]  row0_step,
+  output logic [7:0]        part_fill,
+  output logic [14:0]       part_step,
 
   input  logic        frame_sync,
   output logic        link_run,
@@ -40,24 +40,50 @@ module lockstep (
   end
 
   // next frame's row 0 in every partition
-  // Once all eight are ready, the frame is taken if any partition holds the expected
-  // frame, and otherwise every partition skips one frame number and looks again, so the
-  // module steps by the smallest step of the eight chips.
+  // Once all eight are ready, every partition takes the frame that lies the smallest
+  // of the eight steps beyond its expected one. The steps come from across the die,
+  // so they are registered before the minimum is formed.
 
-  logic fill_all;
-  logic skip_all;
+  function automatic logic [14:0] smaller(input logic [14:0] first, input logic [14:0] second);
+    return (second < first) ? second : first;
+  endfunction
+
+  logic [7:0]       ready_in;
+  logic [7:0][14:0] step_in;
+  logic [3:0][14:0] pair_min;
+  logic [1:0][14:0] quad_min;
+  logic             fill_all;
+  logic [14:0]      step_min;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_in <= '0;
+      step_in <= '0;
+    end else begin
+      ready_in <= row0_ready;
+      step_in <= row0_step;
+    end
+  end
+
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_min[pair] = smaller(step_in[2 * pair], step_in[2 * pair + 1]);
+    end
+    quad_min[0] = smaller(pair_min[0], pair_min[1]);
+    quad_min[1] = smaller(pair_min[2], pair_min[3]);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_all <= 1'b0;
-      skip_all <= 1'b0;
+      step_min <= '0;
       part_fill <= '0;
-      part_skip <= '0;
+      part_step <= '0;
     end else begin
-      fill_all <= (&row0_ready) & (|row0_expected);
-      skip_all <= (&row0_ready) & ~(|row0_expected);
+      fill_all <= &ready_in;
+      step_min <= smaller(quad_min[0], quad_min[1]);
       part_fill <= {8{fill_all}};
-      part_skip <= {8{skip_all}};
+      part_step <= step_min;
     end
   end
 

@@ -7,10 +7,10 @@ module part_ctrl #(
   input  logic        freeze,
 
   input  logic        lock_fill,
-  input  logic        lock_skip,
+  input  logic [14:0] lock_step,
   output logic        lock_stall,
   output logic        lock_row0_ready,
-  output logic        lock_row0_expected,
+  output logic [14:0] lock_row0_step,
 
   input  logic [15:0] row_timeout,
 
@@ -146,8 +146,8 @@ module part_ctrl #(
   // A pass that needs a row from the link decides in its last four cycles
   // whether the head packet is that row, a newer one (the row is missing) or a
   // late one (popped), or whether the wait has timed out. Row 0 of a frame is
-  // decided once every partition has a head that is not late, through lock_fill
-  // when any of them holds the expected frame and through lock_skip when none does.
+  // decided once every partition has a head that is not late: lock_fill then
+  // brings the smallest of the eight partitions' steps beyond the expected frame.
 
   logic [5:0] row_wanted;
   logic       in_check;
@@ -160,13 +160,12 @@ module part_ctrl #(
   logic       decided_q;
   logic       match_q;
   logic       newer_q;
-  logic       head_late_row0;
-  logic       head_expected;
-  logic       row0_ok;
-  logic       row0_read;
-  logic       skip_choice;
-  logic [1:0] skip_guard;
-  logic       skip;
+  logic        head_late_row0;
+  logic [15:0] head_step;
+  logic [14:0] step_choice;
+  logic [15:0] frame_taken;
+  logic        row0_ok;
+  logic        row0_read;
   logic       late_pop;
   logic       pop_window;
 
@@ -185,8 +184,13 @@ module part_ctrl #(
   assign head_late_row0 = head_valid && frame_known && head_frame != 16'(frame + 16'd1)
                        && !frame_newer(head_frame, 16'(frame + 16'd1));
   assign row0_ok = head_valid && !head_late_row0;
-  assign head_expected = head_valid && (!frame_known || head_frame == 16'(frame + 16'd1));
-  assign row0_read = head_expected && head_row == 6'd0;
+
+  // A head that is not late lies 0 to 32767 numbers beyond the expected frame.
+  // The take compares the registered step, since the head does not change while
+  // the partition is ready.
+  assign head_step = frame_known ? 16'(head_frame - frame - 16'd1) : '0;
+  assign frame_taken = frame_known ? 16'(frame + 16'd1 + {1'b0, step_choice}) : head_frame;
+  assign row0_read = head_valid && lock_row0_step == step_choice && head_row == 6'd0;
 
   assign late_pop = !head_pop && ((in_check && !decided && head_late) || (row_region && head_late_row0));
 
@@ -213,25 +217,10 @@ module part_ctrl #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_choice <= 1'b0;
-      skip_choice <= 1'b0;
+      step_choice <= '0;
     end else begin
       fill_choice <= lock_fill;
-      skip_choice <= lock_skip;
-    end
-  end
-
-  // A skip advances the expected frame by one and withdraws the ready output.
-  // For three edges after it the skip input still carries the decision made on
-  // the readiness before the skip, so it is ignored then.
-  assign skip = skip_choice && lock_row0_ready && skip_guard == '0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skip_guard <= '0;
-    end else if (skip && !freeze) begin
-      skip_guard <= 2'd3;
-    end else if (skip_guard != '0) begin
-      skip_guard <= skip_guard - 2'd1;
+      step_choice <= lock_step;
     end
   end
 
@@ -305,14 +294,14 @@ module part_ctrl #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lock_row0_ready <= 1'b0;
-      lock_row0_expected <= 1'b0;
+      lock_row0_step <= '0;
     end else begin
-      if ((take || skip) && !freeze) begin
+      if (take && !freeze) begin
         lock_row0_ready <= 1'b0;
       end else if (row_region && row0_ok) begin
         lock_row0_ready <= 1'b1;
       end
-      lock_row0_expected <= head_expected;
+      lock_row0_step <= head_step[14:0];
     end
   end
 
@@ -350,14 +339,10 @@ module part_ctrl #(
     missing_next = 1'b0;
     timeout_next = 1'b0;
 
-    if (skip) begin
-      frame_next = frame + 16'd1;
-    end
-
     if (take) begin
       reads_head_next = row0_read;
       writes_line_next = 1'b1;
-      frame_next = frame_known ? 16'(frame + 16'd1) : head_frame;
+      frame_next = frame_taken;
       frame_known_next = 1'b1;
       missing_next = !row0_read;
       if (mode == WAIT) begin
@@ -675,8 +660,10 @@ module part_ctrl #(
     at_end && go && need_row |-> decided_q);
   ready_at_take : assert property (@(posedge clk_pipe) disable iff (!rst_n)
     take |-> lock_row0_ready && row0_ok);
-  skip_or_take : assert property (@(posedge clk) disable iff (!rst_n) !(skip && take));
-  skip_in_region : assert property (@(posedge clk) disable iff (!rst_n) skip |-> row_region && row0_ok);
+  step_within_own : assert property (@(posedge clk_pipe) disable iff (!rst_n)
+    take |-> step_choice <= lock_row0_step);
+  ready_head_steady : assert property (@(posedge clk) disable iff (!rst_n)
+    lock_row0_ready |-> head_valid && head_step == {1'b0, lock_row0_step});
   step_in_pass : assert property (@(posedge clk_pipe) disable iff (!rst_n)
     mode != WAIT && !at_end |-> moving && slot_next == slot_step && phase_next == phase_step);
 

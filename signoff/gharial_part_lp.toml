@@ -59,13 +59,13 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["lock_freeze_i", "lock_fill_i", "lock_skip_i"]
+name = ["lock_freeze_i", "lock_fill_i", "lock_step_i*"]
 modes = ["func", "shift"]
 input_ns = [0.030, 0.460]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["lock_stall_o", "lock_row0_ready_o", "lock_row0_expected_o"]
+name = ["lock_stall_o", "lock_row0_ready_o", "lock_row0_step_o*"]
 modes = ["func"]
 output_ns = [0.0, 0.460]
 load_ff = 4
