@@ -224,9 +224,8 @@ good packet (g, s) is of that frame or newer. The chip's step is then (g - f - 1
 steps, for which the table applies from row 0 on. Where every chip steps alike (frames with
 gaps), the module steps with them. A chip that has lost whole frames while the others have
 not processes the frames that it lacks as zeros, each row counted as missing, and keeps its
-newer packets for the frame that they belong to. The block steps over frame numbers one at
-a time, at least five cycles each (partition interface, section Lockstep), so a large step
-lengthens the wait at row 0. A chip that sends no packet, or only packets older than its
+newer packets for the frame that they belong to. The decision takes the same time whatever
+the steps. A chip that sends no packet, or only packets older than its
 expected frame, holds the module at row 0 until it sends one or a reset.
 
 The block waits at row 0 without freezing, so ``STALL`` does not count that wait. A row that
@@ -309,13 +308,13 @@ with P = ceil(45 / LANES). At the chosen LANES of 15 or 16, P = 3 and the slots 
 cycles. The gap splitter's store holds the freeze for two more cycles in every pass before
 the gap pass (counted in ``STALL``), after the long slots of columns 0 and 127 (7 and 10
 pixels), so a row takes 392 cycles. A frame takes 63 such passes and the gap pass, which is
-paced by stream 0's 977 beats. With back-to-back frames of consecutive numbers and both
-streams always ready, a frame takes at most 26,000 cycles between start-of-frame beats
-(51,900 frames/s at 1.35 GHz).
+paced by stream 0's 977 beats. With back-to-back frames and both streams always ready, a
+frame takes at most 26,000 cycles between start-of-frame beats (51,900 frames/s at
+1.35 GHz), whatever the steps between their frame numbers.
 
 A separate fill pass takes 136 cycles and needs row 1 from its last four cycles on. A frame
-whose row 0 is not decided by the start of the gap pass, because a packet arrives late or
-the module steps over frame numbers, takes such a pass after the gap pass.
+whose row 0 is not decided by the start of the gap pass, because a packet arrives late,
+takes such a pass after the gap pass.
 
 AXI4-Lite slave (``axil_``)
 ---------------------------

@@ -42,12 +42,11 @@ pix_valid_o                       out  1       first cycle of a pixel
 lock_stall_o                      out  1       stall request, registered
 lock_freeze_i                     in   1       freeze, from the top's freeze register
 lock_row0_ready_o                 out  1       next frame's row 0 can be decided, registered
-lock_row0_expected_o              out  1       with row0_ready: the oldest packet is of the
-                                               expected frame, registered
-lock_fill_i                       in   1       all eight row0_ready and any row0_expected, from
-                                               the top
-lock_skip_i                       in   1       all eight row0_ready and no row0_expected, from
-                                               the top
+lock_row0_step_o                  out  15      with row0_ready: frame numbers from the expected
+                                               frame to the oldest packet's, registered
+lock_fill_i                       in   1       all eight row0_ready, from the top
+lock_step_i                       in   15      smallest of the eight row0_step, with lock_fill_i,
+                                               from the top
 lock_run_i                        in   1       run tag of the word on link_tdata, from the top's
                                                link pipeline
 cfg_sel_i                         in   1       this partition is addressed
@@ -118,8 +117,9 @@ waits after the gap pass and starts a separate fill pass once ``lock_fill_i`` is
 is when the oldest good packet that it holds belongs to the expected frame or to a newer one
 (normally it is the expected frame's row 0). The expected frame is the one after the current
 frame, and after reset, before any frame has been taken, any packet's frame.
-``lock_row0_expected_o`` is high with it when that packet belongs to the expected frame, and
-its value is meaningless while ``lock_row0_ready_o`` is low. The partition looks for such a packet from
+``lock_row0_step_o`` gives with it the chip's step, (g - f - 1) mod 65536 for a packet of
+frame g after frame f, 0 to 32767, and 0 before any frame has been taken. Its value is
+meaningless while ``lock_row0_ready_o`` is low. The partition looks for such a packet from
 the last cycles of the pass of center row 62 on, through a gap pass that does not fill and in
 the wait, and after reset. In every other pass the output stays low. A cycle in which
 ``lock_freeze_i`` is low is called an advancing cycle here. The output rises in the later of
@@ -137,21 +137,19 @@ end of the pass of center row 62     the cycle after the 19th advancing cycle be
 
 The second bound applies only where a frame precedes the packet. A late packet that is held
 ahead of it is dropped first, and the output then rises later. Once it has risen,
-``lock_row0_ready_o`` does not fall until the row is taken or a skip acts.
+``lock_row0_ready_o`` and its oldest packet do not change until the row is taken.
 
-The top registers the AND of the eight ``lock_row0_ready_o`` with the OR of the eight
-``lock_row0_expected_o`` and drives it to ``lock_fill_i``, and the AND with none expected to
-``lock_skip_i``, each through a second register with equal latency. The partition registers
-both inputs once more on ``clk``, which the freeze does not stop. A skip acts at the first
-advancing edge at which the registered ``lock_skip_i`` and ``lock_row0_ready_o`` are high and
-no skip has acted at the three ``clk`` edges before: the expected frame advances by one, and
-``lock_row0_ready_o`` falls at that edge. For those three edges, frozen or not, the registered
-``lock_skip_i`` still carries the decision on the readiness before the skip, so it is
-ignored. The partition then looks at its oldest packet against the new expected frame. The
-partitions therefore skip as many times as the smallest of the eight chips' steps and then
-fill (interface specification, section Row handling), at least five cycles a skip. A skip
-counts nothing. A partition that takes a frame whose oldest packet is newer than the
-expected frame, or of that frame but a later row, processes row 0 as missing.
+The top registers the eight ``lock_row0_ready_o`` and ``lock_row0_step_o``, forms the AND of
+the readies and the smallest of the steps in a second register, and drives them to
+``lock_fill_i`` and ``lock_step_i`` of every partition through a third, with equal latency.
+The partition registers both inputs once more on ``clk``, which the freeze does not stop.
+The first advancing edge at which the partition can take the row is therefore the fifth
+after the one at which the last ``lock_row0_ready_o`` rises. At the take the expected frame becomes
+f + 1 plus the registered ``lock_step_i`` (the packet's own frame for the first frame), and
+``lock_row0_ready_o`` falls. The module therefore steps by the smallest of the eight chips'
+steps in one decision, whatever its size (interface specification, section Row handling).
+A partition whose oldest packet is newer than that frame, or of that frame but a later row,
+processes row 0 as missing.
 
 ``lock_run_i`` is sampled with every word that ``link_tready`` takes. The top's link pipeline
 carries it beside each word from the port, high when the word was taken at the top's port

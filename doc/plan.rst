@@ -70,10 +70,15 @@ already holds the next frame's row 0 at the start of the gap pass, row 0 is writ
 the line buffers during the gap pass and the next frame needs no fill pass. The choice is
 made once at the top (the AND of the eight ``lock_row0_ready_o``) so that all partitions
 take the same branch even when the links are not aligned. The same decision sets the next
-frame's number: the top also ORs the eight ``lock_row0_expected_o``, and when no partition
-holds the expected frame it tells all of them to skip one frame number and look again, so
-the module steps by the smallest step of the eight chips and a chip that lost a frame is
-not joined with another exposure of the others.
+frame's number. Each partition reports with its readiness how many frame numbers its oldest
+packet lies beyond the expected frame (``lock_row0_step_o``, 15 bits), and the top sends
+the smallest of the eight back with the fill (``lock_step_i``). Every partition then takes
+the frame that lies that many numbers beyond its expected one, so the module steps by the
+smallest step of the eight chips in one decision, whatever its size, and a chip that lost a
+frame is not joined with another exposure of the others. The top registers the steps where
+they arrive and forms the minimum, three levels of 15-bit comparisons, in the next cycle,
+so the take comes five edges after the last readiness, in time for the fill inside the gap
+pass.
 
 Seam exchange
 ~~~~~~~~~~~~~
@@ -120,7 +125,8 @@ link_pipe         register slices for each link near the south and west edges, w
                   more stage for the links of inner partitions (B1, B2) and two more for
                   B0's, which runs past A0; each slice carries the run tag beside the word
 seam_route        the ten seam connections, one frozen register each way, placed midway
-lockstep          stall OR and freeze broadcast, fill and skip choice, frame sync and run flag
+lockstep          stall OR and freeze broadcast, fill choice and smallest step, frame sync
+                  and run flag
 gap_split         a store of four slots of the chips' pixels, written with the freeze and
                   read freely, and the virtual pixels of the gap pixels, in x for every
                   row and in y in the gap pass, in slot order; it asks for a stall when
@@ -360,7 +366,7 @@ stall to freeze     two cycles: the stall OR and the freeze broadcast, one regis
                     fanout inside the partition) is a known critical path
 seam path           four cycles from window register to window register, each hop under
                     300 um
-lockstep hold       ``lock_freeze_i``, ``lock_fill_i`` and ``lock_skip_i`` change at least
+lockstep hold       ``lock_freeze_i``, ``lock_fill_i`` and ``lock_step_i`` change at least
                     30 ps after the partition's mean clock at FF (the top registers'
                     clock-to-output and at least 40 um of route), which the SRAM
                     enables' 50 ps hold needs
@@ -533,7 +539,8 @@ config inputs          400 ps     267           372 ps        287           318 
 ``cfg_rdata_o``        460 ps     452           428 ps        418           262 ps
 =====================  =========  ============  ============  ============  ==============
 
-``lock_skip_i``, added with the module-wide row-0 decision, takes ``lock_fill_i``'s budget.
+``lock_step_i``, added with the module-wide row-0 decision, takes ``lock_fill_i``'s budget, and
+``lock_row0_step_o`` that of the lockstep outputs.
 ``lock_run_i`` took the freeze input's budget in these runs. It now leaves the link
 pipeline's last register with the link word that it tags, and takes the link inputs' budget.
 The budgets keep 1.0's share of the cycle (0.931 of 1.0's figure) except on the lockstep
