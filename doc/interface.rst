@@ -231,7 +231,10 @@ expected frame, holds the module at row 0 until it sends one or a reset.
 The block waits at row 0 without freezing, so ``STALL`` does not count that wait. A row that
 was given as zeros after a timeout and arrives later is late. A damaged or lost row
 therefore costs only that row, a lost frame only that frame, and later rows and frames keep
-their positions.
+their positions. A chip whose frame is lost holds every chip at row 0 until its next
+frame's first packet arrives, about 64 packets later at the full link rate, so that start of
+frame comes that much later. At row 0 the step is counted from the expected frame f + 1: a
+packet of frame f + 32768 gives a step of 32767, and one of frame f + 32769 is late.
 
 Row timeout
 ~~~~~~~~~~~

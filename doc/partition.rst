@@ -108,8 +108,8 @@ partition's clock gates and SRAM enables. A request that the partition registers
 reaches the OR register at edge n+1 and stops the pipeline from edge n+3, so the partition
 raises it early enough that two more advances are safe.
 
-At the start of the gap pass every partition samples ``lock_fill_i`` at the same point of its
-schedule. When it is high, every partition fills the next frame's row 0 into its line buffers
+In the fourth advancing cycle of the gap pass every partition samples its registered ``lock_fill_i``,
+the same point of its schedule for all of them. When it is high, every partition fills the next frame's row 0 into its line buffers
 during the gap pass, and the next frame starts with pass 1. When it is low, every partition
 waits after the gap pass and starts a separate fill pass once ``lock_fill_i`` is high.
 
@@ -140,11 +140,16 @@ ahead of it is dropped first, and the output then rises later. Once it has risen
 ``lock_row0_ready_o`` and its oldest packet do not change until the row is taken.
 
 The top registers the eight ``lock_row0_ready_o`` and ``lock_row0_step_o``, forms the AND of
-the readies and the smallest of the steps in a second register, and drives them to
-``lock_fill_i`` and ``lock_step_i`` of every partition through a third, with equal latency.
+the readies and the smallest of the steps over the next two registers, and drives them to
+``lock_fill_i`` and ``lock_step_i`` of every partition through a fourth, with equal latency.
 The partition registers both inputs once more on ``clk``, which the freeze does not stop.
-The first advancing edge at which the partition can take the row is therefore the fifth
-after the one at which the last ``lock_row0_ready_o`` rises. At the take the expected frame becomes
+The row is taken only at the gap pass's sample point or in the wait, at an advancing edge
+at which the registered ``lock_fill_i`` is high, and never earlier than the sixth edge after
+the one at which the last ``lock_row0_ready_o`` rises. Until then every partition stays
+ready, so ``lock_fill_i`` is still high when a wait begins after a gap pass that did not
+fill. For five edges after the take the registered ``lock_fill_i`` still carries the old
+decision. No partition is then at the sample point or in the wait, so it takes nothing.
+At the take the expected frame becomes
 f + 1 plus the registered ``lock_step_i`` (the packet's own frame for the first frame), and
 ``lock_row0_ready_o`` falls. The module therefore steps by the smallest of the eight chips'
 steps in one decision, whatever its size (interface specification, section Row handling).

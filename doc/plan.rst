@@ -76,9 +76,10 @@ the smallest of the eight back with the fill (``lock_step_i``). Every partition 
 the frame that lies that many numbers beyond its expected one, so the module steps by the
 smallest step of the eight chips in one decision, whatever its size, and a chip that lost a
 frame is not joined with another exposure of the others. The top registers the steps where
-they arrive and forms the minimum, three levels of 15-bit comparisons, in the next cycle,
-so the take comes five edges after the last readiness, in time for the fill inside the gap
-pass.
+they arrive, takes the smaller of each pair in the next cycle and the smallest of the four
+pairs, compared all at once, in the cycle after. Three levels of 15-bit comparison in one
+cycle missed setup by 115 ps on the first layout. The take comes six edges after the last
+readiness, in time for the fill inside the gap pass.
 
 Seam exchange
 ~~~~~~~~~~~~~
@@ -369,7 +370,8 @@ seam path           four cycles from window register to window register, each ho
 lockstep hold       ``lock_freeze_i``, ``lock_fill_i`` and ``lock_step_i`` change at least
                     30 ps after the partition's mean clock at FF (the top registers'
                     clock-to-output and at least 40 um of route), which the SRAM
-                    enables' 50 ps hold needs
+                    enables' 50 ps hold needs behind ``lock_freeze_i``; the other two
+                    reach ordinary registers and take the same bound
 SRAM outputs        registered before any logic (typical-only views, 10% derate)
 B0 headroom         the A0 flow repairs slew toward 112 ps and keeps hold margin and free
                     area, so the B0 ECO stays under 4% of instances (0.91% and 3.61% in

@@ -42,7 +42,9 @@ module lockstep (
   // next frame's row 0 in every partition
   // Once all eight are ready, every partition takes the frame that lies the smallest
   // of the eight steps beyond its expected one. The steps come from across the die,
-  // so they are registered before the minimum is formed.
+  // so they are registered where they arrive, and the minimum takes two more cycles:
+  // the smaller of each pair, then the smallest of the four pairs by comparing them
+  // all at once. The readiness goes through the same number of registers.
 
   function automatic logic [14:0] smaller(input logic [14:0] first, input logic [14:0] second);
     return (second < first) ? second : first;
@@ -50,8 +52,10 @@ module lockstep (
 
   logic [7:0]       ready_in;
   logic [7:0][14:0] step_in;
+  logic             ready_all;
   logic [3:0][14:0] pair_min;
-  logic [1:0][14:0] quad_min;
+  logic [3:0]       pair_wins;
+  logic [14:0]      smallest;
   logic             fill_all;
   logic [14:0]      step_min;
 
@@ -59,18 +63,31 @@ module lockstep (
     if (!rst_n) begin
       ready_in <= '0;
       step_in <= '0;
+      ready_all <= 1'b0;
+      pair_min <= '0;
     end else begin
       ready_in <= row0_ready;
       step_in <= row0_step;
+      ready_all <= &ready_in;
+      for (int pair = 0; pair < 4; pair++) begin
+        pair_min[pair] <= smaller(step_in[2 * pair], step_in[2 * pair + 1]);
+      end
     end
   end
 
+  // The first pair that is no larger than every other wins, so exactly one does.
   always_comb begin
+    smallest = '0;
     for (int pair = 0; pair < 4; pair++) begin
-      pair_min[pair] = smaller(step_in[2 * pair], step_in[2 * pair + 1]);
+      pair_wins[pair] = 1'b1;
+      for (int other = 0; other < 4; other++) begin
+        if (other < pair && pair_min[other] <= pair_min[pair])
+          pair_wins[pair] = 1'b0;
+        if (other > pair && pair_min[other] < pair_min[pair])
+          pair_wins[pair] = 1'b0;
+      end
+      smallest = smallest | ({15{pair_wins[pair]}} & pair_min[pair]);
     end
-    quad_min[0] = smaller(pair_min[0], pair_min[1]);
-    quad_min[1] = smaller(pair_min[2], pair_min[3]);
   end
 
   always_ff @(posedge clk) begin
@@ -80,12 +97,14 @@ module lockstep (
       part_fill <= '0;
       part_step <= '0;
     end else begin
-      fill_all <= &ready_in;
-      step_min <= smaller(quad_min[0], quad_min[1]);
+      fill_all <= ready_all;
+      step_min <= smallest;
       part_fill <= {8{fill_all}};
       part_step <= step_min;
     end
   end
+
+  one_pair_wins : assert property (@(posedge clk) disable iff (!rst_n) $onehot(pair_wins));
 
   // frame sync and the run flag
   // The run flag tags each link word as the port takes it, so every link opens at the
