@@ -196,10 +196,11 @@ who had only the requirements, the plan, the specification and the partition int
 ==  ===========================================================  ========  ==================================================================  ======================================================
 #   failing case                                                 severity  fix or reason for none                                              covered by
 ==  ===========================================================  ========  ==================================================================  ======================================================
-41  A freeze in the three edges after a skip would let the       high      They run on ``clk``, which the freeze does not stop, so the stale   the RTL of ``part_ctrl`` (read); no bench run places a
-    stale skip act again and discard a frame that every chip               decisions fall in the three ignored edges whatever the freeze       freeze inside the three edges
-    sent, if the input registers and the count stopped with the            does. The partition interface now says so.
-    freeze.
+41  A freeze in the three edges after a skip would let the       high      The skip is gone. Row 0 is decided once, with the smallest step,    frame_step and frame_alignment (every frame compared);
+    stale skip act again and discard a frame that every chip               and the readiness falls only at the take. The five edges after a    the RTL of ``part_ctrl`` (read)
+    sent, if the input registers and the count stopped with the            take in which the registered ``lock_fill_i`` still carries the old
+    freeze.                                                                decision find no partition at the sample point or in the wait, as
+                                                                           the partition interface states.
 42  The run tag is one cycle from the frame-sync register to     medium    Timed as a path inside the top. On the rebuilt top the router's     sign-off slack of the top (run t8)
     the first stage of all eight link pipelines, at the south              timer gives the worst of the sixteen tag registers +60.8 ps at SS
     and west edges, with no budget.                                        (``u_lockstep.sync_seen`` to link 0's first stage), and sign-off's
@@ -208,16 +209,50 @@ who had only the requirements, the plan, the specification and the partition int
     same exposure when the links are skewed: a row 63 header               notes now ask for the pulse between every link's last packet of     the cut on every link alike
     taken at the sampling edge on one link and one edge later              one exposure and any link's first header of the next.
     on another starts those chips one frame apart, for good.
-44  The throughput statement did not allow for a frame that      medium    The specification states the 26,000 cycles for frames of            workload (25,714 cycles a frame)
-    needs a skip, which can miss the fill inside the gap pass              consecutive numbers, and that a frame decided late takes a
-    and then takes a separate fill pass, over 26,000 cycles.               separate fill pass, at least five cycles a skip.
+44  The throughput statement did not allow for a frame that      medium    The partitions report their steps and the top returns the           frame_step (steps of 2 to 32767 and a mixed step,
+    needs a skip, which can miss the fill inside the gap pass              smallest, so any step is decided at once, six edges after the last  every frame at most 26,000 cycles), workload (25,714
+    and then takes a separate fill pass, over 26,000 cycles.               readiness and in time for the fill inside the gap pass. The         cycles a frame)
+                                                                           specification states the 26,000 cycles for every back-to-back
+                                                                           frame, whatever the step.
 45  There is no timeout and no step limit at row 0: a chip that  medium    None: a recovery would be a new feature. The specification states   the specification's text
     stops sending, or whose numbers restart, holds the module              the behaviour.
     at row 0 until a reset.
 46  The documents did not say which releases carry the change.   medium    The specification's section Releases and the README give the        the specification's and the README's text
                                                                            layouts of 1.1, 1.2 and 1.3 as built before it.
-47  ``lock_skip_i`` had no budget, and the lockstep hold row     low       ``lock_skip_i`` takes ``lock_fill_i``'s budget, and the             sign-off constrained and slack checks of the partition
-    was out of date.                                                       constraints give both the same input delays.                        (run p11)
+47  ``lock_skip_i`` had no budget, and the lockstep hold row     low       ``lock_step_i``, which replaced it, takes ``lock_fill_i``'s budget  sign-off constrained and slack checks of the partition
+    was out of date.                                                       and ``lock_row0_step_o`` that of the lockstep outputs, and the      (run p13)
+                                                                           constraints give the inputs the same input delays.
 48  The count of a missing row 0 had no cycle when               low       Counted from the first cycle of the wait in which ``lock_fill_i``   the specification's text
     ``lock_fill_i`` was already high as the wait began.                    is high.
+==  ===========================================================  ========  ==================================================================  ======================================================
+
+Row 0 in one decision
+---------------------
+
+The decision of row 0 by the smallest of the eight steps, reported by the partitions and
+returned by the top at once, was reviewed by a reviewer who had only the requirements, the
+plan, the specification and the partition interface.
+
+==  ===========================================================  ========  ==================================================================  ======================================================
+#   failing case                                                 severity  fix or reason for none                                               covered by
+==  ===========================================================  ========  ==================================================================  ======================================================
+49  The take had no stated cycle. A take at the fifth edge       medium    The partition interface states that the row is taken only at the    frame_alignment (takes in the wait and in the gap
+    inside a gap pass that does not fill would drop the                    sample point, the fourth advancing cycle of the gap pass, or in     pass), part_workload (row 0 after the fill choice)
+    readiness, and the wait that follows would never see                   the wait, that every partition stays ready until then, and for how
+    ``lock_fill_i`` high again. The gap pass's sample point had            many edges the old decision lingers.
+    no cycle either.
+50  The minimum of eight 15-bit steps, three levels of compare   medium    Confirmed on the first layout (run t11, -114.6 ps). The pairs'      sign-off slack of the top (run t12), frame_step
+    and select in one cycle of 740.7 ps, does not fit.                     minima are registered and the four pairs are compared all at once,
+                                                                           so the take comes at the sixth edge.
+51  ``lock_row0_step_o`` inherits the lockstep outputs' 460 ps   low       The new registers stand where the steps arrive, and the flat check  the project's flat timing check (run t12)
+    budget, which an earlier top used more of, and the lockstep            times the whole path. The hold row now gives the SRAM enables as
+    hold row justified the two new inputs by the SRAM enables'             the reason for ``lock_freeze_i`` only.
+    hold.
+52  A chip whose numbers jump back by 32,768 or more, such as a  low       None: a recovery would be a new feature. The specification states   the specification's text; frame_step (a step of 32767)
+    restart from 0 at frame 40000, reads as a step forward of              the step at the serial-arithmetic boundary (32767 for frame f +
+    up to 32,767, and that chip delivers that many frames of               32768, late for f + 32769).
+    zeros while its link is held.
+53  A lost frame costs that frame's data only, but the module    low       The specification states the wait.                                  frame_alignment (a frame lost on each link)
+    waits at row 0 for the chip's next frame, which the
+    specification did not say.
 ==  ===========================================================  ========  ==================================================================  ======================================================
