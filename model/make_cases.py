@@ -609,6 +609,42 @@ def case_frame_alignment():
     return SegmentedCase("frame_alignment", pool, segments)
 
 
+# frame steps
+# Output frame i carries pool frame i % 2 of every chip that sends it, as in frame alignment.
+FRAME_STEPS = (2, 3, 200, 1000, 32767)
+SHORT_STEP_LINK = 5
+SHORT_STEP = 100
+LONG_STEP = 300
+
+
+def step_segment():
+    """Whole frames on every link from the header after the pulse, numbered f and f + 1 and
+    then stepped by each of FRAME_STEPS on every chip alike. In the mixed step the short-step
+    link steps by SHORT_STEP and every other link by LONG_STEP, so the module takes the short
+    step and the others lack that frame. A last frame follows at LONG_STEP on every link. Chip
+    k numbers its frames from f = 0xFFFE - k, so the numbers wrap at different steps."""
+    chips = range(len(CHIPS))
+    others = tuple(chip for chip in chips if chip != SHORT_STEP_LINK)
+    plan = [(0, Frame(NOTE_USED, (), 0)), (1, Frame(NOTE_PLAIN, (), 0))]
+    offset = 1
+    for step in FRAME_STEPS:
+        offset += step
+        plan.append((offset, Frame(NOTE_GAP, (), 0)))
+    plan += [(offset + SHORT_STEP, Frame(NOTE_MIXED, others, ROWS)), (offset + LONG_STEP, Frame(NOTE_GAP, (), 0))]
+    sends = [[] for _ in chips]
+    for index, (offset, frame) in enumerate(plan):
+        for chip in chips:
+            if chip not in frame.lacking:
+                sends[chip].append(Send(index % 2, 0, (0xFFFE - chip + offset) % 65536))
+    return Segment(sends, [frame for _, frame in plan], -1)
+
+
+def case_frame_step():
+    rng = np.random.RandomState(1515)
+    pool = module_frames(rng, 2)
+    return SegmentedCase("frame_step", pool, [step_segment()])
+
+
 def partition_writes(rng):
     words = pack_coefficients(random_coefficients(rng))
     return [(word, value) for word, value in enumerate(words)]
@@ -692,6 +728,7 @@ CASES = {
     "identity": case_identity,
     "row_timeout": case_row_timeout,
     "frame_alignment": case_frame_alignment,
+    "frame_step": case_frame_step,
     "part_workload": case_part_workload,
     "part_seams": case_part_seams,
     "part_errors": case_part_errors,

@@ -414,6 +414,60 @@ def test_alignment_missing_rows_follow_the_frames(alignment):
             assert reads[0x0400 * partition + 4 * ERR_ROW] == missing
 
 
+@pytest.fixture(scope="module")
+def frame_step():
+    return make_cases.case_frame_step()
+
+
+def test_frame_step_numbers_step_alike_and_wrap(frame_step):
+    segment = frame_step.segments[0]
+    for link, sends in enumerate(segment.sends):
+        numbers = [send.number for send in sends]
+        assert numbers[0] == 0xFFFE - link and all(send.first_row == 0 for send in sends)
+        steps = [(later - earlier) % 65536 for earlier, later in zip(numbers, numbers[1:])]
+        if link == make_cases.SHORT_STEP_LINK:
+            mixed = [make_cases.SHORT_STEP, make_cases.LONG_STEP - make_cases.SHORT_STEP]
+        else:
+            mixed = [make_cases.LONG_STEP]
+        assert steps == [1, *make_cases.FRAME_STEPS, *mixed]
+        assert any(later < earlier for earlier, later in zip(numbers, numbers[1:]))
+
+
+def test_frame_step_module_takes_the_smallest_step(frame_step):
+    segment = frame_step.segments[0]
+    sources = []
+    for link, sends in enumerate(segment.sends):
+        receiver = LinkReceiver()
+        receiver.receive(frame_step.link_entries(link, sends))
+        sources.append(RowSource(receiver.packets))
+    skipped = []
+    for _ in segment.frames:
+        skipped.append(start_frames(sources))
+        for source in sources:
+            source.frame_counts()
+    steps = [1, *make_cases.FRAME_STEPS, make_cases.SHORT_STEP, make_cases.LONG_STEP - make_cases.SHORT_STEP]
+    assert skipped == [0] + [step - 1 for step in steps]
+    assert all(not source.queue and source.late == 0 for source in sources)
+    short = make_cases.SHORT_STEP_LINK
+    assert [source.missing for source in sources] == [0 if link == short else 64 for link in range(8)]
+
+
+def test_frame_step_frames_and_counters(frame_step):
+    blocks = frame_step.played[0][0]
+    reads = segment_reads(frame_step, 0)
+    mixed = len(make_cases.FRAME_STEPS) + 2
+    assert reads[0x3008] == len(blocks) == mixed + 2
+    for partition in range(8):
+        missing = 0 if partition == make_cases.SHORT_STEP_LINK else 64
+        assert counters(reads, partition) == [0, missing, 0, 0]
+    # whole frames alternate between the pool frames, and in the mixed step only the short-step
+    # link's chip, an upper one, carries counts in rows 0 to 62
+    assert blocks == [index % 2 for index in range(mixed)] + [2, (mixed + 1) % 2]
+    lower, upper = frame_step.blocks[2]
+    assert all(beat[2] == 0 for beat in lower[:63 * 326])
+    assert any(beat[2] != 0 for beat in upper[:63 * 326])
+
+
 # lock_row0_ready_o
 
 def test_ready_six_cycles_after_the_crc_word_after_reset_and_in_a_wait():
