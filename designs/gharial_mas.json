@@ -74,7 +74,7 @@
       "+test=reset_axil",
       "+test=reset_min",
       "+test=row_timeout",
-      "+test=frame_alignment"
+      "+test=frame_alignment,frame_step"
     ]
   },
   "spec": "doc/interface.rst",

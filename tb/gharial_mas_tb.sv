@@ -705,8 +705,10 @@ module gharial_mas_tb;
   logic [35:0] frames_table [FRAME_DEPTH];
   int unsigned regs_first = 0;
   int unsigned regs_count = 0;
+  string case_name = "";
 
   task automatic load_case(string name);
+    case_name = name;
     case_dir = {"tests/cases/", name};
     for (int i = 0; i < 16; i++)
       sizes[i] = 0;
@@ -1718,7 +1720,7 @@ module gharial_mas_tb;
   // frame alignment
   // Each segment of the case starts from reset, takes every link's first header at its own edge
   // around the first frame_sync pulse and then sends its own packets.
-  string note_names [6] = '{"frame", "lost frame", "mixed step", "first frame after a number that every chip skipped",
+  string note_names [6] = '{"frame", "lost frame", "mixed step", "first frame after numbers that every chip skipped",
                             "first frame, the header before it dropped", "first frame, from the header after the pulse"};
 
   // an edge counted back from edge n, which samples the first frame_sync pulse
@@ -1731,8 +1733,11 @@ module gharial_mas_tb;
   endfunction
 
   function automatic string segment_name(int unsigned segment);
-    return $sformatf("segment %0d, first headers at %s", segment,
-                     edge_name(int'($signed(segments_table[segment][39:32]))));
+    string edge_text;
+    edge_text = edge_name(int'($signed(segments_table[segment][39:32])));
+    if (sizes[15] == 1)
+      return $sformatf("%s, first headers at %s", case_name, edge_text);
+    return $sformatf("segment %0d, first headers at %s", segment, edge_text);
   endfunction
 
   function automatic string frame_label(int unsigned segment, int unsigned frame, logic [35:0] line);
@@ -1903,8 +1908,99 @@ module gharial_mas_tb;
         play_segment(segment);
   endtask
 
+  // frame steps
+  // The step into a frame is the difference of the frame numbers that one link sends for it
+  // and for the frame before, taken from the lowest link that sends both.
+  int unsigned frame_steps [FRAME_DEPTH];
+
+  function automatic void find_frame_steps(int unsigned segment);
+    logic [15:0] previous [LINKS];
+    logic [LINKS-1:0] sent_previous;
+    int unsigned next_send [LINKS];
+    int unsigned frame;
+    sent_previous = 0;
+    for (int k = 0; k < LINKS; k++)
+      next_send[k] = 0;
+    frame = 0;
+    for (int unsigned i = 0; i < sizes[12] && frame < FRAME_DEPTH; i++) begin
+      bit found;
+      if (frames_table[i][35:28] != segment)
+        continue;
+      found = 0;
+      frame_steps[frame] = 0;
+      for (int k = 0; k < LINKS; k++) begin
+        logic [39:0] send;
+        bit listed;
+        if (frames_table[i][8 + k]) begin
+          sent_previous[k] = 0;
+          continue;
+        end
+        listed = 0;
+        while (next_send[k] < sizes[14] && !listed) begin
+          send = gen_link[0].u_source.send_table[next_send[k]];
+          next_send[k]++;
+          listed = send[39:32] == segment && send[31:28] == 4'(k);
+        end
+        if (!listed) begin
+          fail($sformatf("%s: link %0d sends nothing for frame %0d", segment_name(segment), k, frame));
+          return;
+        end
+        if (sent_previous[k] && !found) begin
+          frame_steps[frame] = 16'(send[15:0] - previous[k]);
+          found = 1;
+        end
+        previous[k] = send[15:0];
+        sent_previous[k] = 1;
+      end
+      frame++;
+    end
+  endfunction
+
+  // every start-of-frame beat on strm0 within the frame time of back-to-back frames
+  task automatic check_frame_gaps();
+    for (int unsigned f = 1; f < sink_frames[0] && f < FRAME_DEPTH; f++) begin
+      longint unsigned gap;
+      gap = u_sink0.sof_cycles[f] - u_sink0.sof_cycles[f - 1];
+      $display("frame %0d to %0d, step %0d: %0d cycles", f - 1, f, frame_steps[f], gap);
+      if (gap > FRAME_CYCLES_GOAL)
+        fail($sformatf("%sframe %0d, after a step of %0d frame numbers, starts %0d cycles after frame %0d, over %0d",
+                       part_prefix(), f, frame_steps[f], gap, f - 1, FRAME_CYCLES_GOAL));
+    end
+  endtask
+
+  task automatic test_frame_step();
+    longint unsigned idle_default;
+    load_case("frame_step");
+    if (sizes[15] != 1 || sizes[14] == 0) begin
+      fail($sformatf("%s must have one segment, and sends", case_dir));
+      return;
+    end
+    // A design that steps one frame number at a time, five cycles each, waits about 164,000
+    // cycles at row 0 with every port idle before the largest step. The watchdog allows that,
+    // so that the gap check reports the step and the cycles instead of a hang.
+    idle_default = idle_limit;
+    idle_limit = 300000;
+    play_segment(0);
+    idle_limit = idle_default;
+    find_frame_steps(0);
+    check_frame_gaps();
+    run_part = "";
+  endtask
+
+  // +test=A,B plays the runs one after the other in one simulation
   string test_name;
+  string test_names [$];
   int unsigned seed;
+
+  function automatic void split_tests(string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        test_names.push_back(i > start ? text.substr(start, i - 1) : "");
+        start = i + 1;
+      end
+  endfunction
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1914,21 +2010,27 @@ module gharial_mas_tb;
     void'($value$plusargs("error_limit=%d", error_limit));
     seed_random(seed);
     $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": test_workload();
-      "stalls": test_stalls();
-      "link_errors": test_link_errors();
-      "gap": test_gap();
-      "identity": test_identity();
-      "saturate": test_saturate();
-      "axil": test_axil();
-      "reset_core": test_reset_core();
-      "reset_axil": test_reset_axil();
-      "reset_min": test_reset_min();
-      "row_timeout": test_row_timeout();
-      "frame_alignment": test_frame_alignment();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    split_tests(test_name);
+    foreach (test_names[i]) begin
+      if (test_names.size() > 1)
+        $display("run %s", test_names[i]);
+      case (test_names[i])
+        "workload": test_workload();
+        "stalls": test_stalls();
+        "link_errors": test_link_errors();
+        "gap": test_gap();
+        "identity": test_identity();
+        "saturate": test_saturate();
+        "axil": test_axil();
+        "reset_core": test_reset_core();
+        "reset_axil": test_reset_axil();
+        "reset_min": test_reset_min();
+        "row_timeout": test_row_timeout();
+        "frame_alignment": test_frame_alignment();
+        "frame_step": test_frame_step();
+        default: fail($sformatf("unknown test %s", test_names[i]));
+      endcase
+    end
     finish_run();
   end
 
