@@ -124,28 +124,35 @@ module gharial_part_tb;
   logic lock_row0_ready_o;
   logic stall_seen = 0;
   logic lock_freeze_i = 0;
-  logic lock_row0_expected_o;
-  logic fill_seen = 0;
-  logic skip_seen = 0;
+  logic [14:0] lock_row0_step_o;
+  logic ready_seen = 0;
+  logic [14:0] step_seen = 0;
+  logic ready_all = 0;
+  logic [14:0] step_least = 0;
   logic lock_fill_i = 0;
-  logic lock_skip_i = 0;
+  logic [14:0] lock_step_i = 0;
   logic extra_freeze = 0;
 
+  // the smallest of eight steps is this partition's own
   always @(posedge clk) begin
     if (!rst_n) begin
       stall_seen <= 0;
       lock_freeze_i <= 0;
-      fill_seen <= 0;
-      skip_seen <= 0;
+      ready_seen <= 0;
+      step_seen <= 0;
+      ready_all <= 0;
+      step_least <= 0;
       lock_fill_i <= 0;
-      lock_skip_i <= 0;
+      lock_step_i <= 0;
     end else begin
       stall_seen <= lock_stall_o | extra_freeze;
       lock_freeze_i <= stall_seen;
-      fill_seen <= lock_row0_ready_o & lock_row0_expected_o;
-      skip_seen <= lock_row0_ready_o & ~lock_row0_expected_o;
-      lock_fill_i <= fill_seen;
-      lock_skip_i <= skip_seen;
+      ready_seen <= lock_row0_ready_o;
+      step_seen <= lock_row0_step_o;
+      ready_all <= ready_seen;
+      step_least <= step_seen;
+      lock_fill_i <= ready_all;
+      lock_step_i <= step_least;
     end
   end
 
@@ -264,9 +271,9 @@ module gharial_part_tb;
     .lock_stall_o,
     .lock_freeze_i,
     .lock_row0_ready_o,
-    .lock_row0_expected_o,
+    .lock_row0_step_o,
     .lock_fill_i,
-    .lock_skip_i,
+    .lock_step_i,
     .lock_run_i(run_tag),
     .cfg_sel_i,
     .cfg_we_i,
