@@ -1,11 +1,9 @@
 # Every signal pin where a committed pin table puts it, so that a rebuilt layout
 # keeps the pins that chip integration was given. The table gives each pin's
-# center, its width along the edge and its depth into the die. Ports that match
-# a pattern in added may be missing from the table; those that are, are returned
-# for the caller to place. Table rows of the ports named in removed are passed
-# over, and any other row without a port stops the floorplan.
-proc place_pins_from_table {table {added {}} {removed {}}} {
-  set block [ord::get_db_block]
+# center, its width along the edge and its depth into the die. Ports named in
+# added may be missing from the table; those that are, are returned for the
+# caller to place.
+proc place_pins_from_table {table {added {}}} {
   set file [open $table]
   set section ""
   set placed {}
@@ -25,12 +23,6 @@ proc place_pins_from_table {table {added {}} {removed {}}} {
       error "$table: unread pin line '$line'"
     }
     lassign $line group name edge order layer x y width depth
-    if {$name in $removed} {
-      if {[$block findBTerm $name] ne "NULL"} {
-        error "$table: $name is listed as removed but the design has it"
-      }
-      continue
-    }
     set size [expr {$edge in {north south notch_south} ? "$width $depth" : "$depth $width"}]
     place_pin -pin_name $name -layer $layer -location "$x $y" -pin_size $size
     lappend placed $name
@@ -40,18 +32,12 @@ proc place_pins_from_table {table {added {}} {removed {}}} {
   # a port that the table leaves out would be placed by no one
   set missing {}
   set left {}
-  foreach bterm [$block getBTerms] {
+  foreach bterm [[ord::get_db_block] getBTerms] {
     set name [$bterm getName]
     if {[[$bterm getNet] getSigType] in {POWER GROUND} || $name in $placed} {
       continue
     }
-    set match 0
-    foreach pattern $added {
-      if {[string match $pattern $name]} {
-        set match 1
-      }
-    }
-    if {$match} {
+    if {$name in $added} {
       lappend left $name
     } else {
       lappend missing $name

@@ -85,8 +85,7 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 # pins where the pin table puts them, or by side in R0
 if {[info exists pin_table]} {
   source $::env(FLOW_DIR)/pins_from_table.tcl
-  set left [place_pins_from_table $pin_table [expr {[info exists pin_table_added] ? $pin_table_added : {}}] \
-    [expr {[info exists pin_table_removed] ? $pin_table_removed : {}}]]
+  set left [place_pins_from_table $pin_table [expr {[info exists pin_table_added] ? $pin_table_added : {}}]]
   if {[llength $left]} {
     set_io_pin_constraint -pin_names [get_ports $left] -region "bottom:*"
     place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2

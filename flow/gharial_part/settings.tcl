@@ -15,12 +15,8 @@ set pin_layer_vertical M5
 set supply_pin_layer M6
 
 # pins
-# Rebuilt layouts keep the committed pin table. The lockstep step buses, which
-# replaced two single-bit ports, are placed on the south edge where the table
-# leaves room.
+# Rebuilt layouts keep the committed pin table.
 set pin_table doc/pins/gharial_part.txt
-set pin_table_added {lock_row0_step_o* lock_step_i*}
-set pin_table_removed {lock_row0_expected_o lock_skip_i}
 
 set place_density 0.70
 
