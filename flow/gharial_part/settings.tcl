@@ -79,6 +79,10 @@ set joint_input_margin 45
 
 # routing and fill
 set route_adjustment 0.25
+# The placement's estimate of the test-mode and scan-enable trees' long nets runs
+# fast, and a BUFx2 left on 16 clock-gate enables read 173 ps at sign-off, so those
+# trees are repaired on the global routes too.
+set repair_test_trees_on_routes 1
 # each Vt's rows take fill of their own implant
 set fill_cells {}
 foreach vt {R L SL} {
