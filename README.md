@@ -170,8 +170,10 @@ four routed DEFs equal to the release manifest's. CI passed on commit c066198 in
 Release 1.1 was built before the frame-alignment mend, and its layouts carry both faults
 that the mend removes: a chip that loses a whole frame stays one frame off the others until
 the next reset, and a packet whose header is taken just before the first `frame_sync` pulse
-is used on links 4 to 6 only (`doc/interface.rst`, section Releases). At the current commit
-`make signoff-g145` would build the grade from the mended RTL; that build has not been run.
+is used on links 4 to 6 only (`doc/interface.rst`, section Releases). Each chip takes its own
+next frame there, so a frame after a numbering step takes as long as any other, as on release
+1.0's present layouts. At the current commit `make signoff-g145` would build the grade from
+the mended RTL; that build has not been run.
 The skew rows of every clock sink were measured by the current clock check on the grade's
 layouts as commit d4a4b30 rebuilds them, whose register skew equals the release's.
 
@@ -267,7 +269,8 @@ The changed partition's bench runs one more run, `part_counters`, and the top's 
 `counters`, from the patch.
 
 Release 1.2 is signed off at its four configurations. It was built before the
-frame-alignment mend, and its layouts carry both faults that the mend removes, as 1.1's do
+frame-alignment mend, and its layouts carry both faults that the mend removes, as 1.1's do,
+and not the slow step over frame numbers that the mend's first form had
 (`doc/interface.rst`, section Releases). The change's scripts and patches (`eco/r12/`,
 `eco/r12.mk`, `flow/r12.mk`) stay in the tree for the release's layouts and run at commit
 d4a4b30, where `make eco1-r12` built the base and the change again for the skew rows below;
@@ -327,7 +330,8 @@ top).
 Release 1.3 was built before the frame-alignment mend, and its layouts carry both faults
 that the mend removes: a chip that loses a whole frame stays one frame off the others until
 the next reset, and a packet whose header is taken just before the first `frame_sync` pulse
-is used on links 4 to 6 only (`doc/interface.rst`, section Releases). Its figures come from
+is used on links 4 to 6 only (`doc/interface.rst`, section Releases). They do not carry the
+slow step over frame numbers that the mend's first form had. Its figures come from
 its release run at commit d4a4b30: a fresh clone with an empty `build/` and HOME ran `make
 signoff-lp SIGNOFF_CORES=6` as one command, which built both levels from their RTL (runs lp8
 and lt7), ran the sign-off command on both with the record check comparing, the own checks,
@@ -337,7 +341,7 @@ written the hand-off from the same layouts, with the views of 1.1's folders (GDS
 DEF, LEF with the `OVERLAP` footprint, Liberty and SPEF at SS, TT and FF, netlists, the SDC of
 both modes, scan chains, pin table and manifest), and its pin tables are the same bytes as
 1.0's. At the current commit `make signoff-lp` would build release 1.3 from the mended RTL,
-with the partition's two added lockstep ports; that build has not been run.
+with the partition's lockstep step buses; that build has not been run.
 
 The skew rows were measured afterwards by the current clock check, which judges every clock
 sink, on the reports of that run. Within the partition the SRAM clock pins, fed one tree level
