@@ -269,9 +269,9 @@ The changed partition's bench runs one more run, `part_counters`, and the top's 
 `counters`, from the patch.
 
 Release 1.2 is signed off at its four configurations. It was built before the
-frame-alignment mend, and its layouts carry both faults that the mend removes, as 1.1's do,
-and not the slow step over frame numbers that the mend's first form had
-(`doc/interface.rst`, section Releases). The change's scripts and patches (`eco/r12/`,
+frame-alignment mend, and its layouts carry both faults that the mend removes, as 1.1's do
+(`doc/interface.rst`, section Releases). As on 1.1's, a frame after a numbering step takes
+as long as any other. The change's scripts and patches (`eco/r12/`,
 `eco/r12.mk`, `flow/r12.mk`) stay in the tree for the release's layouts and run at commit
 d4a4b30, where `make eco1-r12` built the base and the change again for the skew rows below;
 CI no longer runs them. The skew rows
@@ -330,8 +330,8 @@ top).
 Release 1.3 was built before the frame-alignment mend, and its layouts carry both faults
 that the mend removes: a chip that loses a whole frame stays one frame off the others until
 the next reset, and a packet whose header is taken just before the first `frame_sync` pulse
-is used on links 4 to 6 only (`doc/interface.rst`, section Releases). They do not carry the
-slow step over frame numbers that the mend's first form had. Its figures come from
+is used on links 4 to 6 only (`doc/interface.rst`, section Releases). As on 1.1's, a frame
+after a numbering step takes as long as any other. Its figures come from
 its release run at commit d4a4b30: a fresh clone with an empty `build/` and HOME ran `make
 signoff-lp SIGNOFF_CORES=6` as one command, which built both levels from their RTL (runs lp8
 and lt7), ran the sign-off command on both with the record check comparing, the own checks,
