@@ -92,6 +92,15 @@ set hold_margin 14
 set threshold_setup_room 5
 set threshold_margin 15
 
+# inputs in the flat timing
+# The block's flat timing counts the port budgets from the mean clock arrival over
+# the partitions' registers too. On the first layout of the row-0 step buses, link
+# input paths read 19.7 ps less there than in the top alone (link7_tdata[12]: +17.7
+# ps, flat -2.0 ps). Paths from the inputs take faster threshold twins after
+# routing until they keep that difference and the 15 ps that stepping B keeps for
+# setup.
+set flat_input_margin 35
+
 # routing and fill
 set route_adjustment 0.25
 set fill_cells {}
