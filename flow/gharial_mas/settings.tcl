@@ -94,11 +94,14 @@ set threshold_margin 15
 
 # inputs in the flat timing
 # The block's flat timing counts the port budgets from the mean clock arrival over
-# the partitions' registers too. On the first layout of the row-0 step buses, link
-# input paths read 19.7 ps less there than in the top alone (link7_tdata[12]: +17.7
-# ps, flat -2.0 ps). Paths from the inputs take faster threshold twins after
-# routing until they keep that difference and the 15 ps that stepping B keeps for
-# setup.
+# the partitions' registers too, four fifths of all. Those came 37.1 ps after the
+# top's own at SS (run t14), and 59 link first-stage ends behind hold padding missed
+# flat setup by up to 8.9 ps, so each partition's clock pin is fed two levels
+# higher in the tree, about 50 ps earlier, as in the 1.45 GHz grade. Paths from
+# the inputs also take faster threshold twins after routing until they keep 35 ps
+# in the top's own timing, for what remains of the difference and the 15 ps that
+# stepping B keeps for setup.
+set partition_clock_levels_up 2
 set flat_input_margin 35
 
 # routing and fill
