@@ -220,7 +220,7 @@ who had only the requirements, the plan, the specification and the partition int
 46  The documents did not say which releases carry the change.   medium    The specification's section Releases and the README give the        the specification's and the README's text
                                                                            layouts of 1.1, 1.2 and 1.3 as built before it.
 47  ``lock_skip_i`` had no budget, and the lockstep hold row     low       ``lock_step_i``, which replaced it, takes ``lock_fill_i``'s budget  sign-off constrained and slack checks of the partition
-    was out of date.                                                       and ``lock_row0_step_o`` that of the lockstep outputs, and the      (run p13)
+    was out of date.                                                       and ``lock_row0_step_o`` that of the lockstep outputs, and the      (run p16)
                                                                            constraints give the inputs the same input delays.
 48  The count of a missing row 0 had no cycle when               low       Counted from the first cycle of the wait in which ``lock_fill_i``   the specification's text
     ``lock_fill_i`` was already high as the wait began.                    is high.
@@ -241,11 +241,11 @@ plan, the specification and the partition interface.
     readiness, and the wait that follows would never see                   the wait, that every partition stays ready until then, and for how
     ``lock_fill_i`` high again. The gap pass's sample point had            many edges the old decision lingers.
     no cycle either.
-50  The minimum of eight 15-bit steps, three levels of compare   medium    Confirmed on the first layout (run t11, -114.6 ps). The pairs'      sign-off slack of the top (run t12), frame_step
+50  The minimum of eight 15-bit steps, three levels of compare   medium    Confirmed on the first layout (run t11, -114.6 ps). The pairs'      sign-off slack of the top (run t15), frame_step
     and select in one cycle of 740.7 ps, does not fit.                     minima are registered and the four pairs are compared all at once,
                                                                            so the take comes at the sixth edge.
-51  ``lock_row0_step_o`` inherits the lockstep outputs' 460 ps   low       The new registers stand where the steps arrive, and the flat check  the project's flat timing check (run t12)
-    budget, which an earlier top used more of, and the lockstep            times the whole path. The hold row now gives the SRAM enables as
+51  ``lock_row0_step_o`` inherits the lockstep outputs' 460 ps   low       The project's flat check times the whole path from the partition's  the project's flat timing check (run t15)
+    budget, which an earlier top used more of, and the lockstep            register to the top's. The hold row now gives the SRAM enables as
     hold row justified the two new inputs by the SRAM enables'             the reason for ``lock_freeze_i`` only.
     hold.
 52  A chip whose numbers jump back by 32,768 or more, such as a  low       None: a recovery would be a new feature. The specification states   the specification's text; frame_step (a step of 32767)

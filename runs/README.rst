@@ -41,6 +41,15 @@ t9     gharial_mas   B0 sign-off  +11.1      0.0         +10.9     n/a       0  
 f1     gharial_mas   B0 ECO       met        0.0         +15.9     n/a       n/a  n/a         ``stepping_b_flat.rst``
 f2     gharial_mas   own checks   +6.1       0.0         +10.1     n/a       n/a  n/a         ``stepping_b_flat.rst``
 t10    gharial_mas   B0 sign-off  +19.2      0.0         +10.9     n/a       0    115,217     ``stepping_b_flat.rst``
+p13    gharial_part  routing      met        0.0         +13.6     n/a       0    n/a         ``row0_step.rst``
+t11    gharial_mas   routing      -114.6     -621.2      +17.6     n/a       0    n/a         ``row0_step.rst``
+t12    gharial_mas   own checks   -2.0       n/a         +13.6     n/a       n/a  n/a         ``row0_step.rst``
+p14    gharial_part  B0 ECO       met        0.0         +10.3     n/a       0    n/a         ``row0_step.rst``
+t13    gharial_mas   own checks   -2.7       n/a         +10.3     n/a       n/a  n/a         ``row0_step.rst``
+p15    gharial_part  sign-off     +8.7       0.0         +13.6     n/a       0    8,078       ``row0_step.rst``
+t14    gharial_mas   own checks   -8.9       n/a         +5.7      n/a       n/a  n/a         ``row0_step.rst``
+p16    gharial_part  sign-off     +9.1       0.0         +13.6     n/a       0    8,086       ``row0_step.rst``
+t15    gharial_mas   sign-off     +4.2       0.0         +11.2     2,532     0    115,289     ``row0_step.rst``
 g1     gharial_part  routing      -7.6       n/a         +11.7     n/a       n/a  8,575       ``g145_closure.rst``
 g2     gharial_part  routing      0.0        0.0         +11.6     n/a       n/a  n/a         ``g145_closure.rst``
 g3     gharial_part  sign-off     +7.8       0.0         +11.3     n/a       0    8,543       ``g145_closure.rst``
@@ -115,3 +124,8 @@ fails before its mend and passes after it.
 timing: f1 and f2 are trial ECOs on run t8's top (f1's row is the router's report, f1 went
 over the 4% limit; f2's row is the project's flat check), and t10 is the top's stepping-B
 sign-off in the release run that followed, with runs p11, t8 and p12 built again byte for byte.
+``row0_step.rst`` records the RTL that decides row 0 by the smallest frame step at once and
+its layouts: p13, t11 and t12 are trial layouts (the router's last report, and for t12 the
+project's flat check), p14 and t13 their stepping-B ECOs, p15 the partition of a release run
+that failed sign-off on slew, t14 the top of the next, which failed the flat check, and p16
+and t15 the release run that followed.

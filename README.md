@@ -35,22 +35,22 @@ to the RTL and runs the lock and design checks of releases 1.1 and 1.3's configu
 passed on commit f3ecc0f in 33 min 12 s from a fresh clone with an empty HOME; its
 stepping-B layouts are byte for byte those of runs p12 and t10.
 
-| target, stepping A | limit | `gharial_part` (p11) | `gharial_mas` (t8) |
+| target, stepping A | limit | `gharial_part` (p16) | `gharial_mas` (t15) |
 |---|---|---|---|
-| setup at SS, 1.35 GHz, 22 ps uncertainty | >= 0 | +8.8 ps, sign-off | +19.4 ps, sign-off; flat +6.0 ps, own check |
-| hold at SS and FF, 5 ps uncertainty | >= 0 | +13.9 ps at FF, sign-off | +10.7 ps at FF, sign-off; flat +15.1 ps, own check |
-| transition on data nets | 160 ps | 133.6 ps, sign-off | 139.1 ps, sign-off |
-| transition on clock nets, every tree pin, SS | 60 ps | 49.1 ps, own check | 51.5 ps (flat), own check |
-| skew within a partition, every clock sink | 60 ps | 53.2 ps own check at SS with the SRAM clock pins, 18.7 ps over the registers; 19.5 ps sign-off (registers) | |
-| skew across the hierarchy, every clock sink | 120 ps | | 88.7 ps own check at SS, 85.3 ps over the registers; 77.4 ps sign-off (registers) |
-| SLVT share of cells | 25% | 2.5% | 1.3% |
-| hold buffers, share of cell area | 7% | 0.82% | 3.37% |
-| static IR drop, each level's share | 1.5% | 0.40%, sign-off | 1.14%, sign-off |
-| frame time, back-to-back frames | 26,000 cycles | | 25,714 (bench workload) |
-| cells, synthesized (setting) | 1.5 x setting | 38,432 (72,000) | 55,447 (50,000) |
+| setup at SS, 1.35 GHz, 22 ps uncertainty | >= 0 | +9.1 ps, sign-off | +4.2 ps, sign-off; flat +7.5 ps, own check |
+| hold at SS and FF, 5 ps uncertainty | >= 0 | +13.6 ps at FF, sign-off | +11.2 ps at FF, sign-off; flat +13.6 ps, own check |
+| transition on data nets | 160 ps | 126.9 ps, sign-off | 140.2 ps, sign-off |
+| transition on clock nets, every tree pin, SS | 60 ps | 51.1 ps, own check | 52.8 ps (flat), own check |
+| skew within a partition, every clock sink | 60 ps | 48.0 ps own check at SS with the SRAM clock pins, 23.0 ps over the registers; 20.1 ps sign-off (registers) | |
+| skew across the hierarchy, every clock sink | 120 ps | | 89.6 ps own check at SS; 79.4 ps sign-off (registers) |
+| SLVT share of cells | 25% | 2.7% | 1.4% |
+| hold buffers, share of cell area | 7% | 0.74% | 4.12% |
+| static IR drop, each level's share | 1.5% | 0.54%, sign-off | 1.14%, sign-off |
+| frame time, back-to-back frames | 26,000 cycles | | 25,714 (bench workload, and frame_step after every numbering step) |
+| cells, synthesized (setting) | 1.5 x setting | 38,084 (72,000) | 55,286 (50,000) |
 | die area, frozen outline | 12,995 / 190,767 um2 | 12,994.9 um2 | 190,766.6 um2 |
 | router DRC, LVS, DRC deck | 0 | 0, pass, pass | 0, pass, pass |
-| line and branch coverage | 90% | 98.9%, 97.1% | 99.7%, 98.5% |
+| line and branch coverage | 90% | 99.7%, 98.1% | 99.7%, 98.5% |
 | mutants, all and control | 85%, 70% | 96.7%, 85% | 100%, 90% |
 
 | target, stepping B | limit | `gharial_part` (p12) | `gharial_mas` (t10) |
@@ -69,18 +69,19 @@ partitions, timed with each gate input taken alone as sign-off does; with the ro
 default joint-input model the flat top of release 1.0's earlier layout (run t6) read +7.5 ps
 at SS (`runs/joint_inputs.rst`).
 
-RTL freeze is declared at commit b071f9e. Since then the RTL changed twice in logic: at
-613bbae, after a bench run showed that a `ROW_TIMEOUT` write could withdraw a timeout
-that the freeze had already acted on (`runs/lockstep_and_gaps.rst`), and at 0b325a2, the
-frame-alignment mend, which added the partition ports `lock_row0_expected_o` and
-`lock_skip_i` (`runs/frame_alignment.rst`). The top also gained an assertion that the eight
-partitions stay in lockstep. The outlines that the freeze fixes, which the partition's
+RTL freeze is declared at commit b071f9e. Since then the RTL changed three times in logic:
+at 613bbae, after a bench run showed that a `ROW_TIMEOUT` write could withdraw a timeout
+that the freeze had already acted on (`runs/lockstep_and_gaps.rst`), at 0b325a2, the
+frame-alignment mend (`runs/frame_alignment.rst`), and at c5cb2d1 and fc8b7ef, which decide
+row 0 by the smallest of the eight chips' frame steps at once, through the partition ports
+`lock_row0_step_o` and `lock_step_i` (`runs/row0_step.rst`). The top also gained an
+assertion that the eight partitions stay in lockstep. The outlines that the freeze fixes, which the partition's
 floorplan takes as given:
 
 | level | die | core | start utilization | final utilization |
 |---|---|---|---|---|
-| `gharial_part` | 112.968 x 115.032 um (12,994.9 um2) | 110.376 x 110.7 um (12,218.6 um2) | 62.0% | 66.6% (p11) |
-| `gharial_mas` | 433.728 x 439.83 um, less the 133.056 x 135 um notch at the northeast | 431.568 x 437.67 um | | 61.1% of the core, partitions included (t8) |
+| `gharial_part` | 112.968 x 115.032 um (12,994.9 um2) | 110.376 x 110.7 um (12,218.6 um2) | 62.0% | 66.6% (p16) |
+| `gharial_mas` | 433.728 x 439.83 um, less the 133.056 x 135 um notch at the northeast | 431.568 x 437.67 um | | 61.3% of the core, partitions included (t15) |
 
 ## Release 1.0
 
@@ -101,8 +102,8 @@ which sign-off compares with every rebuilt layout.
 
 The rebuilt layouts keep release 1.0's outlines, macros and their places, power grids,
 scan chains' ports and the top's pins: the top's pin table is unchanged, and the partition's
-adds `lock_row0_expected_o` and `lock_skip_i` on the south edge beside the lockstep group,
-every other pin where it was. The layouts built before the mend, at commit d4a4b30 and
+holds the 30 pins of `lock_row0_step_o` and `lock_step_i` on the south edge between 21.7 and
+27.1 um, every other pin where it was. The layouts built before the mend, at commit d4a4b30 and
 earlier, carry both faults that it removes (`doc/interface.rst`, section Releases).
 
 Open points and known weaknesses, each with the run that measured it:
