@@ -233,11 +233,11 @@ ideal:
 ========  ================  ==========================  ===============  ===============  ===
 stepping  level             power (mW)                  drop, VDD        drop, VSS        run
 ========  ================  ==========================  ===============  ===============  ===
-A         ``gharial_part``  60.2                        2.82 mV (0.40%)  2.75 mV (0.39%)  p11
-A         ``gharial_mas``   534.2, 481.8 of it in the   7.97 mV (1.14%)  7.63 mV (1.09%)  t8
+A         ``gharial_part``  60.2                        3.78 mV (0.54%)  2.75 mV (0.39%)  p16
+A         ``gharial_mas``   533.7, 481.7 of it in the   7.97 mV (1.14%)  7.62 mV (1.09%)  t15
                             eight partitions
-B         ``gharial_part``  60.2                        2.82 mV (0.40%)  2.75 mV (0.39%)  p12
-B         ``gharial_mas``   534.4                       7.97 mV (1.14%)  7.63 mV (1.09%)  t10
+B         ``gharial_part``  60.2                        3.78 mV (0.54%)  2.75 mV (0.39%)  p17
+B         ``gharial_mas``   533.8                       7.97 mV (1.14%)  7.63 mV (1.09%)  t16
 ========  ================  ==========================  ===============  ===============  ===
 
 These figures are estimates, because the SRAMs have no power model beyond their typical
@@ -297,6 +297,10 @@ The same as 1.0:
 - the scan chains' count, ports and number of flops in each chain. The chains' order of
   flops differs, and the block's chains hold 148 lockup latches against 147.
 
+The grade's layouts were built before the row-0 decision took its present form, so their
+partitions lack ``lock_row0_step_o`` and ``lock_step_i`` and carry the differences that the
+interface specification lists under Releases. The block's own ports are the same.
+
 What differs:
 
 ==========================  ==============================  ==============================
@@ -311,9 +315,9 @@ Liberty timing              1.0's layouts                   the grade's layouts:
                                                             arcs, checks and clock
                                                             latencies
 netlists, DEF, SPEF, GDS    1.0's layouts                   the grade's layouts
-power at the workload, TT   60.2 mW, 534.2 mW (runs p11,    64.7 mW, 574.5 mW (runs g15,
-(partition, block)          t8)                             g17)
-static drop on VDD          0.40%, 1.14%                    0.42%, 1.22%
+power at the workload, TT   60.2 mW, 533.7 mW (runs p16,    64.7 mW, 574.5 mW (runs g15,
+(partition, block)          t15)                            g17)
+static drop on VDD          0.54%, 1.14%                    0.42%, 1.22%
 ==========================  ==============================  ==============================
 
 The block's port budgets are the same absolute figures as 1.0's, which the grade's clock

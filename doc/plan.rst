@@ -164,7 +164,7 @@ The partition's tree feeds the clock pins of its four SRAMs from one level above
 nearest leaf, about 15 ps ahead of the registers, for the hold of the SRAM enables at FF.
 Skew is judged over every clock sink, those SRAM clock pins included: 60 ps within a
 partition and 120 ps across the hierarchy, at every corner and mode (``make checks``).
-Release 1.0's partition reads 53.2 ps so (run p11). Release 1.3's reads 71.1 ps, a miss:
+Release 1.0's partition reads 48.0 ps so (run p16). Release 1.3's reads 71.1 ps, a miss:
 its settings clock 58 registers one buffer later as late inputs, up to 261 ps at SS, while
 the SRAM clock pins stand at 190 ps.
 
@@ -374,8 +374,8 @@ lockstep hold       ``lock_freeze_i``, ``lock_fill_i`` and ``lock_step_i`` chang
                     reach ordinary registers and take the same bound
 SRAM outputs        registered before any logic (typical-only views, 10% derate)
 B0 headroom         the A0 flow repairs slew toward 112 ps and keeps hold margin and free
-                    area, so the B0 ECO stays under 4% of instances (0.91% and 3.61% in
-                    the release's runs p12 and t10, most of it hold buffers at the top)
+                    area, so the B0 ECO stays under 4% of instances (0.82% and 3.32% in
+                    the release's runs p17 and t16, most of it hold buffers at the top)
 ==================  ==================================================================
 
 The frame time follows from the pass structure: 63 x 392 = 24,696 cycles for the normal
@@ -478,18 +478,21 @@ extracted routes, and the fill goes back in. Added and moved cells must stay und
 level's cells. The partition's ECO comes first, and the top's reads its stepping-B views.
 
 The top's ECO also keeps the block's flat timing. Timed flat, the top's port budgets count
-from the mean clock arrival over every register, the partitions' included, which lies later
-than over the top's registers alone (535.5 against 520.4 ps at SS on release 1.0's layouts),
-so each clk input has that much less setup slack flat. Hold padding on an input's path
-spends it. A stage ahead of the ECO (``eco/flat_reference.tcl``) times the stepping-A top
-with the stepping-B partitions flat and writes that mean, and the top's hold repair, on the
-estimates and on the extracted routes, times each clk input's late arrival that much later
-plus the 15 ps setup margin (``input_lag`` in the top's constraints), so that padding stops
-where an input would keep less than the margin flat. Setup repair and sign-off use the
-level's own reference: with the inputs delayed in setup repair too, its margin asked the
-flat timing for 15 ps on every input path and took the ECO over 4% (``runs/stepping_b_flat.rst``).
-The top's stepping-B layout keeps +6.1 ps of flat setup at SS (run t10), as stepping A's
-+6.0 ps.
+from the mean clock arrival over every register, the partitions' included. Fed by the
+insertion delay of the partition's view, the partitions' registers lay later than the top's
+own, by up to 37 ps at SS (run t14), and the top's link inputs missed flat setup behind their
+hold padding. Release 1.0's top therefore feeds each partition's clock pin two levels higher
+in its tree, as the grade does, and keeps 35 ps on the paths from its inputs after routing by
+faster threshold twins. The flat mean then lies 10.2 ps after the top's own (487.6 against
+477.4 ps at SS on the release's layouts). Hold padding on an input's path spends that room.
+A stage ahead of the ECO (``eco/flat_reference.tcl``) times the stepping-A top with the
+stepping-B partitions flat and writes that mean, and the top's hold repair, on the estimates
+and on the extracted routes, times each clk input's late arrival that much later plus the
+15 ps setup margin (``input_lag`` in the top's constraints), so that padding stops where an
+input would keep less than the margin flat. Setup repair and sign-off use the level's own
+reference: with the inputs delayed in setup repair too, its margin asked the flat timing for
+15 ps on every input path and took the ECO over 4% (``runs/stepping_b_flat.rst``). Both
+steppings keep +7.5 ps of flat setup at SS (runs t15 and t16), at an end inside a partition.
 
 The stepping-A flow leaves room for this: slew is repaired toward 112 ps (a 30% margin on
 160 ps) and hold to 10 ps in the partition and 14 ps at the top, and the partitions were

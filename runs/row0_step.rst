@@ -118,10 +118,37 @@ top's own setup slack fell from +19.4 to +4.2 ps, on the seam register of B1's f
 (``u_seam_route.b1_first[58]`` to ``u_part_b1/seam_first_i[58]``), since each partition now
 captures about 50 ps earlier.
 
+The stepping-B ECO then ran on both levels. The partition's added 292 instances and moved
+77 (0.82% at sign-off, run p17). At the top the flat reference stage read 487.6 ps against
+the level's 477.4 ps, so hold repair timed the clk inputs 25.2 ps later, and the ECO added
+2,687 instances and moved 37 (3.32% at sign-off, run t16).
+
 ::
 
    SIGNOFF PASS gharial_part: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS gharial_mas: 30 passed; not applicable: frozen, antenna, faults, record
+   SIGNOFF PASS gharial_part-b0: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS gharial_mas-b0: 31 passed; not applicable: antenna, faults, record
+
+===========================  =================  =================
+stepping B                   p17                t16
+===========================  =================  =================
+sign-off setup at SS         +8.9 ps            +9.5 ps
+sign-off hold at FF          +10.3 ps           +13.8 ps
+data-net transition          97.7 ps            93.2 ps
+added and moved              0.82%              3.32%
+hold buffers, cell area      0.92%              4.83%
+flat setup and hold          n/a                +7.5 ps, +10.4 ps
+===========================  =================  =================
+
+The own checks (clock-net transition and skew, SLVT and hold-buffer share, utilization, flat
+timing, scan shift and the four-state run) passed on both steppings, and the run ended
+``PASS signoff`` after 273 min. ``make handoff`` was not run on these layouts. CI passed at
+commit b9b5334 in 31 min 48 s, with stepping-B layouts equal byte for byte to p17 and t16
+and both stepping-B netlists proved equal to the RTL.
+
+The pictures of runs p16 (``img/gharial_part_final.png``), t15 (``img/gharial_mas_final.png``)
+and t16 (``img/gharial_mas_b0_t16.png``) are drawn from the release run's layouts.
 
 Not checked
 -----------

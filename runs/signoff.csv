@@ -1,35 +1,35 @@
 name,figure,value
 gharial_mas,bench_cycles,122112
 gharial_mas,bench_frame_cycles,25714
-gharial_mas,cell_area_um2,11081.8
+gharial_mas,cell_area_um2,11329.9
 gharial_mas,core_area_um2,188884
 gharial_mas,die_area_um2,190767
-gharial_mas,excepted_endpoints,15077
+gharial_mas,excepted_endpoints,15287
 gharial_mas,exceptions,7
-gharial_mas,hold_slack_ns,0.010713
+gharial_mas,hold_slack_ns,0.011212
 gharial_mas,max_delays_ns,21.4814
 gharial_mas,period_ns,0.7407
-gharial_mas,power_mw,534.176
-gharial_mas,setup_slack_ns,0.019365
-gharial_mas,synth_cells,55447
-gharial_mas,timed_endpoints,49467
-gharial_mas,wire_length_um,696375
+gharial_mas,power_mw,533.651
+gharial_mas,setup_slack_ns,0.004181
+gharial_mas,synth_cells,55286
+gharial_mas,timed_endpoints,50329
+gharial_mas,wire_length_um,744490
 gharial_mas-b0,bench_cycles,122112
 gharial_mas-b0,bench_frame_cycles,25714
-gharial_mas-b0,cell_area_um2,11257.5
+gharial_mas-b0,cell_area_um2,11495.8
 gharial_mas-b0,core_area_um2,188884
 gharial_mas-b0,die_area_um2,190767
-gharial_mas-b0,eco_changed_pct,3.61207
-gharial_mas-b0,excepted_endpoints,15077
+gharial_mas-b0,eco_changed_pct,3.32163
+gharial_mas-b0,excepted_endpoints,15287
 gharial_mas-b0,exceptions,7
-gharial_mas-b0,hold_slack_ns,0.010929
+gharial_mas-b0,hold_slack_ns,0.013789
 gharial_mas-b0,max_delays_ns,21.4814
 gharial_mas-b0,period_ns,0.7407
-gharial_mas-b0,power_mw,534.403
-gharial_mas-b0,setup_slack_ns,0.019229
-gharial_mas-b0,synth_cells,55447
-gharial_mas-b0,timed_endpoints,49467
-gharial_mas-b0,wire_length_um,698839
+gharial_mas-b0,power_mw,533.841
+gharial_mas-b0,setup_slack_ns,0.009539
+gharial_mas-b0,synth_cells,55286
+gharial_mas-b0,timed_endpoints,50329
+gharial_mas-b0,wire_length_um,746945
 gharial_mas_g145,bench_cycles,122112
 gharial_mas_g145,bench_frame_cycles,25714
 gharial_mas_g145,cell_area_um2,11673.6
@@ -95,32 +95,32 @@ gharial_mas_lp,synth_cells,45015
 gharial_mas_lp,timed_endpoints,50508
 gharial_mas_lp,wire_length_um,672334
 gharial_part,bench_cycles,67197
-gharial_part,cell_area_um2,6799.57
+gharial_part,cell_area_um2,6801.98
 gharial_part,core_area_um2,12218.6
 gharial_part,die_area_um2,12994.9
-gharial_part,excepted_endpoints,8231
+gharial_part,excepted_endpoints,8257
 gharial_part,exceptions,4
-gharial_part,hold_slack_ns,0.01389
+gharial_part,hold_slack_ns,0.013589
 gharial_part,period_ns,0.7407
-gharial_part,power_mw,60.2244
-gharial_part,setup_slack_ns,0.008788
-gharial_part,synth_cells,38432
-gharial_part,timed_endpoints,26563
-gharial_part,wire_length_um,274074
+gharial_part,power_mw,60.2111
+gharial_part,setup_slack_ns,0.009098
+gharial_part,synth_cells,38084
+gharial_part,timed_endpoints,26669
+gharial_part,wire_length_um,276564
 gharial_part-b0,bench_cycles,67197
-gharial_part-b0,cell_area_um2,6822.1
+gharial_part-b0,cell_area_um2,6821.91
 gharial_part-b0,core_area_um2,12218.6
 gharial_part-b0,die_area_um2,12994.9
-gharial_part-b0,eco_changed_pct,0.914105
-gharial_part-b0,excepted_endpoints,8231
+gharial_part-b0,eco_changed_pct,0.821552
+gharial_part-b0,excepted_endpoints,8257
 gharial_part-b0,exceptions,4
-gharial_part-b0,hold_slack_ns,0.008894
+gharial_part-b0,hold_slack_ns,0.010283
 gharial_part-b0,period_ns,0.7407
-gharial_part-b0,power_mw,60.2391
-gharial_part-b0,setup_slack_ns,0.008274
-gharial_part-b0,synth_cells,38432
-gharial_part-b0,timed_endpoints,26563
-gharial_part-b0,wire_length_um,274339
+gharial_part-b0,power_mw,60.2239
+gharial_part-b0,setup_slack_ns,0.008878
+gharial_part-b0,synth_cells,38084
+gharial_part-b0,timed_endpoints,26669
+gharial_part-b0,wire_length_um,276786
 gharial_part_g145,bench_cycles,67197
 gharial_part_g145,cell_area_um2,7309.19
 gharial_part_g145,core_area_um2,12218.6

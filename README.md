@@ -17,23 +17,21 @@ cells and a change of function made on them in metal alone, and in release 1.3, 
 
 ## Status
 
-Release 1.0 is rebuilt from the RTL with the frame-alignment mend: row 0 of every frame is
-decided for the eight chips together, so a chip that loses a whole frame is no longer joined
-with another exposure of the others, and every link opens at the same port edge after the
-first `frame_sync` pulse (`runs/frame_alignment.rst`). From a fresh clone of commit c73c267
-with an empty `build/` and HOME, one `make signoff` built both levels from their RTL to GDS
-(runs p11 and t8), ran the stepping-B ECO on them (runs p12 and t10), gave SIGNOFF PASS at
-all four sign-off configurations, passed the project's own checks on both steppings and
-ended `PASS signoff`; `make handoff` wrote the hand-off (`runs/stepping_b_flat.rst`). Both
-steppings of release 1.0 are signed off. The top's stepping-B ECO pads hold on its inputs
-only as far as the block's flat timing allows; without that, the earlier release run (t9,
-commit d409b0b) missed flat setup by 3.6 ps. Every figure below comes from the run at
-c73c267; the stepping-A layouts and the partition's stepping-B layout are byte for byte those
-of the run at d409b0b (`runs/mended_rebuild.rst`). `tb/pending` lists release 1.3's two misses.
-CI, which builds release 1.0's levels to routed layouts, proves the stepping-B netlists equal
-to the RTL and runs the lock and design checks of releases 1.1 and 1.3's configurations,
-passed on commit f3ecc0f in 33 min 12 s from a fresh clone with an empty HOME; its
-stepping-B layouts are byte for byte those of runs p12 and t10.
+Release 1.0 is rebuilt from the RTL that decides row 0 of every frame for the eight chips
+together by the smallest of their frame-number steps, in one decision whatever its size, so
+a chip that loses a whole frame is not joined with another exposure of the others, every
+frame after a numbering step keeps the 25,714 cycles of any other, and every link opens at
+the same port edge after the first `frame_sync` pulse (`runs/frame_alignment.rst`,
+`runs/row0_step.rst`). From a fresh clone of commit b9b5334 with an empty `build/` and HOME,
+one `make signoff` built both levels from their RTL to GDS (runs p16 and t15), ran the
+stepping-B ECO on them (runs p17 and t16), gave SIGNOFF PASS at all four sign-off
+configurations, passed the project's own checks on both steppings and ended `PASS signoff`
+after 273 min. Both steppings of release 1.0 are signed off. Every figure below comes from
+that run. `make handoff` has not been run on these layouts. `tb/pending` lists release 1.3's
+two misses. CI, which builds release 1.0's levels to routed layouts, proves the stepping-B
+netlists equal to the RTL and runs the lock and design checks of releases 1.1 and 1.3's
+configurations, passed on commit b9b5334 in 31 min 48 s from a fresh clone with an empty
+HOME; its stepping-B layouts are byte for byte those of runs p17 and t16.
 
 | target, stepping A | limit | `gharial_part` (p16) | `gharial_mas` (t15) |
 |---|---|---|---|
@@ -53,14 +51,14 @@ stepping-B layouts are byte for byte those of runs p12 and t10.
 | line and branch coverage | 90% | 99.7%, 98.1% | 99.7%, 98.5% |
 | mutants, all and control | 85%, 70% | 96.7%, 85% | 100%, 90% |
 
-| target, stepping B | limit | `gharial_part` (p12) | `gharial_mas` (t10) |
+| target, stepping B | limit | `gharial_part` (p17) | `gharial_mas` (t16) |
 |---|---|---|---|
-| setup at SS | >= 0 | +8.3 ps, sign-off | +19.2 ps, sign-off; flat +6.1 ps, own check |
-| hold at SS and FF, 10 ps uncertainty | >= 0 | +8.9 ps at FF, sign-off | +10.9 ps at FF, sign-off; flat +10.1 ps, own check |
-| transition on data nets | 110 ps | 101.3 ps, sign-off | 95.4 ps, sign-off |
-| clock nets, skew, SLVT, IR drop | as stepping A | unchanged tree, 2.5% SLVT, 0.40% | unchanged tree, 1.3% SLVT, 1.14% |
-| added and moved instances | 4% | 320 added, 96 moved (0.91%) | 2,863 added, 29 moved (3.61%) |
-| hold buffers, share of cell area | 7% | 1.00% | 4.21% |
+| setup at SS | >= 0 | +8.9 ps, sign-off | +9.5 ps, sign-off; flat +7.5 ps, own check |
+| hold at SS and FF, 10 ps uncertainty | >= 0 | +10.3 ps at FF, sign-off | +13.8 ps at FF, sign-off; flat +10.4 ps, own check |
+| transition on data nets | 110 ps | 97.7 ps, sign-off | 93.2 ps, sign-off |
+| clock nets, skew, SLVT, IR drop | as stepping A | unchanged tree, 2.7% SLVT, 0.54% | unchanged tree, 1.4% SLVT, 1.14% |
+| added and moved instances | 4% | 292 added, 77 moved (0.82%) | 2,687 added, 37 moved (3.32%) |
+| hold buffers, share of cell area | 7% | 0.92% | 4.83% |
 | RTL, clock tree, ports, pins, outline | unchanged | frozen check passes, netlist proved equal to the RTL | frozen check passes, netlist proved equal to the RTL |
 
 Slack figures of paths through the SRAMs rest on their typical-only views and are
@@ -108,38 +106,39 @@ earlier, carry both faults that it removes (`doc/interface.rst`, section Release
 
 Open points and known weaknesses, each with the run that measured it:
 
-- The top's inputs keep only +6.0 ps (stepping A) and +6.1 ps (stepping B) of setup at SS in
-  the block's flat timing, where the port budgets count from the mean clock arrival over every
-  register, 15 ps later than over the top's own. Stepping B's ECO keeps hold padding within
-  that (`runs/stepping_b_flat.rst`); release 1.0's stepping-A flow, unlike the 1.45 GHz
-  grade's, gives these paths no room of their own.
+- The block's flat timing, where the port budgets count from the mean clock arrival over
+  every register, keeps +7.5 ps of setup at SS (t15), at an end inside a partition. The top
+  feeds the partitions' clock pins two levels higher in its tree, so that this mean does not
+  lie later than over the top's own registers, and keeps 35 ps on its input paths after
+  routing (`runs/row0_step.rst`); stepping B's ECO keeps hold padding within the flat room
+  (`runs/stepping_b_flat.rst`). With the partitions capturing earlier, the top's own setup
+  slack at SS is +4.2 ps (t15), on a seam register into B1.
 - The stepping-B ECO's last slew repair, on the extracted routes, acts only on nets over
   110 ps and takes no margin, where the correlation with sign-off derives 6% and 13%
-  (`runs/correlation.rst`). Sign-off's worst pins read 101.3 ps (p12) and 95.4 ps (t10).
-- The top's stepping-B ECO changes 3.61% of the instances (t10) against the 4% limit,
+  (`runs/correlation.rst`). Sign-off's worst pins read 97.7 ps (p17) and 93.2 ps (t16).
+- The top's stepping-B ECO changes 3.32% of the instances (t16) against the 4% limit,
   most of it hold buffers for the 14 ps margin that the correlation derived.
 - The AXI4-Lite slave's five handshake registers take the raw resets through the port
   gating, which its bench requires. That crossing is listed in the top's sign-off
   configuration with its reason, so the sign-off command takes it as not verified. The
   shift-mode entry for both resets names the seven registers in no chain that they reach.
-- The top's global routes overflow the router's derated gcell capacity, by 1,683 tracks in
-  run t8 when its repairs begin, where the middle row and column channels cross (`runs/top_route.rst`). Release
+- The top's global routes overflow the router's derated gcell capacity, by 2,532 tracks in
+  run t15 when its repairs begin, where the middle row and column channels cross (`runs/top_route.rst`). Release
   1.3's channel keep-out stopped at the placement's own check on this netlist
   (`runs/mended_rebuild.rst`). Detailed routing ends with 0 violations.
-- Top placement slack moves with small netlist changes: the frame-alignment mend took the
-  top's setup slack at SS from +16.9 ps (t6) to +19.4 ps (t8) and its hold at FF from +9.8
-  to +10.7 ps.
 - Six surviving mutants are argued equivalent in `tb/README.rst` (four in the partition,
   two at the top), each for a reason the specification gives.
 - The top's `row_timeout` run times its `ROW_TIMEOUT` writes by a cycle offset that was
   measured; a change of the pipeline's latency makes it fail with a message saying so.
-- The top bench's twelve runs take about 26 s in Verilator on an idle machine and over 40 s
-  on a loaded one, which the sign-off command notes as slowing its gate-level and mutant
-  runs.
+- The top bench's twelve runs, one of them `frame_alignment` and `frame_step` joined, take
+  38.2 s in the sign-off command's bench check at a load average of 3 and 50 s in CI's,
+  against the 40 s that the command advises, which it notes as slowing its gate-level and
+  mutant runs.
 - The first frame of each chip is the exposure of its first packet after `frame_sync`, so
   the pulse must fall between the chips' exposures (`doc/integration.rst`); a chip that sends
-  nothing, or only older frames, holds the module at row 0 until a reset (design review,
-  rows 43 and 45).
+  nothing, or only older frames, holds the module at row 0 until a reset, and a chip whose
+  numbers jump back by 32,768 or more reads as a step forward and is given zeros for up to
+  32,767 frames (design review, rows 43, 45 and 52).
 - The project's own flat check times the layouts with the router's extraction, which reads
   about 10% more wire capacitance than sign-off's and no via resistance. With sign-off's
   parasitics the flat top of run t4 read +9.1 ps setup and +9.7 ps hold, against +4.2 and
