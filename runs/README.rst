@@ -50,6 +50,8 @@ p15    gharial_part  sign-off     +8.7       0.0         +13.6     n/a       0  
 t14    gharial_mas   own checks   -8.9       n/a         +5.7      n/a       n/a  n/a         ``row0_step.rst``
 p16    gharial_part  sign-off     +9.1       0.0         +13.6     n/a       0    8,086       ``row0_step.rst``
 t15    gharial_mas   sign-off     +4.2       0.0         +11.2     2,532     0    115,289     ``row0_step.rst``
+p17    gharial_part  B0 sign-off  +8.9       0.0         +10.3     n/a       0    8,106       ``row0_step.rst``
+t16    gharial_mas   B0 sign-off  +9.5       0.0         +13.8     n/a       0    115,455     ``row0_step.rst``
 g1     gharial_part  routing      -7.6       n/a         +11.7     n/a       n/a  8,575       ``g145_closure.rst``
 g2     gharial_part  routing      0.0        0.0         +11.6     n/a       n/a  n/a         ``g145_closure.rst``
 g3     gharial_part  sign-off     +7.8       0.0         +11.3     n/a       0    8,543       ``g145_closure.rst``
@@ -128,4 +130,4 @@ sign-off in the release run that followed, with runs p11, t8 and p12 built again
 its layouts: p13, t11 and t12 are trial layouts (the router's last report, and for t12 the
 project's flat check), p14 and t13 their stepping-B ECOs, p15 the partition of a release run
 that failed sign-off on slew, t14 the top of the next, which failed the flat check, and p16
-and t15 the release run that followed.
+to t16 the release run that followed.
