@@ -143,7 +143,8 @@ flat setup and hold          n/a                +7.5 ps, +10.4 ps
 
 The own checks (clock-net transition and skew, SLVT and hold-buffer share, utilization, flat
 timing, scan shift and the four-state run) passed on both steppings, and the run ended
-``PASS signoff`` after 273 min. ``make handoff`` was not run on these layouts. CI passed at
+``PASS signoff`` after 273 min, and ``make handoff`` then wrote the hand-off from the same build
+(routed DEF SHA-256 a8759354, 8143a771, 8334e6f2 and 1a2ffca6). CI passed at
 commit b9b5334 in 31 min 48 s, with stepping-B layouts equal byte for byte to p17 and t16
 and both stepping-B netlists proved equal to the RTL.
 

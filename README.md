@@ -27,7 +27,9 @@ one `make signoff` built both levels from their RTL to GDS (runs p16 and t15), r
 stepping-B ECO on them (runs p17 and t16), gave SIGNOFF PASS at all four sign-off
 configurations, passed the project's own checks on both steppings and ended `PASS signoff`
 after 273 min. Both steppings of release 1.0 are signed off. Every figure below comes from
-that run. `make handoff` has not been run on these layouts. `tb/pending` lists release 1.3's
+that run. `make handoff` then wrote the hand-off from the same build (routed DEF SHA-256
+a8759354, 8143a771, 8334e6f2 and 1a2ffca6 for the partition and the top in steppings A and
+B), with pin tables equal to `doc/pins/`. `tb/pending` lists release 1.3's
 two misses. CI, which builds release 1.0's levels to routed layouts, proves the stepping-B
 netlists equal to the RTL and runs the lock and design checks of releases 1.1 and 1.3's
 configurations, passed on commit b9b5334 in 31 min 48 s from a fresh clone with an empty
